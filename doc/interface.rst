@@ -1,0 +1,608 @@
+Interface
+=========
+
+This page gives what can be seen at the ports and registers of the two levels,
+``lullaby_top`` and ``lullaby_pe``. The testbench and the reference model are
+written from it. Times are in core cycles of ``clk`` (8.5 ns) unless a unit is
+given, and "cycle n" means the cycle that starts at rising edge n.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 117.6 MHz. The only clock that enters the design.
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core and ADC domain reset, active low.
+   * - ``axi_aresetn``
+     - in
+     - 1
+     - async
+     - AXI domain reset, active low.
+   * - ``axi_aclk``
+     - out
+     - 1
+     -
+     - ``axi_clk`` forwarded to the host, 58.8 MHz, high for one core
+       half-period in every two core cycles.
+   * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_r*``
+     - 
+     - 
+     - ``axi_clk``
+     - AXI4-Lite slave. Address 18 bits, data 32 bits, ``WSTRB`` 4 bits,
+       no ``PROT`` signals.
+   * - ``res_data``
+     - out
+     - 32
+     - ``clk``
+     - Result word, FP32.
+   * - ``res_valid``
+     - out
+     - 1
+     - ``clk``
+     - Result word valid. Low while the core is in reset.
+   * - ``res_ready``
+     - in
+     - 1
+     - ``clk``
+     - The receiver takes ``res_data`` in a cycle with both high.
+   * - ``sensor_sync``
+     - out
+     - 1
+     - ``clk``
+     - ADC sample phase. High for the one core cycle that ends at the rising
+       edge of ``adc_clk`` at which the ADC samples.
+   * - ``sensor_line``
+     - out
+     - 1
+     - ``clk``
+     - Line start. High together with ``sensor_sync`` at the sample edge
+       one ``adc_clk`` period before the edge that samples pixels 0 to 3 of
+       a line.
+   * - ``adc_vin``
+     - in
+     - 4
+     - analog
+     - ADC inputs, one a channel, straight to ``u_adc``.
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - 
+     - Scan shift enable and test mode. Both 0 in functional mode.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - ``clk``
+     - Scan chains 0 to 3.
+
+Supplies ``VDD``, ``VSS``, ``AVDD`` and ``AVSS`` exist in the layout only.
+
+PE ports
+--------
+
+Every output of the PE comes straight from a register, and every input goes
+straight into one, except ``clk``, ``rst_n``, ``scan_en`` and ``test_mode``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - north
+     - Core clock and the core reset from the top's synchronizer.
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - north
+     - Scan controls.
+   * - ``scan_in``
+     - in
+     - 4
+     - west
+     - Scan chain inputs.
+   * - ``scan_out``
+     - out
+     - 4
+     - east
+     - Scan chain outputs.
+   * - ``xin_valid``, ``xin_data``
+     - in
+     - 1, 32
+     - west
+     - X link word from the west neighbour.
+   * - ``xin_credit``
+     - out
+     - 1
+     - west
+     - One credit back to the west neighbour for each X word popped.
+   * - ``yin_valid``, ``yin_data``, ``yin_credit``
+     - in, in, out
+     - 1, 32, 1
+     - west
+     - Y link, as X.
+   * - ``xout_valid``, ``xout_data``
+     - out
+     - 1, 32
+     - east
+     - X link word to the east neighbour.
+   * - ``xout_credit``
+     - in
+     - 1
+     - east
+     - One credit from the east neighbour.
+   * - ``yout_valid``, ``yout_data``, ``yout_credit``
+     - out, out, in
+     - 1, 32, 1
+     - east
+     - Y link, as X.
+   * - ``cfg_valid``
+     - in
+     - 1
+     - north
+     - Configuration request.
+   * - ``cfg_write``
+     - in
+     - 1
+     - north
+     - 1 for a write, 0 for a read.
+   * - ``cfg_addr``
+     - in
+     - 12
+     - north
+     - Word address inside the PE (table below).
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - north
+     - Write data.
+   * - ``sts_rvalid``, ``sts_rdata``
+     - out
+     - 1, 32
+     - north
+     - Read response, one for each read request.
+   * - ``sts_running``
+     - out
+     - 1
+     - north
+     - The PE is running.
+
+The credit link
+---------------
+
+A sender starts with 8 credits for each link, one for each entry of the
+receiving queue. It sends a word by holding ``valid`` high for one cycle with
+the word on ``data``, and spends one credit. The receiver pulses ``credit``
+for one cycle for each word that it pops. A sender never sends without a
+credit, so a queue never overflows.
+
+Both sides register every link signal at the boundary. A word that is in the
+sender's output register in cycle n is in the receiver's input register in
+cycle n+1, in its queue in cycle n+2, and can be popped in cycle n+2. A pop in
+cycle n sets the credit output register in cycle n+1, the sender's credit
+input register takes it in cycle n+2, and the credit can be spent in cycle
+n+3. Both bounds are at most 3 cycles, so a link runs at one word a cycle.
+
+The X and Y feeders at the top send to PE 0 by the same rules, and the top
+receives PE 3's X and Y links by them.
+
+PE configuration bus
+--------------------
+
+A request is a one-cycle pulse of ``cfg_valid`` with ``cfg_write``,
+``cfg_addr`` and ``cfg_wdata``. The PE registers it at its input, and acts on
+it in the next cycle. A read is answered by one pulse of ``sts_rvalid`` with
+``sts_rdata``, two cycles after ``cfg_valid``. The top sends at most one
+request every two cycles.
+
+.. list-table:: PE word addresses (``cfg_addr``)
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Description
+   * - 0x000 to 0x3FF
+     - program
+     - W
+     - Program word ``addr[9:1]``. A write with ``addr[0]`` = 1 stores the
+       upper 32 bits in a holding register. A write with ``addr[0]`` = 0
+       writes the word, holding register above ``cfg_wdata``.
+   * - 0x400 to 0x5FF
+     - dmem0
+     - W
+     - Data SRAM 0, word ``addr[8:0]``.
+   * - 0x600 to 0x7FF
+     - dmem1
+     - W
+     - Data SRAM 1, word ``addr[8:0]``.
+   * - 0x800
+     - ``PE_CTRL``
+     - W
+     - Bit 0 start, bit 1 halt. Sent only by the top's ``CMD`` register.
+   * - 0x800
+     - ``PE_STATUS``
+     - R
+     - Bit 0 running.
+   * - 0x801
+     - ``PE_CYCLES``
+     - R
+     - Cycles running since the last start, stalls included.
+   * - 0x802
+     - ``PE_ADDS``
+     - R
+     - Adds issued since the last start.
+   * - 0x803
+     - ``PE_MULS``
+     - R
+     - Multiplies issued since the last start.
+   * - 0x804
+     - ``PE_WRAP``
+     - RW
+     - Length at which both data SRAM pointers wrap, 1 to 512 (0 means 512).
+       Reset value 0.
+
+The PE memories can be written but not read: a read through the port would
+change the word that a SRAM holds at its output for a stalled pipeline. A
+read of any other address returns 0. The counters are 32 bits and wrap.
+
+A write to one of the three SRAMs takes that SRAM for one cycle, in the
+cycle after the PE registers the request, and stalls the PE for that cycle.
+The write is done with read enable low, so the SRAM keeps the word at its
+output. A write to program word 0 followed at once by a start is safe, because
+both use the same ordered path.
+
+Start clears the pipeline, both queues, both link output registers, the
+credit counters (back to 8), both data SRAM pointers, both loop counters and
+the performance counters, and sets the PC to 0 and running to 1. The top
+clears its feeders, the result FIFO and the Y sink in the same cycle, so that
+no old word or credit survives a start anywhere on the chain. A start while
+running restarts the PE in the same way.
+
+Halt stops issue at once: no instruction issues after the cycle in which the
+PE takes it, and the instructions already past issue finish. Running falls
+when the last of them has left W.
+
+PE program
+----------
+
+Pipeline
+~~~~~~~~
+
+An instruction passes F1 (PC to the program SRAM), F2 (SRAM access, instruction
+register at its output), I (issue), E1 to E4 and W. In I it is decoded, its
+queue heads are popped, its four operands are read through the crossbar, and
+its data SRAM reads start. The adder and the multiplier take E1 to E4. In W
+its results are written to the register file, pushed to the output links and
+written to the data SRAMs.
+
+The pipeline has no interlocks and no bypass. All times below count
+instructions, not cycles, because a stall freezes the whole pipeline from F1 to
+W alike:
+
+* A register written by instruction i can be read by instruction i+6 and later.
+  Instruction i+1 to i+5 read the old value.
+* A data SRAM read issued by instruction i is in ``D0`` or ``D1`` for
+  instruction i+2 and later, until the next read of that SRAM.
+* A data SRAM write by instruction i lands in W. A read of the same SRAM by
+  instruction i+5, which is in I in the same cycle, is not done, and ``D0``
+  or ``D1`` keep their value.
+* If the adder and the multiplier write the same register in one cycle, the
+  multiplier's result is kept.
+
+The PE stalls in a cycle when the instruction in I pops an empty queue, when
+the instruction in W pushes to a link with no credit, or when a configuration
+write takes one of its SRAMs. Nothing else stalls it. While it stalls, the
+link input registers, the queue writes, the credit counters and the
+configuration port keep running.
+
+Instruction format
+~~~~~~~~~~~~~~~~~~
+
+Bits 63:61 give the kind of instruction. Kind 0 is the compute form; the others
+are sequencer forms and do no computing, popping or pushing.
+
+.. list-table:: Compute form (kind 0)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:61
+     - ``kind``
+     - 0
+   * - 60
+     - ``add_en``
+     - Issue an add.
+   * - 59
+     - ``add_sub``
+     - The adder gives a - b instead of a + b.
+   * - 58:54
+     - ``add_dst``
+     - Register written with the adder's result; a code of ``RF_DEPTH`` or
+       more writes none.
+   * - 53:49, 48:44
+     - ``add_a``, ``add_b``
+     - Adder operands (source codes below).
+   * - 43
+     - ``mul_en``
+     - Issue a multiply.
+   * - 42:38
+     - ``mul_dst``
+     - As ``add_dst``, for the multiplier.
+   * - 37:33, 32:28
+     - ``mul_a``, ``mul_b``
+     - Multiplier operands.
+   * - 27, 26
+     - ``pop_x``, ``pop_y``
+     - Pop the X or Y queue in I.
+   * - 25, 24
+     - ``push_x``, ``push_x_mul``
+     - Push to the X output link in W; the word is the multiplier's result if
+       ``push_x_mul`` is 1, else the adder's.
+   * - 23, 22
+     - ``push_y``, ``push_y_mul``
+     - The same for Y.
+   * - 21:20
+     - ``d0_op``
+     - Data SRAM 0: 0 none, 1 read in I, 2 write the adder's result in W,
+       3 write the multiplier's result in W.
+   * - 19:18
+     - ``d1_op``
+     - The same for data SRAM 1.
+   * - 17, 16
+     - ``d0_inc``, ``d1_inc``
+     - Step the pointer after this access.
+   * - 15:10
+     - ``d0_off``
+     - Address offset for data SRAM 0.
+   * - 9:4
+     - ``d1_off``
+     - Address offset for data SRAM 1.
+   * - 3:0
+     -
+     - Reserved, written as 0.
+
+The data SRAM address is the pointer plus the offset, modulo 512, taken in I.
+A pointer steps by one after its instruction issues, and goes back to 0 when it
+reaches ``PE_WRAP``. A result that is pushed or written to a SRAM is the one that
+the instruction's own adder or multiplier computed, whether or not it is also
+written to a register. With ``add_en`` or ``mul_en`` at 0 that unit's result is
+undefined and must not be used.
+
+.. list-table:: Operand source codes
+   :header-rows: 1
+
+   * - Code
+     - Operand
+   * - 0 to ``RF_DEPTH`` - 1
+     - Register r0 to r(``RF_DEPTH`` - 1). A code from ``RF_DEPTH`` to 23
+       reads +0.0.
+   * - 24
+     - X queue head
+   * - 25
+     - Y queue head
+   * - 26
+     - ``D0``, the last word read from data SRAM 0
+   * - 27
+     - ``D1``
+   * - 28
+     - +0.0
+   * - 29
+     - +1.0
+   * - 30
+     - -1.0
+   * - 31
+     - +0.5
+
+A queue head read without a pop gives the word at the head, which is the next
+word to be popped if the queue is not empty and undefined otherwise.
+
+.. list-table:: Sequencer forms
+   :header-rows: 1
+
+   * - Kind
+     - Name
+     - Fields
+     - Meaning
+   * - 1
+     - ``LOOP0``
+     - ``end`` 24:16, ``count`` 15:0
+     - Inner loop over the instructions from this one plus 1 to ``end``,
+       ``count`` times (0 for ever).
+   * - 2
+     - ``LOOP1``
+     - as ``LOOP0``
+     - Outer loop, alike.
+   * - 3
+     - ``JUMP``
+     - ``target`` 24:16
+     - The two instructions after the jump issue, then ``target``.
+   * - 4
+     - ``HALT``
+     -
+     - The PE stops as on a halt request. The two instructions after it do
+       not issue.
+   * - 5 to 7
+     -
+     -
+     - No operation.
+
+A loop end takes no cycle: the instruction after the last of the body is the
+first of the body again. The loop registers are written when the ``LOOP``
+instruction is in I, while the sequencer is already fetching the second
+instruction after it, so ``end`` must be at least the ``LOOP`` instruction's
+address plus 3. Where both loops end on one instruction, the inner loop is
+taken first; the outer loop repeats only when the inner one has finished. A
+``LOOP`` instruction inside its own outer body reloads the inner count on
+each pass. The PC wraps from 511 to 0.
+
+FP32 arithmetic
+~~~~~~~~~~~~~~~
+
+Both units follow IEEE 754 binary32 with round to nearest even, with these
+exceptions. A subnormal input counts as zero of its sign. A result whose
+magnitude after rounding to 24 significant bits is below 2^-126 is flushed to
+zero of its sign. Every NaN result is 0x7FC00000. An exact zero sum is +0,
+except that (-0) + (-0) is -0. Overflow gives infinity of the result's sign.
+
+Top registers
+-------------
+
+The AXI address is a byte address of 18 bits. Every access is a whole 32-bit
+word: a write with ``WSTRB`` other than 0xF is answered with SLVERR and does
+nothing.
+
+.. list-table:: Address map
+   :header-rows: 1
+
+   * - Byte address
+     - Target
+   * - 0x00000 to 0x0001F
+     - Top registers
+   * - 0x00800 to 0x00FFF
+     - Staging SRAM 1, the calibration line, word ``addr[10:2]``, RW
+   * - 0x20000 + k x 0x4000, k = 0 to 3
+     - PE k, byte address = 4 x ``cfg_addr``
+   * - 0x30000 to 0x33FFF
+     - All four PEs (writes only)
+   * - anything else
+     - DECERR
+
+A read from the broadcast space is answered with DECERR.
+
+.. list-table:: Top registers
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ``CTRL``
+     - RW
+     - 0
+     - Bit 0 ``STREAM_EN`` lets the writer store samples; bit 1 ``ADC_EN``
+       drives the ADC's enable pin.
+   * - 0x04
+     - ``CMD``
+     - W
+     -
+     - Bit 0 ``START``, bit 1 ``HALT``, to all four PEs and the top's stream
+       path at once. Reads 0.
+   * - 0x08
+     - ``LINE_LEN``
+     - RW
+     - 512
+     - Pixels per line L, a multiple of 4 from 4 to 512 (bits 9:0; bits 1:0
+       are read as 0).
+   * - 0x0C
+     - ``STATUS``
+     - R
+     - 0
+     - Bits 3:0 running of PE 0 to 3; bit 4 the writer is storing; bits 11:8
+       words in the result FIFO.
+   * - 0x10
+     - ``OVERRUN``
+     - R
+     - 0
+     - Samples not stored since the last start, saturating at 2^32 - 1.
+
+A write to ``CMD`` in cycle n of ``clk`` is in the broadcast register in cycle
+n+1, in the register at each PE's tap in n+2 and in each PE's ``cfg_``
+input register in n+3. Writes to PE memories take the same path, so a start
+never overtakes an earlier write. The top clears its own stream path in cycle
+n+3 too.
+
+Stream path
+-----------
+
+The ADC samples all four channels at each rising edge of ``adc_clk``, which
+is ``clk`` divided by 16. Channel c gives pixel 4g + c of group g. The
+samples are converted exactly to FP32 (an unsigned code of 0 to 4095 becomes
+0.0 to 4095.0).
+
+``sensor_sync`` marks every sample edge. While ``STREAM_EN`` is set, the
+group counter counts sample edges from 0 to L/4 - 1 and wraps, and the edge
+with count 0 samples pixels 0 to 3 of a line. ``sensor_line`` is high at the
+edge before it, so that the sensor has one sample period to start its line.
+After ``START``, or when ``STREAM_EN`` is set from 0, the first sample edge
+only raises ``sensor_line`` and stores nothing, and the next one is group 0.
+A new ``LINE_LEN`` takes effect at the next ``START``.
+
+The writer stores pixels in order in staging SRAM 0, a 512-word circular
+buffer. When a pixel finds the buffer full, it is not stored. It then counts
+in ``OVERRUN``, and the X feeder sends +0.0 in its place, so that every later
+pixel keeps its index. Once a pixel has been dropped, every later pixel is
+dropped as well until the feeder has sent all stored words and all the zeros
+owed. ``START`` clears the buffer, the zeros owed and ``OVERRUN``.
+
+The X feeder sends the pixels to PE 0's X link in order, and the Y feeder
+sends calibration word p mod L from staging SRAM 1 with pixel p on the Y link.
+A host write to staging 1 that meets a feeder read of the same word in one
+cycle is held for one cycle, so the feeder reads the old word.
+
+Result stream
+-------------
+
+PE 3's X words pass through an eight-entry FIFO to ``res_data``. A word is
+taken in a cycle with ``res_valid`` and ``res_ready`` both high, and one
+credit goes back to PE 3 for each word taken. PE 3's Y words are taken and
+dropped at once. ``START`` empties the FIFO, so a word that the receiver has not
+taken by then is lost.
+
+AXI4-Lite port
+--------------
+
+The slave takes one request at a time. A write is taken when both ``AWVALID``
+and ``WVALID`` are high, and a read when ``ARVALID`` is high. If a read and a
+write are both ready in one cycle, the write goes first. Responses are OKAY,
+SLVERR (a partial write, or a request caught by a core reset) or DECERR (no
+target at the address). A read that fails returns 0.
+
+Resets
+------
+
+Each domain's reset synchronizer asserts and releases its reset on its own
+clock edge, so that the registers of one domain clear together at one edge.
+Only when ``rst_n`` and ``axi_aresetn`` are both low are the synchronizers and
+the clock generator cleared asynchronously.
+
+A core reset alone clears the PEs, the stream path, the ADC capture, the
+result path, the top registers and the core half of the bridge, and sets
+``res_valid`` low. PE and staging SRAM contents are kept. The AXI slave keeps
+running. A request that the core reset catches is answered with SLVERR
+(read data 0). No new request is taken until both domains are out of reset and
+the bridge is idle.
+
+An AXI reset alone clears the AXI slave and both halves of the bridge. A
+request caught by it gets no response. Processing goes on.
+
+Neither reset alone stops or changes ``axi_clk``, ``axi_aclk`` or ``adc_clk``.
+
+Shift mode
+----------
+
+With ``test_mode`` = 1 every register runs on ``clk``, the reset synchronizers
+pass ``rst_n`` and ``axi_aresetn`` straight through, and ``scan_en`` selects
+the shift path. A top chain k runs from ``scan_in[k]`` through the top's own
+registers on that chain and then through PE 0 to PE 3 to ``scan_out[k]``.
