@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding was worked as
+a concrete case. A second reading of the plan and the requirements added the
+R2 cases. The plan and this specification were changed for every finding
+below, and each one is covered by the testbench run, assertion or flow check
+named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - PE 3's Y link had no receiver, so with one broadcast program PE 3
+       stalled for good at pixel 9 and staging 0 overflowed 17.4 us later.
+     - high
+     - The top registers PE 3's ``yout_valid`` and returns it as
+       ``yout_credit``. The result FIFO has eight entries, one a credit.
+     - Bench runs ``workload`` (one broadcast program, several full lines)
+       and ``backpressure`` (``res_ready`` low for more than eight words).
+   * - DR-2
+     - The reset synchronizers were on the scan chains, so shifting 0101
+       cleared every core register in mid-shift.
+     - high
+     - With ``test_mode`` = 1 each synchronizer passes its pin straight
+       through, and the shift SDC holds both reset pins inactive.
+     - Scan shift simulation of every chain at both levels and flat.
+   * - DR-3
+     - The gate enable register and the ADC divider had no workable reset: a
+       core reset stopped or sped up ``axi_clk``.
+     - high
+     - A third reset, asserted only while both resets are low and released
+       by its own synchronizer on ``clk``, drives them.
+     - Bench run ``core_reset`` checks the ``axi_aclk`` period through the
+       reset; the four-state reset simulation.
+   * - DR-4
+     - Requests were lost or answered stale across a reset of one domain.
+     - high
+     - Reset flags cross in two registers each way, the AXI side answers
+       every request caught by a core reset with SLVERR, both bridge halves
+       clear on either reset, and nothing is accepted until the bridge is
+       idle.
+     - Bench runs ``core_reset`` and ``axi_reset``, each with traffic in
+       flight and an access in the first cycle after the reset ends.
+   * - DR-5
+     - Staging 0 filled before start, and every dropped sample shifted the
+       pairing of X with the calibration line.
+     - high
+     - The writer runs only while ``STREAM_EN`` is set, starts at pixel 0
+       and resets its pointers on every start. Dropped samples are replaced
+       by zeros (R2-5), which keeps the pairing.
+     - Bench run ``backpressure`` against the reference model, which
+       applies the same rule.
+   * - DR-6
+     - A stall that froze the link registers let a neighbour take a word
+       twice or get two credits for one pop.
+     - medium
+     - The stall holds F1 to W and the SRAM enables only. Link registers
+       load ``push & ~stall`` and ``pop & ~stall`` every cycle.
+     - Assertions at every PE boundary and inside the queues, with random
+       ``res_ready`` stalls and configuration writes to running PEs.
+   * - DR-7
+     - Start on a bus with a slice at each tap reached PE 3 five or six
+       cycles after the write, and could overtake the last program write.
+     - high
+     - Writes and start share one ordered path of three registers, with a
+       star from the broadcast register to each PE's tap.
+     - Assertion that start reaches all four PEs in the same cycle, three
+       cycles after the register write; bench run ``restart`` rewrites
+       instruction 0 and starts at once.
+   * - DR-8
+     - The 2:1 and 16:1 crossings were timed but not matched in rate, so a
+       request could be taken twice and a response missed.
+     - medium
+     - ``clock_gen`` gives ``clk`` the gate's phase and the divider count.
+       The core takes each request and each ADC group once.
+     - Every bench run checks one response a request, and every sample
+       against the model.
+   * - DR-9
+     - A 900 um PE left 115.5 um beside the program SRAM for the north pins.
+     - high
+     - The PE width is derived from the SRAM, the halos and a pin gap
+       counted from the north pins.
+     - Floorplan script's pin and gap report; the CI floorplan check.
+   * - R2-1
+     - An asynchronous AXI reset could clear a waiting request's address
+       bits before its valid bit, so the running core wrote a wrong
+       instruction.
+     - high
+     - Each synchronizer asserts as well as releases on its own clock edge,
+       so a domain clears at one edge. Only both resets low clear
+       asynchronously.
+     - Bench run ``axi_reset`` with a program write in flight; timing of
+       the reset paths as recovery and removal.
+   * - R2-2
+     - Nothing at the ports marked the start of a line or the sample phase,
+       so the sensor's pixel 137 could be stored as pixel 0.
+     - high
+     - ``sensor_sync`` marks each sample edge and ``sensor_line`` the edge
+       before pixel 0 of a line.
+     - The bench's sensor model starts its lines only on ``sensor_line``.
+   * - R2-3
+     - The AXI budgets counted from our registers, while the host times
+       against the ``axi_aclk`` pin.
+     - medium
+     - The ``axi_aclk`` output is balanced against the ``axi_clk``
+       registers, and the difference is measured at both corners.
+     - Flat timing script (open until the first routed top).
+   * - R2-4
+     - A restart after a halt left old words in the queues and shifted every
+       later line.
+     - high
+     - Start clears every queue, link register, pipeline and feeder and
+       restores all credits, in the same cycle at all four PEs and the top.
+     - Bench run ``restart`` halts in mid-line and starts again.
+   * - R2-5
+     - With 512-pixel lines a backlog of one word dropped a whole line.
+     - high
+     - Pixels are stored while there is room. A pixel that finds the buffer
+       full is counted and replaced by +0.0, and later pixels are dropped
+       until the backlog of words and zeros has been sent.
+     - Bench run ``backpressure``.
+   * - R2-6
+     - A calibration write could meet the Y feeder's read of the same word.
+     - medium
+     - The write waits one cycle, so the feeder reads the old word.
+     - Bench run ``calibration``.

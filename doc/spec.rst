@@ -1,0 +1,220 @@
+Lullaby-SPA specification
+=========================
+
+Lullaby-SPA is the compute of a line-scan inspection camera. A four-channel
+12-bit ADC digitizes a four-tap CCD line sensor at 7.35 MHz a channel, which is
+29.4 Msample/s or one pixel every four cycles of the 117.6 MHz core clock.
+The top converts each sample to FP32 and stages it in SRAM. Four identical
+processing elements (PEs) filter each line against earlier lines as a
+systolic chain, PE 0 to PE 3, and PE 3 sends one FP32 result per pixel out on
+a valid/ready stream. A host programs the PEs and reads status over
+AXI4-Lite. The process is IHP SG13G2.
+
+The design has two levels. ``lullaby_pe`` is hardened once and placed four
+times as ``u_pe0`` to ``u_pe3``. ``lullaby_top`` holds the AXI4-Lite slave,
+the clock generator, the ADC macro ``u_adc`` with its capture logic, the two
+staging SRAMs, the program broadcast and the result stream. The ports,
+registers, instruction set and every timing rule that verification needs are
+in :doc:`interface`. This page explains how the design works and how its
+main figures were derived.
+
+Clocks
+------
+
+Only ``clk`` enters the design. The other clocks are made from it and are
+synchronous to it, so every crossing is timed as an ordinary single-cycle
+path and no data passes through a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Use
+   * - ``clk``
+     - 8.5 ns
+     - port, west edge
+     - PEs, staging, broadcast, result stream, core half of the bridge
+   * - ``axi_clk``
+     - 17 ns
+     - clock gate on ``clk``, enabled every second cycle
+     - AXI4-Lite slave and the AXI half of the bridge
+   * - ``axi_aclk``
+     - 17 ns
+     - ``axi_clk`` forwarded to an output port
+     - the host's AXI master
+   * - ``adc_clk``
+     - 136 ns
+     - bit 3 of a divide-by-16 counter through a clock buffer cell
+     - ADC macro and its capture registers
+
+The gate's enable register toggles every cycle, so ``axi_clk`` rises on every
+second core edge and is high for half a core period. Because the gate sits
+at the root of the AXI tree, the tree below it is balanced with the core tree.
+``clock_gen`` also gives the ``clk`` domain a flag for the first core cycle
+after each ``axi_clk`` edge and the divider's count. The core side of the
+bridge takes a request only in that cycle and holds a response until the next
+``axi_clk`` edge, so every transfer is taken exactly once. In the same way the
+core takes each four-sample group from the capture registers once, at a fixed
+count.
+
+Resets
+------
+
+``rst_n`` resets the core and ADC domains and ``axi_aresetn`` the AXI domain.
+Each goes through a two-stage synchronizer in its own domain that asserts
+and releases its output on that domain's clock edge. All registers of a domain
+therefore clear together at one edge, and the other domain, which keeps
+running, never captures a request or response that is half cleared. A third
+reset, asserted only while both pins are low, clears the three synchronizers,
+the gate enable register and the divider asynchronously, and is released by
+its own synchronizer on ``clk``. Power-up asserts both pins.
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+
+   * - Reset
+     - Cleared
+     - Kept running
+   * - ``rst_n`` alone
+     - PEs (not their SRAM contents), ADC capture, stream path, result
+       FIFO, top registers, core half of the bridge. ``res_valid`` is low.
+     - AXI slave, ``axi_clk``, ``axi_aclk``, ``adc_clk``. Every request that
+       the reset catches is answered with SLVERR, read data 0.
+   * - ``axi_aresetn`` alone
+     - AXI slave and both halves of the bridge.
+     - Processing, the stream and the result stream.
+
+"Core in reset" reaches ``axi_clk`` and "AXI in reset" reaches ``clk``
+through two registers each. The AXI slave takes no transfer while either
+domain is in reset and until the bridge is idle again. The clocks never stop,
+shorten or speed up for a reset of one domain.
+
+Modes
+-----
+
+In ``func`` both ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1,
+clock muxes behind wrappers bypass the gate and the divider, every register
+runs on ``clk`` at 40 ns, and each reset synchronizer passes its pin straight
+to its output. The shift constraints hold both reset pins inactive, so no
+scanned bit can reset the design during shift. Both levels have full scan with
+four chains. A PE chain k runs from ``scan_in[k]`` on its west edge to
+``scan_out[k]`` on its east edge. At the top, chain k runs through the top's
+own registers and then through PE 0 to PE 3, joined by short wires across the
+channels.
+
+Data flow
+---------
+
+The ADC samples all four channels at each rising edge of ``adc_clk``. Capture
+registers beside its south pins take each group at the next edge, register
+slices carry it west along the north strip, and ``adc_convert`` turns each
+12-bit code exactly into FP32. The writer stores one pixel every four core
+cycles into staging SRAM 0, a 512-word circular buffer, while ``STREAM_EN`` is
+set. The ``sensor_sync`` and ``sensor_line`` outputs tell the sensor when each
+sample is taken and where a line starts, so that the pixel index of every
+stored word is the sensor's.
+
+The X feeder reads staging 0 and the Y feeder reads the calibration line in
+staging 1 at the same pixel index, and both push into PE 0 over the credit
+link that also joins the PEs. Each PE pops X and Y, keeps one earlier line in
+its data SRAM 0 and its coefficients in data SRAM 1, forwards the delayed line
+on Y and the running sum on X. The chain so applies a template of five lines to
+every pixel, as the cloning templates of "A programmable VLSI architecture
+based on multilayer CNN paradigms for real-time visual processing" (section
+2) do. PE 3's X words go through an eight-entry result FIFO to ``res_data``,
+and its Y words are taken and dropped by the top.
+
+The credit link
+~~~~~~~~~~~~~~~
+
+Data and credits are registered on both sides of every boundary. A word
+leaves the sender's output register in cycle n, is in the receiver's queue in
+n+2 and can be popped then. A credit leaves the receiver the cycle after the
+pop and can be spent by the sender two cycles later. The round trip is at
+most six cycles against eight credits, so a link runs at one word a cycle
+and no stall can lose or repeat a word.
+
+Overrun
+~~~~~~~
+
+When the PEs fall behind (``res_ready`` held low, or configuration writes
+that stall them), the backlog waits in staging 0. A pixel that finds the
+buffer full is not stored. It is counted in ``OVERRUN`` and the X feeder sends
++0.0 in its place, so that every later pixel keeps its index and its
+calibration word. Once one pixel has been dropped, later pixels are dropped too
+until the feeder has sent every stored word and every zero owed. A short
+backlog therefore costs nothing, and a long one costs only the pixels that
+really found no room.
+
+PE
+--
+
+A PE issues one add and one multiply per cycle. Its pipeline is F1 (PC to the
+program SRAM), F2 (SRAM access, instruction register at the macro's output),
+I (decode, pops, register reads, crossbar into the operand registers), E1 to
+E4 (adder and multiplier side by side) and W (register file, output link or
+data SRAM write). The program is scheduled statically, with no interlocks and
+no bypass.
+
+A PE stalls only on its own state: a pop of an empty queue in I, a push with
+no credit in W, or a configuration write that takes one of its SRAMs for a
+cycle. The stall is formed from registered flags only, and it drives the
+enables of a few clock gates, one for each unit's pipeline registers, rather
+than the roughly 2,000 register enables themselves. The link input registers,
+the queue writes, the credit counters and the output valid and credit return
+registers run every cycle, so a stall can neither repeat nor lose a word or a
+credit.
+
+Throughput
+~~~~~~~~~~
+
+With one pixel every four cycles a PE has eight issue slots per pixel (one
+add and one multiply a cycle). The sustained workload needs seven of them,
+87.5%, against the specification's 85%. The testbench measures the share from
+the PEs' counters and prints it as ``issue_fill_pct``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Use
+   * - ``u_pe*/u_prog``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.5 x 191.3
+     - program
+   * - ``u_pe*/u_dmem0``, ``u_dmem1``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.6 x 191.3
+     - line history, coefficients
+   * - ``u_stage0``, ``u_stage1``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.5 x 219.8
+     - samples, calibration line
+
+Every macro is behind a wrapper with its BIST port off and ``A_DLY`` and
+``B_DLY`` tied to 1. Read data comes 6.4 to 6.6 ns after the clock at the slow
+corner and 2.3 ns at the fast one, so every read goes straight into a register
+placed at the macro's pins. An SRAM keeps its output while it is not read, and
+also during a write with read enable low, so a stalled pipeline takes the word
+when the stall ends.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are the core supply at 1.2 V. The PE grid is Metal1 rails,
+Metal5 stripes that also join the SRAMs' Metal4 supply pins, and TopMetal1
+stripes that are its supply pins. The top owns TopMetal2, whose stripes join
+each PE's TopMetal1 stripes. ``AVDD`` and ``AVSS`` are the ADC's own 1.2 V
+supply (3 mA), strapped on TopMetal2 from the north edge and never joined to
+``VDD``. The static drop limit of 2% is shared between the levels, since their
+drops add: 1% inside a PE and 1% at the top, on ``VDD`` and on ``AVDD``.
+
+The floorplans and the PE port budgets are derived in :doc:`floorplan` and
+:doc:`pe_budgets`.
