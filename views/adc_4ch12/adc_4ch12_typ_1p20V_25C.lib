@@ -1,0 +1,168 @@
+/* adc_4ch12, four-channel 12-bit ADC macro of Lullaby-SPA, typical corner */
+
+library (adc_4ch12_typ_1p20V_25C) {
+  technology (cmos) ;
+  delay_model : table_lookup ;
+
+  time_unit : "1ns" ;
+  voltage_unit : "1V" ;
+  current_unit : "1uA" ;
+  pulling_resistance_unit : "1kohm" ;
+  leakage_power_unit : "1uW" ;
+  capacitive_load_unit (1, pf) ;
+
+  nom_process : 1 ;
+  nom_temperature : 25 ;
+  nom_voltage : 1.20 ;
+  operating_conditions (typ_1p20V_25C) {
+    process : 1 ;
+    temperature : 25 ;
+    voltage : 1.20 ;
+  }
+  default_operating_conditions : typ_1p20V_25C ;
+
+  voltage_map (VDD, 1.20) ;
+  voltage_map (VSS, 0.0) ;
+  voltage_map (AVDD, 1.20) ;
+  voltage_map (AVSS, 0.0) ;
+
+  input_threshold_pct_rise : 50 ;
+  input_threshold_pct_fall : 50 ;
+  output_threshold_pct_rise : 50 ;
+  output_threshold_pct_fall : 50 ;
+  slew_lower_threshold_pct_rise : 20 ;
+  slew_upper_threshold_pct_rise : 80 ;
+  slew_lower_threshold_pct_fall : 20 ;
+  slew_upper_threshold_pct_fall : 80 ;
+  slew_derate_from_library : 1 ;
+  default_max_transition : 2.5074 ;
+
+  lu_table_template (adc_output_load) {
+    variable_1 : total_output_net_capacitance ;
+    index_1 ("0.001, 0.01, 0.03, 0.1, 0.2") ;
+  }
+
+  type (adc_dout) {
+    base_type : array ;
+    data_type : bit ;
+    bit_width : 48 ;
+    bit_from : 47 ;
+    bit_to : 0 ;
+    downto : true ;
+  }
+
+  type (adc_vin) {
+    base_type : array ;
+    data_type : bit ;
+    bit_width : 4 ;
+    bit_from : 3 ;
+    bit_to : 0 ;
+    downto : true ;
+  }
+
+  cell (adc_4ch12) {
+    area : 100800 ;
+    is_macro_cell : true ;
+    dont_touch : true ;
+    dont_use : true ;
+    interface_timing : true ;
+
+    pg_pin (VDD) {
+      pg_type : primary_power ;
+      voltage_name : VDD ;
+    }
+    pg_pin (VSS) {
+      pg_type : primary_ground ;
+      voltage_name : VSS ;
+    }
+    pg_pin (AVDD) {
+      pg_type : primary_power ;
+      voltage_name : AVDD ;
+    }
+    pg_pin (AVSS) {
+      pg_type : primary_ground ;
+      voltage_name : AVSS ;
+    }
+
+    /* Supply currents stay at 1 mA from VDD and 3 mA from AVDD at every corner, so each power is that current times the corner's supply. */
+    cell_leakage_power : 4800 ;
+    leakage_power () {
+      related_pg_pin : VDD ;
+      value : 1200 ;
+    }
+    leakage_power () {
+      related_pg_pin : AVDD ;
+      value : 3600 ;
+    }
+
+    /* CLK and EN load like one sg13g2_buf_2 input, and DOUT drives like its output (kit Liberty of this corner, 0.1 ns input slew). */
+    pin (CLK) {
+      direction : input ;
+      clock : true ;
+      capacitance : 0.00262 ;
+      related_power_pin : VDD ;
+      related_ground_pin : VSS ;
+    }
+
+    pin (EN) {
+      direction : input ;
+      capacitance : 0.00262 ;
+      related_power_pin : VDD ;
+      related_ground_pin : VSS ;
+      timing () {
+        related_pin : "CLK" ;
+        timing_type : setup_rising ;
+        rise_constraint (scalar) {
+          values ("1.2") ;
+        }
+        fall_constraint (scalar) {
+          values ("1.2") ;
+        }
+      }
+      timing () {
+        related_pin : "CLK" ;
+        timing_type : hold_rising ;
+        rise_constraint (scalar) {
+          values ("0.4") ;
+        }
+        fall_constraint (scalar) {
+          values ("0.4") ;
+        }
+      }
+    }
+
+    bus (DOUT) {
+      bus_type : adc_dout ;
+      direction : output ;
+      max_capacitance : 0.2 ;
+      related_power_pin : VDD ;
+      related_ground_pin : VSS ;
+      /* Typical clock to output is the geometric mean of 2.0 and 0.5 ns, 1.0 ns, because the kit's flip-flops sit there too (sg13g2_dfrbp_1 at 0.34, 0.23 and 0.16 ns). */
+      timing () {
+        related_pin : "CLK" ;
+        timing_type : rising_edge ;
+        cell_rise (adc_output_load) {
+          values ("1.000, 1.013, 1.040, 1.138, 1.277") ;
+        }
+        rise_transition (adc_output_load) {
+          values ("0.019, 0.037, 0.078, 0.219, 0.421") ;
+        }
+        cell_fall (adc_output_load) {
+          values ("1.000, 1.010, 1.032, 1.110, 1.221") ;
+        }
+        fall_transition (adc_output_load) {
+          values ("0.019, 0.033, 0.062, 0.168, 0.318") ;
+        }
+      }
+    }
+
+    /* VIN is analog and untimed, so it carries no load here. */
+    bus (VIN) {
+      bus_type : adc_vin ;
+      direction : input ;
+      capacitance : 0.0 ;
+      related_power_pin : AVDD ;
+      related_ground_pin : AVSS ;
+    }
+  }
+}
