@@ -1,0 +1,151 @@
+// Configuration port of the PE: registers the request at the input and acts
+// on it in the next cycle. Program and data SRAM writes leave here for the
+// memories, start and halt for the sequencer, and reads of status, counters and
+// PE_WRAP are answered two cycles after cfg_valid.
+module pe_cfg (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        cfg_valid,
+  input  logic        cfg_write,
+  input  logic [11:0] cfg_addr,
+  input  logic [31:0] cfg_wdata,
+  output logic        sts_rvalid,
+  output logic [31:0] sts_rdata,
+  input  logic        running,
+  input  logic        add_issued,
+  input  logic        mul_issued,
+  output logic        start,
+  output logic        flush,
+  output logic        halt,
+  output logic [9:0]  wrap,
+  output logic        prog_write,
+  output logic [8:0]  prog_address,
+  output logic [63:0] prog_data,
+  output logic [1:0]  dmem_write,
+  output logic [8:0]  dmem_address,
+  output logic [31:0] dmem_data,
+  output logic        sram_write
+);
+
+  localparam logic [11:0] AddrCtrl = 12'h800;
+  localparam logic [11:0] AddrCycles = 12'h801;
+  localparam logic [11:0] AddrAdds = 12'h802;
+  localparam logic [11:0] AddrMuls = 12'h803;
+  localparam logic [11:0] AddrWrap = 12'h804;
+
+  logic        request_valid;
+  logic        request_write;
+  logic [11:0] request_addr;
+  logic [31:0] request_data;
+  logic        write_request;
+  logic        read_request;
+  logic        in_prog;
+  logic        holding_write;
+  logic        ctrl_write;
+  logic        wrap_write;
+  logic [31:0] holding;
+  logic [31:0] cycles;
+  logic [31:0] adds;
+  logic [31:0] muls;
+  logic [31:0] read_value;
+
+  // Input registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      request_valid <= 1'b0;
+    else
+      request_valid <= cfg_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    request_write <= cfg_write;
+    request_addr <= cfg_addr;
+    request_data <= cfg_wdata;
+  end
+
+  // Decode
+  assign write_request = request_valid & request_write;
+  assign read_request = request_valid & ~request_write;
+  assign in_prog = (request_addr[11:10] == 2'b00);
+  assign holding_write = write_request & in_prog & request_addr[0];
+  assign prog_write = write_request & in_prog & ~request_addr[0];
+  assign dmem_write[0] = write_request & (request_addr[11:9] == 3'b010);
+  assign dmem_write[1] = write_request & (request_addr[11:9] == 3'b011);
+  assign sram_write = prog_write | dmem_write[0] | dmem_write[1];
+  assign ctrl_write = write_request & (request_addr == AddrCtrl);
+  assign wrap_write = write_request & (request_addr == AddrWrap);
+  assign start = ctrl_write & request_data[0];
+  assign halt = ctrl_write & request_data[1];
+
+  // Link words and credits that arrive on the start edge are dropped in the
+  // cycle after it, which keeps the link input registers free of logic
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      flush <= 1'b0;
+    else
+      flush <= start;
+  end
+
+  // Memory write data
+  always_ff @(posedge clk) begin
+    if (holding_write)
+      holding <= request_data;
+  end
+
+  assign prog_address = request_addr[9:1];
+  assign prog_data = {holding, request_data};
+  assign dmem_address = request_addr[8:0];
+  assign dmem_data = request_data;
+
+  // Pointer wrap length
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      wrap <= 10'd0;
+    else if (wrap_write)
+      wrap <= request_data[9:0];
+  end
+
+  // Performance counters
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycles <= 32'd0;
+      adds <= 32'd0;
+      muls <= 32'd0;
+    end else if (start) begin
+      cycles <= 32'd0;
+      adds <= 32'd0;
+      muls <= 32'd0;
+    end else begin
+      if (running)
+        cycles <= cycles + 32'd1;
+      if (add_issued)
+        adds <= adds + 32'd1;
+      if (mul_issued)
+        muls <= muls + 32'd1;
+    end
+  end
+
+  // Read response
+  always_comb begin
+    case (request_addr)
+      AddrCtrl:   read_value = {31'd0, running};
+      AddrCycles: read_value = cycles;
+      AddrAdds:   read_value = adds;
+      AddrMuls:   read_value = muls;
+      AddrWrap:   read_value = {22'd0, wrap};
+      default:    read_value = 32'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sts_rvalid <= 1'b0;
+      sts_rdata <= 32'd0;
+    end else begin
+      sts_rvalid <= read_request;
+      if (read_request)
+        sts_rdata <= read_value;
+    end
+  end
+
+endmodule

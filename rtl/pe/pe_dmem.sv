@@ -1,0 +1,117 @@
+// Address generation and access control for the two data SRAMs. Reads start
+// in I at pointer plus offset, and writes are done in W at the address taken
+// in I, which travels with the instruction. A write in W takes the SRAM from a
+// read in I in the same cycle, and a configuration write stalls the pipeline
+// and so takes it from both. D0 and D1 load the macro outputs directly.
+module pe_dmem (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             stall,
+  input  logic             start,
+  input  logic [9:0]       wrap,
+  input  logic             compute,
+  input  logic [1:0][1:0]  dmem_op,
+  input  logic [1:0]       dmem_step,
+  input  logic [1:0][5:0]  dmem_offset,
+  input  logic [31:0]      add_result,
+  input  logic [31:0]      mul_result,
+  input  logic [1:0]       cfg_write,
+  input  logic [8:0]       cfg_address,
+  input  logic [31:0]      cfg_data,
+  output logic [1:0]       sram_enable,
+  output logic [1:0]       sram_write,
+  output logic [1:0][8:0]  sram_address,
+  output logic [1:0][31:0] sram_write_data,
+  input  logic [1:0][31:0] sram_read_data,
+  output logic [1:0][31:0] held
+);
+
+  localparam int Stages = 5;
+  localparam logic [1:0] OpRead = 2'd1;
+
+  logic                   stage_clk;
+  logic                   issue;
+  logic [1:0][8:0]        pointer;
+  logic [1:0][8:0]        pointer_step;
+  logic [1:0][9:0]        pointer_plus;
+  logic [1:0][8:0]        issue_address;
+  logic [1:0]             read_i;
+  logic [1:0]             write_w;
+  logic [1:0][Stages-1:0] write_stage;
+  logic [1:0][Stages-1:0] write_mul_stage;
+  logic [Stages-1:0][8:0] address_stage [2];
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (~stall),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  assign issue = compute & ~stall;
+
+  for (genvar k = 0; k < 2; k++) begin : g_sram
+    // Address in I
+    assign issue_address[k] = pointer[k] + {3'd0, dmem_offset[k]};
+    assign read_i[k] = compute & (dmem_op[k] == OpRead);
+
+    // Pointer step, back to 0 on reaching PE_WRAP (0 wraps at 512)
+    assign pointer_plus[k] = {1'b0, pointer[k]} + 10'd1;
+    assign pointer_step[k] = (pointer_plus[k] == wrap) ? 9'd0 : pointer_plus[k][8:0];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        pointer[k] <= 9'd0;
+      else if (start)
+        pointer[k] <= 9'd0;
+      else if (issue && dmem_step[k])
+        pointer[k] <= pointer_step[k];
+    end
+
+    // Write flags from E1 to W
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        write_stage[k] <= '0;
+      else if (start)
+        write_stage[k] <= '0;
+      else if (!stall)
+        write_stage[k] <= {write_stage[k][Stages-2:0], issue & dmem_op[k][1]};
+    end
+
+    always_ff @(posedge stage_clk) begin
+      write_mul_stage[k] <= {write_mul_stage[k][Stages-2:0], dmem_op[k][0]};
+      address_stage[k] <= {address_stage[k][Stages-2:0], issue_address[k]};
+    end
+
+    assign write_w[k] = write_stage[k][Stages-1];
+
+    // SRAM port
+    assign sram_enable[k] = cfg_write[k] | (~stall & (write_w[k] | read_i[k]));
+    assign sram_write[k] = cfg_write[k] | write_w[k];
+
+    always_comb begin
+      if (cfg_write[k])
+        sram_address[k] = cfg_address;
+      else if (write_w[k])
+        sram_address[k] = address_stage[k][Stages-1];
+      else
+        sram_address[k] = issue_address[k];
+    end
+
+    always_comb begin
+      if (cfg_write[k])
+        sram_write_data[k] = cfg_data;
+      else if (write_mul_stage[k][Stages-1])
+        sram_write_data[k] = mul_result;
+      else
+        sram_write_data[k] = add_result;
+    end
+
+    // D0 and D1, straight from the macro outputs
+    always_ff @(posedge stage_clk) begin
+      held[k] <= sram_read_data[k];
+    end
+  end
+
+endmodule

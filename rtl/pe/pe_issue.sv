@@ -1,0 +1,164 @@
+// Instruction register, decode in I, the stall, and the control fields that
+// travel with each instruction from E1 to W. The stall is an OR of a few
+// products of flops only (queue empty, credit zero, the pop and push bits of
+// the instructions in I and W, and a configuration SRAM write), so its buffer
+// tree to the clock gate enables has most of the cycle.
+module pe_issue (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
+  input  logic            start,
+  input  logic            valid_i,
+  input  logic [63:0]     prog_read_data,
+  input  logic            x_empty,
+  input  logic            y_empty,
+  input  logic            x_no_credit,
+  input  logic            y_no_credit,
+  input  logic            sram_write,
+  output logic            stall,
+  output logic            compute,
+  output logic            pop_x,
+  output logic            pop_y,
+  output logic [3:0][4:0] operand_code,
+  output logic            add_subtract,
+  output logic [1:0][1:0] dmem_op,
+  output logic [1:0]      dmem_step,
+  output logic [1:0][5:0] dmem_offset,
+  output logic            loop0_load,
+  output logic            loop1_load,
+  output logic            jump,
+  output logic            halt_instruction,
+  output logic [8:0]      seq_address,
+  output logic [15:0]     seq_count,
+  output logic            add_write,
+  output logic [4:0]      add_dst,
+  output logic            mul_write,
+  output logic [4:0]      mul_dst,
+  output logic            push_x,
+  output logic            push_x_mul,
+  output logic            push_y,
+  output logic            push_y_mul,
+  output logic            busy_next,
+  output logic            add_issued,
+  output logic            mul_issued
+);
+
+  localparam int Stages = 5;
+
+  logic                   stage_clk;
+  logic [63:0]            ir;
+  logic [2:0]             kind;
+  logic                   issue;
+  logic [Stages-1:0]      valid_stage;
+  logic [Stages-1:0]      add_stage;
+  logic [Stages-1:0]      mul_stage;
+  logic [Stages-1:0]      push_x_stage;
+  logic [Stages-1:0]      push_y_stage;
+  logic [Stages-1:0][4:0] add_dst_stage;
+  logic [Stages-1:0][4:0] mul_dst_stage;
+  logic [Stages-1:0]      push_x_mul_stage;
+  logic [Stages-1:0]      push_y_mul_stage;
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (~stall),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  // Instruction register, straight from the program SRAM
+  always_ff @(posedge stage_clk) begin
+    ir <= prog_read_data;
+  end
+
+  // Decode in I
+  assign kind = ir[63:61];
+  assign compute = valid_i & (kind == 3'd0);
+  assign loop0_load = valid_i & (kind == 3'd1);
+  assign loop1_load = valid_i & (kind == 3'd2);
+  assign jump = valid_i & (kind == 3'd3);
+  assign halt_instruction = valid_i & (kind == 3'd4);
+  assign seq_address = ir[24:16];
+  assign seq_count = ir[15:0];
+  assign operand_code[0] = ir[53:49];
+  assign operand_code[1] = ir[48:44];
+  assign operand_code[2] = ir[37:33];
+  assign operand_code[3] = ir[32:28];
+  assign dmem_op[0] = ir[21:20];
+  assign dmem_op[1] = ir[19:18];
+  assign dmem_step[0] = ir[17];
+  assign dmem_step[1] = ir[16];
+  assign dmem_offset[0] = ir[15:10];
+  assign dmem_offset[1] = ir[9:4];
+
+  // Stall
+  assign stall = (compute & ir[27] & x_empty)
+               | (compute & ir[26] & y_empty)
+               | (push_x_stage[Stages-1] & x_no_credit)
+               | (push_y_stage[Stages-1] & y_no_credit)
+               | sram_write;
+
+  assign issue = compute & ~stall;
+  assign pop_x = issue & ir[27];
+  assign pop_y = issue & ir[26];
+
+  // Control bits from E1 to W
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_stage <= '0;
+      add_stage <= '0;
+      mul_stage <= '0;
+      push_x_stage <= '0;
+      push_y_stage <= '0;
+    end else if (start) begin
+      valid_stage <= '0;
+      add_stage <= '0;
+      mul_stage <= '0;
+      push_x_stage <= '0;
+      push_y_stage <= '0;
+    end else if (!stall) begin
+      valid_stage <= {valid_stage[Stages-2:0], issue};
+      add_stage <= {add_stage[Stages-2:0], issue & ir[60]};
+      mul_stage <= {mul_stage[Stages-2:0], issue & ir[43]};
+      push_x_stage <= {push_x_stage[Stages-2:0], issue & ir[25]};
+      push_y_stage <= {push_y_stage[Stages-2:0], issue & ir[23]};
+    end
+  end
+
+  // Destination and result selects from E1 to W
+  always_ff @(posedge stage_clk) begin
+    add_subtract <= ir[59];
+    add_dst_stage <= {add_dst_stage[Stages-2:0], ir[58:54]};
+    mul_dst_stage <= {mul_dst_stage[Stages-2:0], ir[42:38]};
+    push_x_mul_stage <= {push_x_mul_stage[Stages-2:0], ir[24]};
+    push_y_mul_stage <= {push_y_mul_stage[Stages-2:0], ir[22]};
+  end
+
+  // Write back in W
+  assign add_write = add_stage[Stages-1];
+  assign add_dst = add_dst_stage[Stages-1];
+  assign mul_write = mul_stage[Stages-1];
+  assign mul_dst = mul_dst_stage[Stages-1];
+  assign push_x = push_x_stage[Stages-1] & ~stall;
+  assign push_x_mul = push_x_mul_stage[Stages-1];
+  assign push_y = push_y_stage[Stages-1] & ~stall;
+  assign push_y_mul = push_y_mul_stage[Stages-1];
+
+  // Pipeline occupancy after this edge
+  assign busy_next = stall ? (|valid_stage) : (issue | (|valid_stage[Stages-2:0]));
+
+  // Issue pulses for the counters
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      add_issued <= 1'b0;
+      mul_issued <= 1'b0;
+    end else if (start) begin
+      add_issued <= 1'b0;
+      mul_issued <= 1'b0;
+    end else begin
+      add_issued <= issue & ir[60];
+      mul_issued <= issue & ir[43];
+    end
+  end
+
+endmodule
