@@ -1,0 +1,54 @@
+# Lullaby-SPA build. Tool commands and the rules that run them are in tools/tools.mk.
+
+include tools/tools.mk
+
+.PHONY: test unit model-test fp-test pe-smoke top-smoke adc-check adc-gds
+.PHONY: bench bench-pe bench-top mutants ci-flow
+
+# CI suite, the README's test command
+test: unit bench ci-flow
+
+# Unit tests
+unit: model-test fp-test pe-smoke adc-check
+
+model-test:
+	$(PYTHON) tests/model/run.py
+	$(PYTHON) tests/fp/test_fp32.py
+
+fp-test:
+	$(MAKE) --no-print-directory sim SIM_FILES=tests/fp/fp_tb.f SIM_TOP=fp_tb
+
+pe-smoke:
+	$(MAKE) --no-print-directory sim SIM_FILES=tests/pe/smoke.f SIM_TOP=pe_smoke_tb
+
+top-smoke:
+	$(MAKE) --no-print-directory sim SIM_FILES=tests/top_smoke/top_smoke.f SIM_TOP=top_smoke_tb
+
+# ADC views
+adc-gds: build/adc/adc_4ch12.gds
+
+build/adc/adc_4ch12.gds: views/adc_4ch12/make_gds.py views/adc_4ch12/adc_4ch12.lef
+	@mkdir -p $(dir $@)
+	$(KLAYOUT_PYTHON) views/adc_4ch12/make_gds.py --lef views/adc_4ch12/adc_4ch12.lef $@
+
+adc-check: build/adc/adc_4ch12.gds
+	$(KLAYOUT_PYTHON) tests/adc/check_views.py --gds $<
+
+# Testbench, coverage and mutants under the sign-off command
+bench: bench-top bench-pe
+
+bench-top:
+	$(SIGNOFF) run signoff/lullaby_top.toml --only lock,design,bench
+
+bench-pe:
+	$(SIGNOFF) run signoff/lullaby_pe.toml --only lock,design,bench
+
+# Layout checks of CI: the PE through global placement, its equivalence, and the early sign-off of both levels
+ci-flow: pe-ci top-early-synth
+
+.PHONY: top-early-synth
+top-early-synth: $(lullaby_top_NETLIST)
+	$(SIGNOFF) run signoff/lullaby_top.toml --early $<
+
+# Python with the layout module, for the GDS scripts
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
