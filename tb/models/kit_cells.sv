@@ -18,3 +18,23 @@ module sg13g2_slgcp_1 (
   assign GCLK = CLK & enable_latch;
 
 endmodule
+
+module sg13g2_mux2_2 (
+  output wire X,
+  input  wire A0,
+  input  wire A1,
+  input  wire S
+);
+
+  assign X = S ? A1 : A0;
+
+endmodule
+
+module sg13g2_buf_4 (
+  output wire X,
+  input  wire A
+);
+
+  assign X = A;
+
+endmodule

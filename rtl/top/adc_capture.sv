@@ -1,0 +1,62 @@
+// ADC pins on adc_clk and the register slices that carry each group west
+module adc_capture (
+  input  logic        clk,
+  input  logic        adc_clk,
+  input  logic        rst_n,
+  input  logic [3:0]  adc_count,
+  input  logic        adc_enable,
+  output logic        adc_en,
+  input  logic [47:0] adc_dout,
+  output logic        group_valid,
+  output logic [47:0] group_data
+);
+
+  logic [47:0] captured;
+  logic        take;
+  logic        slice_valid;
+  logic [47:0] slice_data;
+
+  // Pin registers beside the macro
+  always_ff @(posedge adc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      adc_en <= 1'b0;
+      captured <= 48'd0;
+    end else begin
+      adc_en <= adc_enable;
+      captured <= adc_dout;
+    end
+  end
+
+  // East slice
+  // adc_clk rises as the divider steps from 7 to 8, so the captured group is
+  // taken at the end of the cycle with count 8, one core period after launch.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      take <= 1'b0;
+    else
+      take <= (adc_count == 4'd7);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slice_valid <= 1'b0;
+      slice_data <= 48'd0;
+    end else begin
+      slice_valid <= take;
+      if (take)
+        slice_data <= captured;
+    end
+  end
+
+  // West slice
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_valid <= 1'b0;
+      group_data <= 48'd0;
+    end else begin
+      group_valid <= slice_valid;
+      group_data <= slice_data;
+    end
+  end
+
+endmodule
