@@ -1,0 +1,103 @@
+{
+  "top": "lullaby_top",
+  "files": [
+    "rtl/lib/clock_gate.sv",
+    "rtl/lib/clock_mux.sv",
+    "rtl/lib/clock_buf.sv",
+    "rtl/lib/reset_sync.sv",
+    "rtl/lib/sram_1p_512x64.sv",
+    "rtl/lib/sram_1p_512x32.sv",
+    "rtl/lib/sram_2p_512x32.sv",
+    "rtl/pe/fp_add.sv",
+    "rtl/pe/fp_mul.sv",
+    "rtl/pe/pe_queue.sv",
+    "rtl/pe/pe_link_out.sv",
+    "rtl/pe/pe_regfile.sv",
+    "rtl/pe/pe_crossbar.sv",
+    "rtl/pe/pe_dmem.sv",
+    "rtl/pe/pe_sequencer.sv",
+    "rtl/pe/pe_issue.sv",
+    "rtl/pe/pe_cfg.sv",
+    "rtl/pe/lullaby_pe.sv",
+    "rtl/top/chain_checks.sv",
+    "rtl/top/axi_lite_slave.sv",
+    "rtl/top/axi_bridge.sv",
+    "rtl/top/top_regs.sv",
+    "rtl/top/clock_gen.sv",
+    "rtl/top/adc_capture.sv",
+    "rtl/top/adc_convert.sv",
+    "rtl/top/staging.sv",
+    "rtl/top/prog_broadcast.sv",
+    "rtl/top/result_out.sv",
+    "rtl/top/lullaby_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.5,
+      "target_ns": 8.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "lullaby_tb",
+    "files": [
+      "tb/lullaby_tb_pkg.sv",
+      "tb/lullaby_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=axi",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=overrun",
+      "+test=fp_special",
+      "+test=config_write",
+      "+test=restart",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/lullaby/system.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "adc_4ch12",
+    "lullaby_pe"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "constraints/lullaby_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_issue_fill_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
