@@ -1,0 +1,85 @@
+{
+  "top": "lullaby_pe",
+  "files": [
+    "rtl/lib/clock_gate.sv",
+    "rtl/lib/sram_1p_512x64.sv",
+    "rtl/lib/sram_1p_512x32.sv",
+    "rtl/pe/fp_add.sv",
+    "rtl/pe/fp_mul.sv",
+    "rtl/pe/pe_queue.sv",
+    "rtl/pe/pe_link_out.sv",
+    "rtl/pe/pe_regfile.sv",
+    "rtl/pe/pe_crossbar.sv",
+    "rtl/pe/pe_dmem.sv",
+    "rtl/pe/pe_sequencer.sv",
+    "rtl/pe/pe_issue.sv",
+    "rtl/pe/pe_cfg.sv",
+    "rtl/pe/lullaby_pe.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.5,
+      "target_ns": 8.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "lullaby_tb",
+    "files": [
+      "rtl/lib/clock_mux.sv",
+      "rtl/lib/clock_buf.sv",
+      "rtl/lib/reset_sync.sv",
+      "rtl/lib/sram_2p_512x32.sv",
+      "rtl/top/chain_checks.sv",
+      "rtl/top/axi_lite_slave.sv",
+      "rtl/top/axi_bridge.sv",
+      "rtl/top/top_regs.sv",
+      "rtl/top/clock_gen.sv",
+      "rtl/top/adc_capture.sv",
+      "rtl/top/adc_convert.sv",
+      "rtl/top/staging.sv",
+      "rtl/top/prog_broadcast.sv",
+      "rtl/top/result_out.sv",
+      "rtl/top/lullaby_top.sv",
+      "views/adc_4ch12/adc_4ch12_stim.sv",
+      "views/adc_4ch12/adc_4ch12.sv",
+      "tb/lullaby_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_pe0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/lullaby/system.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/pe/config.mk",
+    "sdc": [
+      "constraints/lullaby_pe.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "core_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
