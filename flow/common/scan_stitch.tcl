@@ -90,7 +90,7 @@ proc pin_tail {spec} {
     if {$net ne "NULL"} {
         $sink disconnect
         set rest [$net getITerms]
-        if {[llength $rest] == 1 && [string match *tie* [[[lindex $rest 0] getInst] getMaster] getName]]} {
+        if {[llength $rest] == 1 && [string match *tie* [[[[lindex $rest 0] getInst] getMaster] getName]]} {
             odb::dbInst_destroy [[lindex $rest 0] getInst]
             odb::dbNet_destroy $net
         }
