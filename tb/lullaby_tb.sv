@@ -36,6 +36,7 @@ module lullaby_tb;
   wire  [31:0] res_data;
   wire         res_valid;
   logic        res_ready = 1'b0;
+  logic        test_mode = 1'b0;
   wire         sensor_sync;
   wire         sensor_line;
   wire  [3:0]  scan_out;
@@ -69,7 +70,7 @@ module lullaby_tb;
     .sensor_line   (sensor_line),
     .adc_vin       (4'b0000),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (4'b0000),
     .scan_out      (scan_out)
   );
@@ -513,6 +514,7 @@ module lullaby_tb;
   // Result stream
   int          ready_mode = READY_ALWAYS;
   int          ready_pct = 100;
+  int          ready_limit = -1;
   bit          results_open = 0;
   bit          use_alternate = 0;
   int          check_mode = CHECK_EXACT;
@@ -653,7 +655,7 @@ module lullaby_tb;
     end
 
     case (ready_mode)
-      READY_ALWAYS: res_ready = 1'b1;
+      READY_ALWAYS: res_ready = ready_limit < 0 || result_index < ready_limit;
       READY_RANDOM: res_ready = ($urandom % 100) < ready_pct;
       default:      res_ready = 1'b0;
     endcase
@@ -1180,6 +1182,15 @@ module lullaby_tb;
 
     wait_results(expect_count, 20000);
     check_final_count();
+
+    // ADC_EN low: the ADC gives code 0, which must arrive as +0.0
+    write_expect(REG_CTRL, 32'h0);
+    wait_quiet(100);
+    close_results();
+    write_expect(REG_CMD, CMD_START);
+    restart_results(1);
+    write_expect(REG_CTRL, CTRL_STREAM_EN);
+    wait_results(alternate_count, 8000);
   endtask
 
   // res_ready low long enough for staging to overrun, then recovery
@@ -1345,6 +1356,134 @@ module lullaby_tb;
     end
   endtask
 
+  // Every register through both units, random operands and PE_WRAP in every
+  // PE, with res_ready stalls, writes to the running PEs and restarts
+  task automatic test_datapath();
+    logic [31:0] status;
+    logic [31:0] cycles;
+    int          start_id;
+    int          halt_id;
+
+    load_case("datapath");
+    max_cycles = 100000;
+    ready_mode = READY_RANDOM;
+    ready_pct = 40;
+    power_up();
+    run_setup(0);
+    start_stream();
+    wait_results(expect_count / 3, 20000);
+
+    // START while running: no word or credit of the first run may survive
+    write_expect(REG_CMD, CMD_START);
+    restart_results(0);
+    wait_results(expect_count / 4, 20000);
+    run_setup(1);
+
+    // PE 3's last push waits in W for a credit, with HALT issued behind it
+    ready_mode = READY_ALWAYS;
+    ready_limit = expect_count - 9;
+    wait_results(ready_limit, 30000);
+    wait_cycles(100);
+    read_value(REG_STATUS, status);
+    if (status[3:0] !== 4'h8)
+      error($sformatf("STATUS %08h with PE 3's last word waiting, expected PE 3 alone running", status));
+    read_expect(pe_address(3, PE_STATUS), 32'h1);
+    ready_limit = -1;
+    check_datapath_end();
+
+    // START from HALT, where the squashed LOOP0 stays in the instruction register
+    write_expect(REG_CMD, CMD_START);
+    restart_results(0);
+    ready_mode = READY_RANDOM;
+    wait_results(expect_count, 30000);
+    ready_mode = READY_ALWAYS;
+    check_datapath_end();
+    stop_stream();
+    close_results();
+
+    // A PE waiting on an empty queue with an empty pipeline runs from the
+    // cycle after START to the cycle of HALT, which take the same path.
+    run_setup(2);
+    start_id = post_write(REG_CMD, CMD_START);
+    wait_cycles(60);
+    halt_id = post_write(REG_CMD, CMD_HALT);
+    wait_axi_idle();
+    for (int k = 0; k < 4; k++) begin
+      read_value(pe_address(k, PE_CYCLES), cycles);
+      if (cycles != accept_cycle[halt_id] - accept_cycle[start_id])
+        error($sformatf("PE %0d PE_CYCLES %0d from START to HALT %0d cycles apart", k, cycles,
+                        accept_cycle[halt_id] - accept_cycle[start_id]));
+    end
+
+    run_setup(3);
+    write_expect(REG_CMD, CMD_START);
+    wait_cycles(20);
+    check_test_mode();
+  endtask
+
+  task automatic check_datapath_end();
+    logic [31:0] status;
+
+    wait_results(expect_count, 4000);
+    wait_quiet(200);
+    read_value(REG_STATUS, status);
+    if (status[3:0] !== 4'h0)
+      error($sformatf("STATUS %08h after every PE reached HALT", status));
+    check_counters_from_model();
+    if (extra_results != 0)
+      error($sformatf("%0d results after the program halted", extra_results));
+  endtask
+
+  // In test mode axi_aclk is clk through the bypass mux. We raise test_mode in
+  // a high phase of clk with axi_aclk low, because the clock gate also passes
+  // clk with its test pin set, but only from the next low phase on.
+  task automatic check_test_mode();
+    clock_check = 0;
+    do
+      @(core_tick);
+    while (axi_phase);
+    test_mode = 1'b1;
+    #(period_ns / 8.0);
+    if (axi_aclk !== 1'b1)
+      error("axi_aclk low in the first high phase of clk with test_mode set");
+    for (int i = 0; i < 8; i++) begin
+      @(core_tick);
+      if (axi_aclk !== 1'b1)
+        error("axi_aclk low while clk is high in test mode");
+      #(period_ns / 2.0);
+      if (axi_aclk !== 1'b0)
+        error("axi_aclk high while clk is low in test mode");
+    end
+
+    // The synchronizer passes rst_n straight through in test mode, so this
+    // pulse resets the core between two edges while every PE issues. The
+    // counters must still read 0 with no start since.
+    @(core_tick);
+    rst_n = 1'b0;
+    #(period_ns / 8.0);
+    rst_n = 1'b1;
+    wait_cycles(4);
+    test_mode = 1'b0;
+
+    // An AXI reset alone clears what the clock switch did to the AXI side.
+    axi_aresetn = 1'b0;
+    axi_forget_all();
+    wait_cycles(12);
+    wait_axi_drive();
+    axi_aresetn = 1'b1;
+    wait_cycles(12);
+    last_aclk_rise = 0;
+    clock_check = 1;
+
+    for (int k = 0; k < 4; k++) begin
+      read_expect(pe_address(k, PE_STATUS), 32'h0);
+      read_expect(pe_address(k, PE_CYCLES), 32'h0);
+      read_expect(pe_address(k, PE_ADDS), 32'h0);
+      read_expect(pe_address(k, PE_MULS), 32'h0);
+    end
+    read_expect(REG_LINE_LEN, 32'd512);
+  endtask
+
   // Random res_ready stalls on the line-history program
   task automatic test_stalls();
     load_case("stalls");
@@ -1377,6 +1516,7 @@ module lullaby_tb;
       "fp_special":   test_fp_special();
       "config_write": test_config_write();
       "restart":      test_restart();
+      "datapath":     test_datapath();
       "stalls":       test_stalls();
       default:        error($sformatf("unknown test %s", test_name));
     endcase

@@ -53,10 +53,11 @@ PE_COUNT = 4
 
 
 class Case:
-    def __init__(self, name, line_length, lines, seed):
+    def __init__(self, name, line_length, lines, seed, rf_depth=isa.RF_DEPTH):
         self.name = name
         self.line_length = line_length
         self.lines = lines
+        self.rf_depth = rf_depth
         self.random = random.Random(seed)
         self.segments = [[]]
         self.params = [0] * PARAM_COUNT
@@ -75,16 +76,36 @@ class Case:
     def new_segment(self):
         self.segments.append([])
 
-    def program(self, text, pe=None, base=0, patches=None):
-        words = asm.assemble(text)
-        for index, fields in (patches or {}).items():
-            words[index] = isa.encode(dataclasses.replace(isa.decode(words[index]), **fields))
-            text += f"# word {index} then gets {fields}\n"
+    def assemble(self, text, pe=None, base=0, patches=None):
+        words = asm.assemble(text, self.rf_depth)
+        for index, change in (patches or {}).items():
+            if isinstance(change, dict):
+                words[index] = isa.encode(dataclasses.replace(isa.decode(words[index]), **change))
+            else:
+                words[index] = isa.encode(change)
+            text += f"# word {index} then gets {change}\n"
         self.listing.append((pe, base, text))
+        return words
+
+    def program(self, text, pe=None, base=0, patches=None):
+        words = self.assemble(text, pe, base, patches)
         for offset, word in enumerate(words):
             address = 2 * (base + offset)
             self.write(pe_address(pe, PE_PROGRAM + address + 1), word >> 32)
             self.write(pe_address(pe, PE_PROGRAM + address), word & 0xFFFFFFFF)
+        return words
+
+    def programs(self, texts, patches):
+        """One program a PE, written word by word across the PEs: the upper
+        halves of word n for every PE, then the lower halves, so that every
+        holding register is written while the other PEs take other words."""
+        words = [self.assemble(text, pe, 0, patches[pe]) for pe, text in enumerate(texts)]
+        for offset in range(max(len(program) for program in words)):
+            for upper in (1, 0):
+                for pe, program in enumerate(words):
+                    if offset < len(program):
+                        data = program[offset] >> 32 if upper else program[offset] & 0xFFFFFFFF
+                        self.write(pe_address(pe, PE_PROGRAM + 2 * offset + upper), data)
         return words
 
     def dmem(self, pe, sram, words, base=0):
@@ -109,7 +130,7 @@ class Case:
         self.codes = [self.random.randint(low, high) for _ in range(count)]
 
     def run_model(self, segment=0, dropped=()):
-        model = System()
+        model = System(self.rf_depth)
         self.replay(model, segment)
         model.write(CTRL, ADC_EN | system.STREAM_EN)
         model.start()
@@ -230,6 +251,13 @@ def case_simple(name, line_length, lines, seed):
     case.random_codes()
     _, result = case.run_model()
     case.expect = known(result.res_data, name)
+
+    # two lines with ADC_EN low, where every code is 0 and every pixel +0.0
+    model = System()
+    case.replay(model)
+    model.write(CTRL, system.STREAM_EN)
+    model.start()
+    case.alternate = known(model.stream([0] * 2 * line_length).res_data, name)
     return case
 
 
@@ -450,6 +478,177 @@ def case_workload(name, line_length, lines, seed, wrap):
     return case
 
 
+# Register and operand sweep. Each pass writes all 24 registers four times,
+# with the adder on the even and on the odd rows, in rising and in falling
+# order, from random operand pairs read through PE_WRAP. It pushes every
+# product and reads every register back into a pushed result. The read-back
+# words read both data SRAMs too, so that no two writes take the same pair
+# and a register written twice shows which write came last. PE k first
+# forwards what PE 0 to k-1 pushed. The model's default register file is
+# smaller than the one the PE is built with, so this case names the PE's depth.
+RTL_RF_DEPTH = 24
+DATAPATH_PUSHES = 96
+DATAPATH_PASSES = 5
+DATAPATH_WRAPS = (200, 150, 130, 170)
+DATAPATH_SPARE_DMEM = 256
+DATAPATH_SPARE_PROGRAM = 420
+
+# The program starts with a jump over the words that end it. After its HALT
+# the instruction register keeps the squashed LOOP0 at word 5, whose end is
+# the main loop, and after body_end only bubbles follow the last push.
+DATAPATH_HEAD = """\
+    jump main
+    nop
+    nop
+finish:
+    halt
+    nop
+    loop0 end=main_loop count=0
+main:
+    d0 read inc ; d1 read inc
+    d0 read inc ; d1 read inc
+main_loop:
+"""
+
+# Pops in its first word, so that a PE waits with nothing in its pipeline
+STARVE = """\
+    add -, x, 0.0 ; pop x ; push x add
+"""
+
+# Adds and multiplies in every slot with no pop, so that no PE stalls. Only PE 3
+# pushes, on Y, which the top drops at full rate.
+SPIN = """\
+    loop0 end=spin_end count=0
+    add r0, 1.0, 0.5 ; mul r1, -1.0, 0.5
+    add r2, 0.5, 0.5 ; mul r3, 1.0, 1.0
+spin_end:
+    add r4, 1.0, 1.0 ; mul r5, 0.5, -1.0
+"""
+SPIN_PUSH = {index: {"push_y": True, "push_y_mul": True} for index in (1, 2, 3)}
+
+
+def datapath_program(forwarded, passes):
+    half = RTL_RF_DEPTH // 2
+    lines = [
+        f"    loop0 end=body_end count={passes}",
+        "    add -, x, 0.0 ; mul -, y, 1.0 ; pop x, y ; push x add ; push y mul",
+    ]
+    lines += ["    add -, x, 0.0 ; pop x ; push x add"] * (forwarded - 1)
+    for falling in (False, True):
+        for adder_row in (0, 1):
+            order = list(range(half))
+            if falling:
+                order.reverse()
+            for pair in order:
+                by_adder = 2 * pair + adder_row
+                by_multiplier = 2 * pair + 1 - adder_row
+                lines.append(f"    add r{by_adder}, d0, d1 ; mul r{by_multiplier}, d0, d1 ; push x mul ; "
+                             "d0 read inc ; d1 read inc")
+            for pair in order:
+                by_adder = 2 * pair + adder_row
+                by_multiplier = 2 * pair + 1 - adder_row
+                if pair % 2:
+                    lines.append(f"    mul -, r{by_adder}, r{by_multiplier} ; push x mul ; "
+                                 "d0 read inc ; d1 read inc")
+                else:
+                    lines.append(f"    sub -, r{by_adder}, r{by_multiplier} ; push x add ; "
+                                 "d0 read inc ; d1 read inc")
+    lines.insert(len(lines) - 1, "body_end:")
+    lines += ["    jump finish", "    nop", "    nop"]
+    return DATAPATH_HEAD + "\n".join(lines) + "\n"
+
+
+def datapath_operand(rng, near=None):
+    if near is None:
+        exponent = rng.randrange(107, 148)
+    else:
+        exponent = near + rng.choice([0, 0, 1, -1, 2, -3, 9, -14])
+    return (rng.getrandbits(1) << 31) | (exponent << 23) | rng.getrandbits(23)
+
+
+def near_tie_pair(rng):
+    """Operands whose exact product lies just above or below a rounding tie.
+
+    The dropped bits of the product differ from the tie by less than 2^6 to
+    2^16, so a lost or extra partial product bit of that weight moves the
+    rounded result, where with random operands it would almost always round
+    away. The second significand is solved modulo 2^23 or 2^24 from an odd
+    first one, for a product of 47 and of 48 bits."""
+    while True:
+        first = (1 << 23) | rng.getrandbits(23) | 1
+        distance = rng.randrange(1, 1 << rng.randrange(6, 17))
+        for drop in (23, 24):
+            half = 1 << (drop - 1)
+            target = (half + distance if rng.getrandbits(1) else half - distance) % (1 << drop)
+            second = target * pow(first, -1, 1 << drop) % (1 << drop)
+            if drop == 23:
+                second |= 1 << 23
+            if second >> 23 != 1 or (first * second).bit_length() != 24 + drop:
+                continue
+            a = datapath_operand(rng) & ~0x7FFFFF | (first & 0x7FFFFF)
+            b = datapath_operand(rng, (a >> 23) & 0xFF) & ~0x7FFFFF | (second & 0x7FFFFF)
+            return (b, a) if rng.getrandbits(1) else (a, b)
+
+
+def case_datapath():
+    case = Case("datapath", 32, 2, 17, rf_depth=RTL_RF_DEPTH)
+    texts = [datapath_program(1 + DATAPATH_PUSHES * pe, DATAPATH_PASSES) for pe in range(PE_COUNT)]
+    # the jump's delay slots at the end do nothing and issue nothing
+    patches = []
+    for text in texts:
+        length = len(asm.assemble(text, RTL_RF_DEPTH))
+        patches.append({length - 2: isa.Nop(), length - 1: isa.Nop()})
+    case.programs(texts, patches)
+    for pe in range(PE_COUNT):
+        pairs = []
+        for index in range(DATAPATH_WRAPS[pe]):
+            if index % 4:
+                pairs.append(near_tie_pair(case.random))
+            else:
+                a = datapath_operand(case.random)
+                pairs.append((a, datapath_operand(case.random, (a >> 23) & 0xFF)))
+        case.dmem(pe, 0, [a for a, _ in pairs])
+        case.dmem(pe, 1, [b for _, b in pairs])
+        case.write(pe_address(pe, PE_WRAP), DATAPATH_WRAPS[pe])
+    case.calibration([fp32.from_float(case.random.uniform(-8.0, 8.0)) for _ in range(case.line_length)])
+    case.write(LINE_LEN, case.line_length)
+    case.random_codes(0, 4095)
+    _, result = case.run_model()
+    case.expect = known(result.res_data, case.name)
+    if any(pe.stop != "halt" for pe in result.pe_results):
+        raise RuntimeError("datapath: a PE did not reach HALT")
+    reads = 2 + DATAPATH_PASSES * 4 * RTL_RF_DEPTH
+    if reads <= max(DATAPATH_WRAPS):
+        raise RuntimeError("datapath: the pointers never wrap")
+    for pe in range(PE_COUNT):
+        case.params[P_ADDS + pe] = result.adds[pe]
+        case.params[P_MULS + pe] = result.muls[pe]
+
+    # writes to words that no PE reads, made while the PEs run
+    case.new_segment()
+    for pe in list(range(PE_COUNT)) + [None]:
+        case.dmem(pe, case.random.randrange(2), [case.random.getrandbits(32)],
+                  DATAPATH_SPARE_DMEM + case.random.randrange(0, 256))
+        address = 2 * (DATAPATH_SPARE_PROGRAM + case.random.randrange(0, 90))
+        case.write(pe_address(pe, PE_PROGRAM + address + 1), case.random.getrandbits(32))
+        case.write(pe_address(pe, PE_PROGRAM + address), case.random.getrandbits(32))
+    check = System(RTL_RF_DEPTH)
+    case.replay(check, 0)
+    case.replay(check, 1)
+    check.write(CTRL, ADC_EN | system.STREAM_EN)
+    check.start()
+    if check.stream(case.codes).res_data != case.expect:
+        raise RuntimeError("datapath: the background writes change the results")
+
+    # PEs that wait on an empty queue, then PEs that issue in every cycle
+    case.new_segment()
+    case.program(STARVE)
+    case.new_segment()
+    for pe in range(PE_COUNT):
+        case.program(SPIN, pe=pe, patches=SPIN_PUSH if pe == PE_COUNT - 1 else None)
+    return case
+
+
 BUILDERS = {
     "workload": lambda: case_workload("workload", 512, 6, 1, 512),
     # a history of two short lines, so that the pointers wrap at PE_WRAP
@@ -460,6 +659,7 @@ BUILDERS = {
     "config": case_config,
     "restart": case_restart,
     "fp_special": case_fp_special,
+    "datapath": case_datapath,
 }
 
 

@@ -73,6 +73,16 @@ module chain_checks (
     end
   end
 
+  // Between a core reset and the next start no PE runs, so no PE may send
+  logic idle_since_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      idle_since_reset <= 1'b1;
+    else if (|start_at_pe)
+      idle_since_reset <= 1'b0;
+  end
+
   // Words taken at the result port
   logic signed [5:0] res_held;
 
@@ -116,6 +126,9 @@ module chain_checks (
     y_no_send_without_credit: assert property (@(posedge clk) disable iff (!rst_n)
       settling || y_count[b] != 8 || !y_valid[b]);
   end
+
+  pe_quiet_after_reset: assert property (@(posedge clk) disable iff (!rst_n)
+    !idle_since_reset || (x_valid[4:1] == 4'h0 && y_valid[4:1] == 4'h0));
 
   // Result port
   res_from_chain: assert property (@(posedge clk) disable iff (!rst_n)

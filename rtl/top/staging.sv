@@ -230,6 +230,13 @@ module staging (
     end
   end
 
+  // Staging 1 never writes a word in the cycle that the Y feeder reads it
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(host_write_now && send && (y_index[8:0] == host_pending_addr)));
+    end
+  end
+
   assign host_done = host_read_second | host_write_first;
   assign host_rdata = stage1_word;
 
