@@ -36,6 +36,7 @@
       "rtl/lib/clock_buf.sv",
       "rtl/lib/reset_sync.sv",
       "rtl/lib/sram_2p_512x32.sv",
+      "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v",
       "rtl/top/chain_checks.sv",
       "rtl/top/axi_lite_slave.sv",
       "rtl/top/axi_bridge.sv",
@@ -49,6 +50,7 @@
       "rtl/top/lullaby_top.sv",
       "views/adc_4ch12/adc_4ch12_stim.sv",
       "views/adc_4ch12/adc_4ch12.sv",
+      "tb/lullaby_tb_pkg.sv",
       "tb/lullaby_tb.sv"
     ],
     "inc": [],
@@ -58,7 +60,17 @@
     "seconds": 40,
     "instance": "dut.u_pe0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=axi",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=overrun",
+      "+test=fp_special",
+      "+test=config_write",
+      "+test=restart",
+      "+test=datapath",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -104,4 +104,125 @@ then about 908 um high.
 At detailed placement, before the clock tree, the design fills 51.8% of the
 core, so scan, port buffers, tie cells and the first repair have taken 20%
 over the synthesized area. Each further 1% of cell area moves the final
-utilization by about 0.3 points.
+utilization by about 0.3 points. The routed PE, with its clock tree and hold
+buffers, holds 339,659 um2 of cells and fills 53.0% of the core.
+
+Clock tree
+----------
+
+The PE's clock reaches 2,905 registers, 48 clock gates and the clock pins of
+the three SRAMs. Only 462 registers hang on ``clk`` directly. The rest sit
+behind the gates: one for each register-file row and each queue entry, one
+each for the adder and the multiplier, and the stage gates of the sequencer,
+issue, crossbar, data SRAM addressing and the two output links. The tree is
+planned as follows.
+
+* Every net of the tree drives at most 8 pins. The kit's Liberty sets a fanout
+  limit of 8, and sign-off holds clock nets to it as well.
+* The tree has no skew on purpose. The branches behind the gates are balanced
+  against the ungated registers, and the repairs after the tree leave it as it
+  is. Sign-off holds the registers on port paths within 2% of the period or
+  300 ps of the mean arrival at every corner.
+* The SRAMs are clocked 0.25 ns ahead of the registers that take their read
+  data (see below).
+* ``scan_en`` is a data net with about 2,950 loads. The repairs buffer it into
+  a tree of the same fanout limit, 14 levels deep, and the layout constraints
+  leave it free so that it is timed in the flow.
+* Once the tree is built, the constraints are read again with
+  ``clock_tree_built`` set, so that the port budgets count from the new mean
+  arrival, and only then is timing repaired.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+The SRAM read paths are the longest in the PE. At the slow corner the access
+takes 6.8 ns with the 5% late derate, the capturing flop needs 0.33 ns of
+setup and the uncertainty is 0.25 ns, so with equal clock arrivals only
+1.1 ns of the 8.5 ns period is left. The paths into the SRAMs (address, write
+data and enables) had 2.7 ns or more to spare at placement. Clocking each SRAM
+0.25 ns early moves that much from its input side to its read side, and it
+also eases hold at the SRAM inputs.
+
+The tree builder would put the SRAMs on a macro tree of their own, so their
+clock pins are taken off ``clk`` before the tree is built. Afterwards each SRAM
+gets a buffer of its own, fed from the tree net whose slow-corner arrival puts
+the pin 0.25 ns ahead of the mean of its read registers. The buffer is placed
+beside the tree cell that drives that net, so the tree gains only a few
+microns of wire and the buffer drives the long wire to the SRAM. Only nets
+between the clock port and the gates are candidates, because an SRAM must see
+every edge: a configuration write can take it in a cycle in which the PE is
+stalled. The choice is made twice, the second time with the buffer's own delay
+and wire as measured. Tree nets lie about one cell delay apart, and a near tap
+is preferred to an exact one, so the leads come out between 0.29 and 0.36 ns.
+
+Result
+~~~~~~
+
+Latencies are taken midway between early and late arrival, from the placed
+tree (``make pe-clock-report``).
+
+.. list-table:: Clock tree after placement
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+   * - Register latency, min / mean / max (ns)
+     - 1.860 / 1.903 / 1.931
+     - 0.801 / 0.826 / 0.850
+   * - Spread over all registers (ns)
+     - 0.071
+     - 0.048
+   * - Port registers, farthest from the mean (ns)
+     - 0.043
+     - 0.023
+   * - Branch means, 48 gated branches (ns)
+     - 1.872 to 1.925
+     - 0.809 to 0.843
+   * - Lead of ``u_prog`` / ``u_dmem0`` / ``u_dmem1`` (ns)
+     - 0.29 / 0.36 / 0.35
+     - 0.12 / 0.15 / 0.14
+
+The tree has 812 cells and 17 to 21 levels. Its latency of about 1.9 ns at the
+slow corner is what the top must match at the registers that face the PE's
+ports.
+
+Routing and hand-off
+--------------------
+
+Signals are routed on Metal2 to Metal5, and the supply pins are the TopMetal1
+stripes. The floorplan takes 65% of Metal2's and 50% of Metal3's capacity away
+for global routing, which left three gcell edges over capacity in the middle
+of the band. At global route the PE therefore takes 60% and 45%, and
+routes with no overflow. Antennas are repaired after global and after detailed
+routing, and the gaps in the rows are closed with plain fill cells, because
+the kit's decap cells break rule M1.b next to routed wires.
+
+The last repairs run as an ECO on a copy of the routed database
+(``flow/pe/eco.tcl``). It extracts the wires, scales their capacitance by 1.12
+for the slow corner and 0.88 for the fast one as sign-off does, repairs slew
+and capacitance with 10% in hand, setup with 50 ps and hold with 30 ps, and
+routes again every net whose cells changed. Its DEF, GDS and netlist are the
+PE's hand-off (``make pe-layout``).
+
+The views for the top (``make pe-views``) come from that database: one SPEF
+for each corner, scaled as above, an abstract LEF, and one Liberty view for
+each corner, each written in a session with that corner alone and from the
+constraints without their driving cells.
+
+.. list-table:: Hand-off files
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``build/pe/lullaby_pe.gds``, ``lullaby_pe.def``
+     - Routed and filled layout, the one that sign-off checks
+   * - ``build/pe/lullaby_pe.final.v``
+     - Netlist of that layout, fill cells left out
+   * - ``build/pe/views/lullaby_pe.lef``
+     - Abstract with pins, obstructions and antenna values
+   * - ``build/pe/views/lullaby_pe_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Timing views, clock tree included
+   * - ``build/pe/views/lullaby_pe_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - Parasitics for flat timing, read with ``read_spef -path`` for each
+       PE instance

@@ -3,8 +3,8 @@ design = "designs/lullaby_pe.json"
 
 [files]
 synth = "build/pe/synth/lullaby_pe.v"
-def = "build/pe/lullaby_pe.6_final.def"
-gds = "build/pe/flow/results/ihp-sg13g2/lullaby_pe/base/6_final.gds"
+def = "build/pe/lullaby_pe.def"
+gds = "build/pe/lullaby_pe.gds"
 
 [[mode]]
 name = "func"
@@ -19,6 +19,10 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# The PE is tested where it stands, in the top's bench, which also holds the staging SRAMs.
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 # Port budgets, derived in doc/pe_budgets.rst: every port is registered on both sides of a channel of at
 # most 30 um, and each side gets 3.75 ns of the 8.5 ns period.

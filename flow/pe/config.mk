@@ -44,9 +44,30 @@ export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
 
 # Clock tree
-# Port budgets count from the tree's mean arrival, so the constraints are read again once it is built.
+# Leaves drive at most 8 pins, the kit's fanout limit. The three SRAMs are taken off the clock while the
+# tree is built and hung back on it 0.25 ns ahead of their read registers, which the 6.4 to 6.6 ns read
+# paths need more than anything else. Port budgets count from the tree's mean arrival, so the constraints
+# are read again once it is built. The tree builder's own setting for skew (none on purpose) is in tools/.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 160
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
+export SRAM_CLOCK_LEAD = 0.25
+export PRE_CTS_TCL = $(FLOW_PE)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_PE)/post_cts.tcl
 export FLOW_CONSTRAINTS = $(FLOW_PE)/flow.sdc
+
+# Routing
+# Signals stay at Metal5 and below. The router repairs antennas after global and after detailed routing.
+export MIN_ROUTING_LAYER = Metal2
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_PE)/pre_grt.tcl
+
+# Finishing
+# Plain fill cells only, because the kit's decap cells break rule M1.b beside routed wires.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# ECO on the routed database
+# Margins of the last repairs, which are timed on extracted wires: 50 ps of setup, 30 ps of hold and 10% of
+# every slew and capacitance limit.
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.03
+export ECO_SLEW_MARGIN = 10

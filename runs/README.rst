@@ -1,0 +1,145 @@
+Runs
+====
+
+Each row is a run that decided something, with its record beside it. Timing
+is at the slow corner for setup and the worse corner for hold, from the flow's
+own reports unless sign-off is named. Area is the cells and macros of the
+level, with the share of its core in brackets. Commit is the commit that the
+run was built on, and a plus marks flow changes not yet committed, which the
+record describes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (mm2)
+     - Date
+     - Commit
+     - Record
+   * - top_stock_tree
+     - lullaby_top
+     - clock tree, PE views of the placed PE
+     - +0.858
+     - 0
+     - -0.964
+     - 
+     - 
+     - 5.224 (76%)
+     - 2026-12-21
+     - 08e2b36+
+     - :doc:`top_clock_tree`
+   * - top_placed_views
+     - lullaby_top
+     - routed and filled, PE views of the placed PE
+     - +0.87
+     - 0
+     - +0.085
+     - 0
+     - 0 (router)
+     - 5.232 (76%)
+     - 2026-12-21
+     - 08e2b36+
+     - :doc:`top_clock_tree`
+   * - pe-01
+     - lullaby_pe
+     - clock tree, SRAMs on it, skew bound 0.15 ns
+     - +1.126
+     - 0
+     - +0.101
+     - not routed
+     - not run
+     - 0.646 (52.8%)
+     - 2026-12-21
+     - 08e2b36+
+     - :doc:`pe-01`
+   * - pe-02
+     - lullaby_pe
+     - clock tree, skew bounds 0.10 to 0.13 ns
+     - +0.971 to +1.010
+     - 0
+     - +0.100
+     - not routed
+     - not run
+     - 0.646 to 0.650 (53%)
+     - 2026-12-21
+     - 08e2b36+
+     - :doc:`pe-01`
+   * - pe-03
+     - lullaby_pe
+     - GDS in a scratch variant, SRAM clock lead
+     - +1.23
+     - 0
+     - +0.100
+     - 0
+     - 0 (router)
+     - 0.647 (52.8%)
+     - 2026-12-21
+     - 08e2b36+
+     - :doc:`pe-03`
+   * - pe-04
+     - lullaby_pe
+     - sign-off, FAIL: bench did not build
+     - +1.229 (sign-off)
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 0.650 (53.1%)
+     - 2026-12-21
+     - 08e2b36+
+     - :doc:`pe-04`
+   * - pe-05
+     - lullaby_pe
+     - clock tree, no skew on purpose
+     - +0.998 to +1.019
+     - 0
+     - +0.101
+     - not routed
+     - not run
+     - 0.646 (52.7%)
+     - 2026-12-21
+     - 08e2b36+
+     - :doc:`pe-05`
+   * - pe-06
+     - lullaby_pe
+     - global route, capacity trials
+     - +1.020 to +1.047
+     - 0
+     - +0.100
+     - 3, then 0
+     - not run
+     - 0.646 (52.8%)
+     - 2026-12-21
+     - 08e2b36+
+     - :doc:`pe-06`
+   * - pe-07
+     - lullaby_pe
+     - sign-off, FAIL: mutants 80%
+     - +1.089 (sign-off)
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 0.650 (53.1%)
+     - 2026-12-21
+     - 08e2b36+
+     - :doc:`pe-07`
+   * - pe-08
+     - lullaby_pe
+     - sign-off, PASS
+     - +1.045 (sign-off)
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 0.649 (53.0%)
+     - 2026-12-21
+     - 08e2b36+
+     - :doc:`pe-08`

@@ -1,0 +1,15 @@
+name,figure,value
+lullaby_pe,bench_issue_fill_pct,98.88
+lullaby_pe,bench_overrun_samples,0
+lullaby_pe,cell_area_um2,339659
+lullaby_pe,core_area_um2,1.22433e+06
+lullaby_pe,die_area_um2,1.24413e+06
+lullaby_pe,excepted_endpoints,0
+lullaby_pe,exceptions,5
+lullaby_pe,hold_slack_ns,0.096761
+lullaby_pe,period_ns,8.5
+lullaby_pe,power_mw,15.3219
+lullaby_pe,setup_slack_ns,1.04514
+lullaby_pe,synth_cells,16415
+lullaby_pe,timed_endpoints,12357
+lullaby_pe,wire_length_um,1.07238e+06
