@@ -52,3 +52,16 @@ top-early-synth: $(lullaby_top_NETLIST)
 
 # Python with the layout module, for the GDS scripts
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+# ---- Analog supply check ----
+# AVDD and AVSS apart from VDD and VSS in the top's GDS, and joined from their die pins to the ADC. The
+# GDS is no prerequisite, so that the check reads the layout that stands and rebuilds nothing.
+SUPPLY_GDS ?= build/top/lullaby_top.gds
+SUPPLY_THREADS ?= 4
+
+.PHONY: supply-check verify-flat
+supply-check:
+	$(KLAYOUT_PYTHON) scripts/check_supplies.py --gds $(SUPPLY_GDS) --threads $(SUPPLY_THREADS)
+
+# The project's own checks across both levels
+verify-flat: flat-timing clock-report supply-check
