@@ -38,10 +38,10 @@ adc-check: build/adc/adc_4ch12.gds
 bench: bench-top bench-pe
 
 bench-top:
-	$(SIGNOFF) run signoff/lullaby_top.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/lullaby_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 bench-pe:
-	$(SIGNOFF) run signoff/lullaby_pe.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/lullaby_pe.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 # Layout checks of CI: the PE through global placement, its equivalence, and the early sign-off of both levels
 ci-flow: pe-ci top-early-synth
