@@ -451,3 +451,9 @@ flat-inputs:
 flat-timing: flat-inputs
 	$(PYTHON) scripts/flat_timing.py --timer "$(FLAT_TIMER)" --jobs $(FLAT_THREADS) \
 	--levels $(VERIFY_FLAT)/levels --work $(VERIFY_FLAT)/flat
+
+# ---- Unit simulations ----
+# make sim SIM_FILES=LIST SIM_TOP=TOP runs one of the unit benches in four states.
+.PHONY: sim
+sim:
+	$(SIMULATE) $(SIM_FILES) $(SIM_TOP)
