@@ -9,7 +9,7 @@ include tools/tools.mk
 test: unit bench ci-flow
 
 # Unit tests
-unit: model-test fp-test pe-smoke adc-check
+unit: model-test fp-test pe-smoke top-smoke adc-check
 
 model-test:
 	$(PYTHON) tests/model/run.py
@@ -46,9 +46,12 @@ bench-pe:
 # Layout checks of CI: the PE through global placement, its equivalence, and the early sign-off of both levels
 ci-flow: pe-ci top-early-synth
 
+# The top binds the PE to its timing view, so the PE is laid out to its views first.
 .PHONY: top-early-synth
-top-early-synth: $(lullaby_top_NETLIST)
-	$(SIGNOFF) run signoff/lullaby_top.toml --early $<
+top-early-synth:
+	$(MAKE) --no-print-directory pe-views
+	$(MAKE) --no-print-directory $(lullaby_top_NETLIST)
+	$(SIGNOFF) run signoff/lullaby_top.toml --early $(lullaby_top_NETLIST)
 
 # Python with the layout module, for the GDS scripts
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
