@@ -24,7 +24,7 @@ named in the last column.
      - The top registers PE 3's ``yout_valid`` and returns it as
        ``yout_credit``. The result FIFO has eight entries, one a credit.
      - Bench runs ``workload`` (one broadcast program, several full lines)
-       and ``backpressure`` (``res_ready`` low for more than eight words).
+       and ``overrun`` (``res_ready`` low for more than eight words).
    * - DR-2
      - The reset synchronizers were on the scan chains, so shifting 0101
        cleared every core register in mid-shift.
@@ -56,8 +56,8 @@ named in the last column.
      - The writer runs only while ``STREAM_EN`` is set, starts at pixel 0
        and resets its pointers on every start. Dropped samples are replaced
        by zeros (R2-5), which keeps the pairing.
-     - Bench run ``backpressure`` against the reference model, which
-       applies the same rule.
+     - Bench run ``overrun`` against the reference model, which applies
+       the same rule.
    * - DR-6
      - A stall that froze the link registers let a neighbour take a word
        twice or get two credits for one pop.
@@ -65,7 +65,8 @@ named in the last column.
      - The stall holds F1 to W and the SRAM enables only. Link registers
        load ``push & ~stall`` and ``pop & ~stall`` every cycle.
      - Assertions at every PE boundary and inside the queues, with random
-       ``res_ready`` stalls and configuration writes to running PEs.
+       ``res_ready`` stalls (runs ``stalls``) and configuration writes to
+       running PEs (run ``config_write``).
    * - DR-7
      - Start on a bus with a slice at each tap reached PE 3 five or six
        cycles after the write, and could overtake the last program write.
@@ -97,8 +98,8 @@ named in the last column.
      - Each synchronizer asserts as well as releases on its own clock edge,
        so a domain clears at one edge. Only both resets low clear
        asynchronously.
-     - Bench run ``axi_reset`` with a program write in flight; timing of
-       the reset paths as recovery and removal.
+     - Bench run ``axi_reset`` with traffic in flight; the reset paths are
+       timed as recovery and removal at both corners.
    * - R2-2
      - Nothing at the ports marked the start of a line or the sample phase,
        so the sensor's pixel 137 could be stored as pixel 0.
@@ -126,9 +127,12 @@ named in the last column.
      - Pixels are stored while there is room. A pixel that finds the buffer
        full is counted and replaced by +0.0, and later pixels are dropped
        until the backlog of words and zeros has been sent.
-     - Bench run ``backpressure``.
+     - Bench run ``overrun``: 382 dropped samples equal ``OVERRUN`` and every
+       later word matches the model.
    * - R2-6
      - A calibration write could meet the Y feeder's read of the same word.
      - medium
      - The write waits one cycle, so the feeder reads the old word.
-     - Bench run ``calibration``.
+     - Assertion in ``staging`` that a write never meets a feeder read of
+       the same word; bench run ``config_write`` sweeps calibration writes
+       across the feeder's reads.

@@ -171,9 +171,19 @@ Throughput
 ~~~~~~~~~~
 
 With one pixel every four cycles a PE has eight issue slots per pixel (one
-add and one multiply a cycle). The sustained workload needs seven of them,
-87.5%, against the specification's 85%. The testbench measures the share from
-the PEs' counters and prints it as ``issue_fill_pct``.
+add and one multiply a cycle), and the specification asks that the sustained
+workload fill 85% of them. Our workload (``model/lullaby/workload.py``) spends
+four instructions on each pixel and issues an add and a multiply in every one
+of them, so it fills all eight slots in steady state. The testbench reads the
+PEs' counters over AXI while the last of six lines streams and prints the
+share as ``issue_fill_pct`` (98.88% in the simulator, the start-up included).
+
+Note that this program runs exactly at the ADC's rate and has no time to
+spare. A backlog that a stall leaves in staging SRAM 0 (a configuration write
+to a running PE, or ``res_ready`` held low) therefore stays until the next
+start, and one that fills the buffer keeps the writer dropping pixels. A
+program that spends fewer instructions on a pixel catches up after such a
+stall; the ``overrun`` run of the testbench uses one.
 
 Memories
 --------
