@@ -381,7 +381,7 @@ doc/images/lullaby_top.png: build/top/lullaby_top.def flow/common/picture.tcl
 	@mkdir -p $(dir $@) build/top/picture
 	PICTURE_LEFS="$(lullaby_top_LEF)" PICTURE_DEF=build/top/lullaby_top.def PICTURE_FILE=build/top/picture/lullaby_top.png \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl > build/top/picture/picture.log 2>&1
-	cp build/top/picture/lullaby_top.png $@
+	convert build/top/picture/lullaby_top.png -colors 32 png8:$@
 
 # The whole top from its sources to the sign-off run. The PE's own run must stand under build/signoff,
 # where the levels check looks for it.
@@ -393,7 +393,8 @@ top-clock-reports: build/top/reports/clock_cts.txt build/top/reports/clock_final
 top-check-routed: build/top/reports/floorplan_routed.txt
 top-picture: doc/images/lullaby_top.png
 top-signoff: top-layout top-clock-reports top-check-routed $(lullaby_top_NETLIST)
-	$(SIGNOFF) run signoff/lullaby_top.toml -j 6 --out $(TOP_SIGNOFF_OUT) $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/lullaby_top.toml -j 6 -D pe_views=$(PE_VIEWS) -D pe_gds=$(PE_GDS) --out $(TOP_SIGNOFF_OUT) \
+	$(SIGNOFF_ARGS)
 
 # ---- Reset and scan checks ----
 # Both scripts reach the simulator through SIMULATE. The scan flush takes its netlists from the saved
