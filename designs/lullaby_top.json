@@ -72,6 +72,7 @@
       "+test=fp_special",
       "+test=config_write",
       "+test=restart",
+      "+test=datapath",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2"
     ]

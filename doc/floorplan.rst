@@ -13,7 +13,7 @@ Outline
 -------
 
 The PE row sets the width, and the 2.2:1 aspect ratio then sets the height.
-The PE abstract is 929.76 x 1258.74 um.
+The PE abstract of the routed PE is 929.76 x 1338.12 um.
 
 .. list-table:: Width
    :header-rows: 1
@@ -39,19 +39,21 @@ The PE abstract is 929.76 x 1258.74 um.
      -
 
 The height is 3930 / 2.2 = 1786.4 um. The core starts three rows (11.34 um)
-above the south edge, so the PE row ends at 1270.08 um and the core top is at
-1776.60 um. That leaves a north strip of 506.5 um, of which the ADC and its
+above the south edge, so the PE row ends at 1349.46 um and the core top is at
+1776.60 um. That leaves a north strip of 427.1 um, of which the ADC and its
 keep-out need 320 um and the staging SRAMs 219.8 um plus their register band.
-Below the ADC keep-out there is 183 um for the capture registers and the
-result path, and below the staging SRAMs 283 um for their registers, the
-converter, the feeders and the configuration taps above each PE. The strip
-therefore has room to spare, and the PE may grow by up to about 140 um in
-height before the strip gets tight. Its width may grow by only 5 um before the
-east margin falls under 40 um, which the macro script treats as an error.
+Below the ADC keep-out there is 103.6 um for the capture registers, and below
+the staging SRAMs 204.1 um for their registers, the converter, the feeders and
+the configuration taps above each PE. The PE may grow by about 100 um more in
+height before the keep-out reaches the PE row, and by only 5 um in width before
+the east margin falls under 40 um. The macro script stops with an error in
+either case.
 
-The top's own logic after placement is 6,641 cells and 0.138 mm2, so the
-north strip is mostly empty. It exists for the ADC and the SRAMs, and to keep
-the top logic next to the pins and macros it serves.
+After routing the top's own logic is 7,905 cells (1,470 of them scan flops,
+671 antenna diodes, 471 hold buffers and 277 clock tree cells) and 0.15 mm2,
+so the north strip is mostly empty. It exists for the ADC and the SRAMs, and
+to keep the top logic next to the pins and macros it serves. The core holds
+the cells and macros at 80.1% and the rest of each row is fill.
 
 Macros
 ------
@@ -86,8 +88,8 @@ tracks, so the PE row also sits on the 0.42 um grid of the Metal3 tracks.
 
 The SRAMs sit against the top of the core with their pins facing south into
 the register band. The 240 um west of them is the AXI block. Rows stop 5 um
-beside and 10 um above and below every macro, which leaves room to reach the
-SRAM pins and the PEs' north pins.
+beside and 10 um above and below every macro (``MACRO_PLACE_HALO``), which
+leaves room to reach the SRAM pins and the PEs' north pins.
 
 Pins
 ----
@@ -138,14 +140,31 @@ built in three ways:
 
 The only supply wires in the keep-out are the TopMetal2 stripes that cross the
 west arm at the height of the ADC's own VDD and VSS pins. They are the ADC's
-supply connections and join it to the rest of the grid.
+supply connections and join it to the rest of the grid. The TopMetal1 stripes
+of the top's grid stop at the keep-out's obstruction, 0.95 um short of it.
+The routing obstructions stay in the database through detailed routing and the
+ECO, and are left out of the final DEF only.
 
-The floorplan check holds the placed design to these rules:
+``scripts/check_floorplan.py`` takes the keep-out from the ADC's place and
+holds both the placed and the routed DEF to these rules:
 
-* No cell overlaps either arm.
-* Every signal wire or via in either arm belongs to a net of ``u_adc``.
+* No cell overlaps either arm, once the cells are legalized (``--placed``).
+* Every signal wire or via in either arm belongs to a net of ``u_adc``. The
+  placed DEF has no wires, so this rule has something to judge on the routed
+  one only (``make top-check-routed``).
 * Every supply wire in either arm is a ``VDD`` or ``VSS`` wire on TopMetal2,
   in the west arm and within the ADC's own height.
+
+On the routed top all three hold, with 125,699 signal wire shapes read. A copy
+of that DEF with one cell moved into the south arm and one foreign Metal3 wire
+drawn across the west arm fails both rules.
+
+The same check holds the top to its outline and row: a die of 2.2 to 1 within
+0.1%, ``u_pe0`` to ``u_pe3`` in R0 on the core's bottom from west to east with
+channels of 0 to 30 um, the staging SRAMs in R0 against the core's north edge,
+the ADC in R0 in its north-east corner, the pin sides and spans of the table
+above, no signal wire or pin above TopMetal1, and four chains that end at
+``u_pe0/scan_in[k]`` on a flop that is no synchronizer's first stage.
 
 Power grid
 ----------
@@ -194,19 +213,38 @@ other's vias. A strap is at most 42 um long, about 0.06 Ohm, and with the cuts
 (2.2 Ohm each) drops 0.5 mV at 3 mA, 0.04% of 1.2 V. The flow's grid check
 finds both nets joined to their pins.
 
-Signals route on Metal2 to TopMetal1. TopMetal2 carries supplies only.
+The grid makes every TopMetal2 stripe a pin, and a drop analysis fed at all of
+them shows little. Sign-off's configuration therefore feeds each net where the
+package reaches it (``power.sources``): every ``VDD`` and ``VSS`` stripe at
+x = 6 um on the west edge and x = 3924 um on the east edge, the ``VDD`` stripe
+at y = 1481.34 um from the west alone, and ``AVDD`` and ``AVSS`` at their north
+pins. With the sustained workload's power (four PEs at 15.3 mW each from the
+PE's own run, 76 mW in all) the drop is 2.42 mV (0.20%) on ``VDD``, 2.43 mV
+(0.20%) on ``VSS``, 1.03 mV (0.09%) on ``AVDD`` and 1.07 mV (0.09%) on
+``AVSS``, against the top's 1%. The ADC's own current is what its views give,
+so the ``AVDD`` figure is an estimate until the mixed-signal team's views
+exist.
 
 Scan
 ----
 
 The layout swaps every top flop for its scan twin after the floorplan and
 stitches them by place after the first global placement. Chain k runs from
-``scan_in[k]`` through about 368 of the top's flops and ends at
+``scan_in[k]`` through 367 or 368 of the top's flops and ends at
 ``u_pe0/scan_in[k]``, and the RTL carries it on through PE 0 to PE 3 and out at
-``scan_out[k]``. A reset synchronizer's first stage (``*.stage_first*``) never
-ends a chain, because it would then drive PE 0's pin as well as its second
-stage. ``scan_en`` is left free in the flow's constraints, so that placement
-builds a buffer tree for it and the shift paths get hold repair.
+``scan_out[k]``. The top's flops are stitched from east to west
+(``SCAN_EAST_TO_WEST``), so that a chain crosses the die once from its
+``scan_in`` pin and then walks back to the west margin, where its last flop
+lies within 100 um of PE 0's west edge. Stitched from west to east, each chain
+ended in the result FIFO and ran 3.8 mm back to PE 0. A reset synchronizer's
+first stage (``*.stage_first*``) never ends a chain, because it would then
+drive PE 0's pin as well as its second stage. ``scan_en`` is left free in the
+flow's constraints, so that placement builds a buffer tree for it and the
+shift paths get hold repair.
+
+Sign-off compares the netlist with the RTL with ``scan_en`` at 0. Inside the
+PE, ``scan_in`` feeds only the scan data of its first flops, so the stitched
+``u_pe0/scan_in`` pins are held at 0 there too.
 
 Clocks
 ------
@@ -246,6 +284,75 @@ All crossings between ``clk``, ``axi_clk`` and ``adc_clk`` are synchronous and
 timed as single-cycle paths from the clocks' own edges: ``clk`` to ``axi_clk``
 and back in 8.5 ns, ``adc_clk`` to ``clk`` and back in 8.5 ns. There is no false
 path or multicycle path between them.
+
+Clock tree
+----------
+
+``clk`` enters on the west edge at y = 1370 um. The tree is one trunk that
+runs east along the north strip, just above the PE row, with the four PE
+clock pins and the top's register trees hanging from it. Every sink is
+balanced against the PE's registers, which lie behind the PE's own tree: the
+tree builder reads that insertion delay from the PE's timing view
+(``max_clock_tree_path`` on ``clk``, 1.87 ns slow and 0.75 ns fast at the pin's
+slew) and reaches the PE pins that much earlier than the top's registers. Both
+sides of every PE boundary then clock within 0.1 ns of each other, which the
+budgets of the PE ports need.
+
+The clock gate and the divider stay as built. ``axi_clk`` is a gated branch
+and is balanced with the rest through the gate. ``adc_clk`` leaves the divider
+at its bit 3 and the tree takes the divider's own registers early, so that the
+ADC's capture registers land with the others. That bit is also data, so its
+data loads are moved behind a buffer of their own before the tree is built
+(``flow/top/pre_cts.tcl``). Otherwise the tree builder buffers them as part of
+the clock net, where hold repair cannot reach the scan input behind them.
+
+The staging SRAM clock pins are taken off ``clk`` while the tree is built and
+hung back on a net of the register tree, aimed 0.25 ns ahead of the registers
+that take their read data (``SRAM_CLOCK_LEAD``). The read path takes 6.4 to
+6.6 ns of the 8.5 ns period, while the write side has time to spare. The net
+is chosen by arrival and distance on placement estimates, and the lead comes
+out smaller than the aim. After the tree it was 0.135 ns for ``u_stage0``,
+while the pins of ``u_stage1`` trailed its read registers by 0.054 ns.
+
+The tree builder builds leaves of at most 8 pins, the kit's fanout limit, and
+places its own buffers: a fixed distance of 100 um between them made a trunk
+of 44 levels.
+
+``flow/top/clock_report.tcl`` reports the tree after it is built and again on
+the final layout, each corner in a session of its own. The final layout gives
+(ns, midway between early and late, extracted with sign-off's spread):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Slow, mean (spread)
+     - Fast, mean (spread)
+   * - 1,316 ``clk`` registers
+     - 2.608 (0.078)
+     - 1.067 (0.028)
+   * - 101 ``axi_clk`` registers
+     - 2.741 (0.033)
+     - 1.127 (0.013)
+   * - 49 ``adc_clk`` registers
+     - 2.626 (0.075)
+     - 1.074 (0.028)
+   * - PE clock pins
+     - 0.727 to 0.778
+     - 0.325 to 0.371
+   * - PE registers (pin and insertion delay) less the ``clk`` registers
+     - -0.005 to +0.045
+     - +0.007 to +0.055
+   * - Staging SRAM clock pins
+     - 2.446 to 2.623
+     - 1.001 to 1.071
+   * - ``u_adc/CLK``
+     - 2.655
+     - 1.082
+
+The report fails the flow where a PE's registers lie more than 0.3 ns from the
+mean of the top's ``clk`` registers, or where the forwarded clock leaves its
+window (below).
 
 Exceptions
 ----------
@@ -287,7 +394,8 @@ Port budgets
      - Clock
      - Input and output delay outside
    * - ``s_axi_*``
-     - ``axi_clk``, from the mean arrival at our registers
+     - ``axi_clk``, from the mean arrival at our registers, and again
+       ``axi_aclk`` at its pin
      - 8.5 ns
    * - ``res_*``
      - ``clk``, from the mean arrival
@@ -313,38 +421,82 @@ The host launches and captures every ``s_axi_`` transfer on ``axi_aclk`` at
 its pin, while our budgets count from the mean arrival of ``axi_clk`` at our
 registers. Let D be the ``axi_aclk`` pin arrival less that mean arrival, both
 taken midway between early and late. If D is positive, our inputs arrive D
-later than the constraints assume and our outputs are held D longer, so input
-setup slack and output hold slack must each cover D. The rule is
-0 <= D <= 0.3 ns at both corners, with ``s_axi_`` input setup slack and output
-hold slack of at least 0.3 ns. The stock tree already puts the pin inside this
-window, as below, and the figure has to be measured again on every tree,
-because nothing in the flow holds it there yet.
+later than the budgets assume and our outputs are held D longer. The rule is
+0 <= D <= 0.3 ns at both corners.
 
-The first tree, on the placed design with the PE views from the PE's placed
-stage, gives these figures, each from a session with one corner loaded:
+Two things hold the port to it. The clock tree report measures D after the
+tree and on the final layout, and fails the flow outside the window. A copy of
+the tree with three delay cells in front of the ``axi_aclk`` pin gave
+D = 1.906 ns at the slow corner and stopped with FLW-0971. The constraints
+also time every ``s_axi_`` port a second time, with the same budgets against
+``axi_aclk`` itself (``-add_delay``), so sign-off's slack covers the host's own
+view of each transfer, whatever D is.
 
-.. list-table::
+.. list-table:: D on the final layout (ns)
    :header-rows: 1
 
    * - Corner
      - Mean ``axi_clk`` register arrival
-     - ``axi_aclk`` pin arrival (early to late)
+     - ``axi_aclk`` pin arrival
      - D
    * - slow
-     - 3.101 ns
-     - 3.127 to 3.456 ns
-     - 0.19 ns
+     - 2.741
+     - 2.906
+     - 0.165
    * - fast
-     - 1.377 ns
-     - 1.383 to 1.529 ns
-     - 0.08 ns
-
-These are estimates: the clocks are propagated on placement parasitics, before
-routing and before the tree is repaired.
+     - 1.127
+     - 1.193
+     - 0.066
 
 The ADC's ``EN`` pin needs 1.2 ns setup and 0.4 ns hold to its ``CLK`` pin. On
-the same tree its hold slack after that 0.4 ns is 0.78 ns at the slow corner
-and 0.11 ns at the fast one, and its setup slack is over 100 ns.
+the final layout its hold slack after that 0.4 ns is 1.12 ns at the slow corner
+and 0.15 ns at the fast one, and its setup slack is over 100 ns.
+
+Routing
+-------
+
+Signals route on Metal2 to TopMetal1, and TopMetal2 carries supplies only. The
+floorplan cuts the routing capacity of Metal2 by 65%, Metal3 by 50% and the
+layers above by 15%, to keep pin access on the lower layers free. That left
+one or two gcell edges over the cut capacity, on Metal3 above PE 3, where its
+configuration taps and the result path pass under the keep-out, and on Metal2
+in the ADC's pin opening, where the tree's double-width rule on the net into
+``u_adc/CLK`` took one track too many. Global routing therefore cuts Metal2 by
+60% and Metal3 by 35%, and routes that one net with the default rule
+(``flow/top/pre_grt.tcl``). It then ends with no overflow, and setup slack
+after its repair is +0.54 ns at the slow corner on global route estimates.
+
+The PE abstract gives no antenna areas for the PE's own gates, so the router
+would judge a long net into a PE as safe. Before global routing an
+``sg13g2_antennanp`` diode is placed beside every PE input pin and beside every
+top cell input that a PE output drives (``flow/top/antennas.tcl``), 488 and 182
+of them. The router then mends the rest with jumpers (127 on the final top),
+and detailed routing ends with no violation. Only fill cells go into the
+gaps, since the kit's decap cells break rule M1.b beside routed wires.
+
+ECO
+---
+
+The last repairs run on a copy of the routed database, as the flow variant
+``eco`` (``flow/top/eco.tcl``). It extracts the wires with the kit's rules,
+widened as sign-off widens them, repairs slew, capacitance, setup and hold on
+them (margins ``ECO_SLEW_MARGIN``, ``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN``),
+routes every net of a new, moved or resized cell again and fills the rows.
+The flow's final step and the GDS merge then run on its result. On the final
+top it found nothing to repair (setup slack 0.416 ns and hold slack 0.077 ns
+on its own extraction). On the layout before, it added two hold buffers and
+routed three nets again, which took the worst hold slack from 0.031 to
+0.092 ns.
+
+GDS and LVS
+-----------
+
+The GDS merge streams the final DEF with the kit's cell layouts, the PE's own
+GDS from its hand-off (``build/pe/lullaby_pe.gds``), the ADC's from
+``make adc-gds`` and the staging SRAMs' from the kit. ``AVDD`` and ``AVSS``
+stay nets of their own in the extracted layout: each joins only its north pin,
+its strap and the ADC's pin of the same name, while the ADC's ``VDD`` and
+``VSS`` pins sit on the core supplies.
 
 Running the flow
 ----------------
@@ -369,6 +521,33 @@ that are out of date. The flow's tool commands are in ``tools/``.
      - Setup at placement, slow corner, and the worst paths
    * - ``top-early``
      - Sign-off's early run on the globally placed DEF
+   * - ``top-cts``
+     - Clock tree, with the SRAM pins and the divider's data handled as above,
+       and repair after it
+   * - ``build/top/reports/clock_cts.txt``
+     - Clock tree report at both corners; fails outside the rules above
+   * - ``top-grt``, ``top-route``, ``top-final``
+     - Global route with the antenna diodes, detailed route and fill, and the
+       flow's final step
+   * - ``top-eco``
+     - The ECO and the GDS merge
+   * - ``top-layout``
+     - Hand-off DEF, GDS and netlist in ``build/top``
+   * - ``top-clock-reports``
+     - Both clock tree reports, the second on the final layout
+   * - ``top-check-routed``
+     - The floorplan check on the routed DEF
+   * - ``top-picture``
+     - ``doc/images/lullaby_top.png``
+   * - ``top-signoff``
+     - All of the above but the picture, from a clean checkout, then
+       sign-off
 
-``PE_VIEWS`` names the folder of the PE's abstract and timing views. It
-defaults to the PE flow's own output.
+``PE_VIEWS`` names the folder of the PE's abstract and timing views and
+``PE_GDS`` its GDS. They default to the PE flow's hand-off. A new PE abstract
+redoes the top from its floorplan, and new PE timing views from its clock
+tree. ``TOP_SIGNOFF_OUT`` moves sign-off's reports out of
+``build/signoff/lullaby_top``, and ``SIGNOFF_ARGS=--record`` renews the top's
+rows of ``runs/signoff.csv``. The levels check needs the PE's own run under
+``build/signoff/lullaby_pe``, passed on the same GDS, and the top's LVS and
+DRC take the PE as a black box only then.

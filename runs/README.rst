@@ -47,6 +47,42 @@ record describes.
      - 2026-12-21
      - 08e2b36+
      - :doc:`top_clock_tree`
+   * - top_signoff_1
+     - lullaby_top
+     - sign-off, FAIL: levels (PE run failed), record
+     - +0.656 (sign-off)
+     - 0
+     - +0.022
+     - 2 edges over the cut capacity, free tracks
+     - 0
+     - 5.530 (80.1%)
+     - 2026-12-21
+     - 08e2b36+
+     - :doc:`top_signoff`
+   * - top_signoff_2
+     - lullaby_top
+     - sign-off, stopped: LVS error (PE GDS not yet signed off), DRC stopped
+     - not written
+     - 
+     - 
+     - 0
+     - not finished
+     - 5.528 (80.1%)
+     - 2026-12-21
+     - 08e2b36+
+     - :doc:`top_signoff`
+   * - top_signoff_3
+     - lullaby_top
+     - sign-off, PASS
+     - +0.579 (sign-off)
+     - 0
+     - +0.022
+     - 0
+     - 0
+     - 5.528 (80.1%)
+     - 2026-12-21
+     - 08e2b36+
+     - :doc:`top_signoff`
    * - pe-01
      - lullaby_pe
      - clock tree, SRAMs on it, skew bound 0.15 ns

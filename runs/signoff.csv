@@ -13,3 +13,18 @@ lullaby_pe,setup_slack_ns,1.04514
 lullaby_pe,synth_cells,16415
 lullaby_pe,timed_endpoints,12357
 lullaby_pe,wire_length_um,1.07238e+06
+lullaby_top,bench_issue_fill_pct,98.88
+lullaby_top,bench_overrun_samples,0
+lullaby_top,cell_area_um2,149628
+lullaby_top,core_area_um2,6.90146e+06
+lullaby_top,die_area_um2,7.02055e+06
+lullaby_top,excepted_endpoints,24
+lullaby_top,exceptions,8
+lullaby_top,hold_slack_ns,0.02183
+lullaby_top,max_delays_ns,8.5
+lullaby_top,period_ns,8.5
+lullaby_top,power_mw,76.2093
+lullaby_top,setup_slack_ns,0.578942
+lullaby_top,synth_cells,4812
+lullaby_top,timed_endpoints,8332
+lullaby_top,wire_length_um,894049

@@ -60,9 +60,25 @@ needs one run with ``--record``.
 
 The PE was then routed again (insertion delay 1.87 ns slow, up from 1.49),
 and the top rebuilt on its views, with the global route capacities of
-``flow/top/pre_grt.tcl``. The second whole run was recorded.
+``flow/top/pre_grt.tcl``. The second whole run started before the PE's own run
+had judged that GDS, so LVS stopped at the PE:
 
-.. list-table:: Slow setup and worst hold (ns), die 3930 x 1786.4 um
+.. code-block:: text
+
+   ERROR lvs          12 of 13 items passed, 444 s
+           error inside/lullaby_pe: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+Its DRC then checked the inside of all four PEs as well, with the extra
+rules, and was stopped after 45 minutes at 15 GB. Once the PE's own run had
+passed on that GDS, the third whole run, recorded, gave:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1271 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS lullaby_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table:: Whole runs 1 and 3 (ns)
    :header-rows: 1
 
    * - Run
@@ -72,17 +88,29 @@ and the top rebuilt on its views, with the global route capacities of
      - IR drop VDD / AVDD
      - DRC, LVS
      - Global route overflow
-   * - Whole run 1
+   * - 1
      - +0.656
      - +0.090
      - +0.022
-     - 0.127% / 0.086%
+     - 0.127% / 0.086%, PEs drawing no power
      - 0, 0
      - 2 edges over the cut capacity, with free tracks
-   * - Whole run 2
-     - RUN2_SETUP
-     - RUN2_HOLD_FUNC
-     - RUN2_HOLD_SHIFT
-     - RUN2_IR
-     - RUN2_DECKS
+   * - 3
+     - +0.579
+     - +0.074
+     - +0.022
+     - 0.202% / 0.086%, PEs at 15.3 mW each
+     - 0, 0
      - 0
+
+Run 1 read the PEs' power before the PE's own run had written it, so its drop
+leaves the PEs out. The worst hold of both runs is the forwarded clock itself
+in shift mode, where ``axi_aclk`` carries ``clk`` and is timed as data. The
+worst setup path is the same in both runs, from the staging write pointer
+into the 32-bit count of zeros owed (``u_staging.zeros_owed[31]``), a new
+placement of the same logic.
+
+Not checked here: the keep-out, the forwarded clock window and the PE balance
+are the project's own checks (``make top-check-routed`` and the clock tree
+report), and both passed on the same layout. Flat timing across both levels
+was not run on this layout.

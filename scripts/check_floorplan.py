@@ -6,7 +6,9 @@ import fnmatch
 import glob
 import os
 import re
+import subprocess
 import sys
+import tempfile
 
 # Floorplan and scan targets of each level. West, east and north list port patterns by side; every other
 # port of a level with sides must go on the remaining side.
@@ -38,12 +40,20 @@ LEVELS = {
         "routing_layer": "TopMetal1",
         "supply_layer": "TopMetal2",
         "chains": 4,
-        "sides": None,
+        "chain_tail": "u_pe0/scan_in[%d]",
+        "chain_direction": "west",
+        "sides": {
+            "west": ["clk", "rst_n", "axi_aresetn", "axi_aclk", "s_axi_*", "scan_in*", "scan_en", "test_mode"],
+            "east": ["res_*", "scan_out*"],
+            "north": ["adc_vin*", "sensor_*"],
+        },
         "paired_sides": [],
         "macros": [],
         "west_of": [],
         "band_ports": [],
         "north_gap_beside": None,
+        "lefs_from_config": True,
+        "extra": lambda design, masters, settings, placed, check: check_top(design, masters, settings, placed, check),
     },
 }
 
@@ -394,15 +404,18 @@ def check(level, design, masters, settings, placed, check):
             net = net_of.get((flop, "Q"))
             if net is None:
                 break
-        end = source(pins[output]["net"]) if output in pins and pins[output]["net"] else None
+        tail = chain_tail_net(rules, design, inputs.index(scan_input), output)
+        if rules.get("chain_tail"):
+            output = rules["chain_tail"] % inputs.index(scan_input)
+        end = source(tail) if tail else None
         if not chain:
             check.fail("chain %s reaches no scan flop" % scan_input)
             continue
         if end != (chain[-1], "Q"):
             check.fail("chain %s ends at %s, not at %s" % (scan_input, chain[-1], output))
         first, last = components[chain[0]]["x"], components[chain[-1]]["x"]
-        if first is not None and last is not None and first > last:
-            check.fail("chain %s runs east to west" % scan_input)
+        if first is not None and last is not None and not chain_runs_planned_way(rules, first, last):
+            check.fail("chain %s runs %s" % (scan_input, "east to west" if first > last else "west to east"))
         chained.update(chain)
         lengths.append(len(chain))
     if flops - chained:
@@ -425,6 +438,264 @@ def check(level, design, masters, settings, placed, check):
                 check.fail("scan_en has no buffer tree: a net of it drives %d pins" % widest)
 
 
+def chain_tail_net(rules, design, index, output):
+    """Net on which chain `index` must end: the level's scan output, or the pin of the block it hands on to."""
+    if rules.get("chain_tail"):
+        instance, pin = (rules["chain_tail"] % index).rsplit("/", 1)
+        return next((net for net, terms in design["nets"].items() if (instance, pin) in terms), None)
+    return design["pins"][output]["net"] if output in design["pins"] else None
+
+
+def chain_runs_planned_way(rules, first, last):
+    if rules.get("chain_direction") == "west":
+        return first >= last
+    return first <= last
+
+
+def config_lefs(config):
+    """The flow's ADDITIONAL_LEFS, as make expands them from the level's configuration."""
+    with tempfile.NamedTemporaryFile("w", suffix=".mk") as makefile:
+        makefile.write("include %s\nshow:\n\t@echo $(ADDITIONAL_LEFS)\n" % os.path.abspath(config))
+        makefile.flush()
+        result = subprocess.run(["make", "--no-print-directory", "-s", "-f", makefile.name, "show"],
+                                capture_output=True, text=True, check=True)
+    return result.stdout.split()
+
+
+# Top level: outline, macro row, ADC keep-out, pin spans and chain ends
+
+ADC_KEEPOUT = 40.0
+PE_CHANNEL_MAX = 30.0
+ASPECT = 2.2
+ASPECT_TOLERANCE = 0.001
+SITE_WIDTH = 0.48
+ROW_HEIGHT = 3.78
+
+
+def layer_widths(paths):
+    """Default wire width of each routing layer in the technology LEF."""
+    widths = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for match in re.finditer(r"^LAYER (\S+)\s*\n(.*?)^END \1", text, re.S | re.M):
+            if re.search(r"TYPE\s+ROUTING", match.group(2)):
+                width = re.search(r"^\s*WIDTH\s+([\d.]+)\s*;", match.group(2), re.M)
+                widths[match.group(1)] = float(width.group(1)) if width else 0.2
+    return widths
+
+
+def read_wiring(path, widths):
+    """Boxes of routed wires, vias and patches: {net: [(layer, x1, y1, x2, y2)]} for NETS and SPECIALNETS."""
+    with open(path) as handle:
+        text = handle.read()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    wiring = {"NETS": {}, "SPECIALNETS": {}}
+    for kind, special in (("NETS", False), ("SPECIALNETS", True)):
+        for statement in section(text, kind):
+            name = unescape(statement.split()[1])
+            boxes = []
+            for piece in re.split(r"\b(?:ROUTED|NEW|FIXED|COVER)\s+", statement)[1:]:
+                tokens = piece.replace("(", " ( ").replace(")", " ) ").split()
+                layer = tokens[0]
+                width = widths.get(layer, 0.2)
+                if special and len(tokens) > 1 and re.match(r"^\d+$", tokens[1]):
+                    width = float(tokens[1]) / scale
+                points = []
+                position = 1
+                while position < len(tokens):
+                    token = tokens[position]
+                    if token == "(":
+                        closing = tokens.index(")", position)
+                        values = tokens[position + 1:closing]
+                        if points and len(values) >= 2:
+                            x = points[-1][0] if values[0] == "*" else float(values[0]) / scale
+                            y = points[-1][1] if values[1] == "*" else float(values[1]) / scale
+                        elif len(values) >= 2 and "*" not in values[:2]:
+                            x, y = float(values[0]) / scale, float(values[1]) / scale
+                        else:
+                            position = closing + 1
+                            continue
+                        points.append((x, y))
+                        position = closing + 1
+                    elif token == "RECT" and points and tokens[position + 1] == "(":
+                        closing = tokens.index(")", position + 1)
+                        dx1, dy1, dx2, dy2 = [float(v) / scale for v in tokens[position + 2:closing]]
+                        x, y = points[-1]
+                        boxes.append((layer, x + dx1, y + dy1, x + dx2, y + dy2))
+                        position = closing + 1
+                    elif token in ("+", ";") or token.isupper() or token.isdigit():
+                        position += 1
+                    else:
+                        # A via name after a point: a small box on the layers it joins
+                        if points:
+                            x, y = points[-1]
+                            boxes.append((layer, x - 0.3, y - 0.3, x + 0.3, y + 0.3))
+                        position += 1
+                # Regular wires run on past their end points by half their width, special wires stop at them
+                half = width / 2.0
+                for (x1, y1), (x2, y2) in zip(points, points[1:]):
+                    along_x = 0.0 if special and y1 == y2 else half
+                    along_y = 0.0 if special and x1 == x2 else half
+                    boxes.append((layer, min(x1, x2) - (half if x1 == x2 else along_x),
+                                  min(y1, y2) - (half if y1 == y2 else along_y),
+                                  max(x1, x2) + (half if x1 == x2 else along_x),
+                                  max(y1, y2) + (half if y1 == y2 else along_y)))
+            if boxes:
+                wiring[kind].setdefault(name, []).extend(boxes)
+    return wiring
+
+
+def check_top(design, masters, settings, placed, check):
+    components = design["components"]
+    pins = design["pins"]
+    die = design["die"]
+    core = [float(v) for v in settings["CORE_AREA"].split()]
+
+    def box(name):
+        component = components[name]
+        return box_of(component, masters[component["master"]])
+
+    # Outline: 2.2 to 1 within 0.1%
+    check.group("top outline")
+    aspect = (die[2] - die[0]) / (die[3] - die[1])
+    check.note("die %.2f x %.2f um, aspect %.4f" % (die[2] - die[0], die[3] - die[1], aspect))
+    if abs(aspect / ASPECT - 1.0) > ASPECT_TOLERANCE:
+        check.fail("die aspect %.4f is not %.1f within %.1f%%" % (aspect, ASPECT, 100 * ASPECT_TOLERANCE))
+
+    # PE row: R0, one row on the core's bottom, west to east, channels of 0 to 30 um
+    check.group("top macros")
+    row = []
+    for index in range(4):
+        name = "u_pe%d" % index
+        if name not in components or components[name]["x"] is None:
+            check.fail("%s is missing or not placed" % name)
+            continue
+        if components[name]["orient"] != "N":
+            check.fail("%s is %s, the plan has R0" % (name, components[name]["orient"]))
+        if abs(components[name]["y"] - core[1]) > 0.005:
+            check.fail("%s sits at y = %.2f, not on the core's bottom at %.2f" % (name, components[name]["y"], core[1]))
+        row.append((name, box(name)))
+    for (west, west_box), (east, east_box) in zip(row, row[1:]):
+        gap = east_box[0] - west_box[2]
+        if not 0.0 <= gap <= PE_CHANNEL_MAX:
+            check.fail("channel of %.2f um between %s and %s, the plan has 0 to %.0f um" % (gap, west, east, PE_CHANNEL_MAX))
+    if len(row) == 4:
+        check.note("PE channels %s um" % ", ".join("%.2f" % (b[1][0] - a[1][2]) for a, b in zip(row, row[1:])))
+
+    # Staging SRAMs against the north edge of the core, ADC in its north-east corner
+    stages = sorted(name for name, c in components.items() if c["master"].startswith("RM_IHPSG13_2P_"))
+    if len(stages) != 2:
+        check.fail("%d staging SRAMs, the plan has 2" % len(stages))
+    for name in stages:
+        if components[name]["orient"] != "N":
+            check.fail("%s is %s, the plan has R0" % (name, components[name]["orient"]))
+        if core[3] - box(name)[3] > ROW_HEIGHT:
+            check.fail("%s is %.2f um below the core's north edge" % (name, core[3] - box(name)[3]))
+    adc = [name for name, c in components.items() if c["master"] == "adc_4ch12"]
+    if len(adc) != 1:
+        check.fail("%d ADC macros, the plan has 1" % len(adc))
+        return
+    adc_box = box(adc[0])
+    if components[adc[0]]["orient"] != "N":
+        check.fail("%s is %s, the plan has R0" % (adc[0], components[adc[0]]["orient"]))
+    if core[2] - adc_box[2] > SITE_WIDTH or core[3] - adc_box[3] > ROW_HEIGHT:
+        check.fail("%s is %.2f um from the core's east edge and %.2f um from its north edge"
+                   % (adc[0], core[2] - adc_box[2], core[3] - adc_box[3]))
+
+    # ADC keep-out: an L of 40 um on the west and south sides, out to the die's north and east edges
+    check.group("ADC keep-out")
+    arms = {
+        "west arm": (adc_box[0] - ADC_KEEPOUT, adc_box[1] - ADC_KEEPOUT, adc_box[0], die[3]),
+        "south arm": (adc_box[0], adc_box[1] - ADC_KEEPOUT, die[2], adc_box[1]),
+    }
+    # Cells are judged once they are legalized: global placement may still overlap a placement blockage
+    inside = [name for name in components if name != adc[0] and components[name]["x"] is not None
+              and any(overlaps(box(name), arm) for arm in arms.values())]
+    if inside and placed:
+        check.fail("%d cells in the keep-out, such as %s" % (len(inside), inside[0]))
+    elif inside:
+        check.note("%d cells of the unlegalized placement overlap the keep-out" % len(inside))
+
+    adc_nets = {net for net, terms in design["nets"].items() if any(instance == adc[0] for instance, _ in terms)}
+    tech = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef", "sg13g2_tech.lef")
+    wiring = read_wiring(design["def_file"], layer_widths([tech]))
+    signal_wires = sum(len(boxes) for boxes in wiring["NETS"].values())
+    if not signal_wires:
+        check.note("the DEF has no signal wiring yet, so only cells and supplies are held to the keep-out")
+    foreign = {}
+    for net, boxes in wiring["NETS"].items():
+        if net in adc_nets:
+            continue
+        for layer, *shape in boxes:
+            for arm_name, arm in arms.items():
+                if overlaps(shape, arm):
+                    foreign.setdefault(net, "%s on %s at (%.2f, %.2f)" % (arm_name, layer, shape[0], shape[1]))
+    for net in sorted(foreign)[:10]:
+        check.fail("net %s has wire in the %s" % (net, foreign[net]))
+    if len(foreign) > 10:
+        check.fail("%d nets in all have wire in the keep-out" % len(foreign))
+
+    # Supplies: only the VDD and VSS TopMetal2 stripes that cross the west arm onto the ADC's own pins
+    for net, boxes in wiring["SPECIALNETS"].items():
+        for layer, *shape in boxes:
+            for arm_name, arm in arms.items():
+                if not overlaps(shape, arm):
+                    continue
+                own = (net in ("VDD", "VSS") and layer == "TopMetal2" and arm_name == "west arm"
+                       and shape[1] >= adc_box[1] and shape[3] <= adc_box[3] and shape[2] >= adc_box[0])
+                if not own:
+                    check.fail("supply %s has %s wire in the %s at (%.2f, %.2f)" % (net, layer, arm_name, shape[0], shape[1]))
+                    break
+    check.note("keep-out %.2f to %.2f um in x and %.2f to %.2f um in y; %d signal wire shapes in the DEF"
+               % (arms["west arm"][0], die[2], arms["south arm"][1], die[3], signal_wires))
+
+    # Pin spans: west pins beside the north strip, east pins beside PE 3 below the keep-out, sensor pins
+    # west of the keep-out, analog inputs and supplies above the ADC
+    check.group("top pins")
+    pe_top = max(b[3] for _, b in row) if row else core[1]
+    spans = [
+        ("west", ["clk", "rst_n", "axi_aresetn", "axi_aclk", "s_axi_*", "scan_in*", "scan_en", "test_mode"], "y", pe_top, die[3]),
+        ("east", ["res_*", "scan_out*"], "y", die[1], min(pe_top, arms["south arm"][1])),
+        ("north", ["sensor_*"], "x", die[0], arms["west arm"][0]),
+        ("north", ["adc_vin*", "AVDD", "AVSS"], "x", adc_box[0], adc_box[2]),
+    ]
+    for side, patterns, axis, low, high in spans:
+        for name, pin in pins.items():
+            if not matches(name, patterns) or pin[axis] is None:
+                continue
+            if not low <= pin[axis] <= high:
+                check.fail("%s pin %s at %s = %.2f lies outside %.2f to %.2f" % (side, name, axis, pin[axis], low, high))
+    for name in ("AVDD", "AVSS"):
+        if name not in pins or pins[name]["y"] is None or die[3] - pins[name]["y"] > 5.0:
+            check.fail("supply pin %s is not on the north edge" % name)
+
+    # Chain ends: never a synchronizer's first stage, which would drive PE 0's pin as well as its second stage
+    check.group("top chain ends")
+    drivers = {}
+    inputs = {}
+    for net, terms in design["nets"].items():
+        for instance, pin in terms:
+            if instance not in components:
+                continue
+            direction = masters[components[instance]["master"]]["pins"].get(pin, ("INPUT", "SIGNAL"))[0]
+            if direction == "OUTPUT":
+                drivers[net] = instance
+            else:
+                inputs.setdefault(instance, net)
+    for index in range(LEVELS["lullaby_top"]["chains"]):
+        net = chain_tail_net(LEVELS["lullaby_top"], design, index, None)
+        last = drivers.get(net)
+        while last is not None and REPEATER.match(components[last]["master"]):
+            last = drivers.get(inputs.get(last))
+        if last is None:
+            check.fail("u_pe0/scan_in[%d] is not driven by a flop" % index)
+        elif fnmatch.fnmatchcase(last, "*stage_first*"):
+            check.fail("chain %d ends on %s, a synchronizer's first stage" % (index, last))
+        else:
+            check.note("chain %d ends on %s at x = %.2f" % (index, last, components[last]["x"]))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=sorted(LEVELS))
@@ -440,8 +711,15 @@ def main():
     lefs += arguments.lef
 
     result = Check()
-    check(arguments.level, read_def(arguments.def_file), read_lefs(lefs), read_config(arguments.config),
-          arguments.placed, result)
+    if LEVELS[arguments.level].get("lefs_from_config"):
+        lefs += config_lefs(arguments.config)
+    design = read_def(arguments.def_file)
+    masters = read_lefs(lefs)
+    settings = read_config(arguments.config)
+    check(arguments.level, design, masters, settings, arguments.placed, result)
+    if "extra" in LEVELS[arguments.level]:
+        design["def_file"] = arguments.def_file
+        LEVELS[arguments.level]["extra"](design, masters, settings, arguments.placed, result)
     for note in result.notes:
         print("note: %s" % note)
     for group, fault in result.faults:

@@ -3,13 +3,12 @@ design = "designs/lullaby_top.json"
 
 [vars]
 pe_views = "build/pe/views"
-pe_results = "build/pe/flow/results/ihp-sg13g2/lullaby_pe/base"
-top_results = "build/top/flow/results/ihp-sg13g2/lullaby_top/base"
+pe_gds = "build/pe/lullaby_pe.gds"
 
 [files]
 synth = "build/top/synth/lullaby_top.v"
-def = "build/top/lullaby_top.6_final.def"
-gds = "$top_results/6_final.gds"
+def = "build/top/lullaby_top.def"
+gds = "build/top/lullaby_top.gds"
 
 [[mode]]
 name = "func"
@@ -39,30 +38,79 @@ model = ["views/adc_4ch12/adc_4ch12_stim.sv", "views/adc_4ch12/adc_4ch12.sv"]
 [[macro]]
 name = "lullaby_pe"
 lef = "$pe_views/lullaby_pe.lef"
-gds = "$pe_results/6_final.gds"
+gds = "$pe_gds"
 lib = { slow = "$pe_views/lullaby_pe_slow.lib", typical = "$pe_views/lullaby_pe_typ.lib", fast = "$pe_views/lullaby_pe_fast.lib" }
+
+# Supply feeds
+# The package reaches each TopMetal2 stripe at the west and east die edges. The VDD stripe at y = 1481.34
+# stops at the ADC keep-out and is fed from the west alone. AVDD and AVSS are fed at their own north pins.
+[power]
+sources.VDD = [
+    ["TopMetal2", 6.0, 81.34], ["TopMetal2", 3924.0, 81.34],
+    ["TopMetal2", 6.0, 181.34], ["TopMetal2", 3924.0, 181.34],
+    ["TopMetal2", 6.0, 281.34], ["TopMetal2", 3924.0, 281.34],
+    ["TopMetal2", 6.0, 381.34], ["TopMetal2", 3924.0, 381.34],
+    ["TopMetal2", 6.0, 481.34], ["TopMetal2", 3924.0, 481.34],
+    ["TopMetal2", 6.0, 581.34], ["TopMetal2", 3924.0, 581.34],
+    ["TopMetal2", 6.0, 681.34], ["TopMetal2", 3924.0, 681.34],
+    ["TopMetal2", 6.0, 781.34], ["TopMetal2", 3924.0, 781.34],
+    ["TopMetal2", 6.0, 881.34], ["TopMetal2", 3924.0, 881.34],
+    ["TopMetal2", 6.0, 981.34], ["TopMetal2", 3924.0, 981.34],
+    ["TopMetal2", 6.0, 1081.34], ["TopMetal2", 3924.0, 1081.34],
+    ["TopMetal2", 6.0, 1181.34], ["TopMetal2", 3924.0, 1181.34],
+    ["TopMetal2", 6.0, 1281.34], ["TopMetal2", 3924.0, 1281.34],
+    ["TopMetal2", 6.0, 1381.34], ["TopMetal2", 3924.0, 1381.34],
+    ["TopMetal2", 6.0, 1481.34],
+    ["TopMetal2", 6.0, 1581.34], ["TopMetal2", 3924.0, 1581.34],
+    ["TopMetal2", 6.0, 1681.34], ["TopMetal2", 3924.0, 1681.34],
+]
+sources.VSS = [
+    ["TopMetal2", 6.0, 31.34], ["TopMetal2", 3924.0, 31.34],
+    ["TopMetal2", 6.0, 131.34], ["TopMetal2", 3924.0, 131.34],
+    ["TopMetal2", 6.0, 231.34], ["TopMetal2", 3924.0, 231.34],
+    ["TopMetal2", 6.0, 331.34], ["TopMetal2", 3924.0, 331.34],
+    ["TopMetal2", 6.0, 431.34], ["TopMetal2", 3924.0, 431.34],
+    ["TopMetal2", 6.0, 531.34], ["TopMetal2", 3924.0, 531.34],
+    ["TopMetal2", 6.0, 631.34], ["TopMetal2", 3924.0, 631.34],
+    ["TopMetal2", 6.0, 731.34], ["TopMetal2", 3924.0, 731.34],
+    ["TopMetal2", 6.0, 831.34], ["TopMetal2", 3924.0, 831.34],
+    ["TopMetal2", 6.0, 931.34], ["TopMetal2", 3924.0, 931.34],
+    ["TopMetal2", 6.0, 1031.34], ["TopMetal2", 3924.0, 1031.34],
+    ["TopMetal2", 6.0, 1131.34], ["TopMetal2", 3924.0, 1131.34],
+    ["TopMetal2", 6.0, 1231.34], ["TopMetal2", 3924.0, 1231.34],
+    ["TopMetal2", 6.0, 1331.34], ["TopMetal2", 3924.0, 1331.34],
+    ["TopMetal2", 6.0, 1431.34], ["TopMetal2", 3924.0, 1431.34],
+    ["TopMetal2", 6.0, 1531.34], ["TopMetal2", 3924.0, 1531.34],
+    ["TopMetal2", 6.0, 1631.34], ["TopMetal2", 3924.0, 1631.34],
+    ["TopMetal2", 6.0, 1731.34], ["TopMetal2", 3924.0, 1731.34],
+]
+sources.AVDD = [["TopMetal2", 3671.68, 1784.4]]
+sources.AVSS = [["TopMetal2", 3807.68, 1784.4]]
 
 [[timing.analog_port]]
 name = ["adc_vin*"]
 reason = "Analog sensor inputs, wired straight to the ADC's VIN pins, which have no timing arcs."
 
-# Scan muxes and chains are added after synthesis, so the netlist is compared in functional mode.
+# Scan muxes and chains are added after synthesis, so the netlist is compared in functional mode. The
+# stitch hands each chain from the top's last flop to PE 0's scan_in pin, which the RTL joins to the port.
+# Inside the PE, scan_in feeds only the scan data of its first flops, so with scan_en at 0 that pin is held at
+# 0 on both sides.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_pe0/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The layout swaps every flop for a scan flop and stitches the top's flops from scan_in into PE 0."
 
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "Every access is a whole 32-bit word, so the byte offset bits 1:0 of an AXI address are never decoded."
+
 # Each reset pin is sampled by its own two-stage synchronizer, whose stages the two pins clear only
-# while both are low. In shift mode the synchronizers are bypassed and both pins are held high.
+# while both are low. Shift mode only shifts the chains and is not searched for crossings, and both pins
+# are held high there.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_aresetn"]
 modes = ["func"]
 reason = "Board resets, asserted and released at any time and synchronized in clock_gen."
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_aresetn"]
-modes = ["shift"]
-reason = "Held inactive by case analysis in shift mode, where test_mode bypasses the synchronizers."

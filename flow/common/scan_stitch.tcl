@@ -3,7 +3,8 @@
 # counts. Each band is walked from west to east in columns, up one column and down the next, so that a
 # chain enters at its west pin and leaves at its east pin with short hops. Chain k ends at scan_out[k],
 # or at the k-th pin of SCAN_CHAIN_TAILS (INSTANCE/PIN) where a level hands its chains on to a block.
-# No flop that matches SCAN_NOT_LAST ends a chain.
+# No flop that matches SCAN_NOT_LAST ends a chain. With SCAN_EAST_TO_WEST = 1 the columns are walked from
+# east to west, for a level whose chains end at a block on its west side.
 set block [ord::get_db_block]
 set micron [[$block getTech] getDbUnitsPerMicron]
 set column_width 20.0
@@ -138,6 +139,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set order {}
     foreach flop $band {
         set column [expr {int(floor([lindex $flop 1] / $column_width))}]
+        if {[info exists ::env(SCAN_EAST_TO_WEST)] && $::env(SCAN_EAST_TO_WEST)} {
+            set column [expr {-$column}]
+        }
         set height [lindex $flop 2]
         if {$column % 2} {
             set height [expr {-$height}]

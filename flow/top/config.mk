@@ -43,14 +43,16 @@ export CORE_AREA = 10.08 11.34 3919.68 1776.60
 export MAKE_TRACKS = $(PROJECT)/flow/common/tracks.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 export TAPCELL_TCL = $(TOP_FLOW)/rows.tcl
-export MACRO_PLACE_HALO = 10 10
+export MACRO_PLACE_HALO = 5 10
 export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT)/flow/common/scan_swap.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW)/analog.tcl
 
 # Placement and scan
-# Chain k runs from scan_in[k] through the top's own flops into PE 0, whose scan_in[k] is its tail.
+# Chain k runs from scan_in[k] through the top's own flops into PE 0, whose scan_in[k] is its tail. The
+# flops are stitched from east to west, so that each chain ends in the west margin beside PE 0's scan pins
+# and the long hop across the die comes at its head, from the scan_in pin.
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/analog_inputs.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/common/post_global_place.tcl
@@ -60,20 +62,44 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/common/post_global_place.tcl
 export FLOW_UNTIMED_PORTS = adc_vin* axi_aclk
 export SCAN_CHAIN_TAILS = u_pe0/scan_in[0] u_pe0/scan_in[1] u_pe0/scan_in[2] u_pe0/scan_in[3]
 export SCAN_NOT_LAST = *.stage_first*
+export SCAN_EAST_TO_WEST = 1
 
 # Repair
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
 
 # Clock tree
-# Port budgets count from the tree's mean arrival, so the constraints are read again once it is built.
+# The tree builder honours the PE clock pin's insertion delay from its timing view, so the trunk reaches
+# the four PE pins first and the top's registers that much later. The staging SRAM clock pins are taken
+# off clk while the tree is built and hung back on the register tree SRAM_CLOCK_LEAD ahead of their read
+# registers. Leaves drive at most 8 pins, the kit's fanout limit. Port budgets count from the tree's mean
+# arrival, so the constraints are read again once it is built.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT)/flow/common/post_cts.tcl
+export SRAM_CLOCK_LEAD = 0.25
+export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 
-# Routing layers
-# Signals stay at or below TopMetal1, TopMetal2 carries supplies only.
+# Routing
+# Signals stay at or below TopMetal1, TopMetal2 carries supplies only. The keep-out's obstructions from
+# macros.tcl stay in the database through detailed routing. pre_grt.tcl gives Metal2 and Metal3 a little
+# more capacity and places the antenna diodes at the PE boundary before global routing.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export FASTROUTE_TCL = $(PROJECT)/flow/common/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_grt.tcl
+
+# Finishing
+# Plain fill cells only, because the kit's decap cells break rule M1.b beside routed wires. The GDS takes
+# the PE from its own flow, the ADC from views/adc_4ch12 (make adc-gds) and the staging SRAMs from the kit.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+PE_GDS ?= $(PROJECT)/build/pe/lullaby_pe.gds
+export ADDITIONAL_GDS = $(abspath $(PE_GDS)) \
+                        $(PROJECT)/build/adc/adc_4ch12.gds \
+                        $(SRAM_REF)/gds/$(STAGE_SRAM).gds
+
+# ECO
+# Margins of the last repairs on the routed top, timed on wires extracted as sign-off extracts them
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.03
+export ECO_SLEW_MARGIN = 10
