@@ -95,17 +95,20 @@ synthesis and add the growth that is still to come:
    * - Core at 56%
      - 1,221,157
 
-1,221,157 um2 over 920.16 um gives 1327.1 um, which we round up to 352 rows
-of 3.78 um (1330.56 um), so the final utilization comes out at 55.9%. With
-one row of margin at each end the die is 929.76 x 1338.12 um. The band
-between the two SRAM strips, less the 20 um keep-outs on their pin sides, is
-then about 908 um high.
+1,221,157 um2 over 920.16 um gives 1327.1 um, so the first layout had 352
+rows of 3.78 um and a die of 929.76 x 1338.12 um. The 20% allowance turned
+out too large. At detailed placement the design filled 51.8% of that core, and
+the routed PE, with its clock tree and hold buffers, held 339,659 um2 of cells
+and filled only 53.0% (run pe-08).
 
-At detailed placement, before the clock tree, the design fills 51.8% of the
-core, so scan, port buffers, tie cells and the first repair have taken 20%
-over the synthesized area. Each further 1% of cell area moves the final
-utilization by about 0.3 points. The routed PE, with its clock tree and hold
-buffers, holds 339,659 um2 of cells and fills 53.0% of the core.
+We therefore fixed the outline at RTL freeze from the routed PE instead of
+the estimate. Cells, taps and SRAMs take 648,900 um2. At 56% that asks for a
+core of 1,158,700 um2, which is 333 rows (1258.74 um) at the fixed width.
+With one row of margin at each end the die is 929.76 x 1266.30 um
+(1,177,356 um2). The band between the two SRAM strips, less the 20 um
+keep-outs on their pin sides, is about 836 um high. Routed at this outline
+the PE fills 56.3% of its core, since the shorter wires need slightly fewer
+repair buffers and the hold buffers added a little (run pe-09).
 
 Clock tree
 ----------
