@@ -458,3 +458,38 @@ flat-timing: flat-inputs
 .PHONY: sim
 sim:
 	$(SIMULATE) $(SIM_FILES) $(SIM_TOP)
+
+# ---- Hand-off views ----
+# The top's parasitics and its abstract and timing views, made as the PE's are, then both levels' views
+# copied under build/handoff
+TOP_VIEWS_DIR := build/top/views
+$(TOP_VIEWS_DIR)/lullaby_top_typ.spef: $(TOP_ECO_RESULTS)/6_final.odb flow/common/extract.tcl
+	@mkdir -p $(dir $@)
+	$(TOP_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=extract \
+	EXTRACT_STAGE=6_final SPEF_FILE=$(CURDIR)/$@
+$(TOP_VIEWS_DIR)/lullaby_top_slow.spef: $(TOP_VIEWS_DIR)/lullaby_top_typ.spef
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 1.12 PF/' $< > $@
+$(TOP_VIEWS_DIR)/lullaby_top_fast.spef: $(TOP_VIEWS_DIR)/lullaby_top_typ.spef
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 0.88 PF/' $< > $@
+$(TOP_VIEWS_DIR)/lullaby_top.lef: $(foreach corner,slow typ fast,$(TOP_VIEWS_DIR)/lullaby_top_$(corner).spef) flow/common/write_views.tcl
+	for corner in slow typ fast; do \
+	$(TOP_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	CORNERS=$$corner VIEW_STAGE=6_final VIEW_SPEF=$(CURDIR)/$(TOP_VIEWS_DIR)/lullaby_top_$$corner.spef \
+	VIEW_DIR=$(CURDIR)/$(TOP_VIEWS_DIR) || exit 1; done
+
+HANDOFF_DIR := build/handoff
+.PHONY: top-views handoff
+top-views: $(TOP_VIEWS_DIR)/lullaby_top.lef
+handoff: pe-layout pe-views top-layout top-views
+	rm -rf $(HANDOFF_DIR)
+	for level in pe top; do \
+	mkdir -p $(HANDOFF_DIR)/lullaby_$$level; \
+	cp build/$$level/lullaby_$$level.gds build/$$level/lullaby_$$level.def $(HANDOFF_DIR)/lullaby_$$level/; \
+	cp build/$$level/lullaby_$$level.final.v $(HANDOFF_DIR)/lullaby_$$level/lullaby_$$level.v; \
+	cp build/$$level/views/lullaby_$$level.lef build/$$level/views/lullaby_$$level\_*.lib \
+	build/$$level/views/lullaby_$$level\_*.spef $(HANDOFF_DIR)/lullaby_$$level/; \
+	cp constraints/lullaby_$$level.func.sdc constraints/lullaby_$$level.shift.sdc $(HANDOFF_DIR)/lullaby_$$level/; \
+	done
+	cp -r views/adc_4ch12 $(HANDOFF_DIR)/adc_4ch12
+	cp build/adc/adc_4ch12.gds $(HANDOFF_DIR)/adc_4ch12/
+	ls -R $(HANDOFF_DIR)
