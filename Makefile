@@ -68,3 +68,12 @@ supply-check:
 
 # The project's own checks across both levels
 verify-flat: flat-timing clock-report supply-check
+
+# ---- Sign-off of every level ----
+# Both levels from a clean checkout to GDS, ECOs included, the sign-off command on each, then the
+# project's own checks: four-state reset, scan flush, flat timing, clock report and analog supplies.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory pe-signoff
+	$(MAKE) --no-print-directory top-signoff
+	$(MAKE) --no-print-directory reset-check scan-flush verify-flat

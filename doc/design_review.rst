@@ -113,7 +113,10 @@ named in the last column.
      - medium
      - The ``axi_aclk`` output is balanced against the ``axi_clk``
        registers, and the difference is measured at both corners.
-     - Flat timing script (open until the first routed top).
+     - The top's clock report fails the flow when the ``axi_aclk`` pin
+       leaves the window of 0 to 0.3 ns after the mean ``axi_clk`` register
+       arrival (0.192 ns slow, 0.077 ns fast in top_signoff_4), and the
+       ``s_axi_`` ports are also timed against ``axi_aclk`` itself.
    * - R2-4
      - A restart after a halt left old words in the queues and shifted every
        later line.

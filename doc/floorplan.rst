@@ -13,7 +13,7 @@ Outline
 -------
 
 The PE row sets the width, and the 2.2:1 aspect ratio then sets the height.
-The PE abstract of the routed PE is 929.76 x 1338.12 um.
+The PE abstract of the routed PE is 929.76 x 1266.30 um.
 
 .. list-table:: Width
    :header-rows: 1
@@ -39,12 +39,12 @@ The PE abstract of the routed PE is 929.76 x 1338.12 um.
      -
 
 The height is 3930 / 2.2 = 1786.4 um. The core starts three rows (11.34 um)
-above the south edge, so the PE row ends at 1349.46 um and the core top is at
-1776.60 um. That leaves a north strip of 427.1 um, of which the ADC and its
+above the south edge, so the PE row ends at 1277.64 um and the core top is at
+1776.60 um. That leaves a north strip of 499.0 um, of which the ADC and its
 keep-out need 320 um and the staging SRAMs 219.8 um plus their register band.
-Below the ADC keep-out there is 103.6 um for the capture registers, and below
-the staging SRAMs 204.1 um for their registers, the converter, the feeders and
-the configuration taps above each PE. The PE may grow by about 100 um more in
+Below the ADC keep-out there is 175.4 um for the capture registers, and below
+the staging SRAMs 275.9 um for their registers, the converter, the feeders and
+the configuration taps above each PE. The PE may grow by about 170 um in
 height before the keep-out reaches the PE row, and by only 5 um in width before
 the east margin falls under 40 um. The macro script stops with an error in
 either case.

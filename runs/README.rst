@@ -179,3 +179,15 @@ record describes.
      - 2026-12-21
      - 08e2b36+
      - :doc:`pe-08`
+   * - pe-09
+     - lullaby_pe
+     - sign-off, PASS, outline of 56%
+     - +1.084 (sign-off)
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 0.652 (56.3%)
+     - 2026-12-21
+     - 7787502
+     - :doc:`pe-09`
