@@ -191,3 +191,27 @@ record describes.
      - 2026-12-21
      - 7787502
      - :doc:`pe-09`
+   * - top_signoff_4
+     - lullaby_top
+     - sign-off, PASS, PE at its frozen outline
+     - +0.703 (sign-off)
+     - 0
+     - +0.016
+     - 1 edge, then 0
+     - 0
+     - 5.260 (76.2%)
+     - 2026-12-21
+     - 7787502
+     - :doc:`top_signoff_4`
+   * - flat-1
+     - both, flat
+     - flat timing, FAIL: shift hold at axi_aclk
+     - +0.694
+     - 0
+     - -0.109
+     - 
+     - 
+     - 
+     - 2026-12-21
+     - 7787502
+     - :doc:`flat-1`
