@@ -115,7 +115,7 @@ named in the last column.
        registers, and the difference is measured at both corners.
      - The top's clock report fails the flow when the ``axi_aclk`` pin
        leaves the window of 0 to 0.3 ns after the mean ``axi_clk`` register
-       arrival (0.192 ns slow, 0.077 ns fast in top_signoff_4), and the
+       arrival (0.181 ns slow, 0.073 ns fast in top_signoff_5), and the
        ``s_axi_`` ports are also timed against ``axi_aclk`` itself.
    * - R2-4
      - A restart after a halt left old words in the queues and shifted every

@@ -13,7 +13,7 @@ Outline
 -------
 
 The PE row sets the width, and the 2.2:1 aspect ratio then sets the height.
-The PE abstract of the routed PE is 929.76 x 1266.30 um.
+The PE abstract of the routed PE is 929.76 x 1273.86 um.
 
 .. list-table:: Width
    :header-rows: 1
@@ -39,21 +39,21 @@ The PE abstract of the routed PE is 929.76 x 1266.30 um.
      -
 
 The height is 3930 / 2.2 = 1786.4 um. The core starts three rows (11.34 um)
-above the south edge, so the PE row ends at 1277.64 um and the core top is at
-1776.60 um. That leaves a north strip of 499.0 um, of which the ADC and its
+above the south edge, so the PE row ends at 1285.20 um and the core top is at
+1776.60 um. That leaves a north strip of 491.4 um, of which the ADC and its
 keep-out need 320 um and the staging SRAMs 219.8 um plus their register band.
-Below the ADC keep-out there is 175.4 um for the capture registers, and below
-the staging SRAMs 275.9 um for their registers, the converter, the feeders and
-the configuration taps above each PE. The PE may grow by about 170 um in
+Below the ADC keep-out there is 167.8 um for the capture registers, and below
+the staging SRAMs 268.3 um for their registers, the converter, the feeders and
+the configuration taps above each PE. The PE may grow by about 165 um in
 height before the keep-out reaches the PE row, and by only 5 um in width before
 the east margin falls under 40 um. The macro script stops with an error in
 either case.
 
-After routing the top's own logic is 7,905 cells (1,470 of them scan flops,
-671 antenna diodes, 471 hold buffers and 277 clock tree cells) and 0.15 mm2,
+After routing the top's own logic is 7,916 cells (1,470 of them scan flops,
+antenna diodes, hold buffers and clock tree cells among the rest) and 0.15 mm2,
 so the north strip is mostly empty. It exists for the ADC and the SRAMs, and
 to keep the top logic next to the pins and macros it serves. The core holds
-the cells and macros at 80.1% and the rest of each row is fill.
+the cells and macros at 76.6% and the rest of each row is fill.
 
 Macros
 ------

@@ -102,13 +102,13 @@ the routed PE, with its clock tree and hold buffers, held 339,659 um2 of cells
 and filled only 53.0% (run pe-08).
 
 We therefore fixed the outline at RTL freeze from the routed PE instead of
-the estimate. Cells, taps and SRAMs take 648,900 um2. At 56% that asks for a
-core of 1,158,700 um2, which is 333 rows (1258.74 um) at the fixed width.
-With one row of margin at each end the die is 929.76 x 1266.30 um
-(1,177,356 um2). The band between the two SRAM strips, less the 20 um
-keep-outs on their pin sides, is about 836 um high. Routed at this outline
-the PE fills 56.3% of its core, since the shorter wires need slightly fewer
-repair buffers and the hold buffers added a little (run pe-09).
+the estimate. Cells, taps and SRAMs take about 651,000 um2. At 56% that asks
+for a core of 1,162,500 um2, which is 334 rows at the fixed width. A core of
+333 rows routed at 56.29% (run pe-09) and one of 334 would still lie above
+56%, so the core has 335 rows (1266.30 um). With one row of margin at each
+end the die is 929.76 x 1273.86 um (1,184,384 um2), and the routed PE fills
+55.9% of its core (run pe-10). The band between the two SRAM strips, less the
+20 um keep-outs on their pin sides, is about 844 um high.
 
 Clock tree
 ----------

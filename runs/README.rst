@@ -215,3 +215,39 @@ record describes.
      - 2026-12-21
      - 7787502
      - :doc:`flat-1`
+   * - pe-10
+     - lullaby_pe
+     - sign-off, PASS, 335 rows, clean checkout
+     - +1.141 (sign-off)
+     - 0
+     - +0.085
+     - 2 edges, then 0
+     - 0
+     - 0.651 (55.9%)
+     - 2026-12-21
+     - 87b5863+
+     - :doc:`pe-10`
+   * - top_signoff_5
+     - lullaby_top
+     - sign-off, PASS, clean checkout
+     - +0.883 (sign-off)
+     - 0
+     - +0.004
+     - 96 edges, then 0
+     - 0
+     - 5.261 (76.6%)
+     - 2026-12-21
+     - 87b5863+
+     - :doc:`top_signoff_5`
+   * - flat-2
+     - both, flat
+     - flat timing, FAIL: shift hold at axi_aclk
+     - +0.883
+     - 0
+     - -0.116
+     - 
+     - 
+     - 
+     - 2026-12-21
+     - 87b5863+
+     - :doc:`flat-2`
