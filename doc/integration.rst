@@ -69,5 +69,7 @@ Keep-out
 --------
 
 The ADC has a 40 um keep-out on its west and south sides that holds no cell
-and no wire other than the ADC's own nets. The chip's routing above the block
-must respect it on every layer, TopMetal2 included.
+and no wire other than the ADC's own nets. The only supply wires in it are the
+``VDD`` and ``VSS`` stripes on TopMetal2 that cross its west arm at the ADC's
+height to feed the ADC's own supply pins. The chip's routing above the block
+must respect the keep-out on every layer, TopMetal2 included.
