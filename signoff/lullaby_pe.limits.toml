@@ -27,3 +27,8 @@ name = ["*"]
 modes = ["func"]
 period_ns = 8.5
 uncertainty_ns = [0.05, 0.25]
+
+# PE outline at RTL freeze, 929.76 x 1273.86 um, as a ceiling: the PE never grows past it.
+[[goal]]
+figure = "die_area_um2"
+max = 1184384

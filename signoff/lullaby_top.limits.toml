@@ -85,3 +85,9 @@ min = 85.0
 [[goal]]
 figure = "bench_overrun_samples"
 max = 0
+
+# Die fixed at RTL freeze: 3930 x 1786.4 um, a 2.2:1 rectangle set by the row of four PEs.
+[[goal]]
+figure = "die_area_um2"
+min = 7020500
+max = 7020600
