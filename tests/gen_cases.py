@@ -478,16 +478,16 @@ def case_workload(name, line_length, lines, seed, wrap):
     return case
 
 
-# Register and operand sweep. Each pass writes all 24 registers four times,
+# Register and operand sweep. Each pass writes every register four times,
 # with the adder on the even and on the odd rows, in rising and in falling
 # order, from random operand pairs read through PE_WRAP. It pushes every
 # product and reads every register back into a pushed result. The read-back
 # words read both data SRAMs too, so that no two writes take the same pair
 # and a register written twice shows which write came last. PE k first
-# forwards what PE 0 to k-1 pushed. The model's default register file is
-# smaller than the one the PE is built with, so this case names the PE's depth.
-RTL_RF_DEPTH = 24
-DATAPATH_PUSHES = 96
+# forwards what PE 0 to k-1 pushed. The case names the PE's depth, since it
+# sweeps every register.
+RTL_RF_DEPTH = 16
+DATAPATH_PUSHES = 4 * RTL_RF_DEPTH
 DATAPATH_PASSES = 5
 DATAPATH_WRAPS = (200, 150, 130, 170)
 DATAPATH_SPARE_DMEM = 256

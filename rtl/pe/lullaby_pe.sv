@@ -4,7 +4,7 @@
 // credit counters keep running. Scan is stitched after synthesis, so scan_out
 // is tied low here and scan_en only reaches the clock gates.
 module lullaby_pe #(
-  parameter int RF_DEPTH = 24
+  parameter int RF_DEPTH = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,
