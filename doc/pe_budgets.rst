@@ -71,51 +71,55 @@ track (1.44 um), which takes 121 um. A gap of 125.7 um makes the core
 929.76 um wide. Both data SRAMs (416.64 um each) fit side by side along the
 south edge with 20 um between them and 66 um to spare at the east end.
 
-The height follows from 56% utilization (cells and macros over the core) at
-the final cell area. ``RF_DEPTH`` is 24, the depth in the accepted range of 8
-to 24 that comes nearest to the planned 17,500 cells (12,573 cells at 8,
-14,490 at 16 and 16,418 at 24 after synthesis). We take the area from that
-synthesis and add the growth that is still to come:
+The height follows from 56% utilization (cells and macros over the core) of
+the routed PE. ``RF_DEPTH`` is 16, the planned depth. The layout adds scan
+twins, the clock tree, port buffers, tie cells and hold buffers to what
+synthesis gives, so the routed PE holds about 1.23 times its synthesized cell
+count. Counted as placed, without fill cells and SRAMs (the kit's rows need no
+tap cells), the PE comes nearest the planned 17,500 cells at 16 entries:
 
-.. list-table:: Area
+.. list-table:: Cells of one PE
    :header-rows: 1
 
-   * - Item
-     - Area (um2)
-   * - Cells after synthesis (16,418 cells, 2,905 registers)
-     - 269,756
-   * - Scan twins: 2,905 flops at +14.5 um2 each
-     - 42,166
-   * - Clock tree, port buffers, tie cells and repair, 20% of the above
-     - 62,384
-   * - Final cells
-     - 374,306
-   * - SRAMs (one 512x64, two 512x32)
-     - 309,542
-   * - Core at 56%
-     - 1,221,157
+   * - ``RF_DEPTH``
+     - After synthesis
+     - As placed
+     - Run
+   * - 8
+     - 12,573
+     - not laid out
+     -
+   * - 16
+     - 14,490
+     - 17,813
+     - pe-11
+   * - 24
+     - 16,418
+     - 20,021
+     - pe-10
 
-1,221,157 um2 over 920.16 um gives 1327.1 um, so the first layout had 352
-rows of 3.78 um and a die of 929.76 x 1338.12 um. The 20% allowance turned
-out too large. At detailed placement the design filled 51.8% of that core, and
-the routed PE, with its clock tree and hold buffers, held 339,659 um2 of cells
-and filled only 53.0% (run pe-08).
+At 24 entries the whole design came to about 88,000 cells as placed, 11% over
+the planned 79,000, so the outline that was fixed for it (929.76 x 1273.86 um,
+run pe-10) was too large for the planned design. The die area of that outline
+stays as the ceiling for the PE.
 
-We therefore fixed the outline at RTL freeze from the routed PE instead of
-the estimate. Cells, taps and SRAMs take about 651,000 um2. At 56% that asks
-for a core of 1,162,500 um2, which is 334 rows at the fixed width. A core of
-333 rows routed at 56.29% (run pe-09) and one of 334 would still lie above
-56%, so the core has 335 rows (1266.30 um). With one row of margin at each
-end the die is 929.76 x 1273.86 um (1,184,384 um2), and the routed PE fills
-55.9% of its core (run pe-10). The band between the two SRAM strips, less the
-20 um keep-outs on their pin sides, is about 844 um high.
+We derived the new height from the routed PE of pe-10. Its cells and SRAMs
+filled 651,230 um2, of which 309,542 um2 are the SRAMs, so its cells grew by
+1.267 from the 269,756 um2 after synthesis. At 16 entries synthesis gives
+240,639 um2 of cells, which with the same growth is about 305,000 um2, or
+614,400 um2 with the SRAMs. At 56% that asks for 316.9 rows of 3.78 um at the
+fixed core width of 920.16 um, and 317 rows (1198.26 um) came out of it. The
+routed PE in that core holds 617,188 um2 of cells and SRAMs and fills 55.98%
+(run pe-11), inside the 55.5 to 56.0% that the clock report accepts. With one
+row of margin at each end the die is 929.76 x 1205.82 um (1,121,123 um2). The
+band between the two SRAM strips, less the 20 um keep-outs on their pin
+sides, is about 776 um high.
 
 Clock tree
 ----------
 
-The PE's clock reaches 2,905 registers, 48 clock gates and the clock pins of
-the three SRAMs. Only 462 registers hang on ``clk`` directly. The rest sit
-behind the gates: one for each register-file row and each queue entry, one
+The PE's clock reaches 2,649 registers, 40 clock gates and the clock pins of
+the three SRAMs. Most registers sit behind the gates: one for each register-file row and each queue entry, one
 each for the adder and the multiplier, and the stage gates of the sequencer,
 issue, crossbar, data SRAM addressing and the two output links. The tree is
 planned as follows.
@@ -128,8 +132,8 @@ planned as follows.
   300 ps of the mean arrival at every corner.
 * The SRAMs are clocked 0.25 ns ahead of the registers that take their read
   data (see below).
-* ``scan_en`` is a data net with about 2,950 loads. The repairs buffer it into
-  a tree of the same fanout limit, 14 levels deep, and the layout constraints
+* ``scan_en`` is a data net with about 2,690 loads. The repairs buffer it into
+  a tree of the same fanout limit, and the layout constraints
   leave it free so that it is timed in the flow.
 * Once the tree is built, the constraints are read again with
   ``clock_tree_built`` set, so that the port budgets count from the new mean

@@ -215,6 +215,41 @@ placed at the macro's pins. An SRAM keeps its output while it is not read, and
 also during a write with read enable low, so a stalled pipeline takes the word
 when the stall ends.
 
+Size
+----
+
+The design is planned at about 79,000 cells and 14 SRAMs as placed. Each PE
+has a register file of 16 entries (``RF_DEPTH``), the planned depth, and comes
+to 17,813 cells as placed against the estimate of 17,500. The top's own logic
+was estimated at 9,000 cells. It came to 7,883 as placed, and that measured
+figure is now its planned size, since no logic is added to reach an estimate.
+As placed means the routed level without fill cells and macros (the kit's
+rows have no tap cells), counted by ``scripts/count_cells.py``.
+
+.. list-table:: Cells (runs pe-11 and top_signoff_6)
+   :header-rows: 1
+
+   * - Level
+     - After synthesis
+     - As placed
+     - Planned
+   * - ``lullaby_pe``, each of four
+     - 14,490
+     - 17,813
+     - 17,500
+   * - ``lullaby_top``, own logic
+     - 4,818
+     - 7,883
+     - 7,883
+   * - Whole design
+     - 62,778
+     - 79,135
+     - 77,883
+
+The layout adds scan twins, the clock trees, port and hold buffers, tie cells
+and antenna diodes to what synthesis gives. How the depth of the register file
+moves the PE's size is given in :doc:`pe_budgets`.
+
 Power
 -----
 

@@ -22,8 +22,8 @@ export CORNERS = slow fast
 # Floorplan
 # The outline is derived in doc/pe_budgets.rst: the program SRAM, its keep-out and the north pin gap
 # set the width, and 56% utilization at the final cell area sets the height.
-export DIE_AREA = 0 0 929.76 1273.86
-export CORE_AREA = 4.80 3.78 924.96 1270.08
+export DIE_AREA = 0 0 929.76 1205.82
+export CORE_AREA = 4.80 3.78 924.96 1202.04
 export MAKE_TRACKS = $(FLOW_COMMON)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_COMMON)/fastroute.tcl
 export MAX_ROUTING_LAYER = Metal5
