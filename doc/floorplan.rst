@@ -13,7 +13,7 @@ Outline
 -------
 
 The PE row sets the width, and the 2.2:1 aspect ratio then sets the height.
-The PE abstract of the routed PE is 929.76 x 1273.86 um.
+The PE abstract of the routed PE is 929.76 x 1205.82 um.
 
 .. list-table:: Width
    :header-rows: 1
@@ -39,21 +39,26 @@ The PE abstract of the routed PE is 929.76 x 1273.86 um.
      -
 
 The height is 3930 / 2.2 = 1786.4 um. The core starts three rows (11.34 um)
-above the south edge, so the PE row ends at 1285.20 um and the core top is at
-1776.60 um. That leaves a north strip of 491.4 um, of which the ADC and its
+above the south edge, so the PE row ends at 1217.16 um and the core top is at
+1776.60 um. That leaves a north strip of 559.4 um, of which the ADC and its
 keep-out need 320 um and the staging SRAMs 219.8 um plus their register band.
-Below the ADC keep-out there is 167.8 um for the capture registers, and below
-the staging SRAMs 268.3 um for their registers, the converter, the feeders and
-the configuration taps above each PE. The PE may grow by about 165 um in
+Below the ADC keep-out there is 235.9 um for the capture registers, and below
+the staging SRAMs 336.4 um for their registers, the converter, the feeders and
+the configuration taps above each PE. The PE may grow by about 235 um in
 height before the keep-out reaches the PE row, and by only 5 um in width before
 the east margin falls under 40 um. The macro script stops with an error in
-either case.
+either case, and with the PE of 1205.82 um it placed every macro as the table
+below gives.
 
-After routing the top's own logic is 7,916 cells (1,470 of them scan flops,
-antenna diodes, hold buffers and clock tree cells among the rest) and 0.15 mm2,
-so the north strip is mostly empty. It exists for the ADC and the SRAMs, and
-to keep the top logic next to the pins and macros it serves. The core holds
-the cells and macros at 76.6% and the rest of each row is fill.
+The die stayed as it was when the PE was 1273.86 um high (RF_DEPTH 24). With
+16 register-file entries the PE lost 68 um of height, and the north strip
+gained it, since the row of PEs sets the width and the aspect ratio the height.
+
+After routing the top's own logic is 7,883 cells (1,470 of them scan flops,
+antenna diodes, hold buffers and clock tree cells among the rest), so the
+north strip is mostly empty. It exists for the ADC and the SRAMs, and to keep
+the top logic next to the pins and macros it serves. The core holds the cells
+and macros at 73.0% and the rest of each row is fill (run top_signoff_6).
 
 Macros
 ------
@@ -421,32 +426,85 @@ The host launches and captures every ``s_axi_`` transfer on ``axi_aclk`` at
 its pin, while our budgets count from the mean arrival of ``axi_clk`` at our
 registers. Let D be the ``axi_aclk`` pin arrival less that mean arrival, both
 taken midway between early and late. If D is positive, our inputs arrive D
-later than the budgets assume and our outputs are held D longer. The rule is
-0 <= D <= 0.3 ns at both corners.
+later than the budgets assume and our outputs are held D longer. The
+constraints time every ``s_axi_`` port a second time, with the same budgets
+against ``axi_aclk`` itself (``-add_delay``), so sign-off's slack covers the
+host's own view of each transfer, whatever D is.
 
-Two things hold the port to it. The clock tree report measures D after the
-tree and on the final layout, and fails the flow outside the window. A copy of
-the tree with three delay cells in front of the ``axi_aclk`` pin gave
-D = 1.906 ns at the slow corner and stopped with FLW-0971. The constraints
-also time every ``s_axi_`` port a second time, with the same budgets against
-``axi_aclk`` itself (``-add_delay``), so sign-off's slack covers the host's own
-view of each transfer, whatever D is.
+In shift mode the same pin carries ``clk`` as data, and its hold check counts
+from the register nearest the mean ``clk`` arrival of the whole level. That
+reference lies later in the flat design than at the top alone, for two
+reasons. The flat mean takes in the PE registers, which the top's tree places
+a few tens of picoseconds after the top's own. The flat timer also takes the
+late arrival of the reference pin where sign-off takes the early one, which at
+a latency of about 1 ns is 0.1 ns. With the pin balanced like a register (D of
+0.181 ns at slow and 0.073 ns at fast), the top passed by 4 ps and the flat
+design missed by 0.116 and 0.106 ns (runs top_signoff_5 and flat-2).
 
-.. list-table:: D on the final layout (ns)
+The window for D is therefore set from the flat design. The pin must trail
+by what the flat check lacked, plus 50 ps:
+
+.. list-table:: Floor of D (ns)
+   :header-rows: 1
+
+   * - Corner
+     - D before
+     - Flat hold before
+     - Margin
+     - Floor
+   * - slow
+     - 0.181
+     - -0.116
+     - 0.05
+     - 0.35
+   * - fast
+     - 0.073
+     - -0.106
+     - 0.05
+     - 0.23
+
+The ceiling is 1.0 ns at both corners. An ``s_axi_`` input then still has
+8.5 - 1.0 - 0.25 = 7.25 ns from its pin to our register, where the longest such
+path takes about 1.4 ns at the slow corner, and each output needs at most one
+delay cell of hold padding against the host's zero hold time.
+
+The tree builder balances the ``axi_aclk`` pin like a register pin, so a delay
+cell in front of it in the RTL was taken back by the tree (D of 0.217 and
+0.087 ns with one in place). The delay goes in after the tree instead:
+``flow/top/post_cts.tcl`` puts an ``sg13g2_dlygate4sd3_1`` between the tree
+and the pin. One ``sg13g2_dlygate4sd2_1`` gave D = 0.468 and 0.196 ns and left
+the flat check only 5 ps at the fast corner, below the floor, so the larger
+cell stands. The clock tree report measures D after the tree and on the final
+layout, one corner to a session, and fails the flow outside the window.
+
+.. list-table:: axi_aclk on the final layout (ns, runs top_signoff_6 and flat-4)
    :header-rows: 1
 
    * - Corner
      - Mean ``axi_clk`` register arrival
      - ``axi_aclk`` pin arrival
      - D
+     - Shift hold, top alone
+     - Shift hold, flat
    * - slow
-     - 2.741
-     - 2.906
-     - 0.165
+     - 2.532
+     - 3.301
+     - 0.769
+     - 0.710
+     - 0.557
    * - fast
-     - 1.127
-     - 1.193
-     - 0.066
+     - 0.978
+     - 1.304
+     - 0.326
+     - 0.259
+     - 0.122
+
+The flat check now passes by 0.557 and 0.122 ns, and the difference between
+the two references (0.153 and 0.137 ns, the top's slack less the flat slack) is
+covered at both corners. In functional mode the ``s_axi_`` outputs hold for
+the host by 0.323 ns at slow and 0.083 ns at fast. At the slow corner the
+worst ``s_axi_`` input has 6.05 ns of setup slack and the worst output
+6.62 ns.
 
 The ADC's ``EN`` pin needs 1.2 ns setup and 0.4 ns hold to its ``CLK`` pin. On
 the final layout its hold slack after that 0.4 ns is 1.12 ns at the slow corner

@@ -55,6 +55,16 @@ def read_summary(path):
     return found
 
 
+def read_forwarded(path):
+    """Mean clk register arrival and the hold slack at axi_aclk, from a shift-mode session."""
+    text = path.read_text()
+    reference = re.search(r"^mean_clk_arrival (-?[0-9.]+)$", text, re.M)
+    slack = re.search(r"^axi_aclk \(output\)\s+\S+\s+\S+\s+(-?[0-9.]+)", text, re.M)
+    if not reference or not slack:
+        raise ValueError(f"{path} holds no mean arrival or no slack at axi_aclk")
+    return float(reference.group(1)), float(slack.group(1))
+
+
 def failing_endpoints(path):
     """Failing endpoints, and how many of them are ports."""
     failing = [line for line in path.read_text().splitlines() if line.rstrip().endswith("(VIOLATED)")]
@@ -148,6 +158,11 @@ def main():
             failures.append(f"{label}: cannot be judged ({error}); see {folder / 'run.log'}")
             continue
 
+        if mode == "shift":
+            try:
+                summary["aclk_reference"], summary["aclk_hold"] = read_forwarded(folder / "forwarded_clock.txt")
+            except (OSError, ValueError) as error:
+                failures.append(f"{label}: no hold figure at axi_aclk ({error})")
         results[f"{mode}_{corner}"] = dict(summary, unannotated=len(unannotated))
         rows.append((mode, corner, summary))
         for side in ("setup", "hold"):
@@ -176,6 +191,13 @@ def main():
         print(f"{mode:6} {corner:6} {summary['setup_wns']:10.3f} {summary['setup_tns']:10.3f} "
               f"{summary['setup_failing']:8d} {summary['hold_wns']:10.3f} {summary['hold_tns']:10.3f} "
               f"{summary['hold_failing']:8d}")
+    forwarded = [(corner, summary) for mode, corner, summary in rows if "aclk_hold" in summary]
+    if forwarded:
+        print()
+        print("axi_aclk in shift mode (ns)")
+        print(f"{'corner':6} {'mean clk arrival':>17} {'hold slack':>11}")
+        for corner, summary in forwarded:
+            print(f"{corner:6} {summary['aclk_reference']:17.3f} {summary['aclk_hold']:11.3f}")
     Path(args.work).mkdir(parents=True, exist_ok=True)
     record = {"inputs": inputs, "results": results}
     (Path(args.work) / "flat_timing.json").write_text(json.dumps(record, indent=2) + "\n")

@@ -49,6 +49,15 @@ report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -format
 report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $out/hold_paths.txt
 
+# Forwarded clock
+# In shift mode axi_aclk carries clk as data, and its hold check counts from the mean clk register arrival,
+# which the PE registers move later in the flat design than at the top alone.
+set forwarded [open $out/forwarded_clock.txt w]
+puts $forwarded [format "mean_clk_arrival %.4f" [mean_clock_arrival clk]]
+with_output_to_variable text {report_checks -path_delay min -to [get_ports axi_aclk] -format end -digits 4}
+puts $forwarded $text
+close $forwarded
+
 # Paths across a PE boundary
 set boundary [get_pins -of_objects [get_cells $::env(FLAT_PE_INSTANCES)]]
 report_checks -path_delay max -through $boundary -group_path_count $path_count -endpoint_path_count 1 \

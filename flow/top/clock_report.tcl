@@ -133,11 +133,14 @@ add_group "u_adc/CLK pin" [list [rise_arrival [get_pins u_adc/CLK] adc_clk]]
 
 # Forwarded AXI clock
 # The host times every s_axi_ transfer against the axi_aclk pin, the budgets count from the mean axi_clk
-# register arrival. The pin may trail that mean by 0 to 0.3 ns and never lead it.
+# register arrival. The window for the difference D is derived in the floorplan document: its floor keeps
+# the pin 50 ps behind the later reference of the flat design in shift mode, its ceiling the s_axi_ budgets.
+set aclk_window [dict get {slow {0.35 1.0} fast {0.23 1.0}} $corner]
 set aclk [rise_arrival [get_ports axi_aclk] axi_aclk]
 set offset [expr {$aclk - [mean_clock_arrival axi_clk $corner]}]
 add_group "axi_aclk pin" [list $aclk]
-lappend lines [format "axi_aclk pin less mean axi_clk register arrival (D): %.3f ns, window 0.000 to 0.300" $offset]
+lappend lines [format "axi_aclk pin less mean axi_clk register arrival (D): %.3f ns, window %.3f to %.3f" \
+    $offset {*}$aclk_window]
 
 set worst_pe [lindex [lsort -real -decreasing [lmap value $pe_offsets {expr {abs($value)}}]] 0]
 lappend lines [format "PE registers less mean clk register arrival: %s ns, bound 0.300" \
@@ -153,8 +156,10 @@ puts $report [join $lines \n]
 close $report
 puts [join $lines \n]
 
-if {$offset < 0.0 || $offset > 0.3} {
-    utl::error FLW 971 [format "axi_aclk is %.3f ns from the mean axi_clk register arrival at the %s corner, outside 0 to 0.3 ns." $offset $corner]
+lassign $aclk_window floor ceiling
+if {$offset < $floor || $offset > $ceiling} {
+    utl::error FLW 971 [format "axi_aclk is %.3f ns from the mean axi_clk register arrival at the %s corner, outside %.2f to %.2f ns." \
+        $offset $corner $floor $ceiling]
 }
 if {$worst_pe > 0.3} {
     utl::error FLW 972 [format "The PE registers are %.3f ns from the top's at the %s corner, over 0.3 ns." $worst_pe $corner]

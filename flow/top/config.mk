@@ -73,10 +73,12 @@ export TNS_END_PERCENT = 100
 # the four PE pins first and the top's registers that much later. The staging SRAM clock pins are taken
 # off clk while the tree is built and hung back on the register tree SRAM_CLOCK_LEAD ahead of their read
 # registers. Leaves drive at most 8 pins, the kit's fanout limit. Port budgets count from the tree's mean
-# arrival, so the constraints are read again once it is built.
+# arrival, so the constraints are read again once it is built. CTS_ACLK_DELAY_CELL goes in front of the
+# axi_aclk pin after the tree.
 export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export SRAM_CLOCK_LEAD = 0.25
+export CTS_ACLK_DELAY_CELL = sg13g2_dlygate4sd3_1
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 

@@ -117,6 +117,29 @@ foreach port [$block getBTerms] {
     set_dont_touch [get_cells [$buffer getName]]
     puts "Port buffer put back on $name"
 }
+
+# Forwarded clock delay
+# The tree builder balances the axi_aclk pin like a register, so a delay in front of it in the RTL would be
+# taken back by the tree. The delay that holds the pin behind the shift-mode reference of the flat design
+# therefore goes in once the tree stands: one delay cell between the tree and the pin, about 0.7 ns at the
+# slow corner and 0.3 ns at the fast one. The floorplan document derives it, and the clock tree report
+# holds the result to its window.
+set aclk_port [$block findBTerm axi_aclk]
+set port_net [$aclk_port getNet]
+set tree_net [odb::dbNet_create $block axi_aclk_tree]
+$tree_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $tree_net
+}
+set delay_cell [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ACLK_DELAY_CELL)] aclk_delay]
+set pin_box [[lindex [$aclk_port getBPins] 0] getBBox]
+$delay_cell setLocation [$pin_box xMin] [$pin_box yMin]
+$delay_cell setPlacementStatus PLACED
+[$delay_cell findITerm A] connect $tree_net
+[$delay_cell findITerm X] connect $port_net
+set_dont_touch [get_cells aclk_delay]
+puts "Delay cell $::env(CTS_ACLK_DELAY_CELL) put in front of axi_aclk"
 global_connect
 
 source [file join [file dirname [info script]] .. common post_cts.tcl]
