@@ -318,9 +318,9 @@ TOP_ORFS = $(lullaby_top_ORFS) PE_VIEWS=$(PE_VIEWS)
 # From a clean checkout the PE's hand-off views are made first
 $(TOP_RESULTS)/2_floorplan.odb: | $(PE_VIEWS)/lullaby_pe.lef
 
-# Clock tree report at each corner, each in a session of its own. It fails where axi_aclk leaves the
-# window of 0 to 0.3 ns after the mean axi_clk register arrival, or where a PE's registers lie more than
-# 0.3 ns from the top's, so global routing waits for it.
+# Clock tree report at each corner, each in a session of its own. It fails where axi_aclk leaves its
+# window after the mean axi_clk register arrival (flow/top/clock_report.tcl), or where a PE's registers lie
+# more than 0.3 ns from the top's, so global routing waits for it.
 build/top/reports/clock_cts.txt: $(TOP_RESULTS)/4_cts.odb flow/top/clock_report.tcl
 	@mkdir -p $(dir $@)
 	for corner in slow fast; do \
@@ -477,19 +477,67 @@ $(TOP_VIEWS_DIR)/lullaby_top.lef: $(foreach corner,slow typ fast,$(TOP_VIEWS_DIR
 	CORNERS=$$corner VIEW_STAGE=6_final VIEW_SPEF=$(CURDIR)/$(TOP_VIEWS_DIR)/lullaby_top_$$corner.spef \
 	VIEW_DIR=$(CURDIR)/$(TOP_VIEWS_DIR) || exit 1; done
 
+# Netlists with every cell and its supply pins, written from the final databases for LVS
+build/pe/lullaby_pe.pg.v: $(PE_ECO_RESULTS)/6_final.odb flow/common/write_supply_netlist.tcl
+	ODB_FILE=$< NETLIST_FILE=$@ $(LAYPNR) -exit flow/common/write_supply_netlist.tcl > $@.log 2>&1
+build/top/lullaby_top.pg.v: $(TOP_ECO_RESULTS)/6_final.odb flow/common/write_supply_netlist.tcl
+	ODB_FILE=$< NETLIST_FILE=$@ $(LAYPNR) -exit flow/common/write_supply_netlist.tcl > $@.log 2>&1
+
+# Stand-alone constraints of each level, mode and corner. A timing session on the signed-off layout, with
+# the parasitics that are handed off, gives each port budget's clock arrival as a number, so the files
+# source nothing. The level's sign-off run must have judged the very DEF that is handed off.
+HANDOFF_WORK := build/handoff_work
+HANDOFF_THREADS ?= 4
+PE_SIGNOFF_OUT ?= build/signoff/lullaby_pe
+HANDOFF_SPEF := $(HANDOFF_WORK)/spef
+HANDOFF_SDC = $(PYTHON) scripts/handoff_sdc.py --timer "$(LAYPNR) -exit" --jobs $(HANDOFF_THREADS) \
+	--work $(HANDOFF_WORK)/arrivals --spef-dir $(HANDOFF_SPEF)
+
+# The parasitics handed off are sign-off's own extraction of each level, one file a corner, so that the
+# integrator times the layout as it was signed off.
+SIGNOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+.PHONY: handoff-spef handoff-sdc
+handoff-spef:
+	@mkdir -p $(HANDOFF_SPEF)
+	for pair in $(SIGNOFF_CORNERS); do \
+	cp $(PE_SIGNOFF_OUT)/parasitics/$${pair#*:}.spef $(HANDOFF_SPEF)/lullaby_pe_$${pair%%:*}.spef || exit 1; \
+	cp $(TOP_SIGNOFF_OUT)/parasitics/$${pair#*:}.spef $(HANDOFF_SPEF)/lullaby_top_$${pair%%:*}.spef || exit 1; \
+	done
+
+handoff-sdc: build/pe/lullaby_pe.final.v build/top/lullaby_top.final.v pe-views top-views handoff-spef
+	$(HANDOFF_SDC) --level lullaby_pe --netlist build/pe/lullaby_pe.final.v --views $(PE_VIEWS_DIR) \
+	--signoff $(PE_SIGNOFF_OUT) --out $(HANDOFF_WORK)/sdc/lullaby_pe
+	$(HANDOFF_SDC) --level lullaby_top --netlist build/top/lullaby_top.final.v --views $(TOP_VIEWS_DIR) \
+	--signoff $(TOP_SIGNOFF_OUT) --pe-views $(PE_VIEWS) --out $(HANDOFF_WORK)/sdc/lullaby_top
+
+# Both levels' views, the ADC's views and a manifest under build/handoff
 HANDOFF_DIR := build/handoff
-.PHONY: top-views handoff
+ADC_HANDOFF := $(addprefix views/adc_4ch12/,adc_4ch12.lef adc_4ch12.cdl adc_4ch12.sv adc_4ch12_stim.sv \
+	adc_4ch12_slow_1p08V_125C.lib adc_4ch12_typ_1p20V_25C.lib adc_4ch12_fast_1p32V_m40C.lib) build/adc/adc_4ch12.gds
+.PHONY: top-views handoff handoff-check
 top-views: $(TOP_VIEWS_DIR)/lullaby_top.lef
-handoff: pe-layout pe-views top-layout top-views
+handoff: pe-layout pe-views top-layout top-views build/pe/lullaby_pe.pg.v build/top/lullaby_top.pg.v handoff-sdc
 	rm -rf $(HANDOFF_DIR)
 	for level in pe top; do \
 	mkdir -p $(HANDOFF_DIR)/lullaby_$$level; \
-	cp build/$$level/lullaby_$$level.gds build/$$level/lullaby_$$level.def $(HANDOFF_DIR)/lullaby_$$level/; \
+	cp build/$$level/lullaby_$$level.gds build/$$level/lullaby_$$level.def build/$$level/lullaby_$$level.pg.v \
+	$(HANDOFF_DIR)/lullaby_$$level/; \
 	cp build/$$level/lullaby_$$level.final.v $(HANDOFF_DIR)/lullaby_$$level/lullaby_$$level.v; \
 	cp build/$$level/views/lullaby_$$level.lef build/$$level/views/lullaby_$$level\_*.lib \
-	build/$$level/views/lullaby_$$level\_*.spef $(HANDOFF_DIR)/lullaby_$$level/; \
-	cp constraints/lullaby_$$level.func.sdc constraints/lullaby_$$level.shift.sdc $(HANDOFF_DIR)/lullaby_$$level/; \
+	$(HANDOFF_SPEF)/lullaby_$$level\_*.spef $(HANDOFF_WORK)/sdc/lullaby_$$level/*.sdc $(HANDOFF_DIR)/lullaby_$$level/; \
 	done
-	cp -r views/adc_4ch12 $(HANDOFF_DIR)/adc_4ch12
-	cp build/adc/adc_4ch12.gds $(HANDOFF_DIR)/adc_4ch12/
-	ls -R $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/adc_4ch12
+	cp $(ADC_HANDOFF) $(HANDOFF_DIR)/adc_4ch12/
+	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR)
+
+# Read-back of the hand-off folder as it stands: the top's GDS against the PE's and ADC's own, then every
+# level, mode and corner timed from the hand-off files alone and held to sign-off's figures. The read-back
+# table joins the folder, so the manifest is written again. The read-back runs in OpenROAD's sta, as sign-off
+# does: laypnr's timer gives the clock mux u_clock_gen.u_axi_clk_mux 22 ps more at slow (0.2641 against
+# 0.2418 ns on the same parasitics), which moved the top's shift figures by up to 25 ps (run handoff-1).
+HANDOFF_TIMER ?= sta -no_splash -exit
+handoff-check:
+	$(KLAYOUT_PYTHON) scripts/check_handoff_gds.py --handoff $(HANDOFF_DIR)
+	$(PYTHON) scripts/handoff_readback.py --timer "$(HANDOFF_TIMER)" --jobs $(HANDOFF_THREADS) --handoff $(HANDOFF_DIR) \
+	--signoff lullaby_pe=$(PE_SIGNOFF_OUT) --signoff lullaby_top=$(TOP_SIGNOFF_OUT) --work $(HANDOFF_WORK)/readback
+	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR)
