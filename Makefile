@@ -69,11 +69,19 @@ supply-check:
 # The project's own checks across both levels
 verify-flat: flat-timing clock-report supply-check
 
+# Cells as placed in both routed levels
+.PHONY: cell-count
+cell-count:
+	$(PYTHON) scripts/count_cells.py --pe build/pe/lullaby_pe.def --top build/top/lullaby_top.def
+
 # ---- Sign-off of every level ----
 # Both levels from a clean checkout to GDS, ECOs included, the sign-off command on each, then the
-# project's own checks: four-state reset, scan flush, flat timing, clock report and analog supplies.
+# project's own checks: four-state reset, scan flush, flat timing, clock report and analog supplies. The
+# hand-off of the signed-off layouts and its read-back come last.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory pe-signoff
 	$(MAKE) --no-print-directory top-signoff
-	$(MAKE) --no-print-directory reset-check scan-flush verify-flat
+	$(MAKE) --no-print-directory reset-check scan-flush verify-flat cell-count
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff-check
