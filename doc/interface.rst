@@ -507,8 +507,8 @@ A read from the broadcast space is answered with DECERR.
      - ``CMD``
      - W
      -
-     - Bit 0 ``START``, bit 1 ``HALT``, to all four PEs and the top's stream
-       path at once. Reads 0.
+     - Bit 0 ``START`` goes to all four PEs and the top's stream path at
+       once, bit 1 ``HALT`` to all four PEs only. Reads 0.
    * - 0x08
      - ``LINE_LEN``
      - RW
