@@ -54,7 +54,7 @@ set_output_delay {*}$axi_outside -max 8.5 $axi_outputs
 set_output_delay {*}$axi_outside -min 0.0 $axi_outputs
 
 # The host itself launches and captures on the axi_aclk pin, which trails that mean arrival by 0.35 to 1.0 ns
-# at the slow corner and 0.23 to 1.0 ns at the fast one (the clock tree report holds it there). The same
+# at the slow corner and 0.28 to 0.7 ns at the fast one (the clock tree report holds it there). The same
 # budgets, added against the forwarded clock, time the ports as the host sees them.
 set_input_delay -clock axi_aclk -max 8.5 -add_delay $axi_inputs
 set_input_delay -clock axi_aclk -min 0.0 -add_delay $axi_inputs

@@ -114,9 +114,10 @@ named in the last column.
      - The ``axi_aclk`` output is balanced against the ``axi_clk``
        registers, and the difference is measured at both corners.
      - The top's clock report fails the flow when the ``axi_aclk`` pin
-       leaves the window of 0 to 0.3 ns after the mean ``axi_clk`` register
-       arrival (0.181 ns slow, 0.073 ns fast in top_signoff_5), and the
-       ``s_axi_`` ports are also timed against ``axi_aclk`` itself.
+       leaves its window after the mean ``axi_clk`` register arrival (0.35 to
+       1.0 ns slow, 0.28 to 0.7 ns fast; 0.769 and 0.326 ns in
+       top_signoff_6), and the ``s_axi_`` ports are also timed against
+       ``axi_aclk`` itself.
    * - R2-4
      - A restart after a halt left old words in the queues and shifted every
        later line.

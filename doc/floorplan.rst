@@ -293,13 +293,13 @@ path or multicycle path between them.
 Clock tree
 ----------
 
-``clk`` enters on the west edge at y = 1370 um. The tree is one trunk that
+``clk`` enters on the west edge at y = 1318.38 um. The tree is one trunk that
 runs east along the north strip, just above the PE row, with the four PE
 clock pins and the top's register trees hanging from it. Every sink is
 balanced against the PE's registers, which lie behind the PE's own tree: the
 tree builder reads that insertion delay from the PE's timing view
-(``max_clock_tree_path`` on ``clk``, 1.87 ns slow and 0.75 ns fast at the pin's
-slew) and reaches the PE pins that much earlier than the top's registers. Both
+(``max_clock_tree_path`` on ``clk``, 1.43 to 1.45 ns slow and 0.60 ns fast at
+the pin's slew) and reaches the PE pins that much earlier than the top's registers. Both
 sides of every PE boundary then clock within 0.1 ns of each other, which the
 budgets of the PE ports need.
 
@@ -316,16 +316,17 @@ hung back on a net of the register tree, aimed 0.25 ns ahead of the registers
 that take their read data (``SRAM_CLOCK_LEAD``). The read path takes 6.4 to
 6.6 ns of the 8.5 ns period, while the write side has time to spare. The net
 is chosen by arrival and distance on placement estimates, and the lead comes
-out smaller than the aim. After the tree it was 0.135 ns for ``u_stage0``,
-while the pins of ``u_stage1`` trailed its read registers by 0.054 ns.
+out smaller than the aim. After the tree it was 0.130 ns for ``u_stage0`` and
+0.084 ns for ``u_stage1`` (run top_signoff_6).
 
 The tree builder builds leaves of at most 8 pins, the kit's fanout limit, and
 places its own buffers: a fixed distance of 100 um between them made a trunk
 of 44 levels.
 
 ``flow/top/clock_report.tcl`` reports the tree after it is built and again on
-the final layout, each corner in a session of its own. The final layout gives
-(ns, midway between early and late, extracted with sign-off's spread):
+the final layout, each corner in a session of its own. The final layout of
+run top_signoff_6 gives (ns, midway between early and late, extracted with
+sign-off's spread):
 
 .. list-table::
    :header-rows: 1
@@ -334,26 +335,29 @@ the final layout, each corner in a session of its own. The final layout gives
      - Slow, mean (spread)
      - Fast, mean (spread)
    * - 1,316 ``clk`` registers
-     - 2.608 (0.078)
-     - 1.067 (0.028)
+     - 2.491 (0.272)
+     - 0.971 (0.093)
    * - 101 ``axi_clk`` registers
-     - 2.741 (0.033)
-     - 1.127 (0.013)
+     - 2.532 (0.018)
+     - 0.978 (0.007)
    * - 49 ``adc_clk`` registers
-     - 2.626 (0.075)
-     - 1.074 (0.028)
+     - 2.389 (0.085)
+     - 0.955 (0.035)
    * - PE clock pins
-     - 0.727 to 0.778
-     - 0.325 to 0.371
+     - 0.998 to 1.076
+     - 0.389 to 0.414
    * - PE registers (pin and insertion delay) less the ``clk`` registers
-     - -0.005 to +0.045
-     - +0.007 to +0.055
+     - -0.062 to +0.033
+     - +0.020 to +0.045
    * - Staging SRAM clock pins
-     - 2.446 to 2.623
-     - 1.001 to 1.071
+     - 2.322 to 2.409
+     - 0.909 to 0.927
    * - ``u_adc/CLK``
-     - 2.655
-     - 1.082
+     - 2.395
+     - 0.955
+   * - ``axi_aclk`` pin
+     - 3.301
+     - 1.304
 
 The report fails the flow where a PE's registers lie more than 0.3 ns from the
 mean of the top's ``clk`` registers, or where the forwarded clock leaves its
@@ -432,50 +436,55 @@ against ``axi_aclk`` itself (``-add_delay``), so sign-off's slack covers the
 host's own view of each transfer, whatever D is.
 
 In shift mode the same pin carries ``clk`` as data, and its hold check counts
-from the register nearest the mean ``clk`` arrival of the whole level. That
-reference lies later in the flat design than at the top alone, for two
-reasons. The flat mean takes in the PE registers, which the top's tree places
-a few tens of picoseconds after the top's own. The flat timer also takes the
-late arrival of the reference pin where sign-off takes the early one, which at
-a latency of about 1 ns is 0.1 ns. With the pin balanced like a register (D of
-0.181 ns at slow and 0.073 ns at fast), the top passed by 4 ps and the flat
-design missed by 0.116 and 0.106 ns (runs top_signoff_5 and flat-2).
+from the register nearest the mean ``clk`` arrival of the whole level. A clock
+used as data earns no credit for the clock buffers that it shares with that
+register, as sign-off times it, and the flat run reports this check with that
+credit turned off. The check reads differently in the flat design than at the
+top alone. The flat mean takes in the PE registers, which lie up to 0.06 ns
+before or after the top's own, and the flat timer takes the late arrival of
+the reference register where sign-off takes the early one, which is 10% of a
+latency of 1 to 2.5 ns. With the pin balanced like a register (D of 0.181 ns
+at slow and 0.073 ns at fast), the top passed by 4 ps and the flat design
+missed by 0.116 and 0.106 ns (runs top_signoff_5 and flat-2).
 
-The window for D is therefore set from the flat design. The pin must trail
-by what the flat check lacked, plus 50 ps:
+The window for D is therefore set from the flat design. Its floor keeps the
+flat check 50 ps clear at each corner. Each nanosecond of D moves that slack by
+about 0.95 ns at slow and 0.9 ns at fast, which is the derate on the data path
+and the spread of the delay cell between the corners (runs flat-3 and flat-4):
 
 .. list-table:: Floor of D (ns)
    :header-rows: 1
 
    * - Corner
-     - D before
-     - Flat hold before
-     - Margin
-     - Floor
+     - D in top_signoff_6
+     - Flat hold, no credit
+     - Floor for 50 ps
    * - slow
-     - 0.181
-     - -0.116
-     - 0.05
-     - 0.35
+     - 0.769
+     - +0.474
+     - 0.769 - 0.424 / 0.95 = 0.32, taken as 0.35
    * - fast
-     - 0.073
-     - -0.106
-     - 0.05
-     - 0.23
+     - 0.326
+     - +0.097
+     - 0.326 - 0.047 / 0.9 = 0.27, taken as 0.28
 
-The ceiling is 1.0 ns at both corners. An ``s_axi_`` input then still has
-8.5 - 1.0 - 0.25 = 7.25 ns from its pin to our register, where the longest such
-path takes about 1.4 ns at the slow corner, and each output needs at most one
-delay cell of hold padding against the host's zero hold time.
+The ceiling is 1.0 ns at the slow corner, where an ``s_axi_`` input then still
+has 8.5 - 1.0 - 0.25 = 7.25 ns from its pin to our register and the longest
+such path takes about 1.4 ns. At the fast corner the outputs bind. At
+D = 0.326 ns they hold for the host by 0.083 ns with the padding that the flow
+gave them, so they reach zero near 0.41 ns, and one more delay cell of 0.28 ns
+on each output carries them to about 0.7 ns, which is the fast ceiling.
 
 The tree builder balances the ``axi_aclk`` pin like a register pin, so a delay
 cell in front of it in the RTL was taken back by the tree (D of 0.217 and
-0.087 ns with one in place). The delay goes in after the tree instead:
-``flow/top/post_cts.tcl`` puts an ``sg13g2_dlygate4sd3_1`` between the tree
-and the pin. One ``sg13g2_dlygate4sd2_1`` gave D = 0.468 and 0.196 ns and left
-the flat check only 5 ps at the fast corner, below the floor, so the larger
-cell stands. The clock tree report measures D after the tree and on the final
-layout, one corner to a session, and fails the flow outside the window.
+0.087 ns with one in place, and the clock report stopped the flow with
+FLW-0971). The delay goes in after the tree instead: ``flow/top/post_cts.tcl``
+puts an ``sg13g2_dlygate4sd3_1`` between the tree and the pin. One
+``sg13g2_dlygate4sd2_1`` gave D = 0.468 and 0.196 ns and left the flat check
+5 ps at the fast corner even with the credit (run flat-3), below the floor,
+so the larger cell stands. The clock tree report measures D after the tree and
+on the final layout, one corner to a session, and fails the flow outside the
+window.
 
 .. list-table:: axi_aclk on the final layout (ns, runs top_signoff_6 and flat-4)
    :header-rows: 1
@@ -485,26 +494,23 @@ layout, one corner to a session, and fails the flow outside the window.
      - ``axi_aclk`` pin arrival
      - D
      - Shift hold, top alone
-     - Shift hold, flat
+     - Shift hold, flat, no credit
    * - slow
      - 2.532
      - 3.301
      - 0.769
      - 0.710
-     - 0.557
+     - 0.474
    * - fast
      - 0.978
      - 1.304
      - 0.326
      - 0.259
-     - 0.122
+     - 0.097
 
-The flat check now passes by 0.557 and 0.122 ns, and the difference between
-the two references (0.153 and 0.137 ns, the top's slack less the flat slack) is
-covered at both corners. In functional mode the ``s_axi_`` outputs hold for
-the host by 0.323 ns at slow and 0.083 ns at fast. At the slow corner the
-worst ``s_axi_`` input has 6.05 ns of setup slack and the worst output
-6.62 ns.
+In functional mode the ``s_axi_`` outputs hold for the host by 0.323 ns at
+slow and 0.083 ns at fast. At the slow corner the worst ``s_axi_`` input has
+6.05 ns of setup slack and the worst output 6.62 ns.
 
 The ADC's ``EN`` pin needs 1.2 ns setup and 0.4 ns hold to its ``CLK`` pin. On
 the final layout its hold slack after that 0.4 ns is 1.12 ns at the slow corner

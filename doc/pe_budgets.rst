@@ -107,13 +107,16 @@ We derived the new height from the routed PE of pe-10. Its cells and SRAMs
 filled 651,230 um2, of which 309,542 um2 are the SRAMs, so its cells grew by
 1.267 from the 269,756 um2 after synthesis. At 16 entries synthesis gives
 240,639 um2 of cells, which with the same growth is about 305,000 um2, or
-614,400 um2 with the SRAMs. At 56% that asks for 316.9 rows of 3.78 um at the
-fixed core width of 920.16 um, and 317 rows (1198.26 um) came out of it. The
-routed PE in that core holds 617,188 um2 of cells and SRAMs and fills 55.98%
-(run pe-11), inside the 55.5 to 56.0% that the clock report accepts. With one
-row of margin at each end the die is 929.76 x 1205.82 um (1,121,123 um2). The
-band between the two SRAM strips, less the 20 um keep-outs on their pin
-sides, is about 776 um high.
+614,400 um2 with the SRAMs. At 56% that asks for 315.4 rows of 3.78 um at the
+fixed core width of 920.16 um. We took 317 rows (1198.26 um), one and a half
+rows over the estimate, because the growth of pe-10 was measured on another
+design. The routed PE in that core holds 617,188 um2 of cells and SRAMs and
+fills 55.98% (run pe-11). In 316 rows it would fill 56.15%, over the limit,
+so 317 is the smallest core that holds it. The clock report fails the PE
+outside 55.5 to 56.0%, and the floorplan check of CI outside 45.0 to 56.5%.
+With one row of margin at each end the die is 929.76 x 1205.82 um
+(1,121,123 um2). The band between the two SRAM strips, less the 20 um
+keep-outs on their pin sides, is about 776 um high.
 
 Clock tree
 ----------

@@ -218,13 +218,14 @@ when the stall ends.
 Size
 ----
 
-The design is planned at about 79,000 cells and 14 SRAMs as placed. Each PE
-has a register file of 16 entries (``RF_DEPTH``), the planned depth, and comes
-to 17,813 cells as placed against the estimate of 17,500. The top's own logic
-was estimated at 9,000 cells. It came to 7,883 as placed, and that measured
-figure is now its planned size, since no logic is added to reach an estimate.
-As placed means the routed level without fill cells and macros (the kit's
-rows have no tap cells), counted by ``scripts/count_cells.py``.
+The design was estimated at about 79,000 cells and 14 SRAMs as placed. Each
+PE has a register file of 16 entries (``RF_DEPTH``), the planned depth, and
+comes to 17,813 cells as placed against the estimate of 17,500. The top's own
+logic was estimated at 9,000 cells and came to 7,883, 1,117 under. The plan now
+takes that measured figure as the top's size, since no logic is added to
+reach an estimate. As placed means the routed level without fill cells and
+macros (the kit's rows have no tap cells), counted by
+``scripts/count_cells.py``.
 
 .. list-table:: Cells (runs pe-11 and top_signoff_6)
    :header-rows: 1
@@ -232,18 +233,22 @@ rows have no tap cells), counted by ``scripts/count_cells.py``.
    * - Level
      - After synthesis
      - As placed
+     - Estimate
      - Planned
    * - ``lullaby_pe``, each of four
      - 14,490
      - 17,813
      - 17,500
+     - 17,500
    * - ``lullaby_top``, own logic
      - 4,818
      - 7,883
+     - 9,000
      - 7,883
    * - Whole design
      - 62,778
      - 79,135
+     - 79,000
      - 77,883
 
 The layout adds scan twins, the clock trees, port and hold buffers, tie cells

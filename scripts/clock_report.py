@@ -29,8 +29,10 @@ ADC = ROOT / "views/adc_4ch12"
 PE_INSTANCES = ["u_pe0", "u_pe1", "u_pe2", "u_pe3"]
 LEVELS = ["lullaby_pe", "lullaby_top"]
 
-# The requirements' PE utilization, cells, taps and macros over the core
+# The requirements' PE utilization, cells, taps and macros over the core. The outline is derived to come
+# within half a point under it.
 PE_UTILIZATION_PCT = 56.0
+PE_UTILIZATION_FLOOR_PCT = 55.5
 
 
 def kit():
@@ -314,6 +316,9 @@ def main():
               f"over a core of {utilization['core_um2']:.0f} um2, against {PE_UTILIZATION_PCT:.0f}%")
         if utilization["pct"] > PE_UTILIZATION_PCT:
             failures.append(f"lullaby_pe: utilization {utilization['pct']:.2f}% is over {PE_UTILIZATION_PCT:.0f}%")
+        elif utilization["pct"] < PE_UTILIZATION_FLOOR_PCT:
+            failures.append(f"lullaby_pe: utilization {utilization['pct']:.2f}% is under "
+                            f"{PE_UTILIZATION_FLOOR_PCT:.1f}%, so the outline is larger than the design needs")
         else:
             passed += 1
 

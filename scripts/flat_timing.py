@@ -163,6 +163,12 @@ def main():
                 summary["aclk_reference"], summary["aclk_hold"] = read_forwarded(folder / "forwarded_clock.txt")
             except (OSError, ValueError) as error:
                 failures.append(f"{label}: no hold figure at axi_aclk ({error})")
+            else:
+                if summary["aclk_hold"] < 0:
+                    failures.append(f"{label}: hold slack {summary['aclk_hold']:.3f} ns at axi_aclk, "
+                                    "without credit for the shared clock buffers")
+                else:
+                    passed += 1
         results[f"{mode}_{corner}"] = dict(summary, unannotated=len(unannotated))
         rows.append((mode, corner, summary))
         for side in ("setup", "hold"):
@@ -194,7 +200,7 @@ def main():
     forwarded = [(corner, summary) for mode, corner, summary in rows if "aclk_hold" in summary]
     if forwarded:
         print()
-        print("axi_aclk in shift mode (ns)")
+        print("axi_aclk in shift mode, no credit for shared clock buffers (ns)")
         print(f"{'corner':6} {'mean clk arrival':>17} {'hold slack':>11}")
         for corner, summary in forwarded:
             print(f"{corner:6} {summary['aclk_reference']:17.3f} {summary['aclk_hold']:11.3f}")

@@ -50,12 +50,17 @@ report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -format
     -fields {slew cap fanout} -digits 3 > $out/hold_paths.txt
 
 # Forwarded clock
-# In shift mode axi_aclk carries clk as data, and its hold check counts from the mean clk register arrival,
-# which the PE registers move later in the flat design than at the top alone.
+# In shift mode axi_aclk carries clk as data, and its hold check counts from the register nearest the mean
+# clk arrival. A clock used as data earns no credit for the buffers that it shares with that register, so
+# this check is reported with reconvergence pessimism removal turned off, as sign-off times it.
 set forwarded [open $out/forwarded_clock.txt w]
 puts $forwarded [format "mean_clk_arrival %.4f" [mean_clock_arrival clk]]
+set sta_crpr_enabled 0
 with_output_to_variable text {report_checks -path_delay min -to [get_ports axi_aclk] -format end -digits 4}
 puts $forwarded $text
+with_output_to_variable text {report_checks -path_delay min -to [get_ports axi_aclk] -format full_clock_expanded -digits 4}
+puts $forwarded $text
+set sta_crpr_enabled 1
 close $forwarded
 
 # Paths across a PE boundary

@@ -134,8 +134,9 @@ add_group "u_adc/CLK pin" [list [rise_arrival [get_pins u_adc/CLK] adc_clk]]
 # Forwarded AXI clock
 # The host times every s_axi_ transfer against the axi_aclk pin, the budgets count from the mean axi_clk
 # register arrival. The window for the difference D is derived in the floorplan document: its floor keeps
-# the pin 50 ps behind the later reference of the flat design in shift mode, its ceiling the s_axi_ budgets.
-set aclk_window [dict get {slow {0.35 1.0} fast {0.23 1.0}} $corner]
+# the pin 50 ps behind the later reference of the flat design in shift mode, its ceiling the s_axi_ input
+# budget (slow) and the hold padding of the s_axi_ outputs (fast).
+set aclk_window [dict get {slow {0.35 1.0} fast {0.28 0.7}} $corner]
 set aclk [rise_arrival [get_ports axi_aclk] axi_aclk]
 set offset [expr {$aclk - [mean_clock_arrival axi_clk $corner]}]
 add_group "axi_aclk pin" [list $aclk]
