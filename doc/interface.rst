@@ -599,6 +599,65 @@ request caught by it gets no response. Processing goes on.
 
 Neither reset alone stops or changes ``axi_clk``, ``axi_aclk`` or ``adc_clk``.
 
+Reset pulse width
+~~~~~~~~~~~~~~~~~
+
+A reset pin is sampled like data, so its width counts the rising edges of
+``clk`` that see it low. The board must give at least these widths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Sampled at
+     - Shortest pulse
+   * - ``rst_n``
+     - every ``clk`` edge
+     - 3 cycles (25.5 ns)
+   * - ``axi_aresetn``
+     - ``axi_clk`` edges, every second ``clk`` edge
+     - 2 cycles (17 ns), one ``axi_aclk`` period
+
+A pin driven without regard to ``clk`` should be held low one cycle longer,
+because the edge at either end can see it changing. An ``axi_aclk`` period
+spans two core cycles, and the first of them starts at its rising edge.
+
+With these widths a request whose valid rises no earlier than the pin is taken
+after the reset and answered as after a long one, so the host may raise
+``AWVALID``, ``WVALID`` or ``ARVALID`` together with the pin. A request already
+offered while the pin is low can still be caught by the reset.
+
+The width of ``rst_n`` follows from the time the core reset takes to reach
+the AXI side. Take the first edge that samples ``rst_n`` low as edge 0. The
+core synchronizer drives the core domain into reset at edge 1, and the
+bridge raises its core-in-reset flag with it. The AXI side registers the flag
+at the next ``axi_clk`` edge, edge 2 or 3, and takes no request after that
+edge. A request offered as ``rst_n`` rises is seen at the first ``axi_clk``
+edge after the rise at the earliest. Three samples put the rise after edge 2,
+so that edge is at least edge 4 when edge 2 is an ``axi_clk`` edge. When it is
+not, the rise falls in the second core cycle of an ``axi_aclk`` period, the
+master's first chance to drive is edge 3, and the request is seen at edge 5.
+In both cases the flag is there first.
+
+``axi_aresetn`` needs a whole ``axi_aclk`` period so that an ``axi_clk`` edge
+sees it at all. Once seen, the AXI slave and the bridge are held in reset from
+the next ``axi_clk`` edge, and a request offered as the pin rises waits until
+they are ready again.
+
+Below these widths the outcome depends on the phase of ``axi_aclk``:
+
+* A pulse of ``rst_n`` that no edge samples does nothing.
+* A pulse of ``rst_n`` sampled by one edge, or by two edges when it rises in
+  the first core cycle of an ``axi_aclk`` period, resets the core domain as
+  usual. The AXI slave can then take the first request offered as the pin
+  rises before the flag arrives. The request is carried out once the core is
+  out of reset and is still answered SLVERR (read data 0), so a write answered
+  this way has taken effect.
+* A one-cycle pulse of ``axi_aresetn`` that rises in the second core cycle of
+  an ``axi_aclk`` period lies between two ``axi_clk`` edges and is not seen. A
+  request in flight is then still answered. In the first core cycle it is seen
+  and acts as a full AXI reset.
+
 Shift mode
 ----------
 

@@ -97,6 +97,10 @@ PE_WRAP = 0x804
 WORD_MASK = 0xFFFFFFFF
 LINE_LEN_RESET = 512
 
+# Shortest reset pulses, counted in clk edges that sample the pin low
+CORE_RESET_MIN_CYCLES = 3
+AXI_RESET_MIN_CYCLES = 2
+
 
 def pe_address(pe, cfg_addr):
     """Byte address of a PE word address; pe=None gives the broadcast space."""
@@ -130,11 +134,30 @@ class System:
         self.halted = False
         self.result = None
         self._snapshot = None
+        self._caught_next = False
 
     # AXI port
 
     def write(self, address, data, strobe=0xF):
         """Write one word at an AXI byte address. Returns the response."""
+        response = self._write(address, data, strobe)
+        if self._take_caught():
+            return SLVERR
+        return response
+
+    def read(self, address):
+        """Read one word at an AXI byte address. Returns (response, data)."""
+        response = self._read(address)
+        if self._take_caught():
+            return SLVERR, 0
+        return response
+
+    def _take_caught(self):
+        caught = self._caught_next
+        self._caught_next = False
+        return caught
+
+    def _write(self, address, data, strobe):
         address &= ~3
         data &= WORD_MASK
         target = self._decode(address)
@@ -153,8 +176,7 @@ class System:
                 self._write_pe(pe, target[2], data)
         return OKAY
 
-    def read(self, address):
-        """Read one word at an AXI byte address. Returns (response, data)."""
+    def _read(self, address):
         address &= ~3
         target = self._decode(address, reading=True)
         if target is None or target[0] == "broadcast-read":
@@ -281,8 +303,17 @@ class System:
         self.result.y_sink_count = y_count
         return self.result
 
-    def core_reset(self):
-        """A core reset alone: SRAM contents stay, everything else clears."""
+    def core_reset(self, cycles=CORE_RESET_MIN_CYCLES, second_cycle=False):
+        """A core reset alone: SRAM contents stay, everything else clears.
+
+        cycles counts the clk edges that sample rst_n low, and second_cycle
+        says that rst_n rises in the second core cycle of an axi_aclk period.
+        A pulse that no edge samples does nothing. Below the minimum the AXI
+        side can learn of the reset only after it has taken the first request
+        offered as rst_n rises, so the next write() or read() is carried out
+        and still answered SLVERR (read data 0)."""
+        if cycles < 1:
+            return
         for pe in self.chain.pes:
             pe.start()
             pe.running = False
@@ -298,6 +329,15 @@ class System:
         self.halted = False
         self.result = None
         self._snapshot = None
+        self._caught_next = cycles < CORE_RESET_MIN_CYCLES and (cycles == 1 or not second_cycle)
+
+    def axi_reset(self, cycles=AXI_RESET_MIN_CYCLES, second_cycle=False):
+        """An AXI reset alone, with arguments as for core_reset(). Returns
+        whether the AXI side sees it: a one-cycle pulse that rises in the
+        second core cycle of an axi_aclk period lies between two axi_clk
+        edges. The model holds no request between calls, and processing goes
+        on, so a reset that is seen changes nothing else here."""
+        return cycles >= AXI_RESET_MIN_CYCLES or (cycles == 1 and not second_cycle)
 
     # Stream
 

@@ -139,3 +139,49 @@ def test_core_reset_keeps_memories():
     assert host.read(pe_address(0, PE_WRAP)) == (OKAY, 0)
     assert host.read(LINE_LEN) == (OKAY, 512)
     assert host.chain.pes[0].registers[1] is None
+
+
+def test_core_reset_at_its_minimum_width():
+    host = System()
+    for second_cycle in (False, True):
+        host.write(CTRL, system.ADC_EN)
+        host.write(pe_address(2, PE_WRAP), 100)
+        host.core_reset(system.CORE_RESET_MIN_CYCLES, second_cycle)
+        assert host.read(pe_address(2, PE_WRAP)) == (OKAY, 0)
+        assert host.read(CTRL) == (OKAY, 0)
+        host.core_reset(system.CORE_RESET_MIN_CYCLES, second_cycle)
+        assert host.write(LINE_LEN, 0x80) == OKAY
+        assert host.read(LINE_LEN) == (OKAY, 0x80)
+
+
+def test_short_core_reset_answers_the_first_request_slverr():
+    host = System()
+    for cycles, second_cycle in ((1, False), (1, True), (2, False)):
+        host.write(LINE_LEN, 0x40)
+        host.core_reset(cycles, second_cycle)
+        assert host.write(LINE_LEN, 0x80) == SLVERR
+        assert host.read(LINE_LEN) == (OKAY, 0x80)
+        host.write(CTRL, system.ADC_EN)
+        host.core_reset(cycles, second_cycle)
+        assert host.read(LINE_LEN) == (SLVERR, 0)
+        assert host.read(CTRL) == (OKAY, 0)
+
+    # two samples suffice when the pin rises in the second core cycle
+    host.core_reset(2, True)
+    assert host.write(LINE_LEN, 0x20) == OKAY
+
+    # a glitch that no edge samples
+    host.write(CTRL, system.ADC_EN)
+    host.core_reset(0)
+    assert host.read(CTRL) == (OKAY, system.ADC_EN)
+
+
+def test_axi_reset_width():
+    host = System()
+    host.write(LINE_LEN, 0x40)
+    assert host.axi_reset()
+    assert host.axi_reset(system.AXI_RESET_MIN_CYCLES, second_cycle=True)
+    assert host.axi_reset(1)
+    assert not host.axi_reset(1, second_cycle=True)
+    assert not host.axi_reset(0)
+    assert host.read(LINE_LEN) == (OKAY, 0x40)
