@@ -70,7 +70,8 @@
       "+test=restart",
       "+test=datapath",
       "+test=stalls +seed=1",
-      "+test=stalls +seed=2"
+      "+test=stalls +seed=2",
+      "+test=reset_width"
     ]
   },
   "spec": "doc/interface.rst",

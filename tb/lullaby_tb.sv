@@ -1419,6 +1419,19 @@ module lullaby_tb;
     write_expect(REG_CMD, CMD_START);
     wait_cycles(20);
     check_test_mode();
+
+    // No LOOP1 has run since that reset, and this program loops by jumping
+    // back to word 0 while it stores and reloads every pixel in data SRAM 1.
+    run_setup(4);
+    write_expect(REG_CMD, CMD_START);
+    restart_results(1);
+    ready_mode = READY_RANDOM;
+    write_expect(REG_CTRL, CTRL_ADC_EN | CTRL_STREAM_EN);
+    wait_results(alternate_count, 8000);
+    ready_mode = READY_ALWAYS;
+    stop_stream();
+    wait_quiet(200);
+    close_results();
   endtask
 
   task automatic check_datapath_end();
@@ -1484,6 +1497,102 @@ module lullaby_tb;
     read_expect(REG_LINE_LEN, 32'd512);
   endtask
 
+  // Pulse one reset pin low for exactly the given clk cycles. The pin rises at
+  // the tick after an axi_clk edge, where the master drives, or one cycle
+  // later with late set. The task returns at the first tick at which the
+  // master can offer a request after the rise.
+  task automatic pulse_reset(bit core, int cycles, bit late);
+    bit fall_phase = (cycles % 2 == 0) ? !late : late;
+
+    do
+      @(core_tick);
+    while (axi_phase != fall_phase);
+    if (core) begin
+      rst_n = 1'b0;
+    end else begin
+      axi_aresetn = 1'b0;
+      axi_forget_all();
+    end
+    wait_cycles(cycles);
+    if (core)
+      rst_n = 1'b1;
+    else
+      axi_aresetn = 1'b1;
+    if (late)
+      wait_axi_drive();
+  endtask
+
+  task automatic check_first_response(int id, logic [31:0] data, string what);
+    wait_request(id);
+    if (request_state[id] != REQUEST_DONE)
+      return;
+    if (request_write[id] && response_code[id] !== RESP_OKAY)
+      error($sformatf("%s, offered as the pin rises: %s, expected OKAY", what, response_name(response_code[id])));
+    if (!request_write[id] && (response_code[id] !== RESP_OKAY || response_data[id] !== data))
+      error($sformatf("%s, offered as the pin rises: %s %08h, expected OKAY %08h", what,
+                      response_name(response_code[id]), response_data[id], data));
+  endtask
+
+  // Each reset alone at its shortest width, ending in either core cycle of an
+  // axi_clk period, with a read or a write offered as the pin rises
+  task automatic test_reset_width();
+    int          id;
+    int          lost_id;
+    logic [31:0] length;
+    logic [17:0] word;
+
+    max_cycles = 20000;
+    power_up();
+
+    for (int late = 0; late < 2; late++) begin
+      length = 32'h80 + 32'h20 * late;
+      word = STAGE1_BASE + 18'h4 * (18'd40 + 18'(late));
+
+      // core reset, then a read of a PE register that it clears
+      write_expect(REG_CTRL, CTRL_ADC_EN);
+      write_expect(pe_address(2, PE_WRAP), 32'd100);
+      pulse_reset(1, CORE_RESET_MIN_CYCLES, late);
+      id = post_read(pe_address(2, PE_WRAP));
+      axi_present();
+      check_first_response(id, 32'h0, "PE 2 PE_WRAP read after a core reset");
+      read_expect(REG_CTRL, 32'h0);
+
+      // core reset, then a write that must land after it
+      write_expect(REG_CTRL, CTRL_ADC_EN);
+      pulse_reset(1, CORE_RESET_MIN_CYCLES, late);
+      id = post_write(REG_LINE_LEN, length);
+      axi_present();
+      check_first_response(id, 32'h0, "LINE_LEN write after a core reset");
+      read_expect(REG_LINE_LEN, length);
+      read_expect(REG_CTRL, 32'h0);
+
+      // AXI reset with a PE read in flight, which must get no response
+      write_expect(REG_CTRL, CTRL_ADC_EN);
+      wait_axi_drive();
+      lost_id = post_read(pe_address(1, PE_CYCLES));
+      axi_present();
+      while (accept_cycle[lost_id] < 0)
+        @(core_tick);
+      pulse_reset(0, AXI_RESET_MIN_CYCLES, late);
+      id = post_read(REG_LINE_LEN);
+      axi_present();
+      check_first_response(id, length, "LINE_LEN read after an AXI reset");
+
+      // AXI reset again, then a write to staging 1
+      wait_axi_drive();
+      lost_id = post_read(pe_address(3, PE_WRAP));
+      axi_present();
+      while (accept_cycle[lost_id] < 0)
+        @(core_tick);
+      pulse_reset(0, AXI_RESET_MIN_CYCLES, late);
+      id = post_write(word, 32'h5A5A_0040 + 32'(late));
+      axi_present();
+      check_first_response(id, 32'h0, "staging 1 write after an AXI reset");
+      read_expect(word, 32'h5A5A_0040 + 32'(late));
+      read_expect(REG_CTRL, CTRL_ADC_EN);
+    end
+  endtask
+
   // Random res_ready stalls on the line-history program
   task automatic test_stalls();
     load_case("stalls");
@@ -1518,6 +1627,7 @@ module lullaby_tb;
       "restart":      test_restart();
       "datapath":     test_datapath();
       "stalls":       test_stalls();
+      "reset_width":  test_reset_width();
       default:        error($sformatf("unknown test %s", test_name));
     endcase
 

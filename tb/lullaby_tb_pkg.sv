@@ -56,6 +56,10 @@ package lullaby_tb_pkg;
     18'h00020, 18'h00400, 18'h007FC, 18'h01000, 18'h10000, 18'h1FFFC, 18'h34000, 18'h3FFFC
   };
 
+  // Shortest reset pulses, in clk cycles sampled low
+  localparam int CORE_RESET_MIN_CYCLES = 3;
+  localparam int AXI_RESET_MIN_CYCLES = 2;
+
   // AXI responses
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;

@@ -526,6 +526,26 @@ spin_end:
 """
 SPIN_PUSH = {index: {"push_y": True, "push_y_mul": True} for index in (1, 2, 3)}
 
+# Runs after a core reset, with no LOOP1 since, and closes its outer loop with
+# a jump back to word 0. Each pixel is stored in data SRAM 1 and read back
+# three pixels later, so a store that a stall loses or moves changes a result.
+# Three instructions a pixel are fewer than the four cycles between pixels, so
+# the PE stalls on nearly every pop with earlier stores in flight.
+RECALL = """\
+recall:
+    d1 read +0
+    nop
+    loop0 end=recall_end count=4
+    add -, x, y ; mul -, y, 1.0 ; pop x, y ; push y mul ; d1 write add +3 inc
+    d1 read +0
+recall_end:
+    add -, d1, 0.5 ; push x add
+    jump recall
+    nop
+    nop
+"""
+RECALL_SEEDED_WORDS = 3
+
 
 def datapath_program(forwarded, passes):
     half = RTL_RF_DEPTH // 2
@@ -646,6 +666,24 @@ def case_datapath():
     case.new_segment()
     for pe in range(PE_COUNT):
         case.program(SPIN, pe=pe, patches=SPIN_PUSH if pe == PE_COUNT - 1 else None)
+
+    # after the bench's test-mode core reset, the jump loop with its stores
+    case.new_segment()
+    case.program(RECALL)
+    for pe in range(PE_COUNT):
+        case.dmem(pe, 1, [fp32.from_float(case.random.uniform(-8.0, 8.0)) for _ in range(RECALL_SEEDED_WORDS)])
+    case.write(pe_address(None, PE_WRAP), 0)
+    case.write(LINE_LEN, case.line_length)
+    model = System(RTL_RF_DEPTH)
+    for segment in range(4):
+        case.replay(model, segment)
+    model.core_reset()
+    case.replay(model, 4)
+    model.write(CTRL, ADC_EN | system.STREAM_EN)
+    model.start()
+    case.alternate = known(model.stream(case.codes).res_data, case.name)
+    if len(case.alternate) != len(case.codes):
+        raise RuntimeError(f"datapath: {len(case.alternate)} results of the jump loop for {len(case.codes)} pixels")
     return case
 
 
