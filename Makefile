@@ -2,14 +2,14 @@
 
 include tools/tools.mk
 
-.PHONY: test unit model-test fp-test pe-smoke top-smoke adc-check adc-gds
+.PHONY: test unit model-test fp-test pe-smoke pe-test-mode top-smoke adc-check adc-gds
 .PHONY: bench bench-pe bench-top mutants ci-flow
 
 # CI suite, the README's test command
 test: unit bench ci-flow
 
 # Unit tests
-unit: model-test fp-test pe-smoke top-smoke adc-check
+unit: model-test fp-test pe-smoke pe-test-mode top-smoke adc-check
 
 model-test:
 	$(PYTHON) tests/model/run.py
@@ -20,6 +20,9 @@ fp-test:
 
 pe-smoke:
 	$(MAKE) --no-print-directory sim SIM_FILES=tests/pe/smoke.f SIM_TOP=pe_smoke_tb
+
+pe-test-mode:
+	$(MAKE) --no-print-directory sim SIM_FILES=tests/pe/test_mode.f SIM_TOP=pe_test_mode_tb
 
 top-smoke:
 	$(MAKE) --no-print-directory sim SIM_FILES=tests/top_smoke/top_smoke.f SIM_TOP=top_smoke_tb

@@ -35,36 +35,42 @@ the numbering.
 
 .. list-table:: Survivors
    :header-rows: 1
-   :widths: 8 46 20 26
+   :widths: 8 38 14 20 20
 
    * - Level
      - Mutant (number in the run)
      - Before
      - After
+     - With the PE reset bench (hb2-pe-2)
    * - PE
      - ``rtl/pe/pe_sequencer.sv:145``: the value after
        ``loop_active[k] <= 1'b0;`` stuck at 1 in
        ``end else if (fetch && !jump) begin`` (29)
      - survived
      - caught by ``test=datapath``
+     - caught by ``test=datapath``
    * - PE
      - ``rtl/pe/pe_dmem.sv:79``: ``u_crossbar.stall`` stuck at 0 as the
        condition of the ``write_stage`` shift (110)
      - survived
      - caught by ``test=datapath``
+     - caught by ``test=datapath``
    * - PE
      - ``rtl/pe/pe_cfg.sv:140``: ``u_cfg.sts_rvalid`` is never reset (21)
      - survived
      - survives, equivalent at the top's ports (below)
+     - caught by ``pe_test_mode_tb`` at the PE's own ``sts_rvalid`` (below)
    * - PE
      - ``rtl/pe/pe_queue.sv:32``: ``u_xq.arrived`` is never reset (108)
      - survived
      - survives, equivalent (below)
+     - survives, not reached by ``pe_test_mode_tb`` (below)
    * - top
      - ``rtl/top/prog_broadcast.sv:119``: bit 24 of
        ``return_merged | return_data[k]`` stuck at 0 (20, then 21)
      - survived
      - survives, not reached (below)
+     - not run (top)
 
 The PE's run after the changes ends with:
 
@@ -159,3 +165,85 @@ and 160 branches in the PE. Mutants 21 and 108 still count as survivors to
 the sign-off command, which does not take the argument above. Gate-level
 simulation of the new run and of the new part of the datapath run was not
 done.
+
+The PE's own pins in test mode
+------------------------------
+
+Mutant 21 differs only on the PE's own ``sts_rvalid`` pin, so we added a
+bench at that level, ``pe_test_mode_tb`` in ``tests/pe``, as an extra bench of the
+PE's sign-off. It holds ``test_mode`` at 1 and ``scan_en`` at 0 and pulses
+``rst_n`` between two edges or over one or two of them: around a status read,
+around an X and a Y word, and into a running PE. After each pulse it checks
+that the control outputs are low, that no read is answered unless it was
+registered after the pulse, and that the PE runs normally after a start. Its
+cases and rules are in ``tests/pe/README.rst``. The sign-off command runs an
+extra bench for coverage and mutants only.
+
+Runs hb2-pe-1 and hb2-pe-2 took lock, design, bench, coverage and mutants of
+the PE, with four threads. Run hb2-pe-1 failed to build the bench for coverage
+and mutants. With line
+coverage and split functions, Verilator lost the locals of the bench's fork
+blocks and of its wait statements:
+
+.. code-block:: text
+
+   ERROR coverage     1 of 2 items passed, 50 s
+           error run: make exited with 2: Vbench___024root__1.cpp:1826:13: error: ‘__Vtrigprevexpr_h629adca4__0’ was not declared in this scope
+   ERROR mutants      0 of 1 items passed, 83 s
+           error run: make exited with 2: Vbench___024root__0.cpp:3755:79: error: ‘__Vfork_9__sync’ was not declared in this scope
+
+The bench now places each pulse in sequence and waits in loops on the clock,
+and run hb2-pe-2 passes with the same draw as hb-pe-2. The bench runs 582
+cycles in 3 to 6 ms:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 84 s
+   PASS  mutants      2 of 2 items passed, 166 s
+           note: all: 96.7% by the design's own bench alone, which is what binds at a release
+           note: control: 95.0% by the design's own bench alone, which is what binds at a release
+           note: survivor 108 (control): rtl/pe/pe_queue.sv:32: u_xq.arrived is never reset
+
+.. list-table:: Caught mutants in the PE (bars: 26 of 30 and 14 of 20)
+   :header-rows: 1
+
+   * - Draw
+     - hb-pe-2
+     - hb2-pe-2
+   * - all modules
+     - 29 of 30
+     - 30 of 30
+   * - control logic
+     - 19 of 20
+     - 19 of 20
+
+At a release the sign-off command counts the design's own bench alone, and
+there mutant 21 still survives (29 of 30). Both bars are met either way.
+
+Mutant 21 fails at three pulses, the two that fall while the answer is on the
+pin and the one that spans the edge at which it is sampled. The answer stays
+on the pin until that edge, with ``sts_rdata`` already cleared to 0:
+
+.. code-block:: text
+
+   FAIL cycle 87 (738.65 ns): sts_rvalid or sts_running high in reset
+   FAIL cycle 88 (743.75 ns): sts_rvalid 1, expected 0
+   FAIL cycle 93 (790.50 ns): answer on the pin, early: 3 answers, expected 2
+
+Mutant 108 survives, because the bench did not reach it. Three pulses fall
+while the words are in the PE's input registers, so with the mutant the
+queues take them after the pulse. A PE pops nothing until a start, and the
+start empties both queues first. The only trace left is the entry written
+into a queue that is empty again, and the specification leaves the head of an
+empty queue undefined. The argument above stands.
+
+The bench expects a register to clear while ``rst_n`` is low, since the PE's
+reset is asynchronous. The specification only says that a reset clears the
+PE, not whether it does so at once or at the next edge. No pulse between
+edges comes in the cycle after a pop or a queue write, because Verilator
+tests ``disable iff`` only at clock edges and the queue's own checks would
+fire. The bench was also seen to fail in the four-state simulator on a scratch
+copy of ``pe_cfg.sv`` in which ``sts_rvalid`` has no reset (8 failed checks),
+and it passes there on the RTL and on the synthesized netlist. The
+synthesized netlist was not run under the sign-off command, since gatesim
+takes only the design's own bench and was not part of these runs.

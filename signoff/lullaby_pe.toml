@@ -24,6 +24,11 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# Resets in test mode at the PE's own pins, which the top's bench can't see
+[[extra_bench]]
+top = "pe_test_mode_tb"
+files = ["tests/pe/link_sender.sv", "tests/pe/link_receiver.sv", "tests/pe/pe_test_mode_tb.sv"]
+
 # Port budgets, derived in doc/pe_budgets.rst: every port is registered on both sides of a channel of at
 # most 30 um, and each side gets 3.75 ns of the 8.5 ns period.
 [[timing.port]]
