@@ -251,3 +251,123 @@ record describes.
      - 2026-12-21
      - 87b5863+
      - :doc:`flat-2`
+   * - pe-11
+     - lullaby_pe
+     - sign-off, PASS, 16 entries, 317 rows (again in rc-1)
+     - +1.206 (sign-off)
+     - 0
+     - +0.094
+     - 1 edge, then 0
+     - 0
+     - 0.617 (56.0%)
+     - 2026-12-21
+     - 337136f+
+     - :doc:`pe-11`
+   * - top_aclk_rtl
+     - lullaby_top
+     - clock tree, FAIL: FLW-0971, D 0.087 ns at fast
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-21
+     - 337136f+
+     - :doc:`top_signoff_6`
+   * - top_aclk_sd2
+     - lullaby_top
+     - routed, delay cell after the tree, D 0.468 / 0.196 ns
+     - +0.809
+     - 0
+     - +0.074
+     - 
+     - 0 (router)
+     - 
+     - 2026-12-21
+     - 337136f+
+     - :doc:`top_signoff_6`
+   * - flat-3
+     - both, flat
+     - flat timing, axi_aclk passes by 5 ps at fast, cell rejected
+     - +0.809
+     - 0
+     - +0.005
+     - 
+     - 
+     - 
+     - 2026-12-21
+     - 337136f+
+     - :doc:`top_signoff_6`
+   * - top_signoff_6
+     - lullaby_top
+     - sign-off, stopped at LVS (PE not signed off in that build)
+     - +0.799
+     - 0
+     - +0.082
+     - 
+     - 0 (router)
+     - 5.037 (73.0%)
+     - 2026-12-21
+     - 337136f+
+     - :doc:`top_signoff_6`
+   * - flat-4
+     - both, flat
+     - flat timing, PASS; axi_aclk +0.474 / +0.097 ns without credit
+     - +0.799
+     - 0
+     - +0.082
+     - 
+     - 
+     - 
+     - 2026-12-21
+     - 337136f+
+     - :doc:`top_signoff_6`
+   * - rc-1
+     - both
+     - make signoff, clean checkout, PASS at both levels and every own check
+     - +0.837 (top, sign-off)
+     - 0
+     - +0.083
+     - 69 edges, then 0 (top)
+     - 0
+     - 5.037 (73.0%)
+     - 2026-12-21
+     - ffb9de1
+     - :doc:`rc-1`
+   * - handoff-1
+     - both
+     - hand-off read-back in the router, PASS with two known causes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-21
+     - b4f53ad+
+     - :doc:`handoff-1`
+   * - handoff-2
+     - both
+     - hand-off read-back in sta with sign-off's parasitics, PASS within 0.4 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-21
+     - b4f53ad+
+     - :doc:`handoff-2`
+   * - hb-pe-1 to hb2-pe-2
+     - both
+     - bench, coverage and mutants: survivors before and after
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-21
+     - 337136f+
+     - :doc:`mutants`
