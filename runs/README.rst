@@ -371,3 +371,15 @@ record describes.
      - 2026-12-21
      - 337136f+
      - :doc:`mutants`
+   * - release-1
+     - both
+     - make signoff, clean checkout beside the locked limits, PASS at both levels, every own check, hand-off read-back
+     - +0.837 (top), +1.206 (PE), sign-off
+     - 0
+     - +0.083 (top), +0.094 (PE)
+     - 69 edges, then 0 (top)
+     - 0
+     - 5.037 (73.0%), PE 0.617 (56.0%)
+     - 2026-12-21
+     - febf215
+     - :doc:`release-1`

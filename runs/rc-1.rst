@@ -18,12 +18,13 @@ sign-off), and took 51.5 minutes:
    analog supplies: 4 passed, 0 failed
 
 The clone lay where no locked limits were beside it, so the lock check had
-nothing to compare. The PE gave the figures of pe-11 to the last digit. The
-top did not give those of top_signoff_6: its synthesis came out 4,811 cells
-against 4,818, although only comments of the constraints had changed, and the
-layout followed from there (setup +0.837 ns, hold +0.083 ns, 75.6 mW, drop
-0.22%). The top's figures in the documents are therefore taken from the
-release run, built from the commit that it names.
+nothing to compare. Both levels came out as in the scratch build of pe-11
+and top_signoff_6, to the last digit of the clock reports and the cell
+counts (8,068 cells in the routed top). The top signed off at +0.837 ns of
+setup and +0.083 ns of hold, with 75.6 mW and 0.22% of drop. The project's
+clock report read other clock arrivals at the top than it had in the scratch
+build, because it now took sign-off's extraction of the top where it had
+extracted the layout itself.
 
 This run predates the flat check without credit for shared clock buffers,
 the fast window of 0.28 to 0.7 ns, the hand-off in ``make signoff`` and the
