@@ -1,14 +1,420 @@
 Integration notes
 =================
 
-Lullaby-SPA is handed to chip integration as one hard block, ``lullaby_top``,
-with the four PEs already placed inside it. This page lists what the
-integrator needs beyond the port list in :doc:`interface`.
+The chip receives Lullaby-SPA as one hard block, ``lullaby_top``, with the
+four PEs, the ADC macro and both staging SRAMs placed inside it. The block's
+power grid reaches up to TopMetal2, and the chip meets the block only at its
+pins. The figures on this page come from run release-1, the sign-off of
+release 1.0, with the PE at 929.76 x 1205.82 um and ``RF_DEPTH`` 16.
+
+Outline and layers
+------------------
+
+The outline is 3930 x 1786.4 um with its origin in the south-west corner.
+Sides and coordinates below are for the block in R0. The PE row fills the
+south of the block, the top logic and staging SRAMs lie along the north, and
+the ADC sits in the north-east corner, 13.30 um from the north edge and
+10.32 um from the east edge (:doc:`floorplan`, Macros).
+
+.. list-table:: Layers
+   :header-rows: 1
+
+   * - Layer
+     - Use inside the block
+   * - Metal1
+     - Cell rails and pin access
+   * - Metal2 to Metal5
+     - Signal wires of the top and inside each PE, and Metal5 supply straps
+       over the SRAMs
+   * - TopMetal1
+     - Signal wires of the top, the top's supply stripes, and the PEs'
+       supply stripes
+   * - TopMetal2
+     - ``VDD`` and ``VSS`` stripes and the ``AVDD`` and ``AVSS`` straps, no
+       signal
+
+The abstract that ``make top-views`` writes obstructs every layer from Metal1
+to TopMetal2 over the whole outline. No layer is left free for the chip's
+wires, so the chip routes around the block and joins it only at its pins. The
+DEF also holds two hard placement blockages, which form the ADC keep-out
+described below. The keep-out's routing obstructions stay in the database
+and are left out of the final DEF.
+
+Pins
+----
+
+All signal pins are 0.2 um wide along the edge and 0.72 um deep. Those on the
+west and east edges sit on Metal3 on a 0.84 um pitch. The floorplan fixes
+only the side and span of each group (:doc:`floorplan`, Pins), and the pin
+placer chooses the places within them. A rebuilt block can therefore move a
+pin along its edge, while the fixed ``adc_vin``, ``AVDD`` and ``AVSS`` pins
+stay where they are. The south edge has no pins.
+
+.. list-table:: Signal pins of release-1
+   :header-rows: 1
+   :widths: 10 42 12 36
+
+   * - Side
+     - Pins
+     - Layer
+     - Span along the edge (um)
+   * - West
+     - ``scan_in[3:0]``, ``test_mode``
+     - Metal3
+     - y = 1237.74 to 1241.10
+   * - West
+     - ``s_axi_rdata``, ``rresp``, ``rvalid``, ``rready``, ``bresp``,
+       ``bvalid``, ``bready``, ``wready``, ``awready``, ``arready``
+     - Metal3
+     - y = 1256.22 to 1305.78
+   * - West
+     - ``rst_n``, ``s_axi_arvalid``, ``awvalid``, ``wvalid``,
+       ``axi_aresetn``, ``axi_aclk``, ``scan_en``, ``clk``
+     - Metal3
+     - y = 1306.62 to 1318.38 (``clk`` at 1318.38, ``axi_aclk`` at 1316.70)
+   * - West
+     - ``s_axi_awaddr[17:2]``, ``araddr[17:2]``, ``wdata``, ``wstrb``
+     - Metal3
+     - y = 1319.22 to 1375.50
+   * - West
+     - ``s_axi_awaddr[1:0]``, ``araddr[1:0]``, never decoded
+     - Metal3
+     - y = 1763.58 to 1766.10
+   * - East
+     - ``scan_out[0]`` to ``scan_out[3]``
+     - Metal3
+     - y = 322.98, 516.18, 710.22, 903.42
+   * - East
+     - ``res_valid``, ``res_ready``, ``res_data[31:0]``
+     - Metal3
+     - y = 1168.86 to 1196.58
+   * - North
+     - ``sensor_line``, ``sensor_sync``
+     - Metal2
+     - x = 3320.16, 3321.12
+   * - North
+     - ``adc_vin[0]`` to ``adc_vin[3]``, each above its VIN pin of the ADC
+     - Metal4
+     - x = 3710.88, 3730.08, 3749.28, 3768.48
+
+The timing of each group outside the block is given in :doc:`floorplan`,
+Port budgets, against a board of an ``sg13g2_buf_4`` on each input and 20 fF
+on each output. ``adc_vin`` is analog, untimed, and its nets carry no
+buffer.
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are fed on TopMetal2 at the west and east edges. Each
+stripe is 12 um wide and all but one cross the whole die. The pin shape of a
+stripe covers all of it, with a 2 um shape at each edge. ``AVDD`` and
+``AVSS`` are the ADC's separate supply and enter from the north on TopMetal2
+straps.
+
+.. list-table:: Supply pins
+   :header-rows: 1
+   :widths: 10 12 14 64
+
+   * - Net
+     - Layer
+     - Side
+     - Where (um)
+   * - ``VDD``
+     - TopMetal2
+     - west, east
+     - 17 stripes centred at y = 81.34 + 100 k (k = 0 to 16). The stripe at
+       y = 1481.34 stops 2 um short of the ADC keep-out and has its pin on
+       the west edge only.
+   * - ``VSS``
+     - TopMetal2
+     - west, east
+     - 18 stripes centred at y = 31.34 + 100 k (k = 0 to 17)
+   * - ``AVDD``
+     - TopMetal2
+     - north
+     - x = 3666.68 to 3676.68, 4 um deep
+   * - ``AVSS``
+     - TopMetal2
+     - north
+     - x = 3802.68 to 3812.68, 4 um deep
+
+The chip must feed each ``VDD`` and ``VSS`` stripe at both ends, and the
+``VDD`` stripe at y = 1481.34 um from the west. The drop figures below were
+analysed with ideal sources at exactly those places. ``AVDD`` and ``AVSS``
+must come from separate pads and must not be joined to ``VDD`` or
+``VSS`` on the die. Inside the block each joins only its pin, its strap and
+the ADC pin of the same name (:doc:`floorplan`, GDS and LVS).
+
+The ADC views give the macro 3 mA from ``AVDD`` and 1 mA from ``VDD`` at
+every corner, as the specification's figures set them. The static drop limit
+is shared between the PE and the top (:doc:`spec`, Power), so none of it is
+left for the chip's grid. The drop from the package to the block's
+TopMetal2 pins therefore comes on top of the figures below, and the chip
+must set its share against the margin that they leave.
+
+.. list-table:: Static drop at the sustained workload (share of 1.2 V)
+   :header-rows: 1
+   :widths: 12 18 12 12 46
+
+   * - Level
+     - Run
+     - ``VDD``
+     - ``AVDD``
+     - Note
+   * - PE
+     - release-1
+     - 0.08%
+     - 
+     - 15.2 mW a PE
+   * - top
+     - release-1
+     - 0.22%
+     - 0.09%
+     - PEs at 15.2 mW each; ``VSS`` 0.20% and ``AVSS`` 0.09%
+
+The power of the whole workload is 75.6 mW (release-1). It includes the
+ADC's 4.8 mW, of which 3.6 mW is drawn from ``AVDD``.
+
+ADC keep-out
+------------
+
+No cell and no wire other than the ADC's own may lie within 40 um of the
+ADC. Inside the block the keep-out is an L along the ADC's west and south
+sides, from x = 3519.68 um and y = 1453.10 um to the east and north edges.
+The block holds it by placement blockages and routing obstructions
+(:doc:`floorplan`, ADC keep-out), and its floorplan check passed 12 of 12
+rules on the routed layout of release-1.
+
+Because the ADC lies closer than 40 um to two edges, the keep-out continues
+outside the block, and the chip must keep it free in these two bands:
+
+.. list-table:: Keep-out outside the block (block coordinates, um)
+   :header-rows: 1
+
+   * - Band
+     - x
+     - y
+   * - North of the block
+     - 3519.68 to 3959.68
+     - 1786.40 to 1813.10
+   * - East of the block
+     - 3930.00 to 3959.68
+     - 1453.10 to 1813.10
+
+The only wires that may cross the north band are those to ``adc_vin[3:0]``,
+``AVDD`` and ``AVSS``, which are the ADC's own. Note that the ``sensor_sync``
+and ``sensor_line`` pins lie about 200 um west of the band.
+
+Five TopMetal2 supply stripes cross the west arm of the keep-out at the
+height of the ADC's ``VDD`` and ``VSS`` pins and continue over the ADC to
+the east edge: ``VSS`` at y = 1531.34, 1631.34 and 1731.34 um and ``VDD`` at
+y = 1581.34 and 1681.34 um. They are the ADC's supply connections, and no
+other supply wire lies in the keep-out. Their east ends fall inside the east
+band, where feeding them is the same case, a supply wire to the ADC's
+pins. If the chip must keep that band empty, those five stripes can be fed
+from the west alone, as the stripe at y = 1481.34 um is. The drop was not
+analysed that way.
+
+Clocks, modes and resets
+------------------------
+
+``clk`` is the only clock that enters, at 117.6 MHz on the west edge. The
+block makes ``axi_clk`` and ``adc_clk`` from it and forwards ``axi_clk`` on
+``axi_aclk`` (:doc:`spec`, Clocks). The host's AXI master must run on
+``axi_aclk``, because the ``s_axi_`` ports are timed against it, and the
+forwarded clock is high for one core half-period of every 17 ns. ``adc_clk``
+stays inside, and the sensor takes its sample phase and line start from
+``sensor_sync`` and ``sensor_line`` (:doc:`interface`, Top ports and Stream
+path).
+
+The port budgets count from the mean clock arrival at the block's registers,
+not from the ``clk`` pin. The final clock tree report of release-1 gives
+these arrivals, from the edge at the ``clk`` pin and midway between early and
+late arrival:
+
+.. list-table:: Clock arrival, release-1 (ns)
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+   * - ``clk`` pin to the top's ``clk`` registers, mean
+     - 2.491
+     - 0.971
+   * - ``clk`` pin to the ``axi_aclk`` pin
+     - 3.301
+     - 1.304
+   * - PE registers less the top's ``clk`` registers
+     - -0.062 to +0.033
+     - +0.020 to +0.045
+
+How far the ``axi_aclk`` pin trails the mean arrival at the AXI registers,
+and the window that holds it there, are given in :doc:`floorplan`, Forwarded
+AXI clock. The clock tree report fails the flow outside that window.
+
+The Liberty views of the block relate all their arcs to ``clk``, because
+``axi_clk`` is made inside. ``axi_aclk`` appears as a clock output with a
+combinational arc from ``clk``. A chip timer that reads these views therefore
+needs ``axi_aclk`` defined as a generated clock at the block's pin, as our
+constraints define it (edges 1, 2 and 5 of ``clk``). It will also time the
+AXI port against every ``clk`` edge, one core period, where the port really
+has one ``axi_clk`` period of 17 ns. That is safe but pessimistic.
+
+Flat timing of both levels together, with the ports at their budgets, meets
+setup and hold in both modes at both corners:
+
+.. list-table:: Timing across both levels, release-1 (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Hold WNS
+   * - ``func``
+     - slow
+     - +0.825
+     - +0.208
+   * - ``func``
+     - fast
+     - +3.326
+     - +0.083
+   * - ``shift``
+     - slow
+     - +2.670
+     - +0.208
+   * - ``shift``
+     - fast
+     - +3.366
+     - +0.088
+
+In ``shift`` the ``axi_aclk`` output carries ``clk`` as data. Its hold at
+both levels and flat is given in :doc:`floorplan`, Forwarded AXI clock.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``rst_n``, ``axi_aresetn``
+     - ``clk`` period
+   * - ``func``
+     - 0
+     - 0
+     - driven by the chip
+     - 8.5 ns
+   * - ``shift``
+     - 1
+     - 1
+     - held at 1
+     - 40 ns
+
+In ``shift`` every register runs on ``clk`` and the reset synchronizers pass
+their pins straight through, so the chip must hold both reset pins high while
+it shifts. Only these two modes are constrained. A capture cycle with
+``test_mode`` at 1 and ``scan_en`` at 0 is not constrained.
+
+``rst_n`` resets the core and ADC domains and ``axi_aresetn`` the AXI domain.
+Both are asynchronous, and both must be asserted at power-up. What each reset
+does alone, and the minimum width of each, are given in :doc:`interface`,
+Resets. The constraints bound the wire from each reset pin to its
+synchronizer to one core period and give it no hold check (:doc:`floorplan`,
+Exceptions), so the chip can assert and release them at any time, provided
+each pulse meets its minimum width.
+
+Scan
+----
+
+The block has four chains. Chain k enters at ``scan_in[k]`` on the west edge,
+crosses the die to the result FIFO in the east margin, and walks back west
+through 367 or 368 of the top's flops. It then runs through PE 0, PE 1,
+PE 2 and PE 3 in that order and leaves at ``scan_out[k]`` on the east edge,
+beside PE 3. No chain inverts its data. The lengths come from the floorplan
+checks of release-1.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chain
+     - Top flops
+     - Flops in each PE
+     - Total from ``scan_in[k]`` to ``scan_out[k]``
+   * - 0
+     - 367
+     - 662
+     - 3,015
+   * - 1
+     - 368
+     - 662
+     - 3,016
+   * - 2
+     - 367
+     - 662
+     - 3,015
+   * - 3
+     - 368
+     - 663
+     - 3,020
+
+The longest chain takes 3,020 shift cycles, 120.8 us at 25 MHz, to load.
+``scan_en`` drives a buffer tree inside the block, and ``test_mode`` selects
+``clk`` behind the clock muxes and bypasses the reset synchronizers. The
+order of the top's flops on each chain is set by place and can change when
+the block is rebuilt, so the chip's test patterns must come from the netlist
+of the hand-off.
+
+Programming from the host
+-------------------------
+
+The normal sequence loads everything while the PEs are stopped and then
+starts them. After reset, the host writes the program (the same to all four
+PEs through the broadcast space), the coefficients into data SRAM 1 of each
+PE, ``PE_WRAP``, the calibration line into staging SRAM 1 and ``LINE_LEN``.
+It then sets ``ADC_EN`` and ``STREAM_EN`` in ``CTRL`` and writes ``START`` to
+``CMD``. The addresses and the order of arrival are given in
+:doc:`interface`, Top registers and PE configuration bus. A start reaches
+all four PEs and the top's stream path in the same cycle. The first sample
+edge after it only raises ``sensor_line``, and the next one samples pixels 0
+to 3 of the first line (:doc:`interface`, Stream path).
+
+``HALT`` stops issue in all four PEs at once, and each PE's running bit in
+``STATUS`` falls when its last instruction has finished. The writer keeps
+storing pixels while ``STREAM_EN`` is set, so staging SRAM 0 fills behind a
+halted chain and ``OVERRUN`` counts the pixels that find it full. A restart
+is simply another ``START``, with or without a halt before it. It clears the
+pipelines, the stream buffer, ``OVERRUN`` and the result FIFO, and a result
+that the receiver has not taken is lost. All SRAMs keep their contents, so
+the program and coefficients need not be loaded again. Note that with the
+sustained workload the first four result lines after a start are then
+filtered against whatever line history data SRAM 0 held before.
+
+The host may also write a PE's memories while it runs. Each write into one of
+a PE's SRAMs stalls that PE for one cycle, and the sustained workload spends
+every issue slot, so it never makes up the lost cycles (:doc:`spec`,
+Throughput). The backlog waits in staging SRAM 0 until the next start, and if
+it reaches the size of the buffer the writer drops pixels (:doc:`spec`,
+Overrun). When a new coefficient takes effect depends on the program. The
+sustained workload copies its coefficients from data SRAM 1 into registers
+once after each start, so it takes new ones only at the next start.
+
+For example, suppose the host writes 64 words of data SRAM 1 in all four PEs
+during a line, through the broadcast space. Word 5 is ``cfg_addr`` 0x605, at
+byte address 0x30000 + 4 x 0x605 = 0x31814. Each of the 64 writes stalls all
+four PEs in the same cycle, so the chain falls 64 cycles behind the ADC. At
+one pixel every four cycles, 16 pixels now wait in staging SRAM 0, and each
+result leaves 64 cycles later than before. The buffer holds 512 pixels, so
+about 2,000 such cycles can pile up before the first pixel is dropped. A write
+to one PE alone stalls only that PE and adds at most one cycle to the
+backlog. A slow receiver on the result stream adds to it in the same way.
+Once the eight-entry result FIFO is full, each further cycle with
+``res_ready`` low adds about one cycle to the backlog.
 
 Views
 -----
 
-``make handoff`` writes the views of both levels into ``build/handoff``:
+``make handoff`` writes the views of both levels into ``build/handoff``, with
+a manifest of every file and its checksum, and ``make handoff-check`` reads
+the folder back and times it against sign-off's figures.
 
 .. list-table::
    :header-rows: 1
@@ -17,59 +423,70 @@ Views
      - ``lullaby_top``
      - ``lullaby_pe``
    * - Layout
-     - GDS with the PE, ADC and SRAM cells merged
-     - GDS
+     - GDS with the PE, ADC and SRAM layouts merged, and the routed DEF
+     - GDS and routed DEF
    * - Abstract
-     - LEF
+     - LEF, every layer obstructed over the outline
      - LEF
    * - Timing
      - Liberty at the slow, typical and fast corners
      - Liberty at the slow, typical and fast corners
    * - Netlist
-     - Verilog of the routed design
-     - Verilog of the routed design
+     - Verilog of the routed design, and one with supply pins for LVS
+     - Verilog of the routed design, and one with supply pins for LVS
    * - Parasitics
-     - SPEF at the slow and fast corners
-     - SPEF at the slow and fast corners
+     - Sign-off's extraction as SPEF, at the slow, typical and fast corners
+     - Sign-off's extraction as SPEF, at the slow, typical and fast corners
    * - Constraints
-     - SDC for ``func`` and ``shift``
-     - SDC for ``func`` and ``shift``
+     - SDC for ``func`` and ``shift`` at each corner
+     - SDC for ``func`` and ``shift`` at each corner
 
-The ADC views (LEF, GDS, CDL, Liberty and the behavioural model) are in
-``views/adc_4ch12``. They were written from the figures of the requirements
-and stand in for the mixed-signal team's own views until those exist.
+Every view comes from the layout that sign-off judged, and the rule refuses a
+DEF that the level's last sign-off run did not read. ``manifest.csv`` lists
+each file with its level, view, mode and corner, size, SHA-256 and the commit
+that the checkout stood at (``git describe --always --dirty``). The ADC's LEF,
+GDS, CDL, Liberty and behavioural model go beside the views, marked in the
+manifest as estimates drawn from the specification's figures.
 
-Supplies
---------
+Our own constraints count every port budget from the mean clock arrival at the
+registers, which they ask of the sign-off command's Tcl procedures in each
+session. The hand-off SDC files carry that arrival as a number instead, so any
+timer can read them. For each mode and corner we time the signed-off layout
+with the parasitics that are handed off and take the register nearest the
+mean arrival. Its late arrival is added to every ``-max`` input delay and its
+early arrival to every ``-min`` one, and an output delay loses the same
+amount. For example, the PE's ``func`` inputs at the slow corner get about
+``-max 6.1`` for a budget of 4.5 ns. The arrival already counts the path from
+``clk`` through the AXI clock gate or the ADC divider, so these delays carry
+``-source_latency_included``. The numbers hold for this layout only.
 
-``VDD`` and ``VSS`` come in on the top's TopMetal2 stripes. ``AVDD`` and
-``AVSS`` are the ADC's own 1.2 V supply (3 mA). Their pins sit on the north
-edge above the ADC and must be fed from the package on their own pins,
-never joined to ``VDD`` or ``VSS`` on the die. The block's own static drop is
-held to 1% on each supply, so the chip's grid may spend the other 1% of the
-2% budget.
+``make handoff-check`` reads the folder back. It checks that the top's GDS
+holds the PE's and the ADC's own layouts at each placement, then times every
+level, mode and corner from the hand-off files alone in OpenROAD's sta and
+compares the worst setup and hold slack with sign-off's. A difference over
+5 ps fails unless it stands, within its bounds, in
+``scripts/handoff_known_causes.csv``, which is empty. The table goes into
+``build/handoff/readback.txt``. In run handoff-2 every figure matched
+sign-off's within 0.4 ps.
 
-Clocks and resets
------------------
+Estimates and gaps
+------------------
 
-Only ``clk`` enters. The host's AXI master must run on ``axi_aclk``, the
-forwarded 58.8 MHz clock, because the AXI port is timed against it. Assert
-both ``rst_n`` and ``axi_aresetn`` at power-up. Each can later be asserted
-alone, with the results given in :doc:`spec`.
+The ADC views are drawn from the specification's figures and are not
+characterised, so all figures that rest on them are estimates. That covers
+the ADC's pin timing, its 3 mA and 1 mA, the ``AVDD`` and ``AVSS`` drops, the
+power and drop of the top, and the keep-out's place, which follows from the
+macro's size. LVS treats the ADC as a black box with pins only, and its GDS
+holds no devices.
 
-Sensor interface
-----------------
+These were not run:
 
-``sensor_sync`` marks each ADC sample edge and ``sensor_line`` the edge before
-pixel 0 of a line. The sensor must present pixels 4g to 4g + 3 on
-``adc_vin[3:0]`` before the sample edge of group g, counting g from the edge
-after ``sensor_line``.
-
-Keep-out
---------
-
-The ADC has a 40 um keep-out on its west and south sides that holds no cell
-and no wire other than the ADC's own nets. The only supply wires in it are the
-``VDD`` and ``VSS`` stripes on TopMetal2 that cross its west arm at the ADC's
-height to feed the ADC's own supply pins. The chip's routing above the block
-must respect the keep-out on every layer, TopMetal2 included.
+* Flat timing at the typical corner. Sign-off times each level at the slow,
+  typical and fast corners, but flat timing covers slow and fast only.
+* Crosstalk, at any level.
+* Slew and capacitance across the PE boundaries in the flat design.
+* The kit's antenna rule deck. Antennas were judged by the router's check
+  alone.
+* The kit's density rules. No metal fill has been placed in the block.
+* A drop analysis with the five TopMetal2 stripes over the ADC fed from the
+  west alone.
