@@ -4,9 +4,11 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. Each finding was worked as
 a concrete case. A second reading of the plan and the requirements added the
-R2 cases. The plan and this specification were changed for every finding
-below, and each one is covered by the testbench run, assertion or flow check
-named in the last column.
+R2 cases. A review of three later changes, given the same way (the 16-entry
+register file with its new PE outline, the delay in front of ``axi_aclk`` and
+the size table), added the R3 cases. The plan and this specification were
+changed for every finding below, and each one is covered by the testbench
+run, assertion or flow check named in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -140,3 +142,48 @@ named in the last column.
      - Assertion in ``staging`` that a write never meets a feeder read of
        the same word; bench run ``config_write`` sweeps calibration writes
        across the feeder's reads.
+   * - R3-1
+     - The flat run gave the ``axi_aclk`` shift hold check 82 ps of credit
+       at slow for the clock buffers that the forwarded clock shares with
+       the reference register, which sign-off gives a clock used as data.
+     - medium
+     - The flat run reports that check without the credit and fails on a
+       miss: +0.474 ns at slow and +0.097 ns at fast.
+     - ``make flat-timing``; runs top_signoff_6 and release-1.
+   * - R3-2
+     - The floor of the ``axi_aclk`` window came from the 24-entry design and
+       left the flat check about 36 ps at fast, and nothing at all without
+       the credit of R3-1.
+     - medium
+     - The floor is derived again from the flat check without credit, 50 ps
+       clear: 0.35 ns at slow and 0.28 ns at fast.
+     - Clock tree report at both corners, after the tree and on the final
+       layout (FLW-0971 stops the flow).
+   * - R3-3
+     - The window's ceiling of 1.0 ns would leave the ``s_axi_`` outputs
+       about 0.59 ns short of hold for the host at fast, where the flow pads
+       them with about one delay cell each today.
+     - low
+     - The fast ceiling is 0.7 ns, one more delay cell on each output.
+     - Sign-off's output hold at the ``s_axi_`` ports, func, fast.
+   * - R3-4
+     - The outline estimate said 316.9 rows where its own figures give 315.4,
+       and 316 rows would put the PE at 56.15%. No check held the PE to the
+       55.5% floor that the outline aims at.
+     - low
+     - The derivation gives 315.4 rows and the reason for 317. The clock
+       report fails the PE under 55.5% as well as over 56%.
+     - ``make clock-report`` (seen to fail with the floor raised).
+   * - R3-5
+     - A planned size equal to the measured one can never show a miss.
+     - low
+     - The size table shows the estimates beside the plan.
+     - ``make cell-count`` in ``make signoff``.
+   * - R3-6
+     - Run records, the pending list, the README and parts of the floorplan
+       document still gave the figures of the 24-entry design and of the
+       earlier window.
+     - low
+     - Records for every run that decided something, and the documents'
+       figures taken from the release run.
+     - runs/ and the README's target table.

@@ -54,11 +54,11 @@ The die stayed as it was when the PE was 1273.86 um high (RF_DEPTH 24). With
 16 register-file entries the PE lost 68 um of height, and the north strip
 gained it, since the row of PEs sets the width and the aspect ratio the height.
 
-After routing the top's own logic is 7,883 cells (1,470 of them scan flops,
+After routing the top's own logic is 8,068 cells (1,470 of them scan flops,
 antenna diodes, hold buffers and clock tree cells among the rest), so the
 north strip is mostly empty. It exists for the ADC and the SRAMs, and to keep
 the top logic next to the pins and macros it serves. The core holds the cells
-and macros at 73.0% and the rest of each row is fill (run top_signoff_6).
+and macros at 73.0% and the rest of each row is fill (run release-1).
 
 Macros
 ------
@@ -317,7 +317,7 @@ that take their read data (``SRAM_CLOCK_LEAD``). The read path takes 6.4 to
 6.6 ns of the 8.5 ns period, while the write side has time to spare. The net
 is chosen by arrival and distance on placement estimates, and the lead comes
 out smaller than the aim. After the tree it was 0.130 ns for ``u_stage0`` and
-0.084 ns for ``u_stage1`` (run top_signoff_6).
+0.084 ns for ``u_stage1`` (run release-1).
 
 The tree builder builds leaves of at most 8 pins, the kit's fanout limit, and
 places its own buffers: a fixed distance of 100 um between them made a trunk
@@ -325,7 +325,7 @@ of 44 levels.
 
 ``flow/top/clock_report.tcl`` reports the tree after it is built and again on
 the final layout, each corner in a session of its own. The final layout of
-run top_signoff_6 gives (ns, midway between early and late, extracted with
+run release-1 gives (ns, midway between early and late, extracted with
 sign-off's spread):
 
 .. list-table::
@@ -486,7 +486,7 @@ so the larger cell stands. The clock tree report measures D after the tree and
 on the final layout, one corner to a session, and fails the flow outside the
 window.
 
-.. list-table:: axi_aclk on the final layout (ns, runs top_signoff_6 and flat-4)
+.. list-table:: axi_aclk on the final layout (ns, run release-1)
    :header-rows: 1
 
    * - Corner
@@ -500,7 +500,7 @@ window.
      - 3.301
      - 0.769
      - 0.710
-     - 0.474
+     - 0.458
    * - fast
      - 0.978
      - 1.304

@@ -221,13 +221,13 @@ Size
 The design was estimated at about 79,000 cells and 14 SRAMs as placed. Each
 PE has a register file of 16 entries (``RF_DEPTH``), the planned depth, and
 comes to 17,813 cells as placed against the estimate of 17,500. The top's own
-logic was estimated at 9,000 cells and came to 7,883, 1,117 under. The plan now
+logic was estimated at 9,000 cells and came to 8,068, 932 under. The plan now
 takes that measured figure as the top's size, since no logic is added to
 reach an estimate. As placed means the routed level without fill cells and
 macros (the kit's rows have no tap cells), counted by
 ``scripts/count_cells.py``.
 
-.. list-table:: Cells (runs pe-11 and top_signoff_6)
+.. list-table:: Cells (run release-1)
    :header-rows: 1
 
    * - Level
@@ -242,14 +242,14 @@ macros (the kit's rows have no tap cells), counted by
      - 17,500
    * - ``lullaby_top``, own logic
      - 4,818
-     - 7,883
+     - 8,068
      - 9,000
-     - 7,883
+     - 8,068
    * - Whole design
      - 62,778
-     - 79,135
+     - 79,320
      - 79,000
-     - 77,883
+     - 78,068
 
 The layout adds scan twins, the clock trees, port and hold buffers, tie cells
 and antenna diodes to what synthesis gives. How the depth of the register file
