@@ -88,3 +88,12 @@ signoff:
 	$(MAKE) --no-print-directory reset-check scan-flush verify-flat cell-count
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory handoff-check
+
+# ---- Antennas of the merged top GDS under a stricter reading of the kit's deck ----
+# Not part of make signoff (about nine minutes). The self-test runs the deck on a flagged and a clean
+# layout first.
+ANTENNA_THREADS ?= 4
+.PHONY: antenna-strict
+antenna-strict:
+	$(KLAYOUT_PYTHON) scripts/antenna_strict.py --self-test --gds $(SUPPLY_GDS) --top lullaby_top \
+	--work build/antenna --threads $(ANTENNA_THREADS)

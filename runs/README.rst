@@ -383,3 +383,15 @@ record describes.
      - 2026-12-21
      - febf215
      - :doc:`release-1`
+   * - rebuild-1
+     - both
+     - make signoff of d8367d6 on a new machine, PASS at both levels with the record check, every own check, hand-off read-back; stricter antenna reading of the top GDS, 0
+     - +0.837 (top), +1.206 (PE), sign-off
+     - 0
+     - +0.083 (top), +0.094 (PE)
+     - 69 edges, then 0 (top)
+     - 0
+     - 5.037 (73.0%), PE 0.617 (56.0%)
+     - 2026-12-21
+     - d8367d6
+     - :doc:`rebuild-1`
