@@ -16,10 +16,13 @@ ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "flow/common/clock_report.tcl"
 
 # The kit's extraction rules are nominal. Sign-off spreads the capacitance by these factors for the
-# slow (max RC) and fast (min RC) corners, and so do we where we make our own parasitics.
+# slow (max RC) and fast (min RC) corners, takes the typical corner as extracted, and so do we where we
+# make our own parasitics.
 CORNERS = {
     "slow": {"signoff": "slow_1p08V_125C", "cells": "slow_1p08V_125C", "sram": "slow_1p08V_125C",
              "adc": "slow_1p08V_125C", "capacitance": 1.12},
+    "typ": {"signoff": "typ_1p20V_25C", "cells": "typ_1p20V_25C", "sram": "typ_1p20V_25C",
+            "adc": "typ_1p20V_25C", "capacitance": 1.0},
     "fast": {"signoff": "fast_1p32V_m40C", "cells": "fast_1p32V_m40C", "sram": "fast_1p32V_m55C",
              "adc": "fast_1p32V_m40C", "capacitance": 0.88},
 }

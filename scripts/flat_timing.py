@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Flat timing of the top with its four PE copies, in every mode at the slow and fast corners."""
+"""Flat timing of the top with its four PE copies, in every mode, at the corners given (slow and fast unless
+--corners names others; make flat-timing adds the typical one).
+
+Each session also holds slew, capacitance and fanout to Liberty's limits with every copy's own wires loaded,
+which the top alone reads only through the PE's abstract.
+"""
 
 import argparse
 import json
@@ -70,6 +75,21 @@ def failing_endpoints(path):
     failing = [line for line in path.read_text().splitlines() if line.rstrip().endswith("(VIOLATED)")]
     ports = [line for line in failing if re.match(r"^\S+ \((input|output|inout)\)", line)]
     return len(failing), len(ports)
+
+
+def electrical_violations(path):
+    """Violations of slew, capacitance and fanout limits, each as its check and its line."""
+    text = path.read_text()
+    if "electrical check done" not in text:
+        raise ValueError(f"{path} is cut short")
+    found, check = [], None
+    for line in text.splitlines():
+        heading = re.match(r"^(max \w+)\s*$", line)
+        if heading:
+            check = heading.group(1)
+        elif line.rstrip().endswith("(VIOLATED)"):
+            found.append(f"{check}: {' '.join(line.split())}")
+    return found
 
 
 def owner(pin):
@@ -152,6 +172,8 @@ def main():
                 summary[f"{side}_failing"], summary[f"{side}_failing_ports"] = failing_endpoints(
                     folder / f"{side}_endpoints.txt")
             unannotated = [line for line in (folder / "unannotated_loaded.txt").read_text().splitlines() if line]
+            electrical = electrical_violations(folder / "electrical.txt")
+            summary["electrical"] = len(electrical)
             paths = {name: read_paths(folder / f"{name}.json")
                      for name in ("setup", "hold", "crossing_setup", "crossing_hold")}
         except (OSError, ValueError, KeyError) as error:
@@ -183,6 +205,11 @@ def main():
                             f"such as {unannotated[0]}")
         else:
             passed += 1
+        if electrical:
+            failures.append(f"{label}: {len(electrical)} slew, capacitance or fanout violations, "
+                            f"such as {electrical[0]}")
+        else:
+            passed += 1
 
         show_paths(f"Worst setup paths, {label} (slack ns, group, levels, start and end)", paths["setup"], args.show)
         show_paths(f"Worst hold paths, {label}", paths["hold"], args.show)
@@ -190,13 +217,13 @@ def main():
         show_paths(f"Hold across a PE boundary, {label}", paths["crossing_hold"], args.show)
         print()
 
-    print("Flat timing (ns)")
+    print("Flat timing (ns), and violations of Liberty's slew, capacitance and fanout limits")
     print(f"{'mode':6} {'corner':6} {'setup WNS':>10} {'setup TNS':>10} {'failing':>8} "
-          f"{'hold WNS':>10} {'hold TNS':>10} {'failing':>8}")
+          f"{'hold WNS':>10} {'hold TNS':>10} {'failing':>8} {'electrical':>11}")
     for mode, corner, summary in rows:
         print(f"{mode:6} {corner:6} {summary['setup_wns']:10.3f} {summary['setup_tns']:10.3f} "
               f"{summary['setup_failing']:8d} {summary['hold_wns']:10.3f} {summary['hold_tns']:10.3f} "
-              f"{summary['hold_failing']:8d}")
+              f"{summary['hold_failing']:8d} {summary['electrical']:11d}")
     forwarded = [(corner, summary) for mode, corner, summary in rows if "aclk_hold" in summary]
     if forwarded:
         print()

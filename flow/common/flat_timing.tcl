@@ -41,6 +41,12 @@ report_checks -path_delay max -slack_max 0 -group_path_count 1000000 -endpoint_p
 report_checks -path_delay min -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1 -format end \
     > $out/hold_endpoints.txt
 
+# Slew, capacitance and fanout against Liberty's limits, each PE copy with its own wires
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 4 > $out/electrical.txt
+set electrical [open $out/electrical.txt a]
+puts $electrical "electrical check done"
+close $electrical
+
 # Worst paths
 report_checks -path_delay max -group_path_count $path_count -endpoint_path_count 1 -format json > $out/setup.json
 report_checks -path_delay min -group_path_count $path_count -endpoint_path_count 1 -format json > $out/hold.json
