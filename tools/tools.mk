@@ -446,11 +446,12 @@ FLAT_LEVELS = $(PYTHON) scripts/clock_report.py --timer "$(LAYPNR) -exit" --jobs
 clock-report:
 	$(FLAT_LEVELS)
 
+# The flat run times the typical corner too, so its inputs include sign-off's typical parasitics.
 flat-inputs:
-	$(FLAT_LEVELS) --inputs-only
+	$(FLAT_LEVELS) --inputs-only --corners slow typ fast
 
 flat-timing: flat-inputs
-	$(PYTHON) scripts/flat_timing.py --timer "$(FLAT_TIMER)" --jobs $(FLAT_THREADS) \
+	$(PYTHON) scripts/flat_timing.py --timer "$(FLAT_TIMER)" --jobs $(FLAT_THREADS) --corners slow typ fast \
 	--levels $(VERIFY_FLAT)/levels --work $(VERIFY_FLAT)/flat
 
 # ---- Unit simulations ----
