@@ -261,9 +261,12 @@ AXI port against every ``clk`` edge, one core period, where the port really
 has one ``axi_clk`` period of 17 ns. That is safe but pessimistic.
 
 Flat timing of both levels together, with the ports at their budgets, meets
-setup and hold in both modes at both corners:
+setup and hold in both modes at every corner, and no pin breaks Liberty's
+slew, capacitance or fanout limit with every PE copy's own wires loaded. The
+typical rows come from run flat-5, on the layouts of release-1 repeated in
+rebuild-1:
 
-.. list-table:: Timing across both levels, release-1 (ns)
+.. list-table:: Timing across both levels, release-1 and flat-5 (ns)
    :header-rows: 1
 
    * - Mode
@@ -275,6 +278,10 @@ setup and hold in both modes at both corners:
      - +0.825
      - +0.208
    * - ``func``
+     - typical
+     - +2.571
+     - +0.131
+   * - ``func``
      - fast
      - +3.326
      - +0.083
@@ -282,6 +289,10 @@ setup and hold in both modes at both corners:
      - slow
      - +2.670
      - +0.208
+   * - ``shift``
+     - typical
+     - +3.129
+     - +0.131
    * - ``shift``
      - fast
      - +3.366
@@ -481,10 +492,7 @@ holds no devices.
 
 These were not run:
 
-* Flat timing at the typical corner. Sign-off times each level at the slow,
-  typical and fast corners, but flat timing covers slow and fast only.
 * Crosstalk, at any level.
-* Slew and capacitance across the PE boundaries in the flat design.
 * The kit's density rules. No metal fill has been placed in the block.
 * A drop analysis with the five TopMetal2 stripes over the ADC fed from the
   west alone.

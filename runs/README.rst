@@ -395,3 +395,15 @@ record describes.
      - 2026-12-21
      - d8367d6
      - :doc:`rebuild-1`
+   * - flat-5
+     - both, flat
+     - flat timing with the typical corner and the electrical limits, PASS 27 of 27
+     - +0.825 (slow), +2.571 (typical)
+     - 0
+     - +0.083 (fast), +0.131 (typical)
+     - 
+     - 
+     - 
+     - 2026-12-21
+     - 6d7bc7e+
+     - :doc:`flat-5`
