@@ -502,7 +502,12 @@ A read from the broadcast space is answered with DECERR.
      - RW
      - 0
      - Bit 0 ``STREAM_EN`` lets the writer store samples; bit 1 ``ADC_EN``
-       drives the ADC's enable pin.
+       drives the ADC's enable pin through a register on ``adc_clk``, which
+       takes it at the first ``adc_clk`` edge after the core cycle of the
+       write. A write whose core cycle ends on an ``adc_clk`` edge (the
+       divider stepping from 7 to 8, 1 in 16) reaches the pin one ``adc_clk``
+       period later in the layout than in simulation, where the divided
+       clock's edge follows the core edge within the same time step.
    * - 0x04
      - ``CMD``
      - W

@@ -37,3 +37,11 @@ constraints with a slew limit of 0.3 ns and a fanout limit of 4 added gave
 44,982 violations at the slow corner, the first a 1.665 ns slew inside each
 PE copy (a ``sg13g2_nand4_1`` with four loads, under Liberty's 2.507 ns),
 and the run failed.
+
+The same session setup, at the fast corner in functional mode, gave the hold
+check from ``u_regs.adc_enable`` (on ``clk``) to ``u_capture.adc_en`` (on
+``adc_clk``) against the same edge: +0.243 ns, with ``adc_clk`` at the
+register 1.066 ns after the core edge and the data there at 1.223 ns. The
+layout therefore takes the enable's old value at the ``adc_clk`` edge that
+falls in the core cycle of a write, where simulation takes the new one (see
+the README, known weaknesses).
