@@ -388,6 +388,14 @@ all four PEs and the top's stream path in the same cycle. The first sample
 edge after it only raises ``sensor_line``, and the next one samples pixels 0
 to 3 of the first line (:doc:`interface`, Stream path).
 
+``ADC_EN`` goes to the ADC through a register on ``adc_clk``. A write that
+lands in the core cycle in which ``adc_clk`` rises reaches the ADC one
+sample later in the layout than in simulation (:doc:`interface`, Top
+registers). Written before ``START``, as above, the enable still reaches the
+ADC no later than the sample edge that raises ``sensor_line``, so the first
+line's pixels come from an enabled ADC in both. A host that writes
+``START`` first can lose a line's first samples to zeros.
+
 ``HALT`` stops issue in all four PEs at once, and each PE's running bit in
 ``STATUS`` falls when its last instruction has finished. The writer keeps
 storing pixels while ``STREAM_EN`` is set, so staging SRAM 0 fills behind a
