@@ -407,3 +407,15 @@ record describes.
      - 2026-12-21
      - 6d7bc7e+
      - :doc:`flat-5`
+   * - final-1
+     - both
+     - make signoff of the commit after the release's added checks, PASS at both levels, lock and record checks, flat timing 27 of 27
+     - +0.837 (top), +1.206 (PE), sign-off
+     - 0
+     - +0.083 (top), +0.094 (PE)
+     - 69 edges, then 0 (top)
+     - 0
+     - 5.037 (73.0%), PE 0.617 (56.0%)
+     - 2026-12-21
+     - 270509e
+     - :doc:`final-1`
