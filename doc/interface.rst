@@ -502,12 +502,9 @@ A read from the broadcast space is answered with DECERR.
      - RW
      - 0
      - Bit 0 ``STREAM_EN`` lets the writer store samples; bit 1 ``ADC_EN``
-       drives the ADC's enable pin through a register on ``adc_clk``, which
-       takes it at the first ``adc_clk`` edge after the core cycle of the
-       write. A write whose core cycle ends on an ``adc_clk`` edge (the
-       divider stepping from 7 to 8, 1 in 16) reaches the pin one ``adc_clk``
-       period later in the layout than in simulation, where the divided
-       clock's edge follows the core edge within the same time step.
+       drives the ADC's enable pin. It reaches the pin at the first
+       ``adc_clk`` edge that comes two or more core edges after the edge at
+       which ``CTRL`` takes the write (see ADC enable below).
    * - 0x04
      - ``CMD``
      - W
@@ -537,6 +534,63 @@ n+1, in the register at each PE's tap in n+2 and in each PE's ``cfg_``
 input register in n+3. Writes to PE memories take the same path, so a start
 never overtakes an earlier write. The top clears its own stream path in cycle
 n+3 too.
+
+ADC enable
+----------
+
+The ADC's enable pin ``EN`` is driven by a register on ``adc_clk``. That
+register reads a copy of ``ADC_EN`` held on ``clk``, which takes ``ADC_EN`` at
+every core edge except the one at which ``adc_clk`` rises. The copy therefore
+never changes on an ``adc_clk`` edge, and simulation and the layout agree on
+the edge at which the pin changes.
+
+Timing of a write, counted in core edges:
+
+- The divider count d is the count in a core cycle, 0 to 15. It steps by one
+  at every core edge, and ``adc_clk`` rises at the edge that ends a cycle with
+  d = 7. ``sensor_sync`` is high in exactly those cycles.
+- A write to ``CTRL`` whose AXI handshake completes at an ``axi_aclk`` edge
+  (``AWVALID``, ``AWREADY``, ``WVALID`` and ``WREADY`` all high) is in core
+  cycle n, the second core cycle after that edge. ``CTRL`` takes the value at
+  the edge that ends cycle n, edge n, which is the next ``axi_aclk`` edge. A
+  read of ``CTRL`` returns the new value from then on.
+- Rule: ``EN`` takes the new value at the first ``adc_clk`` edge that ends a
+  cycle m with m >= n + 2, that is, two or more core edges after edge n.
+- The ADC samples with the value that ``EN`` held before each ``adc_clk``
+  edge. The first sample taken with the new value is therefore at the
+  ``adc_clk`` edge 16 core edges after the one at which ``EN`` changes. A
+  sample taken with ``EN`` low gives code 0 on all four channels.
+
+.. list-table:: Core edges from edge n to the ``adc_clk`` edge at which ``EN`` changes
+   :header-rows: 1
+
+   * - d in cycle n
+     - Edges after edge n
+     - Note
+   * - 0 to 5
+     - 7 - d (7 down to 2)
+     - the same divider period
+   * - 6
+     - 17
+     - the ``adc_clk`` edge one edge after edge n is too early; the next one
+   * - 7
+     - 16
+     - edge n is itself an ``adc_clk`` edge; the next one
+   * - 8 to 15
+     - 23 - d (15 down to 8)
+     - the next divider period
+
+Setting and clearing ``ADC_EN`` follow the same rule, and so do writes with
+the stream running or stopped: ``STREAM_EN`` and ``START`` do not move it.
+A host that sets ``ADC_EN`` before ``START`` (the integration notes ask this)
+sees no difference between the possible write phases, since the first
+stored sample comes after the first ``sensor_line`` edge.
+
+Release 1.0 had no held copy: its ``adc_clk`` register read ``ADC_EN`` itself.
+There the pin changed at the first ``adc_clk`` edge with m >= n + 1 in the
+layout, but with m >= n in RTL and netlist simulation, where the divided
+clock's edge follows the core edge in the same time step. The two differed
+for d = 7, and the rule above replaced both.
 
 Stream path
 -----------

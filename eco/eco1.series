@@ -1,0 +1,2 @@
+# Release 1.1 changes to the frozen sources, applied in this order
+adc_enable.patch
