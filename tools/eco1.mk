@@ -1,0 +1,60 @@
+# Release 1.1: functional ECO 1 on the routed release 1.0 top, included by tools.mk
+# The patched sources come from make eco1-tree (ECO1_SRC). The ECO runs as the flow variant eco1 on a
+# copy of the release 1.0 database, $(TOP_ECO_RESULTS)/6_final.odb, and writes under build/eco1.
+ECO1_BUILD := build/eco1
+ECO1_SOURCES = $(filter-out $(ECO1_SRC)/rtl/pe/%,$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_SRC)/designs/lullaby_top.json 2>/dev/null))
+ECO1_NETLIST := $(ECO1_BUILD)/synth/lullaby_top.v
+
+# Synthesis of the patched RTL with the top's settings, for sign-off's equivalence check. The stamp
+# follows the content of the patched sources, which the tree rewrites on every change of a patch.
+$(ECO1_BUILD)/stamps/sources.sha: $(ECO1_SRC)/designs/lullaby_top.json FORCE
+	$(call stamp_recipe,$@,$(ECO1_SOURCES),true)
+
+$(ECO1_NETLIST): $(ECO1_BUILD)/stamps/sources.sha $(lullaby_top_SDC) tools/synth.tcl
+	@mkdir -p $(dir $@)
+	SYNTH_TOP=lullaby_top SYNTH_OUTPUT=$@ SYNTH_REPORTS=$(ECO1_BUILD)/synth SYNTH_STAGES=$(ECO1_BUILD)/synth/stages \
+	SYNTH_THREADS=$(lullaby_top_THREADS) SYNTH_LIBERTY="$(lullaby_top_LIBERTY)" SYNTH_LEF="$(lullaby_top_LEF)" \
+	SYNTH_SOURCES="$(ECO1_SOURCES)" SYNTH_SDC=$(lullaby_top_SDC) SYNTH_PARAMETERS="$(lullaby_top_PARAMETERS)" \
+	SYNTH_RESETS="$(lullaby_top_RESETS)" \
+	$(GATESYN) tools/synth.tcl > $(ECO1_BUILD)/synth/synth.log 2>&1 || (tail -20 $(ECO1_BUILD)/synth/synth.log; exit 1)
+	@grep -h 'FLOW-040' $(ECO1_BUILD)/synth/synth.log
+
+.PHONY: eco1-synth
+eco1-synth: $(ECO1_NETLIST)
+
+# The ECO as the flow variant eco1, from a copy of the release database. The flow's final step and GDS
+# step then run on its result.
+TOP_ECO1_RESULTS := $(CURDIR)/build/top/flow/results/ihp-sg13g2/lullaby_top/eco1
+TOP_ORFS_ECO1 = $(TOP_ORFS) FLOW_VARIANT=eco1 -o $(TOP_ECO1_RESULTS)/1_2_yosys.v -o $(TOP_ECO1_RESULTS)/1_2_yosys.sdc
+
+$(ECO1_BUILD)/stamps/eco1.sha: FORCE
+	$(call stamp_recipe,$@,flow/top/eco1.tcl,true)
+
+$(TOP_ECO1_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_final.odb $(ECO1_BUILD)/stamps/eco1.sha
+	rm -rf $(TOP_ECO1_RESULTS)
+	mkdir -p $(TOP_ECO1_RESULTS)
+	cp $(TOP_ECO_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)/1_2_yosys.sdc $(TOP_ECO_RESULTS)/5_route.sdc $(TOP_ECO1_RESULTS)/
+	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO1_RESULTS)/6_0_eco1_start.odb
+	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_ECO1_RESULTS)/6_0_eco1_start.sdc
+	$(TOP_ORFS_ECO1) run RUN_SCRIPT=$(CURDIR)/flow/top/eco1.tcl RUN_LOG_NAME_STEM=6_0_eco1
+	test -f $@
+
+$(TOP_ECO1_RESULTS)/6_final.odb: $(TOP_ECO1_RESULTS)/6_1_fill.odb
+	$(TOP_ORFS_ECO1) do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+# Layout under fixed names
+$(ECO1_BUILD)/lullaby_top.def: $(TOP_ECO1_RESULTS)/6_final.odb
+	cp $(TOP_ECO1_RESULTS)/6_final.def $@
+$(ECO1_BUILD)/lullaby_top.final.v: $(TOP_ECO1_RESULTS)/6_final.odb
+	cp $(TOP_ECO1_RESULTS)/6_final.v $@
+
+.PHONY: eco1-layout
+eco1-layout: $(ECO1_BUILD)/lullaby_top.def $(ECO1_BUILD)/lullaby_top.final.v
+
+# GDS of the ECO layout, merged with the PE, ADC and SRAM layouts by the flow's GDS step
+$(TOP_ECO1_RESULTS)/6_final.gds: $(TOP_ECO1_RESULTS)/6_final.odb $(PE_GDS) build/adc/adc_4ch12.gds
+	$(TOP_ORFS_ECO1) PE_GDS=$(CURDIR)/$(PE_GDS) do-gds
+$(ECO1_BUILD)/lullaby_top.gds: $(TOP_ECO1_RESULTS)/6_final.gds
+	cp $< $@
+
+eco1-layout: $(ECO1_BUILD)/lullaby_top.gds
