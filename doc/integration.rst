@@ -138,9 +138,11 @@ straps.
      - north
      - x = 3802.68 to 3812.68, 4 um deep
 
-The chip must feed each ``VDD`` and ``VSS`` stripe at both ends, and the
-``VDD`` stripe at y = 1481.34 um from the west. The drop figures below were
-analysed with ideal sources at exactly those places. ``AVDD`` and ``AVSS``
+The chip feeds each ``VDD`` and ``VSS`` stripe at both ends, except the six
+from y = 1481.34 um up (``VDD`` at 1481.34, 1581.34 and 1681.34, ``VSS`` at
+1531.34, 1631.34 and 1731.34), which it feeds from the west alone, because
+their east ends lie in the ADC keep-out's east band. The drop figures below
+were analysed with ideal sources at exactly those places. ``AVDD`` and ``AVSS``
 must come from separate pads and must not be joined to ``VDD`` or
 ``VSS`` on the die. Inside the block each joins only its pin, its strap and
 the ADC pin of the same name (:doc:`floorplan`, GDS and LVS).
@@ -205,15 +207,19 @@ The only wires that may cross the north band are those to ``adc_vin[3:0]``,
 ``AVDD`` and ``AVSS``, which are the ADC's own. Note that the ``sensor_sync``
 and ``sensor_line`` pins lie about 200 um west of the band.
 
+The chip makes no connection in either band other than to the ADC's own
+pins on the north edge (``adc_vin[3:0]``, ``AVDD`` and ``AVSS``). In
+particular it feeds no supply stripe in the east band.
+
 Five TopMetal2 supply stripes cross the west arm of the keep-out at the
 height of the ADC's ``VDD`` and ``VSS`` pins and continue over the ADC to
 the east edge: ``VSS`` at y = 1531.34, 1631.34 and 1731.34 um and ``VDD`` at
 y = 1581.34 and 1681.34 um. They are the ADC's supply connections, and no
-other supply wire lies in the keep-out. Their east ends fall inside the east
-band, where feeding them is the same case, a supply wire to the ADC's
-pins. If the chip must keep that band empty, those five stripes can be fed
-from the west alone, as the stripe at y = 1481.34 um is. The drop was not
-analysed that way.
+other supply wire lies in the keep-out. They also feed the top's logic west
+of the ADC, so with their east ends unfed the drop rises. Fed from the west
+alone, ``VDD`` drops 0.27% at most, at the ADC, against 0.22% with both ends
+fed (run ir-west-1), well inside the block's 1% share. The grid was not
+changed for it.
 
 Clocks, modes and resets
 ------------------------
@@ -502,8 +508,6 @@ These were not run:
 
 * Crosstalk, at any level.
 * The kit's density rules. No metal fill has been placed in the block.
-* A drop analysis with the five TopMetal2 stripes over the ADC fed from the
-  west alone.
 
 Antennas are judged at sign-off by the router's check, which reads the PE's
 abstract. A stricter reading of the kit's antenna deck, in which a diode

@@ -42,8 +42,10 @@ gds = "$pe_gds"
 lib = { slow = "$pe_views/lullaby_pe_slow.lib", typical = "$pe_views/lullaby_pe_typ.lib", fast = "$pe_views/lullaby_pe_fast.lib" }
 
 # Supply feeds
-# The package reaches each TopMetal2 stripe at the west and east die edges. The VDD stripe at y = 1481.34
-# stops at the ADC keep-out and is fed from the west alone. AVDD and AVSS are fed at their own north pins.
+# The package reaches each TopMetal2 stripe at the west and east die edges, but the chip makes no
+# connection in the ADC keep-out's outside bands. The six stripes from y = 1481.34 up reach the east edge
+# only through that band, so they are fed from the west alone. AVDD and AVSS are fed at their own
+# north pins.
 [power]
 sources.VDD = [
     ["TopMetal2", 6.0, 81.34], ["TopMetal2", 3924.0, 81.34],
@@ -61,8 +63,8 @@ sources.VDD = [
     ["TopMetal2", 6.0, 1281.34], ["TopMetal2", 3924.0, 1281.34],
     ["TopMetal2", 6.0, 1381.34], ["TopMetal2", 3924.0, 1381.34],
     ["TopMetal2", 6.0, 1481.34],
-    ["TopMetal2", 6.0, 1581.34], ["TopMetal2", 3924.0, 1581.34],
-    ["TopMetal2", 6.0, 1681.34], ["TopMetal2", 3924.0, 1681.34],
+    ["TopMetal2", 6.0, 1581.34],
+    ["TopMetal2", 6.0, 1681.34],
 ]
 sources.VSS = [
     ["TopMetal2", 6.0, 31.34], ["TopMetal2", 3924.0, 31.34],
@@ -80,9 +82,9 @@ sources.VSS = [
     ["TopMetal2", 6.0, 1231.34], ["TopMetal2", 3924.0, 1231.34],
     ["TopMetal2", 6.0, 1331.34], ["TopMetal2", 3924.0, 1331.34],
     ["TopMetal2", 6.0, 1431.34], ["TopMetal2", 3924.0, 1431.34],
-    ["TopMetal2", 6.0, 1531.34], ["TopMetal2", 3924.0, 1531.34],
-    ["TopMetal2", 6.0, 1631.34], ["TopMetal2", 3924.0, 1631.34],
-    ["TopMetal2", 6.0, 1731.34], ["TopMetal2", 3924.0, 1731.34],
+    ["TopMetal2", 6.0, 1531.34],
+    ["TopMetal2", 6.0, 1631.34],
+    ["TopMetal2", 6.0, 1731.34],
 ]
 sources.AVDD = [["TopMetal2", 3671.68, 1784.4]]
 sources.AVSS = [["TopMetal2", 3807.68, 1784.4]]
