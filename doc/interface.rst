@@ -592,6 +592,59 @@ layout, but with m >= n in RTL and netlist simulation, where the divided
 clock's edge follows the core edge in the same time step. The two differed
 for d = 7, and the rule above replaced both.
 
+Registers on divided and gated clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register on ``adc_clk`` sees its clock edge after the core edge in every
+simulation, because ``adc_clk`` comes from a divider register, but in the same
+core edge in the layout, where the timing checks hold the values from before
+the edge. A gated clock has no such difference: its edge comes from ``clk``
+through the gate cell in the same evaluation as ``clk`` itself, so registers
+behind a gate take the values from before the edge in simulation, as in the
+layout. The table lists every register on a divided or gated clock that reads
+a register on ``clk``, with the outcome of a change on the same core edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 28 34
+
+   * - Registers
+     - Clock
+     - Reads, on ``clk``
+     - Outcome
+   * - ``u_capture.adc_en`` (the ADC's ``EN``)
+     - ``adc_clk``
+     - ``ADC_EN`` in release 1.0; its held copy from release 1.1
+     - Release 1.0 took a write on the ``adc_clk`` edge one sample earlier in
+       simulation than in the layout. Changed in release 1.1 (ADC enable
+       above).
+   * - ``u_capture.adc_en``, ``u_capture.captured``
+     - ``adc_clk``
+     - the core reset, at their asynchronous clear
+     - The clear asserts and releases on a core edge. When it releases on an
+       ``adc_clk`` edge, simulation loads the registers there and the layout
+       keeps them clear for one more sample. ``adc_en`` loads the held copy,
+       which is still 0. ``captured`` can load the ADC's last group, but the
+       core's flag that takes each group is cleared by the same reset and is
+       still low one edge later, so that group is never read, and the next
+       ``adc_clk`` edge overwrites it. No change.
+   * - ``u_capture.captured``
+     - ``adc_clk``
+     - nothing on ``clk`` (the ADC's ``DOUT``, on ``adc_clk``)
+     - No change. The core takes the group one core edge after the ``adc_clk``
+       edge, at the end of the cycle with count 8.
+   * - AXI slave, AXI half of the bridge, AXI reset synchronizer
+     - ``axi_clk`` (gated)
+     - the bridge's core-in-reset flag, idle flag and response registers
+     - Same edge in simulation and in the layout. No change.
+   * - PE stage, register file, queue, link and arithmetic registers
+     - PE clock gates
+     - the PE's own registers on its ungated clock
+     - Same edge in simulation and in the layout. No change.
+
+In test mode ``adc_clk`` and ``axi_clk`` are ``clk`` itself through the clock
+muxes, so no register reads across a divided edge there.
+
 Stream path
 -----------
 
