@@ -1,5 +1,17 @@
 # Lullaby-SPA build. Tool commands and the rules that run them are in tools/tools.mk.
 
+# ---- Release 1.1 sources ----
+# The frozen RTL and bench stay as released; release 1.1 changes them only by the patches that
+# eco/eco1.series lists, applied to a copy under build/eco1/src.
+ECO1_SRC := build/eco1/src
+ECO1_PATCHES := eco/eco1.series $(shell sed -e 's/\#.*//' eco/eco1.series | sed -e '/^ *$$/d' -e 's|^|eco/|')
+ECO1_INPUTS := $(shell find rtl tb designs -type f) $(ECO1_PATCHES) scripts/eco_tree.py
+
+.PHONY: eco1-tree
+eco1-tree: $(ECO1_SRC)/designs/lullaby_top.json
+$(ECO1_SRC)/designs/lullaby_top.json: $(ECO1_INPUTS)
+	$(PYTHON) scripts/eco_tree.py --series eco/eco1.series --out $(ECO1_SRC)
+
 include tools/tools.mk
 
 .PHONY: test unit model-test fp-test pe-smoke pe-test-mode top-smoke adc-check adc-gds
@@ -76,18 +88,6 @@ verify-flat: flat-timing clock-report supply-check
 .PHONY: cell-count
 cell-count:
 	$(PYTHON) scripts/count_cells.py --pe build/pe/lullaby_pe.def --top build/top/lullaby_top.def
-
-# ---- Release 1.1 sources ----
-# The frozen RTL and bench stay as released; release 1.1 changes them only by the patches that
-# eco/eco1.series lists, applied to a copy under build/eco1/src.
-ECO1_SRC := build/eco1/src
-ECO1_PATCHES := eco/eco1.series $(shell sed -e 's/\#.*//' eco/eco1.series | sed -e '/^ *$$/d' -e 's|^|eco/|')
-ECO1_INPUTS := $(shell find rtl tb designs -type f) $(ECO1_PATCHES) scripts/eco_tree.py
-
-.PHONY: eco1-tree
-eco1-tree: $(ECO1_SRC)/designs/lullaby_top.json
-$(ECO1_SRC)/designs/lullaby_top.json: $(ECO1_INPUTS)
-	$(PYTHON) scripts/eco_tree.py --series eco/eco1.series --out $(ECO1_SRC)
 
 # ---- Sign-off of every level ----
 # Both levels from a clean checkout to GDS, ECOs included, the sign-off command on each, then the
