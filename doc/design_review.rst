@@ -6,9 +6,12 @@ and were given only the requirements and the plan. Each finding was worked as
 a concrete case. A second reading of the plan and the requirements added the
 R2 cases. A review of three later changes, given the same way (the 16-entry
 register file with its new PE outline, the delay in front of ``axi_aclk`` and
-the size table), added the R3 cases. The plan and this specification were
-changed for every finding below, and each one is covered by the testbench
-run, assertion or flow check named in the last column.
+the size table), added the R3 cases. The ADC enable change of release 1.1 was
+reviewed the same way, by one reviewer given only the specification and the
+change, and added the R4 cases. The plan and this specification were
+changed for every finding below unless the fix column says otherwise, and each
+one is covered by the testbench run, assertion or flow check named in the
+last column.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +190,47 @@ run, assertion or flow check named in the last column.
      - Records for every run that decided something, and the documents'
        figures taken from the release run.
      - runs/ and the README's target table.
+   * - R4-1
+     - ``CTRL`` changes only at ``axi_aclk`` edges, which end the cycles with
+       odd divider counts, so after a reset of both pins a write never has
+       d = 6, the one phase where the new rule moves ``EN`` against release
+       1.0's layout. The held copy's count test then never acts, and its
+       mutants can't be seen at the ports in that phase.
+     - medium
+     - The specification states the phase of the writes, that release 1.1
+       keeps the silicon's timing of ``EN`` for them, and that the even rows
+       occur only after shift mode without a reset of both pins. The count
+       test stays, so that the rule holds in every phase.
+     - Bench run ``adc_enable``; the even phases as listed under it.
+   * - R4-2
+     - The ADC enable section counted "edge n" as the edge that ends cycle n,
+       where the page's convention starts cycle n at edge n, so its table
+       read one cycle short under that convention.
+     - low
+     - The section is written in the page's convention, with the rule given
+       once and the ``CTRL`` row pointing to it.
+     - Bench run ``adc_enable`` against the model.
+   * - R4-3
+     - Two writes less than 16 cycles apart can map to the same ``adc_clk``
+       edge, and the rule did not say which one wins (a set in cycle n with
+       d = 1 and a clear four cycles later never raise ``EN``).
+     - low
+     - The rule is stated as a state: from an ``adc_clk`` edge k, ``EN``
+       equals ``ADC_EN`` as ``CTRL`` held it in cycle k - 2.
+     - Bench run ``adc_enable`` (writes in consecutive AXI transfers).
+   * - R4-4
+     - After shift mode without a reset of both pins, one write that sets
+       ``STREAM_EN`` and ``ADC_EN`` together with d = 6 has group 0 sampled
+       with ``EN`` low, where release 1.0 sampled it enabled.
+     - low
+     - The specification and the integration notes ask for ``ADC_EN`` in an
+       earlier write than ``STREAM_EN`` or ``START``, and for a reset of both
+       pins after test mode.
+     - Bench runs ``workload`` and ``adc_enable`` (the host sequence).
+   * - R4-5
+     - The new assertion's ``disable iff (!rst_n)`` gives a lint warning
+       (SYNCASYNCNET) with every warning turned on.
+     - low
+     - No change. The chain assertions use the same form, and sign-off's
+       simulator stops on no warning.
+     - Bench runs (the assertion is active in every run).

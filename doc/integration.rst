@@ -329,7 +329,10 @@ both levels and flat is given in :doc:`floorplan`, Forwarded AXI clock.
 In ``shift`` every register runs on ``clk`` and the reset synchronizers pass
 their pins straight through, so the chip must hold both reset pins high while
 it shifts. Only these two modes are constrained. A capture cycle with
-``test_mode`` at 1 and ``scan_en`` at 0 is not constrained.
+``test_mode`` at 1 and ``scan_en`` at 0 is not constrained. After test mode
+the chip must assert both reset pins together before functional use: shifting
+leaves the clock generator in any state, and only that reset restores the
+phase between ``axi_clk`` and the ADC divider (:doc:`interface`, ADC enable).
 
 ``rst_n`` resets the core and ADC domains and ``axi_aresetn`` the AXI domain.
 Both are asynchronous, and both must be asserted at power-up. What each reset
@@ -394,13 +397,14 @@ all four PEs and the top's stream path in the same cycle. The first sample
 edge after it only raises ``sensor_line``, and the next one samples pixels 0
 to 3 of the first line (:doc:`interface`, Stream path).
 
-``ADC_EN`` goes to the ADC through a register on ``adc_clk``. A write that
-lands in the core cycle in which ``adc_clk`` rises reaches the ADC one
-sample later in the layout than in simulation (:doc:`interface`, Top
-registers). Written before ``START``, as above, the enable still reaches the
-ADC no later than the sample edge that raises ``sensor_line``, so the first
-line's pixels come from an enabled ADC in both. A host that writes
-``START`` first can lose a line's first samples to zeros.
+``ADC_EN`` goes to the ADC through a copy held on ``clk`` and a register on
+``adc_clk`` (:doc:`interface`, ADC enable). Written in an earlier write than
+``START`` or ``STREAM_EN``, as above, the enable reaches the ADC no later than
+the sample edge that raises ``sensor_line``, so the first line's pixels come
+from an enabled ADC. A host that sets ``ADC_EN`` in the same write as
+``STREAM_EN``, or after ``START``, can lose a line's first samples to zeros.
+Release 1.0 took a write on an ``adc_clk`` edge one sample earlier in
+simulation than in the layout; release 1.1 takes it as the layout always did.
 
 ``HALT`` stops issue in all four PEs at once, and each PE's running bit in
 ``STATUS`` falls when its last instruction has finished. The writer keeps

@@ -502,9 +502,8 @@ A read from the broadcast space is answered with DECERR.
      - RW
      - 0
      - Bit 0 ``STREAM_EN`` lets the writer store samples; bit 1 ``ADC_EN``
-       drives the ADC's enable pin. It reaches the pin at the first
-       ``adc_clk`` edge that comes two or more core edges after the edge at
-       which ``CTRL`` takes the write (see ADC enable below).
+       drives the ADC's enable pin at the timing given under ADC enable
+       below.
    * - 0x04
      - ``CMD``
      - W
@@ -544,53 +543,56 @@ every core edge except the one at which ``adc_clk`` rises. The copy therefore
 never changes on an ``adc_clk`` edge, and simulation and the layout agree on
 the edge at which the pin changes.
 
-Timing of a write, counted in core edges:
+The divider count d steps by one at every core edge, and ``adc_clk`` rises at
+edge k when cycle k - 1 has d = 7 (``sensor_sync`` is high in that cycle).
+From such an edge k until the next one, ``EN`` equals ``ADC_EN`` as ``CTRL``
+held it in cycle k - 2. The ADC samples with the value that ``EN`` held
+before each ``adc_clk`` edge, so the first sample taken with a new value is
+at the next ``adc_clk`` edge, k + 16. A sample taken with ``EN`` low gives
+code 0 on all four channels.
 
-- The divider count d is the count in a core cycle, 0 to 15. It steps by one
-  at every core edge, and ``adc_clk`` rises at the edge that ends a cycle with
-  d = 7. ``sensor_sync`` is high in exactly those cycles.
-- A write to ``CTRL`` whose AXI handshake completes at an ``axi_aclk`` edge
-  (``AWVALID``, ``AWREADY``, ``WVALID`` and ``WREADY`` all high) is in core
-  cycle n, the second core cycle after that edge. ``CTRL`` takes the value at
-  the edge that ends cycle n, edge n, which is the next ``axi_aclk`` edge. A
-  read of ``CTRL`` returns the new value from then on.
-- Rule: ``EN`` takes the new value at the first ``adc_clk`` edge that ends a
-  cycle m with m >= n + 2, that is, two or more core edges after edge n.
-- The ADC samples with the value that ``EN`` held before each ``adc_clk``
-  edge. The first sample taken with the new value is therefore at the
-  ``adc_clk`` edge 16 core edges after the one at which ``EN`` changes. A
-  sample taken with ``EN`` low gives code 0 on all four channels.
+A write to ``CTRL`` whose AXI handshake completes at an ``axi_aclk`` edge
+(``AWVALID``, ``AWREADY``, ``WVALID`` and ``WREADY`` all high) is in core cycle
+n, the cycle after the one that this edge starts. ``CTRL`` holds the new value
+from cycle n + 1, which starts at the next ``axi_aclk`` edge, and a read
+returns it from then on. ``EN`` then changes at the first ``adc_clk`` edge k
+with k >= n + 3, as the table gives. A later write that reaches ``CTRL``
+before cycle k - 2 replaces the earlier one, which then never reaches the
+pin.
 
-.. list-table:: Core edges from edge n to the ``adc_clk`` edge at which ``EN`` changes
+.. list-table:: Cycles from a ``CTRL`` write in cycle n to the ``adc_clk`` edge k at which ``EN`` changes
    :header-rows: 1
 
    * - d in cycle n
-     - Edges after edge n
+     - k - n
      - Note
    * - 0 to 5
-     - 7 - d (7 down to 2)
+     - 8 - d (8 down to 3)
      - the same divider period
    * - 6
-     - 17
-     - the ``adc_clk`` edge one edge after edge n is too early; the next one
+     - 18
+     - the ``adc_clk`` edge at n + 2 is too early; the next one
    * - 7
-     - 16
-     - edge n is itself an ``adc_clk`` edge; the next one
+     - 17
+     - the ``adc_clk`` edge at n + 1 is too early; the next one
    * - 8 to 15
-     - 23 - d (15 down to 8)
+     - 24 - d (16 down to 9)
      - the next divider period
 
-Setting and clearing ``ADC_EN`` follow the same rule, and so do writes with
-the stream running or stopped: ``STREAM_EN`` and ``START`` do not move it.
-A host that sets ``ADC_EN`` before ``START`` (the integration notes ask this)
-sees no difference between the possible write phases, since the first
-stored sample comes after the first ``sensor_line`` edge.
+``axi_clk`` rises at the edges that end the cycles with odd d, since the gate
+enable and the divider leave the reset of both pins together and step
+together. A write therefore always has an odd d in cycle n, and the even rows
+occur only when that phase has been lost, after shift mode without a reset of
+both pins. The rule holds in every phase, and ``STREAM_EN`` and ``START`` do
+not move it. A host that sets ``ADC_EN`` in an earlier write than the one that
+sets ``STREAM_EN`` or ``START`` (the integration notes ask this) sees the
+first stored sample taken with ``EN`` high in every phase.
 
 Release 1.0 had no held copy: its ``adc_clk`` register read ``ADC_EN`` itself.
-There the pin changed at the first ``adc_clk`` edge with m >= n + 1 in the
-layout, but with m >= n in RTL and netlist simulation, where the divided
-clock's edge follows the core edge in the same time step. The two differed
-for d = 7, and the rule above replaced both.
+For the odd phases its layout changed ``EN`` at the edge that the table gives,
+so release 1.1 keeps the silicon's timing. RTL and netlist simulation of
+release 1.0, where the divided clock's edge follows the core edge in the same
+time step, changed ``EN`` one ``adc_clk`` period earlier for d = 7.
 
 Registers on divided and gated clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
