@@ -58,3 +58,27 @@ $(ECO1_BUILD)/lullaby_top.gds: $(TOP_ECO1_RESULTS)/6_final.gds
 	cp $< $@
 
 eco1-layout: $(ECO1_BUILD)/lullaby_top.gds
+
+# Clock tree of the ECO layout on extracted wires, each corner in a session of its own, and the
+# floorplan check on its routed DEF
+$(ECO1_BUILD)/reports/clock_final.txt: $(TOP_ECO1_RESULTS)/6_final.odb flow/top/clock_report.tcl
+	@mkdir -p $(dir $@)
+	for corner in slow fast; do \
+	$(TOP_ORFS_ECO1) run RUN_SCRIPT=$(CURDIR)/flow/top/clock_report.tcl RUN_LOG_NAME_STEM=clock_final_$$corner \
+	CORNERS=$$corner REPORT_STAGE=6_final REPORT_FILE=$(CURDIR)/$@.$$corner || exit 1; done
+	cat $@.slow $@.fast > $@
+$(ECO1_BUILD)/reports/floorplan_routed.txt: $(ECO1_BUILD)/lullaby_top.def scripts/check_floorplan.py $(lullaby_top_CONFIG)
+	@mkdir -p $(dir $@)
+	PE_VIEWS=$(PE_VIEWS) $(PYTHON) scripts/check_floorplan.py --level lullaby_top --def $< \
+	--config $(lullaby_top_CONFIG) --placed > $@.new || (cat $@.new; exit 1)
+	mv $@.new $@
+
+# Sign-off of the ECO configuration. The PE's own run must stand under build/signoff, where the levels
+# check looks for it.
+ECO1_SIGNOFF_OUT ?= build/signoff/lullaby_top_eco1
+ECO1_PE_VIEWS ?= build/pe/views_signoff
+.PHONY: eco1-reports eco1-signoff
+eco1-reports: $(ECO1_BUILD)/reports/clock_final.txt $(ECO1_BUILD)/reports/floorplan_routed.txt
+eco1-signoff: eco1-layout eco1-reports $(ECO1_NETLIST)
+	$(SIGNOFF) run signoff/lullaby_top_eco1.toml -j 6 -D pe_views=$(ECO1_PE_VIEWS) -D pe_gds=$(PE_GDS) \
+	--out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_ARGS)
