@@ -1,9 +1,10 @@
 # Functional ECO 1 on the routed release 1.0 top: the held copy of ADC_EN
-# The copy is a flop on clk with a mux in front that keeps it over the core edge at which adc_clk rises.
-# It goes between u_regs.adc_enable and the enable register u_capture.adc_en, with a leaf buffer of its
-# own on the clock tree, since every leaf of the release tree already drives eight sinks, the kit's
-# fanout limit. Nothing of the release layout moves: each new cell takes the sites of fill cells next to
-# its neighbours, and only the nets that gain or lose a pin are routed again.
+# The copy is a scan flop on clk with a mux in front that keeps it over the core edge at which adc_clk
+# rises. It goes between u_regs.adc_enable and the enable register u_capture.adc_en, with a leaf buffer of
+# its own on the clock tree, since every leaf of the release tree already drives eight sinks, the kit's
+# fanout limit. It joins the scan chain right after u_regs.adc_enable. Nothing of the release layout
+# moves: each new cell takes the sites of fill cells next to its neighbours, and only the nets that gain
+# or lose a pin are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco1_start.odb 6_0_eco1_start.sdc
 set_propagated_clock [all_clocks]
@@ -34,9 +35,22 @@ puts "ECO1: select of the held copy is net [$select getName]"
 
 set enable [pin_net {u_regs.adc_enable$_DFFE_PP0P_} Q]
 set reset [pin_net {u_regs.adc_enable$_DFFE_PP0P_} RESET_B]
+set scan_enable [pin_net {u_regs.adc_enable$_DFFE_PP0P_} SCE]
+
+# The flop that follows u_regs.adc_enable on its chain
+set chain_next ""
+foreach iterm [$enable getITerms] {
+    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SCD"} {
+        set chain_next [$iterm getInst]
+    }
+}
+if {$chain_next eq ""} {
+    error "ECO1: u_regs.adc_enable ends no scan link"
+}
 set leaf [find_inst clkbuf_leaf_140_clk]
 set trunk [[$leaf findITerm A] getNet]
 puts "ECO1: enable [$enable getName], reset [$reset getName], clock trunk [$trunk getName]"
+puts "ECO1: scan enable [$scan_enable getName], next on the chain [$chain_next getName]"
 
 # Parasitics as sign-off extracts them, for the reports
 define_process_corner -ext_model_index 0 X
@@ -62,7 +76,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # New cells and nets
-set flop [odb::dbInst_create $block [$db findMaster sg13g2_dfrbpq_1] {u_capture.enable_held$_DFFE_PP0P_}]
+set flop [odb::dbInst_create $block [$db findMaster sg13g2_sdfrbpq_1] {u_capture.enable_held$_DFFE_PP0P_}]
 set mux [odb::dbInst_create $block [$db findMaster sg13g2_mux2_1] eco1_enable_mux]
 set buffer [odb::dbInst_create $block [$leaf getMaster] eco1_clkbuf_leaf]
 set held [odb::dbNet_create $block u_capture.enable_held]
@@ -82,6 +96,10 @@ $clock setSigType CLOCK
 [$flop findITerm Q] connect $held
 [$flop findITerm RESET_B] connect $reset
 [$flop findITerm CLK] connect $clock
+[$flop findITerm SCE] connect $scan_enable
+[$flop findITerm SCD] connect $enable
+[$chain_next findITerm SCD] disconnect
+[$chain_next findITerm SCD] connect $held
 [$buffer findITerm A] connect $trunk
 [$buffer findITerm X] connect $clock
 global_connect
@@ -167,7 +185,7 @@ place_in_fill $buffer $leaf_x $leaf_y
 check_placement -verbose
 
 # Routing of the nets that changed
-set touched [list $enable $select $reset $trunk $held $next $clock]
+set touched [list $enable $select $reset $scan_enable $trunk $held $next $clock]
 foreach net $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
