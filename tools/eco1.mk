@@ -82,3 +82,8 @@ eco1-reports: $(ECO1_BUILD)/reports/clock_final.txt $(ECO1_BUILD)/reports/floorp
 eco1-signoff: eco1-layout eco1-reports $(ECO1_NETLIST)
 	$(SIGNOFF) run signoff/lullaby_top_eco1.toml -j 6 -D pe_views=$(ECO1_PE_VIEWS) -D pe_gds=$(PE_GDS) \
 	--out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_ARGS)
+
+# Netlist of the ECO layout for the scan shift simulation, whose chains hold the new flop
+$(VERIFY_DIR)/scan/lullaby_top_eco1.v: $(TOP_ECO1_RESULTS)/6_final.odb tests/scan/write_netlist.tcl
+	@mkdir -p $(dir $@)
+	ODB_FILE=$< NETLIST_FILE=$(CURDIR)/$@ $(LAYPNR) -exit tests/scan/write_netlist.tcl > $@.log 2>&1

@@ -437,8 +437,9 @@ FLAT_TOP_DEF ?= build/top/lullaby_top.def
 # against ten seconds. On an output hold check whose delay has a reference pin, sta takes that pin's early
 # arrival and laypnr its late one, so laypnr is the stricter of the two on such ports.
 FLAT_TIMER ?= $(LAYPNR) -exit
+FLAT_PE_VIEWS ?= $(PE_VIEWS)
 FLAT_LEVELS = $(PYTHON) scripts/clock_report.py --timer "$(LAYPNR) -exit" --jobs $(FLAT_THREADS) \
-	--pe-def $(FLAT_PE_DEF) --top-def $(FLAT_TOP_DEF) --pe-views $(PE_VIEWS) \
+	--pe-def $(FLAT_PE_DEF) --top-def $(FLAT_TOP_DEF) --pe-views $(FLAT_PE_VIEWS) \
 	--signoff lullaby_top=$(TOP_SIGNOFF_OUT) --work $(VERIFY_FLAT)/levels
 
 .PHONY: clock-report flat-inputs flat-timing
