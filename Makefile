@@ -89,6 +89,29 @@ verify-flat: flat-timing clock-report supply-check
 cell-count:
 	$(PYTHON) scripts/count_cells.py --pe build/pe/lullaby_pe.def --top build/top/lullaby_top.def
 
+# ---- Release 1.1 checks on the ECO layout ----
+# The same own checks as release 1.0's, on the patched RTL, the resynthesised top and the ECO layout. The
+# reset check swaps each patched RTL file for its copy.
+ECO1_RTL_CHANGED = $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' $(filter %.patch,$(ECO1_PATCHES)) | sort -u)
+
+.PHONY: reset-check-eco1 scan-flush-eco1 verify-flat-eco1 cell-count-eco1
+reset-check-eco1: $(lullaby_pe_NETLIST) $(ECO1_NETLIST)
+	$(PYTHON) scripts/reset_xcheck.py --simulate "$(SIMULATE)" --work $(VERIFY_DIR)/reset_eco1 \
+	--pe-netlist $(lullaby_pe_NETLIST) --top-netlist $(ECO1_NETLIST) \
+	$(foreach file,$(ECO1_RTL_CHANGED),--replace $(file)=$(ECO1_SRC)/$(file))
+
+scan-flush-eco1: $(VERIFY_DIR)/scan/lullaby_pe.v $(VERIFY_DIR)/scan/lullaby_top_eco1.v
+	$(PYTHON) scripts/scan_flush.py --simulate "$(SIMULATE)" --work $(VERIFY_DIR)/scan_eco1 \
+	--pe $(VERIFY_DIR)/scan/lullaby_pe.v --top $(VERIFY_DIR)/scan/lullaby_top_eco1.v
+
+ECO1_VERIFY = FLAT_TOP_DEF=$(ECO1_BUILD)/lullaby_top.def TOP_SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) \
+	FLAT_PE_VIEWS=$(ECO1_PE_VIEWS) SUPPLY_GDS=$(ECO1_BUILD)/lullaby_top.gds VERIFY_FLAT=build/verify_flat_eco1
+verify-flat-eco1:
+	$(MAKE) --no-print-directory verify-flat $(ECO1_VERIFY)
+
+cell-count-eco1:
+	$(PYTHON) scripts/count_cells.py --pe build/pe/lullaby_pe.def --top $(ECO1_BUILD)/lullaby_top.def
+
 # ---- Sign-off of every level ----
 # Both levels from a clean checkout to GDS, ECOs included, the sign-off command on each, then the
 # project's own checks: four-state reset, scan flush, flat timing, clock report and analog supplies. The
