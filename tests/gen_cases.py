@@ -18,7 +18,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
-from lullaby import asm, fp32, isa, system, workload  # noqa: E402
+from lullaby import adc_enable, asm, fp32, isa, system, workload  # noqa: E402
 from lullaby.system import (  # noqa: E402
     ADC_EN,
     CALIBRATION_BASE,
@@ -67,6 +67,7 @@ class Case:
         self.expect = []
         self.alternate = []
         self.listing = []
+        self.tables = {}
 
     # Host writes
 
@@ -156,6 +157,9 @@ class Case:
             alternate.write_text(HEADER + "".join(f"{word:08x}\n" for word in self.alternate))
         elif alternate.exists():
             alternate.unlink()
+
+        for name, (note, words) in self.tables.items():
+            Path(f"{prefix}_{name}.mem").write_text(HEADER + f"// {note}\n" + "".join(f"{word:08x}\n" for word in words))
 
         text = [HEADER.replace("//", "#")]
         text.append(f"# case {self.name}: L = {self.line_length}, {self.lines} lines, {len(self.expect)} results\n")
@@ -687,6 +691,63 @@ def case_datapath():
     return case
 
 
+# Every PE passes X on as x + 0.0 and Y as y * 1.0, so result k is pixel k's
+# own word, +0.0 for a sample taken with the ADC disabled.
+PASS_ON = """\
+    loop0 end=body_end count=0
+    add -, x, 0.0 ; mul -, y, 1.0 ; pop x, y ; push x add ; push y mul
+    add -, x, 0.0 ; mul -, y, 1.0 ; pop x, y ; push x add ; push y mul
+body_end:
+    add -, x, 0.0 ; mul -, y, 1.0 ; pop x, y ; push x add ; push y mul
+"""
+
+
+def case_adc_enable():
+    case = Case("adc_enable", 32, 24, 19)
+    case.program(PASS_ON)
+    case.calibration([fp32.from_float(case.random.uniform(0.5, 8.0)) for _ in range(case.line_length)])
+    case.write(LINE_LEN, case.line_length)
+    case.random_codes()
+    _, result = case.run_model()
+    case.expect = known(result.res_data, case.name)
+    # a PE stalled on its next pop holds its last five pixels in E1 to W
+    if len(case.expect) != len(case.codes) - 5 * PE_COUNT:
+        raise RuntimeError(f"adc_enable: {len(case.expect)} results for {len(case.codes)} pixels")
+
+    # the same stream with the ADC disabled throughout
+    model = System()
+    case.replay(model)
+    model.write(CTRL, system.STREAM_EN)
+    model.start()
+    case.alternate = known(model.stream([0] * len(case.codes)).res_data, case.name)
+
+    # The bench picks each result from one list or the other by the enable
+    # pin's level at its sample, which holds only if a result depends on its
+    # own pixel alone. Group g is sampled at edge 16 g here.
+    pin = adc_enable.EnablePin()
+    for cycle in range(3, 16 * (len(case.codes) // 4) - 40, 53):
+        pin.write(cycle, cycle % 16, (cycle // 53) % 2 == 0)
+    codes = [code if pin.sample_high(16 * (pixel // 4)) else 0 for pixel, code in enumerate(case.codes)]
+    model = System()
+    case.replay(model)
+    model.write(CTRL, ADC_EN | system.STREAM_EN)
+    model.start()
+    mixed = model.stream(codes).res_data
+    for pixel, word in enumerate(mixed):
+        wanted = case.expect[pixel] if codes[pixel] else case.alternate[pixel]
+        if word != wanted:
+            raise RuntimeError(f"adc_enable: result {pixel} depends on more than its own pixel")
+
+    # edges from the write's cycle n to the last sample with the old value
+    # and to the first with the new one, by the divider count in cycle n
+    rows = []
+    for count in range(adc_enable.DIVIDER):
+        edge = adc_enable.change(0, count, 1)
+        rows.append((edge.last_old << 16) | edge.first_new)
+    case.tables["edges"] = ("row d: bits 31:16 last sample with the old value, bits 15:0 first with the new one", rows)
+    return case
+
+
 BUILDERS = {
     "workload": lambda: case_workload("workload", 512, 6, 1, 512),
     # a history of two short lines, so that the pointers wrap at PE_WRAP
@@ -698,6 +759,7 @@ BUILDERS = {
     "restart": case_restart,
     "fp_special": case_fp_special,
     "datapath": case_datapath,
+    "adc_enable": case_adc_enable,
 }
 
 
