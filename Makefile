@@ -112,6 +112,32 @@ verify-flat-eco1:
 cell-count-eco1:
 	$(PYTHON) scripts/count_cells.py --pe build/pe/lullaby_pe.def --top $(ECO1_BUILD)/lullaby_top.def
 
+# ---- ADC enable bench on the release 1.0 RTL ----
+# The release 1.0 RTL with only the assertion that the adc_clk register's source never changes on an
+# adc_clk edge, and the release 1.1 bench. Its adc_enable run has to fail there, on that assertion and on
+# the first enabled sample, so the target passes only when both are in the log of a finished run.
+CHECK_V1_0_SERIES ?= eco/check_v1_0.series
+CHECK_V1_0_TREE := build/eco1/check_v1_0
+CHECK_V1_0_LOG := $(CHECK_V1_0_TREE)/adc_enable.log
+ADC_MODEL_FILES := views/adc_4ch12/adc_4ch12_stim.sv views/adc_4ch12/adc_4ch12.sv
+bench_files = $(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	print("\n".join(design["files"] + design["bench"]["files"]))' $(1)
+
+.PHONY: adc-enable-v1-0
+adc-enable-v1-0:
+	$(PYTHON) scripts/eco_tree.py --series $(CHECK_V1_0_SERIES) --out $(CHECK_V1_0_TREE)
+	{ echo "-f tests/reset/rtl_models.f"; printf '%s\n' $(ADC_MODEL_FILES); \
+	$(call bench_files,$(CHECK_V1_0_TREE)/designs/lullaby_top.json); } > $(CHECK_V1_0_TREE)/bench.f
+	$(SIMULATE) --timescale 1ns/1ps $(CHECK_V1_0_TREE)/bench.f lullaby_tb +test=adc_enable +period_ns=8.5 \
+	> $(CHECK_V1_0_LOG) 2>&1 || true
+	@grep -E 'enable_stable_at_adc_edge|first enabled sample after|^BENCH' $(CHECK_V1_0_LOG) || true
+	@status=0; \
+	grep -q '^BENCH FAIL' $(CHECK_V1_0_LOG) || { echo "adc-enable-v1-0: the run did not end in BENCH FAIL"; status=1; }; \
+	grep -q 'enable_stable_at_adc_edge' $(CHECK_V1_0_LOG) || { echo "adc-enable-v1-0: the enable assertion did not fail"; status=1; }; \
+	grep -q 'first enabled sample after' $(CHECK_V1_0_LOG) || { echo "adc-enable-v1-0: no first enabled sample error"; status=1; }; \
+	if [ $$status = 0 ]; then echo "adc-enable-v1-0: the release 1.0 RTL fails the adc_enable run as it should"; fi; \
+	exit $$status
+
 # ---- Sign-off of every level ----
 # Both levels from a clean checkout to GDS, ECOs included, the sign-off command on each, then the
 # project's own checks: four-state reset, scan flush, flat timing, clock report and analog supplies. The
