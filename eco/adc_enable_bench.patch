@@ -64,7 +64,7 @@
 +        last_result_sample = sample_cycle[k];
 +        if (word !== (high ? primary : second))
 +          error($sformatf("result %0d (sample of cycle %0d): %08h, expected %08h with the ADC %s", k, sample_cycle[k],
-+                          word, high ? primary : second, high ? "enabled" : "disabled"));
++                          word, high ? primary : second, enable_name(high)));
 +      end
 +
        default: error("unknown check mode");
@@ -79,7 +79,7 @@
      axi_forget_all();
      wait_cycles(12);
      close_results();
-@@ -1593,17 +1629,303 @@
+@@ -1593,17 +1629,318 @@
      end
    endtask
  
@@ -130,6 +130,13 @@
 +    if (verbose)
 +      $display("%0d: ADC_EN %0d in a cycle with count %0d, old level until the sample of cycle %0d", cycle, level,
 +               count, last_old);
++  endfunction
++
++  // Some simulators pad the shorter string of a ?: with blanks, so names come from here.
++  function automatic string enable_name(bit high);
++    if (high)
++      return "enabled";
++    return "disabled";
 +  endfunction
 +
 +  function automatic bit sample_high(longint tick);
@@ -248,9 +255,17 @@
 +    int     old_seen = level ? SEEN_LOW : SEEN_HIGH;
 +    longint seen = -1;
 +    longint first_stored = -1;
-+    string  mode = change_stopped[i] ? "stopped" : "running";
-+    string  what = level ? "first enabled sample" : "last enabled sample";
++    string  mode = "running";
++    string  action = "clear";
++    string  what = "last enabled sample";
 +    longint expected = level ? first_new : last_old;
++
++    if (change_stopped[i])
++      mode = "stopped";
++    if (level) begin
++      action = "set  ";
++      what = "first enabled sample";
++    end
 +
 +    for (int k = 0; k + 3 < result_index && k + 3 < expect_count; k += 4) begin
 +      if (sample_cycle[k] <= write_cycle)
@@ -264,15 +279,15 @@
 +    end
 +
 +    $display("adc_enable %s %s count %2d: write in cycle %0d, EN at edge n+%0d; last %s sample %s, first %s sample %s",
-+             mode, level ? "set  " : "clear", count, write_cycle, last_old - write_cycle, level ? "disabled" : "enabled",
-+             sample_name(last_old), level ? "enabled" : "disabled", sample_name(first_new));
++             mode, action, count, write_cycle, last_old - write_cycle, enable_name(!level), sample_name(last_old),
++             enable_name(level), sample_name(first_new));
 +    covered[change_stopped[i]][level][count] = 1;
 +
 +    if (first_stored < 0) begin
 +      error($sformatf("%s: no sample stored after the write in cycle %0d", what, write_cycle));
 +    end else if (seen < 0) begin
 +      error($sformatf("%s: no stored sample after the write in cycle %0d shows the ADC %s", what, write_cycle,
-+                      level ? "enabled" : "disabled"));
++                      enable_name(level)));
 +    end else if (group_of(last_old) >= 0) begin
 +      if (group_seen(group_of(last_old)) != old_seen || seen != first_new)
 +        error($sformatf("%s after the write in cycle %0d (count %0d): the sample of cycle %0d, expected %0d", what,
@@ -282,7 +297,7 @@
 +                      what, write_cycle, count, first_stored, seen, first_new));
 +    end else begin
 +      $display("adc_enable %s %s count %2d: %s lies before the first stored sample (cycle %0d), which shows the new level",
-+               mode, level ? "set  " : "clear", count, what, first_stored);
++               mode, action, count, what, first_stored);
 +    end
 +  endfunction
 +
@@ -380,7 +395,7 @@
 +      for (int stopped = 0; stopped < 2; stopped++) begin
 +        for (int level = 0; level < 2; level++) begin
 +          if (!covered[stopped][level][count])
-+            error($sformatf("no %s of ADC_EN in count %0d with the stream %s", level ? "set" : "clear", count,
++            error($sformatf("ADC_EN never went %s in count %0d with the stream %s", enable_name(level), count,
 +                            stopped ? "stopped" : "running"));
 +        end
 +      end
@@ -390,7 +405,7 @@
    endtask
  
    // Main
-@@ -1628,6 +1950,7 @@
+@@ -1628,6 +1965,7 @@
        "datapath":     test_datapath();
        "stalls":       test_stalls();
        "reset_width":  test_reset_width();
