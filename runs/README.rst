@@ -419,3 +419,15 @@ record describes.
      - 2026-12-21
      - 270509e
      - :doc:`final-1`
+   * - adc-enable-1
+     - lullaby_top
+     - bench run adc_enable: FAIL on the release 1.0 RTL with the enable assertion, PASS on release 1.1 with coverage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-21
+     - a1abe88
+     - :doc:`adc-enable-1`
