@@ -723,11 +723,12 @@ def case_adc_enable():
 
     # The bench picks each result from one list or the other by the enable
     # pin's level at its sample, which holds only if a result depends on its
-    # own pixel alone. Group g is sampled at edge 16 g here.
+    # own pixel alone. Cycle c has count c mod 16 here, so group g is sampled
+    # at edge 16 g + 8.
     pin = adc_enable.EnablePin()
     for cycle in range(3, 16 * (len(case.codes) // 4) - 40, 53):
         pin.write(cycle, cycle % 16, (cycle // 53) % 2 == 0)
-    codes = [code if pin.sample_high(16 * (pixel // 4)) else 0 for pixel, code in enumerate(case.codes)]
+    codes = [code if pin.sample_high(16 * (pixel // 4) + 8) else 0 for pixel, code in enumerate(case.codes)]
     model = System()
     case.replay(model)
     model.write(CTRL, ADC_EN | system.STREAM_EN)
@@ -738,13 +739,13 @@ def case_adc_enable():
         if word != wanted:
             raise RuntimeError(f"adc_enable: result {pixel} depends on more than its own pixel")
 
-    # edges from the write's cycle n to the last sample with the old value
-    # and to the first with the new one, by the divider count in cycle n
+    # cycles from a write in cycle n to the adc_clk edge k at which EN
+    # changes, and to the first sample with the new value, by the count in n
     rows = []
     for count in range(adc_enable.DIVIDER):
-        edge = adc_enable.change(0, count, 1)
-        rows.append((edge.last_old << 16) | edge.first_new)
-    case.tables["edges"] = ("row d: bits 31:16 last sample with the old value, bits 15:0 first with the new one", rows)
+        change = adc_enable.cycles_to_change(count)
+        rows.append((change << 16) | (change + adc_enable.DIVIDER))
+    case.tables["edges"] = ("row d: bits 31:16 k - n, bits 15:0 k + 16 - n", rows)
     return case
 
 

@@ -1,30 +1,27 @@
 """When a write of CTRL.ADC_EN reaches the ADC's enable pin.
 
-Edges and cycles are counted as in the interface specification, section "ADC
-enable": edge n is the core edge that ends cycle n, the divider count steps
-by one at every core edge, and adc_clk rises at the edge that ends a cycle
-with count 7. A sample is named by the adc_clk edge at which the ADC takes
-it, and it is taken with the value that EN held before that edge.
-
-A write is given by its core cycle n and the divider count in that cycle.
-EN takes the new value at the first adc_clk edge that ends a cycle m with
-m >= n + 2, so the sample taken at that edge still has the old value and the
-next one, 16 edges later, is the first with the new value.
+Cycles and edges are counted as in the interface specification: cycle n
+starts at core edge n, and the divider count steps by one at every core edge.
+adc_clk rises at edge k when cycle k - 1 has count 7, and from such an edge k
+to the next one EN equals ADC_EN as CTRL held it in cycle k - 2. A write in
+cycle n is in CTRL from cycle n + 1, so it reaches the pin at the first
+adc_clk edge k with k >= n + 3. A sample is named by the adc_clk edge at which
+the ADC takes it, and it is taken with the value that EN held before that
+edge: the sample at k still has the old value, and the one at k + 16 is the
+first with the new value.
 
     pin = EnablePin()
-    pin.write(cycle=100, count=5, level=1)     # EN rises at edge 102
-    pin.write(cycle=180, count=5, level=0)     # and falls at edge 182
-    pin.windows()                              # [(118, 182)]
+    pin.write(cycle=100, count=5, level=1)     # EN rises at edge 103
+    pin.write(cycle=180, count=5, level=0)     # and falls at edge 183
+    pin.windows()                              # [(119, 183)]
 
-Choices where the specification is silent: EN is 0 after reset, and a write
-that leaves ADC_EN as it was changes nothing.
+Choices where the specification is silent: EN is 0 after reset.
 """
-
-from dataclasses import dataclass
 
 DIVIDER = 16
 SAMPLE_COUNT = 7
-HOLD_EDGES = 2
+CTRL_CYCLES = 1
+COPY_CYCLES = 2
 
 
 def check_count(count):
@@ -38,92 +35,90 @@ def count_in(cycle, known_cycle, known_count):
     return (known_count + cycle - known_cycle) % DIVIDER
 
 
-def edges_to_change(count):
-    """Core edges from edge n to the adc_clk edge at which EN changes, for a
-    write in a cycle n with this divider count."""
+def cycles_to_change(count):
+    """k - n for a write in a cycle n with this divider count: the cycles to
+    the adc_clk edge k at which EN takes the write's value."""
     check_count(count)
-    edges = (SAMPLE_COUNT - count) % DIVIDER
-    if edges < HOLD_EDGES:
-        edges += DIVIDER
-    return edges
+    cycles = 1 + (SAMPLE_COUNT - count) % DIVIDER
+    if cycles < CTRL_CYCLES + COPY_CYCLES:
+        cycles += DIVIDER
+    return cycles
 
 
-@dataclass(frozen=True)
-class Change:
-    edge: int  # adc_clk edge at which EN takes the new value
-    level: int
-    last_old: int  # last sample taken with the old value, at that same edge
-    first_new: int  # first sample taken with the new value
-
-
-def change(cycle, count, level):
-    """The change of EN that a write in cycle `cycle` (divider count `count`) makes."""
-    edge = cycle + edges_to_change(count)
-    return Change(edge=edge, level=int(bool(level)), last_old=edge, first_new=edge + DIVIDER)
+def change_edge(cycle, count):
+    return cycle + cycles_to_change(count)
 
 
 def first_high(cycle, count):
-    """First sample taken with EN high after a write that sets ADC_EN."""
-    return change(cycle, count, 1).first_new
+    """First sample taken with EN high after a write that sets ADC_EN alone."""
+    return change_edge(cycle, count) + DIVIDER
 
 
 def last_high(cycle, count):
-    """Last sample taken with EN high before a write that clears ADC_EN."""
-    return change(cycle, count, 0).last_old
+    """Last sample taken with EN high before a write that clears ADC_EN alone."""
+    return change_edge(cycle, count)
 
 
 class EnablePin:
     """EN as a series of CTRL writes drives it.
 
-    Writes are given in the order that CTRL takes them. The first one fixes the
-    divider's phase, and every later write must agree with it."""
+    Writes are given in the order that CTRL takes them, each with its cycle
+    and divider count. The first one fixes the divider's phase, and every
+    later one must agree with it."""
 
     def __init__(self, level=0):
         self.initial = int(bool(level))
-        self.level = self.initial
-        self.changes = []
-        self.last_cycle = None
+        self.writes = []  # (cycle, level)
         self.phase = None
 
     def write(self, cycle, count, level):
-        """CTRL takes a write in `cycle`. Returns the Change, or None when
-        ADC_EN keeps its value."""
+        """CTRL takes a write in `cycle`. Returns the adc_clk edge from which
+        the pin shows it, unless a later write reaches that edge first."""
         check_count(count)
         if self.phase is None:
             self.phase = (cycle, count)
         elif count_in(cycle, *self.phase) != count:
             raise ValueError(f"count {count} in cycle {cycle} disagrees with count {self.phase[1]} "
                              f"in cycle {self.phase[0]}")
-        if self.last_cycle is not None and cycle <= self.last_cycle:
-            raise ValueError(f"write in cycle {cycle} is not after the one in cycle {self.last_cycle}")
-        self.last_cycle = cycle
+        if self.writes and cycle <= self.writes[-1][0]:
+            raise ValueError(f"write in cycle {cycle} is not after the one in cycle {self.writes[-1][0]}")
+        self.writes.append((cycle, int(bool(level))))
+        return change_edge(cycle, count)
 
-        level = int(bool(level))
-        if level == self.level:
-            return None
-        self.level = level
-        made = change(cycle, count, level)
-        # A later write can reach the same adc_clk edge and replace an earlier one.
-        while self.changes and self.changes[-1].edge == made.edge:
-            self.changes.pop()
-        if self.changes and self.changes[-1].level == made.level:
-            return made
-        if not self.changes and made.level == self.initial:
-            return made
-        self.changes.append(made)
-        return made
+    def ctrl_in(self, cycle):
+        """ADC_EN as CTRL holds it in a cycle."""
+        level = self.initial
+        for written, value in self.writes:
+            if written + CTRL_CYCLES <= cycle:
+                level = value
+        return level
+
+    def is_sample_edge(self, edge):
+        if self.phase is None:
+            raise ValueError("no write has fixed the divider's phase")
+        return count_in(edge - 1, *self.phase) == SAMPLE_COUNT
 
     def level_after(self, edge):
-        """EN just after core edge `edge`."""
-        level = self.initial
-        for made in self.changes:
-            if made.edge <= edge:
-                level = made.level
-        return level
+        """EN from core edge `edge` on, until the next core edge."""
+        while not self.is_sample_edge(edge):
+            edge -= 1
+        return self.ctrl_in(edge - COPY_CYCLES)
 
     def sample_high(self, sample):
         """Whether the sample taken at adc_clk edge `sample` sees EN high."""
+        if not self.is_sample_edge(sample):
+            raise ValueError(f"edge {sample} is no adc_clk edge")
         return bool(self.level_after(sample - 1))
+
+    def changes(self):
+        """The adc_clk edges at which EN changes, with the new level."""
+        found = []
+        level = self.initial
+        for edge in sorted({change_edge(cycle, count_in(cycle, *self.phase)) for cycle, _ in self.writes}):
+            if self.level_after(edge) != level:
+                level = self.level_after(edge)
+                found.append((edge, level))
+        return found
 
     def windows(self):
         """Runs of samples taken with EN high, as (first, last) sample edges.
@@ -131,12 +126,13 @@ class EnablePin:
         for a run that is still open."""
         runs = []
         first = None
-        for made in self.changes:
-            if made.level:
-                first = made.first_new
+        level = self.initial
+        for edge, level in self.changes():
+            if level:
+                first = edge + DIVIDER
             else:
-                runs.append((first, made.last_old))
+                runs.append((first, edge))
                 first = None
-        if (self.changes[-1].level if self.changes else self.initial):
+        if level:
             runs.append((first, None))
         return runs

@@ -1,57 +1,58 @@
 from lullaby import adc_enable
 from lullaby.adc_enable import EnablePin
 
-# Core edges from edge n to the adc_clk edge at which EN changes, by the
-# divider count in cycle n (interface specification, ADC enable)
-SPEC_TABLE = [7, 6, 5, 4, 3, 2, 17, 16, 15, 14, 13, 12, 11, 10, 9, 8]
+# Cycles from a CTRL write in cycle n to the adc_clk edge k at which EN
+# changes, by the divider count in cycle n (interface specification, ADC
+# enable)
+SPEC_TABLE = [8, 7, 6, 5, 4, 3, 18, 17, 16, 15, 14, 13, 12, 11, 10, 9]
 
 # Write cycles at different places of the divider period
 CYCLES = (40, 41, 57, 1000, 1015)
 
 
-def first_sample_edge(cycle, count):
-    """The rule as written: the first edge that ends a cycle m >= n + 2 with count 7."""
-    m = cycle
-    while m < cycle + 2 or adc_enable.count_in(m, cycle, count) != 7:
-        m += 1
-    return m
+def first_edge_as_written(cycle, count):
+    """The rule as the specification words it: the first adc_clk edge k with
+    k >= n + 3, where edge k is an adc_clk edge when cycle k - 1 has count 7."""
+    k = cycle + 3
+    while adc_enable.count_in(k - 1, cycle, count) != 7:
+        k += 1
+    return k
 
 
 def test_table_for_every_phase():
-    assert [adc_enable.edges_to_change(count) for count in range(16)] == SPEC_TABLE
+    assert [adc_enable.cycles_to_change(count) for count in range(16)] == SPEC_TABLE
 
 
-def test_change_is_the_first_sample_edge_two_edges_on():
+def test_change_is_the_first_adc_edge_from_n_plus_3():
     for count in range(16):
         for cycle in CYCLES:
-            edge = adc_enable.change(cycle, count, 1).edge
-            assert edge == first_sample_edge(cycle, count)
-            assert adc_enable.count_in(edge, cycle, count) == 7
-            assert edge - 16 < cycle + 2 <= edge
+            edge = adc_enable.change_edge(cycle, count)
+            assert edge == first_edge_as_written(cycle, count)
+            assert edge - 16 < cycle + 3 <= edge
 
 
 def test_set_in_every_phase():
     for count in range(16):
         for cycle in CYCLES:
             pin = EnablePin()
-            made = pin.write(cycle, count, 1)
             edge = cycle + SPEC_TABLE[count]
-            assert made.edge == edge
+            assert pin.write(cycle, count, 1) == edge
             assert adc_enable.first_high(cycle, count) == edge + 16
+            assert pin.changes() == [(edge, 1)]
             assert pin.windows() == [(edge + 16, None)]
             assert not pin.sample_high(edge)
             assert pin.sample_high(edge + 16)
             assert pin.level_after(edge - 1) == 0
             assert pin.level_after(edge) == 1
+            assert pin.level_after(edge + 15) == 1
 
 
 def test_clear_in_every_phase():
     for count in range(16):
         for cycle in CYCLES:
             pin = EnablePin(level=1)
-            made = pin.write(cycle, count, 0)
             edge = cycle + SPEC_TABLE[count]
-            assert made.edge == edge
+            assert pin.write(cycle, count, 0) == edge
             assert adc_enable.last_high(cycle, count) == edge
             assert pin.windows() == [(None, edge)]
             assert pin.sample_high(edge)
@@ -72,24 +73,40 @@ def test_set_then_clear_in_every_pair_of_phases():
             assert samples == list(range(first, last + 1, 16))
 
 
-def test_writes_before_one_edge_leave_the_pin():
-    # Count 1 in cycle 100: the next adc_clk edge is 106, and writes in cycles
-    # 100 to 104 all reach it, so only the last of them counts there.
+def test_later_write_before_cycle_k_minus_2_replaces_the_earlier():
+    # The specification's case: a set in cycle n with count 1 and a clear four
+    # cycles later both reach edge n + 7, so EN never rises.
     pin = EnablePin()
-    assert pin.write(100, 1, 1).edge == 106
-    assert pin.write(102, 3, 0).edge == 106
+    assert pin.write(100, 1, 1) == 107
+    assert pin.write(104, 5, 0) == 107
+    assert pin.changes() == []
     assert pin.windows() == []
-    assert not pin.sample_high(122)
-    assert pin.write(104, 5, 1).edge == 106
-    assert pin.windows() == [(122, None)]
-    assert pin.write(105, 6, 0).edge == 122
-    assert pin.windows() == [(122, 122)]
+    assert not any(pin.sample_high(edge) for edge in range(91, 160, 16))
+
+    # One cycle later the clear misses edge 107, and one sample sees EN high.
+    pin = EnablePin()
+    pin.write(100, 1, 1)
+    assert pin.write(105, 6, 0) == 123
+    assert pin.windows() == [(123, 123)]
+
+
+def test_writes_in_consecutive_transfers():
+    # Three writes four cycles apart, as back-to-back AXI transfers come: the
+    # first two meet at edge 107, the third reaches edge 123.
+    pin = EnablePin()
+    pin.write(100, 1, 1)
+    pin.write(104, 5, 0)
+    pin.write(108, 9, 1)
+    assert pin.changes() == [(123, 1)]
+    pin.write(124, 9, 0)
+    assert pin.changes() == [(123, 1), (139, 0)]
+    assert pin.windows() == [(139, 139)]
 
 
 def test_unchanged_value_and_bad_writes():
     pin = EnablePin()
-    assert pin.write(10, 0, 0) is None
-    assert pin.changes == []
+    pin.write(10, 0, 0)
+    assert pin.changes() == []
     for cycle, count in ((11, 0), (9, 15)):
         try:
             pin.write(cycle, count, 1)
@@ -98,7 +115,13 @@ def test_unchanged_value_and_bad_writes():
         raise AssertionError((cycle, count))
     for count in (-1, 16):
         try:
-            adc_enable.edges_to_change(count)
+            adc_enable.cycles_to_change(count)
         except ValueError:
             continue
         raise AssertionError(count)
+    try:
+        pin.sample_high(20)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("edge 20 taken as an adc_clk edge")
