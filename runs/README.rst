@@ -429,5 +429,5 @@ record describes.
      - 
      - 
      - 2026-12-21
-     - a1abe88
+     - 61b5a33
      - :doc:`adc-enable-1`
