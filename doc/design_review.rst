@@ -201,7 +201,8 @@ last column.
        keeps the silicon's timing of ``EN`` for them, and that the even rows
        occur only after shift mode without a reset of both pins. The count
        test stays, so that the rule holds in every phase.
-     - Bench run ``adc_enable``; the even phases as listed under it.
+     - Bench run ``adc_enable`` in the eight odd counts. The even counts
+       are held to the rule by the model's tests alone.
    * - R4-2
      - The ADC enable section counted "edge n" as the edge that ends cycle n,
        where the page's convention starts cycle n at edge n, so its table
@@ -217,7 +218,8 @@ last column.
      - low
      - The rule is stated as a state: from an ``adc_clk`` edge k, ``EN``
        equals ``ADC_EN`` as ``CTRL`` held it in cycle k - 2.
-     - Bench run ``adc_enable`` (writes in consecutive AXI transfers).
+     - Bench run ``adc_enable`` (a set and a clear in consecutive AXI
+       transfers, 12 cycles apart) and the model's tests (four cycles).
    * - R4-4
      - After shift mode without a reset of both pins, one write that sets
        ``STREAM_EN`` and ``ADC_EN`` together with d = 6 has group 0 sampled
