@@ -15,7 +15,7 @@ $(ECO1_SRC)/designs/lullaby_top.json: $(ECO1_INPUTS)
 include tools/tools.mk
 
 .PHONY: test unit model-test fp-test pe-smoke pe-test-mode top-smoke adc-check adc-gds
-.PHONY: bench bench-pe bench-top mutants ci-flow
+.PHONY: bench bench-pe bench-top bench-eco1 mutants ci-flow
 
 # CI suite, the README's test command
 test: unit bench ci-flow
@@ -50,13 +50,18 @@ adc-check: build/adc/adc_4ch12.gds
 	$(KLAYOUT_PYTHON) tests/adc/check_views.py --gds $<
 
 # Testbench, coverage and mutants under the sign-off command
-bench: bench-top bench-pe
+bench: bench-top bench-pe bench-eco1
 
 bench-top:
 	$(SIGNOFF) run signoff/lullaby_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 bench-pe:
 	$(SIGNOFF) run signoff/lullaby_pe.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
+
+# Release 1.1: the patched sources under the ECO's configuration
+.PHONY: bench-eco1
+bench-eco1: eco1-tree
+	$(SIGNOFF) run signoff/lullaby_top_eco1.toml --only lock,design,bench -j $(THREADS) --out build/signoff/bench_eco1
 
 # Layout checks of CI: the PE through global placement, its equivalence, and the early sign-off of both levels
 ci-flow: pe-ci top-early-synth
