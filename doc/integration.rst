@@ -490,7 +490,8 @@ amount. For example, the PE's ``func`` inputs at the slow corner get about
 ``-source_latency_included``. The numbers hold for this layout only.
 
 ``make handoff-check`` reads the folder back. It checks that the top's GDS
-holds the PE's and the ADC's own layouts at each placement, then times every
+holds the PE's, the ADC's and the kit's own layouts at each placement, each
+shape as often as its own layout draws it, then times every
 level, mode and corner from the hand-off files alone in OpenROAD's sta and
 compares the worst setup and hold slack with sign-off's. A difference over
 5 ps fails unless it stands, within its bounds, in
