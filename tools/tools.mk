@@ -354,6 +354,33 @@ $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_1_fill.odb
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.odb $(PE_GDS) build/adc/adc_4ch12.gds
 	$(TOP_ORFS_ECO) PE_GDS=$(CURDIR)/$(PE_GDS) do-gds
 
+# ---- Top GDS with every cell once (release 1.1) ----
+# The flow's GDS step above adds the PE's GDS to a layout that already holds the kit's cells and vias under
+# the same names, so 106 cells of build/top/lullaby_top.gds hold their shapes twice or more. Here the flow
+# streams the top with the PE left empty, and scripts/merge_gds.py adds the PE, ADC and staging SRAM layouts,
+# writing a cell that two sources draw alike once. A GDS_ALLOW_EMPTY on the command line replaces the
+# platform's, so the platform's pattern follows lullaby_pe. The kit's memories draw their shared leaf cells
+# differently under one name, so the merge keeps those copies apart.
+KIT_ALLOW_EMPTY := $(shell sed -n 's/^export GDS_ALLOW_EMPTY *= *//p' $(KIT_DIR)/config.mk)
+KIT_MEMORY_CELLS := RSC_IHPSG13_|lvsres_db_0x|VIA_M1_Activ_db_0x
+TOP_GDS_SOURCES = $(PE_GDS) build/adc/adc_4ch12.gds $(SRAM_DIR)/gds/$(TOP_SRAM).gds
+
+# $(1) names the variable of the variant's flow call, $(2) is its results folder and $(3) the merged GDS
+define top_gds_rules
+$(2)/6_1_top.gds: $(2)/6_final.odb
+	$$($(1)) PE_GDS= 'GDS_ALLOW_EMPTY=lullaby_pe|$$(KIT_ALLOW_EMPTY)' GDS_MERGED_FILE=$$@ \
+	do-klayout_tech do-klayout do-gds-merged
+$(3): $(2)/6_1_top.gds $$(TOP_GDS_SOURCES) scripts/merge_gds.py
+	@mkdir -p $$(dir $$@)
+	$$(KLAYOUT_PYTHON) scripts/merge_gds.py --top-stream $$< --out $$@ --allow-empty '$$(KIT_ALLOW_EMPTY)' \
+	--keep-apart '$$(KIT_MEMORY_CELLS)' $$(TOP_GDS_SOURCES)
+endef
+
+# The released layout merged this way, beside its own GDS (run gds-merge-1)
+$(eval $(call top_gds_rules,TOP_ORFS_ECO,$(TOP_ECO_RESULTS),build/top/lullaby_top.once.gds))
+.PHONY: top-gds-once
+top-gds-once: build/top/lullaby_top.once.gds
+
 # Hand-off layout under fixed names
 build/top/lullaby_top.def: $(TOP_ECO_RESULTS)/6_final.odb
 	cp $(TOP_ECO_RESULTS)/6_final.def $@
@@ -532,14 +559,15 @@ handoff: pe-layout pe-views top-layout top-views build/pe/lullaby_pe.pg.v build/
 	cp $(ADC_HANDOFF) $(HANDOFF_DIR)/adc_4ch12/
 	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR)
 
-# Read-back of the hand-off folder as it stands: the top's GDS against the PE's and ADC's own, then every
+# Read-back of the hand-off folder as it stands: the top's GDS against the PE's, ADC's and kit's own, then every
 # level, mode and corner timed from the hand-off files alone and held to sign-off's figures. The read-back
 # table joins the folder, so the manifest is written again. The read-back runs in OpenROAD's sta, as sign-off
 # does: laypnr's timer gives the clock mux u_clock_gen.u_axi_clk_mux 22 ps more at slow (0.2641 against
 # 0.2418 ns on the same parasitics), which moved the top's shift figures by up to 25 ps (run handoff-1).
 HANDOFF_TIMER ?= sta -no_splash -exit
 handoff-check:
-	$(KLAYOUT_PYTHON) scripts/check_handoff_gds.py --handoff $(HANDOFF_DIR)
+	$(KLAYOUT_PYTHON) scripts/check_handoff_gds.py --handoff $(HANDOFF_DIR) --kit $(KIT_DIR)/gds/sg13g2_stdcell.gds \
+	--kit $(SRAM_DIR)/gds/$(TOP_SRAM).gds
 	$(PYTHON) scripts/handoff_readback.py --timer "$(HANDOFF_TIMER)" --jobs $(HANDOFF_THREADS) --handoff $(HANDOFF_DIR) \
 	--signoff lullaby_pe=$(PE_SIGNOFF_OUT) --signoff lullaby_top=$(TOP_SIGNOFF_OUT) --work $(HANDOFF_WORK)/readback
 	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR)
