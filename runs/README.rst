@@ -431,3 +431,15 @@ record describes.
      - 2026-12-21
      - 61b5a33
      - :doc:`adc-enable-1`
+   * - gds-merge-1
+     - lullaby_top
+     - released top's GDS merged with each cell once, hand-off GDS check 5 of 5 (release 1.0's merge 1 of 5), sign-off LVS PASS
+     - 
+     - 
+     - 
+     - 
+     - not run (XOR with release 1.0: layer 235/4 only)
+     - 
+     - 2026-12-21
+     - 9e6553d
+     - :doc:`gds-merge-1`
