@@ -51,11 +51,8 @@ $(ECO1_BUILD)/lullaby_top.final.v: $(TOP_ECO1_RESULTS)/6_final.odb
 .PHONY: eco1-layout
 eco1-layout: $(ECO1_BUILD)/lullaby_top.def $(ECO1_BUILD)/lullaby_top.final.v
 
-# GDS of the ECO layout, merged with the PE, ADC and SRAM layouts by the flow's GDS step
-$(TOP_ECO1_RESULTS)/6_final.gds: $(TOP_ECO1_RESULTS)/6_final.odb $(PE_GDS) build/adc/adc_4ch12.gds
-	$(TOP_ORFS_ECO1) PE_GDS=$(CURDIR)/$(PE_GDS) do-gds
-$(ECO1_BUILD)/lullaby_top.gds: $(TOP_ECO1_RESULTS)/6_final.gds
-	cp $< $@
+# GDS of the ECO layout, streamed without the PE and merged with each cell once
+$(eval $(call top_gds_rules,TOP_ORFS_ECO1,$(TOP_ECO1_RESULTS),$(ECO1_BUILD)/lullaby_top.gds))
 
 eco1-layout: $(ECO1_BUILD)/lullaby_top.gds
 
