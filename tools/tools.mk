@@ -572,3 +572,4 @@ handoff-check:
 	--signoff lullaby_pe=$(PE_SIGNOFF_OUT) --signoff lullaby_top=$(TOP_SIGNOFF_OUT) --work $(HANDOFF_WORK)/readback
 	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR)
 include tools/eco1.mk
+include tools/views.mk
