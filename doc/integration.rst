@@ -509,6 +509,21 @@ power and drop of the top, and the keep-out's place, which follows from the
 macro's size. LVS treats the ADC as a black box with pins only, and its GDS
 holds no devices.
 
+The block's Liberty views in this hand-off are written from the router's own
+extraction, which carries about a fifth of sign-off's wire resistance, while
+its SPEF is sign-off's. Timed through the views, the top's ports come out up
+to 158 ps away from its netlist with the SPEF beside it (the setup time of
+``scan_in[0]``, whose wire crosses the die), in both directions. The AXI
+port's hold times and latest outputs are among those that come out too
+small, by up to 65 ps (run views-1). The flat run with sign-off's parasitics
+met every target, so the block itself is not affected, but a chip timer that
+reads these views inherits the error, and a chip that times the block from
+its netlist and SPEF does not. Views from sign-off's parasitics, which ``make
+views-signoff`` writes, agree with the netlist within 4 ps, but for the AXI
+and ``axi_aclk`` arcs, which they give up to 27 ps pessimistic. A Liberty view
+also lumps each input's wire into one pin capacitance. With a
+``sg13g2_buf_4`` on ``scan_en`` that moves its arcs by up to 11 ps.
+
 These were not run:
 
 * Crosstalk, at any level.

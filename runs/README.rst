@@ -443,3 +443,15 @@ record describes.
      - 2026-12-21
      - 9e6553d
      - :doc:`gds-merge-1`
+   * - views-1
+     - both
+     - views from sign-off's parasitics and their check against the netlists: PE 2,706 of 2,706 arcs, top 552 of 1,932 (every AXI and axi_aclk arc fails, pessimistic)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-21
+     - 476efd3+
+     - :doc:`views-1`
