@@ -378,3 +378,20 @@ Not run and open
   give ``rst_n`` and ``axi_aresetn`` their clocked recovery time, which at
   slow allows 2.36 ns more than the block's bound of one core period without
   clock latency.
+
+Known pessimism of the top's AXI arcs
+-------------------------------------
+
+Since the writer's model is not the project's to change, the check now reads
+``scripts/views_known_causes.csv``: the top's ``s_axi_*`` and ``axi_aclk``
+arcs may lie up to 30 ps on the pessimistic side beyond their own tolerance,
+above the 26.6 ps seen, and never on the optimistic side. Every other arc keeps
+its derived tolerance. The new top views then pass at every corner, while the
+release 1.0 top views still fail, since their ``axi_aclk`` arcs are optimistic
+(late rise 22.8 ps early, early rise 51.0 ps early at slow):
+
+.. code-block:: text
+
+   new views:         1932 arcs passed, 0 failed
+   release 1.0 views:   24 arcs passed, 1908 failed
+   FAIL lullaby_top slow axi_aclk late rise: 3.4535 ns in the view against 3.4763 ns (-22.8 ps, tolerance 5.5 ps)

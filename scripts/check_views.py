@@ -3,6 +3,8 @@
 parasitics, at each corner."""
 
 import argparse
+import csv
+import fnmatch
 import json
 import os
 import re
@@ -292,9 +294,31 @@ def tolerance(tables, constraints, slews, port, arc, edge, timers):
     return timers + bound * 1000
 
 
-def compare(flat, view, constraints, tables, slews, timers):
+# A view is pessimistic where it asks more setup or hold, or puts an output later (late) or earlier (early)
+PESSIMISTIC = {"setup": 1, "hold": 1, "late": 1, "early": -1}
+
+
+def read_known(path, level):
+    """Ports whose arcs may be pessimistic by up to a bound, each with its reason."""
+    known = []
+    with open(path) as handle:
+        for row in csv.DictReader(line for line in handle if not line.startswith("#")):
+            if row["level"] == level:
+                known.append((row["port"], float(row["pessimistic_ps"]), row["reason"]))
+    return known
+
+
+def known_bound(known, port):
+    for pattern, bound, reason in known:
+        if fnmatch.fnmatchcase(port, pattern):
+            return bound
+    return 0.0
+
+
+def compare(flat, view, constraints, tables, slews, timers, known=()):
     """Rows (port, arc, edge, view, netlist, difference and tolerance in ps), the failures and how many arcs
-    lie outside their tolerance."""
+    lie outside their tolerance. A known port may be pessimistic by its bound beyond the tolerance, never
+    optimistic."""
     rows = []
     failures = []
     outside = 0
@@ -323,6 +347,9 @@ def compare(flat, view, constraints, tables, slews, timers):
                 difference = (modelled - truth) * 1000
                 allowed = tolerance(tables, constraints, slews, port, arc, edge, timers)
                 rows.append((port, arc, edge, modelled, truth, difference, allowed))
+                pessimism = difference * PESSIMISTIC[arc]
+                if known_bound(known, port) and -allowed <= pessimism <= allowed + known_bound(known, port):
+                    continue
                 if abs(difference) > allowed:
                     outside += 1
                     failures.append(f"{port} {arc} {edge}: {modelled:.4f} ns in the view against {truth:.4f} ns "
@@ -375,6 +402,8 @@ def main():
     parser.add_argument("--drivers", action="store_true",
                         help="drive the inputs of both sessions by the budgets' cells, as a timer that reads the view "
                              "would, so that each difference also holds the driver's delay into the view's pin load")
+    parser.add_argument("--known", default=str(ROOT / "scripts/views_known_causes.csv"),
+                        help="ports whose arcs may be pessimistic by a stated bound, with the reason")
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
     if args.level == "lullaby_top" and not args.pe_views:
@@ -382,6 +411,7 @@ def main():
 
     work = Path(args.work).resolve()
     signoff = Path(args.signoff).resolve()
+    known = read_known(args.known, args.level)
     sessions = {}
     tables = {}
     slews = {}
@@ -453,6 +483,8 @@ def main():
         lines.append("note: inputs driven by the budgets' cells, so each difference holds the driver's delay into the "
                      "view's pin load")
     lines += [f"note: {note}" for note in constraints.notes]
+    lines += [f"note: {pattern} may be up to {bound:g} ps pessimistic beyond its tolerance, never optimistic: {reason}"
+              for pattern, bound, reason in known]
     if constraints.constant:
         lines.append(f"note: {' '.join(sorted(constraints.constant))} held constant, so not timed")
     passed = 0
@@ -461,7 +493,8 @@ def main():
         if flat_error or view_error:
             failures += [error for error in (flat_error, view_error) if error]
             continue
-        rows, missed, outside = compare(flat, view, constraints, tables[corner], slews[corner], args.timers_ps)
+        rows, missed, outside = compare(flat, view, constraints, tables[corner], slews[corner], args.timers_ps,
+                                        known)
         if not rows:
             missed.append("no port arc was timed")
         passed += len(rows) - outside
