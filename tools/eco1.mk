@@ -76,7 +76,7 @@ ECO1_SIGNOFF_OUT ?= build/signoff/lullaby_top_eco1
 ECO1_PE_VIEWS ?= build/pe/views_signoff
 .PHONY: eco1-reports eco1-signoff
 eco1-reports: $(ECO1_BUILD)/reports/clock_final.txt $(ECO1_BUILD)/reports/floorplan_routed.txt
-eco1-signoff: eco1-layout eco1-reports $(ECO1_NETLIST)
+eco1-signoff: eco1-layout eco1-reports $(ECO1_NETLIST) $(ECO1_PE_VIEWS)/lullaby_pe.lef build/top/lullaby_top.def
 	$(SIGNOFF) run signoff/lullaby_top_eco1.toml -j 6 -D pe_views=$(ECO1_PE_VIEWS) -D pe_gds=$(PE_GDS) \
 	--out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
@@ -84,3 +84,27 @@ eco1-signoff: eco1-layout eco1-reports $(ECO1_NETLIST)
 $(VERIFY_DIR)/scan/lullaby_top_eco1.v: $(TOP_ECO1_RESULTS)/6_final.odb tests/scan/write_netlist.tcl
 	@mkdir -p $(dir $@)
 	ODB_FILE=$< NETLIST_FILE=$(CURDIR)/$@ $(LAYPNR) -exit tests/scan/write_netlist.tcl > $@.log 2>&1
+
+# Hand-off of release 1.1: the PE as released, with views from its sign-off parasitics, and the ECO top with
+# views from the parasitics of its own sign-off run
+ECO1_TOP_VIEWS := $(ECO1_BUILD)/views_signoff
+$(ECO1_BUILD)/lullaby_top.pg.v: $(TOP_ECO1_RESULTS)/6_final.odb flow/common/write_supply_netlist.tcl
+	ODB_FILE=$< NETLIST_FILE=$@ $(LAYPNR) -exit flow/common/write_supply_netlist.tcl > $@.log 2>&1
+
+ECO1_VIEWS_SETTINGS = TOP_SIGNOFF_VIEWS=$(ECO1_TOP_VIEWS) TOP_VIEWS_RESULTS=$(TOP_ECO1_RESULTS) \
+	TOP_VIEWS_DEF=$(ECO1_BUILD)/lullaby_top.def TOP_SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) PE_VIEWS=$(ECO1_PE_VIEWS)
+ECO1_HANDOFF_SETTINGS = HANDOFF_TOP_LAYOUT=$(ECO1_BUILD) HANDOFF_PE_VIEWS=$(PE_SIGNOFF_VIEWS) \
+	HANDOFF_TOP_VIEWS=$(ECO1_TOP_VIEWS) HANDOFF_TOP_PE_VIEWS=$(ECO1_PE_VIEWS) TOP_SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) \
+	HANDOFF_INPUTS="pe-layout pe-views-signoff eco1-layout eco1-top-views build/pe/lullaby_pe.pg.v \
+	$(ECO1_BUILD)/lullaby_top.pg.v"
+
+.PHONY: eco1-top-views eco1-handoff eco1-handoff-check eco1-views-check
+eco1-top-views:
+	$(MAKE) --no-print-directory top-views-signoff $(ECO1_VIEWS_SETTINGS)
+eco1-handoff:
+	$(MAKE) --no-print-directory handoff $(ECO1_HANDOFF_SETTINGS)
+eco1-handoff-check:
+	$(MAKE) --no-print-directory handoff-check TOP_SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT)
+eco1-views-check:
+	$(MAKE) --no-print-directory pe-views-check
+	$(MAKE) --no-print-directory top-views-check $(ECO1_VIEWS_SETTINGS) CHECK_TOP_VIEWS=$(ECO1_TOP_VIEWS)

@@ -533,11 +533,20 @@ handoff-spef:
 	cp $(TOP_SIGNOFF_OUT)/parasitics/$${pair#*:}.spef $(HANDOFF_SPEF)/lullaby_top_$${pair%%:*}.spef || exit 1; \
 	done
 
-handoff-sdc: build/pe/lullaby_pe.final.v build/top/lullaby_top.final.v pe-views top-views handoff-spef
-	$(HANDOFF_SDC) --level lullaby_pe --netlist build/pe/lullaby_pe.final.v --views $(PE_VIEWS_DIR) \
+# The layouts, views and sign-off runs that are handed off. A later release names its own through these
+# variables and HANDOFF_INPUTS, the targets that make them.
+HANDOFF_PE_LAYOUT ?= build/pe
+HANDOFF_TOP_LAYOUT ?= build/top
+HANDOFF_PE_VIEWS ?= $(PE_VIEWS_DIR)
+HANDOFF_TOP_VIEWS ?= $(TOP_VIEWS_DIR)
+HANDOFF_TOP_PE_VIEWS ?= $(PE_VIEWS)
+HANDOFF_INPUTS ?= pe-layout pe-views top-layout top-views build/pe/lullaby_pe.pg.v build/top/lullaby_top.pg.v
+
+handoff-sdc: $(HANDOFF_INPUTS) handoff-spef
+	$(HANDOFF_SDC) --level lullaby_pe --netlist $(HANDOFF_PE_LAYOUT)/lullaby_pe.final.v --views $(HANDOFF_PE_VIEWS) \
 	--signoff $(PE_SIGNOFF_OUT) --out $(HANDOFF_WORK)/sdc/lullaby_pe
-	$(HANDOFF_SDC) --level lullaby_top --netlist build/top/lullaby_top.final.v --views $(TOP_VIEWS_DIR) \
-	--signoff $(TOP_SIGNOFF_OUT) --pe-views $(PE_VIEWS) --out $(HANDOFF_WORK)/sdc/lullaby_top
+	$(HANDOFF_SDC) --level lullaby_top --netlist $(HANDOFF_TOP_LAYOUT)/lullaby_top.final.v --views $(HANDOFF_TOP_VIEWS) \
+	--signoff $(TOP_SIGNOFF_OUT) --pe-views $(HANDOFF_TOP_PE_VIEWS) --out $(HANDOFF_WORK)/sdc/lullaby_top
 
 # Both levels' views, the ADC's views and a manifest under build/handoff
 HANDOFF_DIR := build/handoff
@@ -545,15 +554,15 @@ ADC_HANDOFF := $(addprefix views/adc_4ch12/,adc_4ch12.lef adc_4ch12.cdl adc_4ch1
 	adc_4ch12_slow_1p08V_125C.lib adc_4ch12_typ_1p20V_25C.lib adc_4ch12_fast_1p32V_m40C.lib) build/adc/adc_4ch12.gds
 .PHONY: top-views handoff handoff-check
 top-views: $(TOP_VIEWS_DIR)/lullaby_top.lef
-handoff: pe-layout pe-views top-layout top-views build/pe/lullaby_pe.pg.v build/top/lullaby_top.pg.v handoff-sdc
+handoff: $(HANDOFF_INPUTS) handoff-sdc
 	rm -rf $(HANDOFF_DIR)
-	for level in pe top; do \
-	mkdir -p $(HANDOFF_DIR)/lullaby_$$level; \
-	cp build/$$level/lullaby_$$level.gds build/$$level/lullaby_$$level.def build/$$level/lullaby_$$level.pg.v \
-	$(HANDOFF_DIR)/lullaby_$$level/; \
-	cp build/$$level/lullaby_$$level.final.v $(HANDOFF_DIR)/lullaby_$$level/lullaby_$$level.v; \
-	cp build/$$level/views/lullaby_$$level.lef build/$$level/views/lullaby_$$level\_*.lib \
-	$(HANDOFF_SPEF)/lullaby_$$level\_*.spef $(HANDOFF_WORK)/sdc/lullaby_$$level/*.sdc $(HANDOFF_DIR)/lullaby_$$level/; \
+	for pair in pe:$(HANDOFF_PE_LAYOUT):$(HANDOFF_PE_VIEWS) top:$(HANDOFF_TOP_LAYOUT):$(HANDOFF_TOP_VIEWS); do \
+	level=lullaby_$${pair%%:*}; layout=$$(echo $$pair | cut -d: -f2); views=$${pair##*:}; \
+	mkdir -p $(HANDOFF_DIR)/$$level; \
+	cp $$layout/$$level.gds $$layout/$$level.def $$layout/$$level.pg.v $(HANDOFF_DIR)/$$level/ || exit 1; \
+	cp $$layout/$$level.final.v $(HANDOFF_DIR)/$$level/$$level.v || exit 1; \
+	cp $$views/$$level.lef $$views/$$level\_*.lib \
+	$(HANDOFF_SPEF)/$$level\_*.spef $(HANDOFF_WORK)/sdc/$$level/*.sdc $(HANDOFF_DIR)/$$level/ || exit 1; \
 	done
 	mkdir -p $(HANDOFF_DIR)/adc_4ch12
 	cp $(ADC_HANDOFF) $(HANDOFF_DIR)/adc_4ch12/
