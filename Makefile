@@ -144,11 +144,23 @@ adc-enable-v1-0:
 	exit $$status
 
 # ---- Sign-off of every level ----
-# Both levels from a clean checkout to GDS, ECOs included, the sign-off command on each, then the
-# project's own checks: four-state reset, scan flush, flat timing, clock report and analog supplies. The
-# hand-off of the signed-off layouts and its read-back come last.
-.PHONY: signoff
+# Release 1.1 from a clean checkout: both release 1.0 databases, the PE's views from its sign-off
+# parasitics, the ECO on the top and the sign-off command on the PE and on the ECO configuration, then the
+# project's own checks (four-state reset, scan flush, flat timing, clock report, analog supplies, the
+# ADC enable run on release 1.0), the hand-off of the signed-off layouts and its read-back.
+.PHONY: signoff signoff-1.0
 signoff:
+	$(MAKE) --no-print-directory pe-signoff
+	$(MAKE) --no-print-directory pe-views-signoff
+	$(MAKE) --no-print-directory top-layout
+	$(MAKE) --no-print-directory eco1-signoff
+	$(MAKE) --no-print-directory reset-check-eco1 scan-flush-eco1 verify-flat-eco1 cell-count-eco1 adc-enable-v1-0
+	$(MAKE) --no-print-directory eco1-top-views
+	$(MAKE) --no-print-directory eco1-handoff
+	$(MAKE) --no-print-directory eco1-handoff-check eco1-views-check
+
+# Release 1.0 as it was signed off: both levels, its own checks and its hand-off
+signoff-1.0:
 	$(MAKE) --no-print-directory pe-signoff
 	$(MAKE) --no-print-directory top-signoff
 	$(MAKE) --no-print-directory reset-check scan-flush verify-flat cell-count
