@@ -117,6 +117,11 @@ verify-flat-eco1:
 cell-count-eco1:
 	$(PYTHON) scripts/count_cells.py --pe build/pe/lullaby_pe.def --top $(ECO1_BUILD)/lullaby_top.def
 
+# Setup and hold into and out of the held ADC_EN copy at both corners, from the hand-off files
+.PHONY: eco1-paths
+eco1-paths:
+	$(PYTHON) scripts/eco1_paths.py --timer "$(HANDOFF_TIMER)" --handoff $(HANDOFF_DIR) --work $(ECO1_BUILD)/reports/paths
+
 # ---- ADC enable bench on the release 1.0 RTL ----
 # The release 1.0 RTL with only the assertion that the adc_clk register's source never changes on an
 # adc_clk edge, and the release 1.1 bench. Its adc_enable run has to fail there, on that assertion and on
@@ -157,7 +162,7 @@ signoff:
 	$(MAKE) --no-print-directory reset-check-eco1 scan-flush-eco1 verify-flat-eco1 cell-count-eco1 adc-enable-v1-0
 	$(MAKE) --no-print-directory eco1-top-views
 	$(MAKE) --no-print-directory eco1-handoff
-	$(MAKE) --no-print-directory eco1-handoff-check eco1-views-check
+	$(MAKE) --no-print-directory eco1-handoff-check eco1-views-check eco1-paths
 
 # Release 1.0 as it was signed off: both levels, its own checks and its hand-off
 signoff-1.0:
