@@ -18,7 +18,7 @@ include tools/tools.mk
 .PHONY: bench bench-pe bench-top bench-eco1 mutants ci-flow
 
 # CI suite, the README's test command
-test: unit bench ci-flow
+test: unit bench bench-random ci-flow
 
 # Unit tests
 unit: model-test fp-test pe-smoke pe-test-mode top-smoke adc-check
@@ -147,6 +147,19 @@ adc-enable-v1-0:
 	grep -q 'first enabled sample after' $(CHECK_V1_0_LOG) || { echo "adc-enable-v1-0: no first enabled sample error"; status=1; }; \
 	if [ $$status = 0 ]; then echo "adc-enable-v1-0: the release 1.0 RTL fails the adc_enable run as it should"; fi; \
 	exit $$status
+
+# One run of the release 1.1 bench with the design's registers and memories started from random values.
+# The seed is drawn afresh on every call and printed first, and RANDOM_SEED=N repeats a run. core_reset
+# applies both resets at power-up and again in mid-traffic, and the core reset alone twice with requests in
+# flight. In a trial of lost resets it caught as many as axi and datapath, the best of the other runs, and
+# was the only run to catch those in the reset synchronizer and the bridge's core reset flag (run random-1).
+RANDOM_RUN ?= +test=core_reset
+RANDOM_SEED ?=
+
+.PHONY: bench-random
+bench-random: eco1-tree
+	@$(PYTHON) scripts/bench_random.py --simulate "$(SIMULATE)" --design $(ECO1_SRC)/designs/lullaby_top.json \
+	--run "$(RANDOM_RUN)" --work $(VERIFY_DIR)/random $(if $(RANDOM_SEED),--seed $(RANDOM_SEED))
 
 # ---- Sign-off of every level ----
 # Release 1.1 from a clean checkout: both release 1.0 databases, the PE's views from its sign-off
