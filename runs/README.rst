@@ -455,3 +455,15 @@ record describes.
      - 2026-12-21
      - 476efd3+
      - :doc:`views-1`
+   * - random-1
+     - lullaby_top
+     - the bench from random register values, release 1.0 and release 1.1
+       benches: 202 of 240 runs passed before, 480 of 480 after
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-21
+     - 476efd3+
