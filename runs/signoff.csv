@@ -28,3 +28,18 @@ lullaby_top,setup_slack_ns,0.836593
 lullaby_top,synth_cells,4811
 lullaby_top,timed_endpoints,8332
 lullaby_top,wire_length_um,895336
+lullaby_top_eco1,bench_issue_fill_pct,98.88
+lullaby_top_eco1,bench_overrun_samples,0
+lullaby_top_eco1,cell_area_um2,150813
+lullaby_top_eco1,core_area_um2,6.90146e+06
+lullaby_top_eco1,die_area_um2,7.02055e+06
+lullaby_top_eco1,excepted_endpoints,24
+lullaby_top_eco1,exceptions,8
+lullaby_top_eco1,hold_slack_ns,0.082636
+lullaby_top_eco1,max_delays_ns,8.5
+lullaby_top_eco1,period_ns,8.5
+lullaby_top_eco1,power_mw,75.5695
+lullaby_top_eco1,setup_slack_ns,0.844919
+lullaby_top_eco1,synth_cells,4812
+lullaby_top_eco1,timed_endpoints,8337
+lullaby_top_eco1,wire_length_um,896117
