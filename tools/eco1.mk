@@ -93,7 +93,11 @@ $(ECO1_BUILD)/lullaby_top.pg.v: $(TOP_ECO1_RESULTS)/6_final.odb flow/common/writ
 
 ECO1_VIEWS_SETTINGS = TOP_SIGNOFF_VIEWS=$(ECO1_TOP_VIEWS) TOP_VIEWS_RESULTS=$(TOP_ECO1_RESULTS) \
 	TOP_VIEWS_DEF=$(ECO1_BUILD)/lullaby_top.def TOP_SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) PE_VIEWS=$(ECO1_PE_VIEWS)
-ECO1_HANDOFF_SETTINGS = HANDOFF_TOP_LAYOUT=$(ECO1_BUILD) HANDOFF_PE_VIEWS=$(PE_SIGNOFF_VIEWS) \
+# The stand-alone constraints take their clock arrivals in sta, sign-off's timer. In laypnr's session the
+# register nearest the mean arrival of clk came out another one than sign-off's, whose late arrival lay 7.7 ps
+# apart, and the read-back of the top's shift mode at fast then missed sign-off's setup by 7.4 ps.
+ECO1_HANDOFF_SETTINGS = HANDOFF_SDC_TIMER="sta -no_splash -exit" \
+	HANDOFF_TOP_LAYOUT=$(ECO1_BUILD) HANDOFF_PE_VIEWS=$(PE_SIGNOFF_VIEWS) \
 	HANDOFF_TOP_VIEWS=$(ECO1_TOP_VIEWS) HANDOFF_TOP_PE_VIEWS=$(ECO1_PE_VIEWS) TOP_SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) \
 	HANDOFF_INPUTS="pe-layout pe-views-signoff eco1-layout eco1-top-views build/pe/lullaby_pe.pg.v \
 	$(ECO1_BUILD)/lullaby_top.pg.v"
@@ -104,7 +108,7 @@ eco1-top-views:
 eco1-handoff:
 	$(MAKE) --no-print-directory handoff $(ECO1_HANDOFF_SETTINGS)
 eco1-handoff-check:
-	$(MAKE) --no-print-directory handoff-check TOP_SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT)
+	$(MAKE) --no-print-directory handoff-check TOP_SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) HANDOFF_TOP_LAYOUT=$(ECO1_BUILD)
 eco1-views-check:
 	$(MAKE) --no-print-directory pe-views-check
 	$(MAKE) --no-print-directory top-views-check $(ECO1_VIEWS_SETTINGS) CHECK_TOP_VIEWS=$(ECO1_TOP_VIEWS)

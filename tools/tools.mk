@@ -519,7 +519,8 @@ HANDOFF_WORK := build/handoff_work
 HANDOFF_THREADS ?= 4
 PE_SIGNOFF_OUT ?= build/signoff/lullaby_pe
 HANDOFF_SPEF := $(HANDOFF_WORK)/spef
-HANDOFF_SDC = $(PYTHON) scripts/handoff_sdc.py --timer "$(LAYPNR) -exit" --jobs $(HANDOFF_THREADS) \
+HANDOFF_SDC_TIMER ?= $(LAYPNR) -exit
+HANDOFF_SDC = $(PYTHON) scripts/handoff_sdc.py --timer "$(HANDOFF_SDC_TIMER)" --jobs $(HANDOFF_THREADS) \
 	--work $(HANDOFF_WORK)/arrivals --spef-dir $(HANDOFF_SPEF)
 
 # The parasitics handed off are sign-off's own extraction of each level, one file a corner, so that the
@@ -546,7 +547,8 @@ handoff-sdc: $(HANDOFF_INPUTS) handoff-spef
 	$(HANDOFF_SDC) --level lullaby_pe --netlist $(HANDOFF_PE_LAYOUT)/lullaby_pe.final.v --views $(HANDOFF_PE_VIEWS) \
 	--signoff $(PE_SIGNOFF_OUT) --out $(HANDOFF_WORK)/sdc/lullaby_pe
 	$(HANDOFF_SDC) --level lullaby_top --netlist $(HANDOFF_TOP_LAYOUT)/lullaby_top.final.v --views $(HANDOFF_TOP_VIEWS) \
-	--signoff $(TOP_SIGNOFF_OUT) --pe-views $(HANDOFF_TOP_PE_VIEWS) --out $(HANDOFF_WORK)/sdc/lullaby_top
+	--signoff $(TOP_SIGNOFF_OUT) --pe-views $(HANDOFF_TOP_PE_VIEWS) --layout $(HANDOFF_TOP_LAYOUT)/lullaby_top.def \
+	--out $(HANDOFF_WORK)/sdc/lullaby_top
 
 # Both levels' views, the ADC's views and a manifest under build/handoff
 HANDOFF_DIR := build/handoff
@@ -578,7 +580,8 @@ handoff-check:
 	$(KLAYOUT_PYTHON) scripts/check_handoff_gds.py --handoff $(HANDOFF_DIR) --kit $(KIT_DIR)/gds/sg13g2_stdcell.gds \
 	--kit $(SRAM_DIR)/gds/$(TOP_SRAM).gds
 	$(PYTHON) scripts/handoff_readback.py --timer "$(HANDOFF_TIMER)" --jobs $(HANDOFF_THREADS) --handoff $(HANDOFF_DIR) \
-	--signoff lullaby_pe=$(PE_SIGNOFF_OUT) --signoff lullaby_top=$(TOP_SIGNOFF_OUT) --work $(HANDOFF_WORK)/readback
+	--signoff lullaby_pe=$(PE_SIGNOFF_OUT) --signoff lullaby_top=$(TOP_SIGNOFF_OUT) \
+	--layout lullaby_top=$(HANDOFF_TOP_LAYOUT)/lullaby_top.def --work $(HANDOFF_WORK)/readback
 	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR)
 include tools/eco1.mk
 include tools/views.mk
