@@ -41,7 +41,7 @@ def find_cause(causes, level, mode, corner, check, difference):
     return None
 
 
-def signoff_figures(folder, level, handoff):
+def signoff_figures(folder, level, handoff, judged=None):
     """Sign-off's figures of a level, from a run that judged the layout in the hand-off folder."""
     report = Path(folder) / "report.json"
     if not report.exists():
@@ -50,7 +50,7 @@ def signoff_figures(folder, level, handoff):
     layout = handoff / level / f"{level}.def"
     if not layout.exists():
         raise ValueError(f"no {layout}")
-    if record.get("inputs", {}).get(LAYOUTS[level]) != sha256(layout):
+    if record.get("inputs", {}).get(judged or LAYOUTS[level]) != sha256(layout):
         raise ValueError(f"the run in {folder} judged another layout than {layout}")
     return record.get("figures", {})
 
@@ -111,6 +111,8 @@ def main():
     parser.add_argument("--handoff", required=True, help="the hand-off folder")
     parser.add_argument("--signoff", action="append", default=[], metavar="LEVEL=DIR",
                         help="a level's sign-off run, whose report.json holds the figures")
+    parser.add_argument("--layout", action="append", default=[], metavar="LEVEL=DEF",
+                        help="a level's DEF as its sign-off configuration names it, if not the release 1.0 one")
     parser.add_argument("--known", default=str(ROOT / "scripts/handoff_known_causes.csv"))
     parser.add_argument("--work", required=True)
     parser.add_argument("--levels", nargs="+", default=LEVELS, choices=LEVELS)
@@ -120,6 +122,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
     signoff = dict(entry.split("=", 1) for entry in args.signoff)
+    args.layout = dict(entry.split("=", 1) for entry in args.layout)
     handoff = Path(args.handoff).resolve()
 
     failures = []
@@ -134,7 +137,7 @@ def main():
         try:
             if level not in signoff:
                 raise ValueError("no --signoff given")
-            figures[level] = signoff_figures(signoff[level], level, handoff)
+            figures[level] = signoff_figures(signoff[level], level, handoff, args.layout.get(level))
         except (OSError, ValueError) as error:
             failures.append(f"{level}: sign-off figures cannot be read ({error})")
 
