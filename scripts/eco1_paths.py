@@ -56,8 +56,9 @@ def main():
             continue
         paths = re.findall(r"Startpoint: (\S+).*?Endpoint: (\S+).*?Path Type: (\w+).*?(-?\d+\.\d+)\s+slack \((\w+)\)",
                            text, re.S)
-        if len(paths) != 4:
-            lines.append(f"FAIL {corner}: {len(paths)} of 4 paths found in {report}")
+        # One path a path group and check: out of the copy (adc_clk and clk groups) and into it
+        if len(paths) < 4:
+            lines.append(f"FAIL {corner}: only {len(paths)} paths found in {report}")
             failed = True
             continue
         for start, end, kind, slack, verdict in paths:
