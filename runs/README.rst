@@ -467,3 +467,27 @@ record describes.
      - 
      - 2026-12-21
      - 476efd3+
+   * - ir-west-1
+     - lullaby_top
+     - sign-off's drop check alone, the six supply stripes over the ADC fed from the west: VDD 0.266%, VSS 0.206%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-21
+     - 476efd3+
+     - :doc:`ir-west-1`
+   * - eco1-1
+     - lullaby_top
+     - ECO 1 on the routed release 1.0 top, SIGNOFF PASS of the ECO configuration with --record; 3 cells added, 0 moved, 9 nets routed again
+     - +0.845, sign-off
+     - 0
+     - +0.083
+     - 
+     - 0
+     - 
+     - 2026-12-21
+     - 33936e7
+     - :doc:`eco1-1`
