@@ -225,9 +225,9 @@ last column.
        ``STREAM_EN`` and ``ADC_EN`` together with d = 6 has group 0 sampled
        with ``EN`` low, where release 1.0 sampled it enabled.
      - low
-     - The specification and the integration notes ask for ``ADC_EN`` in an
-       earlier write than ``STREAM_EN`` or ``START``, and for a reset of both
-       pins after test mode.
+     - The specification states the case. The integration notes ask for a
+       reset of both pins after test mode, and otherwise for ``ADC_EN`` in
+       an earlier write than ``STREAM_EN``.
      - Bench runs ``workload`` and ``adc_enable`` (the host sequence).
    * - R4-5
      - The new assertion's ``disable iff (!rst_n)`` gives a lint warning

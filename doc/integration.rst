@@ -398,13 +398,16 @@ edge after it only raises ``sensor_line``, and the next one samples pixels 0
 to 3 of the first line (:doc:`interface`, Stream path).
 
 ``ADC_EN`` goes to the ADC through a copy held on ``clk`` and a register on
-``adc_clk`` (:doc:`interface`, ADC enable). Written in an earlier write than
-``START`` or ``STREAM_EN``, as above, the enable reaches the ADC no later than
-the sample edge that raises ``sensor_line``, so the first line's pixels come
-from an enabled ADC. A host that sets ``ADC_EN`` in the same write as
-``STREAM_EN``, or after ``START``, can lose a line's first samples to zeros.
-Release 1.0 took a write on an ``adc_clk`` edge one sample earlier in
-simulation than in the layout; release 1.1 takes it as the layout always did.
+``adc_clk`` (:doc:`interface`, ADC enable). Set with ``STREAM_EN`` or
+earlier, and before ``START``, as above, the enable reaches the ADC no later
+than the sample edge that raises ``sensor_line``, so the first line's pixels
+come from an enabled ADC. That holds in every phase that a write can have
+after a reset of both pins. After shift mode without that reset, one write
+that sets both bits can land in a phase that loses pixels 0 to 3 to zeros,
+so there the host sets ``ADC_EN`` in an earlier write. A host that sets
+``ADC_EN`` after ``START`` can lose a line's first samples to zeros. Release
+1.0 took a write on an ``adc_clk`` edge one sample earlier in simulation than
+in the layout; release 1.1 takes it as the layout always did.
 
 ``HALT`` stops issue in all four PEs at once, and each PE's running bit in
 ``STATUS`` falls when its last instruction has finished. The writer keeps

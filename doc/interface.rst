@@ -585,8 +585,9 @@ together. A write therefore always has an odd d in cycle n, and the even rows
 occur only when that phase has been lost, after shift mode without a reset of
 both pins. The rule holds in every phase, and ``STREAM_EN`` and ``START`` do
 not move it. A host that sets ``ADC_EN`` in an earlier write than the one that
-sets ``STREAM_EN`` or ``START`` (the integration notes ask this) sees the
-first stored sample taken with ``EN`` high in every phase.
+sets ``STREAM_EN`` or ``START`` sees the first stored sample taken with ``EN``
+high in every phase. One write that sets ``ADC_EN`` and ``STREAM_EN`` together
+does so in the odd phases, but with d = 6 group 0 is sampled with ``EN`` low.
 
 Release 1.0 had no held copy: its ``adc_clk`` register read ``ADC_EN`` itself.
 For the odd phases its layout changed ``EN`` at the edge that the table gives,
