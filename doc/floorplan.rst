@@ -221,14 +221,16 @@ finds both nets joined to their pins.
 The grid makes every TopMetal2 stripe a pin, and a drop analysis fed at all of
 them shows little. Sign-off's configuration therefore feeds each net where the
 package reaches it (``power.sources``): every ``VDD`` and ``VSS`` stripe at
-x = 6 um on the west edge and x = 3924 um on the east edge, the ``VDD`` stripe
-at y = 1481.34 um from the west alone, and ``AVDD`` and ``AVSS`` at their north
-pins. With the sustained workload's power (four PEs at 15.3 mW each from the
-PE's own run, 76 mW in all) the drop is 2.42 mV (0.20%) on ``VDD``, 2.43 mV
-(0.20%) on ``VSS``, 1.03 mV (0.09%) on ``AVDD`` and 1.07 mV (0.09%) on
-``AVSS``, against the top's 1%. The ADC's own current is what its views give,
-so the ``AVDD`` figure is an estimate until the mixed-signal team's views
-exist.
+x = 6 um on the west edge, all but the six from y = 1481.34 um up at
+x = 3924 um on the east edge, and ``AVDD`` and ``AVSS`` at their north pins.
+The east ends of those six lie in the keep-out's band beyond the die, where
+the chip makes no connection. With the sustained workload's power (four PEs
+at 15.2 mW each from the PE's own run, 75.6 mW in all) the drop is 3.20 mV
+(0.27%) on ``VDD``, at the east end of the stripes over the ADC, 2.47 mV
+(0.21%) on ``VSS``, 1.03 mV (0.09%) on ``AVDD`` and 1.08 mV (0.09%) on
+``AVSS``, against the top's 1% (run v1.1-1; with the east feeds in the band,
+release-1 gave 0.22% on ``VDD``). The ADC's own current is what its views
+give, so the ``AVDD`` figure is an estimate until characterised views exist.
 
 Scan
 ----

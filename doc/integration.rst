@@ -4,8 +4,10 @@ Integration notes
 The chip receives Lullaby-SPA as one hard block, ``lullaby_top``, with the
 four PEs, the ADC macro and both staging SRAMs placed inside it. The block's
 power grid reaches up to TopMetal2, and the chip meets the block only at its
-pins. The figures on this page come from run release-1, the sign-off of
-release 1.0, with the PE at 929.76 x 1205.82 um and ``RF_DEPTH`` 16.
+pins. The figures on this page come from run v1.1-1, the sign-off of
+release 1.1, with the PE at 929.76 x 1205.82 um and ``RF_DEPTH`` 16. Release
+1.1 is release 1.0's layout with ECO 1 on the top, so pins, outline and
+floorplan are release 1.0's.
 
 Outline and layers
 ------------------
@@ -50,7 +52,7 @@ placer chooses the places within them. A rebuilt block can therefore move a
 pin along its edge, while the fixed ``adc_vin``, ``AVDD`` and ``AVSS`` pins
 stay where they are. The south edge has no pins.
 
-.. list-table:: Signal pins of release-1
+.. list-table:: Signal pins
    :header-rows: 1
    :widths: 10 42 12 36
 
@@ -164,17 +166,18 @@ must set its share against the margin that they leave.
      - ``AVDD``
      - Note
    * - PE
-     - release-1
+     - v1.1-1
      - 0.08%
      - 
      - 15.2 mW a PE
    * - top
-     - release-1
-     - 0.22%
+     - v1.1-1
+     - 0.27%
      - 0.09%
-     - PEs at 15.2 mW each; ``VSS`` 0.20% and ``AVSS`` 0.09%
+     - PEs at 15.2 mW each; ``VSS`` 0.21% and ``AVSS`` 0.09%; the six
+       stripes over the ADC fed from the west alone
 
-The power of the whole workload is 75.6 mW (release-1). It includes the
+The power of the whole workload is 75.6 mW (v1.1-1). It includes the
 ADC's 4.8 mW, of which 3.6 mW is drawn from ``AVDD``.
 
 ADC keep-out
@@ -185,7 +188,7 @@ ADC. Inside the block the keep-out is an L along the ADC's west and south
 sides, from x = 3519.68 um and y = 1453.10 um to the east and north edges.
 The block holds it by placement blockages and routing obstructions
 (:doc:`floorplan`, ADC keep-out), and its floorplan check passed 12 of 12
-rules on the routed layout of release-1.
+rules on the routed ECO layout of run v1.1-1.
 
 Because the ADC lies closer than 40 um to two edges, the keep-out continues
 outside the block, and the chip must keep it free in these two bands:
@@ -234,11 +237,11 @@ stays inside, and the sensor takes its sample phase and line start from
 path).
 
 The port budgets count from the mean clock arrival at the block's registers,
-not from the ``clk`` pin. The final clock tree report of release-1 gives
+not from the ``clk`` pin. The final clock tree report of v1.1-1 gives
 these arrivals, from the edge at the ``clk`` pin and midway between early and
 late arrival:
 
-.. list-table:: Clock arrival, release-1 (ns)
+.. list-table:: Clock arrival, v1.1-1 (ns)
    :header-rows: 1
 
    * - Figure
@@ -251,7 +254,7 @@ late arrival:
      - 3.301
      - 1.304
    * - PE registers less the top's ``clk`` registers
-     - -0.062 to +0.033
+     - -0.063 to +0.033
      - +0.020 to +0.045
 
 How far the ``axi_aclk`` pin trails the mean arrival at the AXI registers,
@@ -268,11 +271,10 @@ has one ``axi_clk`` period of 17 ns. That is safe but pessimistic.
 
 Flat timing of both levels together, with the ports at their budgets, meets
 setup and hold in both modes at every corner, and no pin breaks Liberty's
-slew, capacitance or fanout limit with every PE copy's own wires loaded. The
-typical rows come from run flat-5, on the layouts of release-1 repeated in
-rebuild-1:
+slew, capacitance or fanout limit with every PE copy's own wires loaded
+(run v1.1-1):
 
-.. list-table:: Timing across both levels, release-1 and flat-5 (ns)
+.. list-table:: Timing across both levels, v1.1-1 (ns)
    :header-rows: 1
 
    * - Mode
@@ -281,7 +283,7 @@ rebuild-1:
      - Hold WNS
    * - ``func``
      - slow
-     - +0.825
+     - +0.834
      - +0.208
    * - ``func``
      - typical
@@ -293,11 +295,11 @@ rebuild-1:
      - +0.083
    * - ``shift``
      - slow
-     - +2.670
+     - +2.686
      - +0.208
    * - ``shift``
      - typical
-     - +3.129
+     - +3.109
      - +0.131
    * - ``shift``
      - fast
@@ -349,8 +351,8 @@ The block has four chains. Chain k enters at ``scan_in[k]`` on the west edge,
 crosses the die to the result FIFO in the east margin, and walks back west
 through 367 or 368 of the top's flops. It then runs through PE 0, PE 1,
 PE 2 and PE 3 in that order and leaves at ``scan_out[k]`` on the east edge,
-beside PE 3. No chain inverts its data. The lengths come from the floorplan
-checks of release-1.
+beside PE 3. No chain inverts its data. The lengths come from the scan flush
+of run v1.1-1; ECO 1 added its flop to chain 2.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -368,9 +370,9 @@ checks of release-1.
      - 662
      - 3,016
    * - 2
-     - 367
+     - 368
      - 662
-     - 3,015
+     - 3,016
    * - 3
      - 368
      - 663
@@ -455,14 +457,17 @@ the folder back and times it against sign-off's figures.
      - ``lullaby_top``
      - ``lullaby_pe``
    * - Layout
-     - GDS with the PE, ADC and SRAM layouts merged, and the routed DEF
+     - GDS with the PE, ADC and SRAM layouts merged, each cell once, and the
+       routed DEF
      - GDS and routed DEF
    * - Abstract
      - LEF, every layer obstructed over the outline
      - LEF
    * - Timing
-     - Liberty at the slow, typical and fast corners
-     - Liberty at the slow, typical and fast corners
+     - Liberty at the slow, typical and fast corners, from sign-off's
+       parasitics
+     - Liberty at the slow, typical and fast corners, from sign-off's
+       parasitics
    * - Netlist
      - Verilog of the routed design, and one with supply pins for LVS
      - Verilog of the routed design, and one with supply pins for LVS
@@ -499,8 +504,9 @@ level, mode and corner from the hand-off files alone in OpenROAD's sta and
 compares the worst setup and hold slack with sign-off's. A difference over
 5 ps fails unless it stands, within its bounds, in
 ``scripts/handoff_known_causes.csv``, which is empty. The table goes into
-``build/handoff/readback.txt``. In run handoff-2 every figure matched
-sign-off's within 0.4 ps.
+``build/handoff/readback.txt``. In run v1.1-1 every figure matched
+sign-off's within 3.9 ps. The view check then holds every port arc of each
+level's Liberty to its netlist with the SPEF beside it (run views-1).
 
 Estimates and gaps
 ------------------
@@ -512,20 +518,15 @@ power and drop of the top, and the keep-out's place, which follows from the
 macro's size. LVS treats the ADC as a black box with pins only, and its GDS
 holds no devices.
 
-The block's Liberty views in this hand-off are written from the router's own
-extraction, which carries about a fifth of sign-off's wire resistance, while
-its SPEF is sign-off's. Timed through the views, the top's ports come out up
-to 158 ps away from its netlist with the SPEF beside it (the setup time of
-``scan_in[0]``, whose wire crosses the die), in both directions. The AXI
-port's hold times and latest outputs are among those that come out too
-small, by up to 65 ps (run views-1). The flat run with sign-off's parasitics
-met every target, so the block itself is not affected, but a chip timer that
-reads these views inherits the error, and a chip that times the block from
-its netlist and SPEF does not. Views from sign-off's parasitics, which ``make
-views-signoff`` writes, agree with the netlist within 4 ps, but for the AXI
-and ``axi_aclk`` arcs, which they give up to 27 ps pessimistic. A Liberty view
-also lumps each input's wire into one pin capacitance. With a
-``sg13g2_buf_4`` on ``scan_en`` that moves its arcs by up to 11 ps.
+The block's Liberty views are written from sign-off's parasitics, the SPEF
+beside them. They agree with the netlist and that SPEF within each arc's
+tolerance of about 4 to 7 ps, but for the AXI and ``axi_aclk`` arcs, which
+they give up to 27 ps pessimistic, because the view writer times the AXI
+registers as ``clk`` through the clock gate (runs views-1 and v1.1-1). A
+Liberty view also lumps each input's wire into one pin capacitance. With a
+``sg13g2_buf_4`` on ``scan_en`` that moves its arcs by up to 11 ps. Release
+1.0's views came from the router's extraction, with a fifth of the wire
+resistance, and were up to 158 ps off.
 
 These were not run:
 
@@ -535,4 +536,5 @@ These were not run:
 Antennas are judged at sign-off by the router's check, which reads the PE's
 abstract. A stricter reading of the kit's antenna deck, in which a diode
 protects a gate only on the metal levels that already join them, found no
-fault in the merged top GDS (``make antenna-strict``, run rebuild-1).
+fault in the merged top GDS of either release (``make antenna-strict``, runs
+rebuild-1 and v1.1-1).

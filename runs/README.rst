@@ -491,3 +491,15 @@ record describes.
      - 2026-12-21
      - 33936e7
      - :doc:`eco1-1`
+   * - v1.1-1
+     - both
+     - make signoff of release 1.1 from a clean checkout: SIGNOFF PASS lullaby_pe and lullaby_top_eco1 with lock, record, frozen and goals, every own check, hand-off and view checks
+     - +0.845 (top), +1.206 (PE), sign-off
+     - 0
+     - +0.083 (top), +0.094 (PE)
+     - 
+     - 0
+     - 
+     - 2026-12-21
+     - 33936e7
+     - :doc:`v1.1-1`

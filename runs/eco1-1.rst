@@ -6,7 +6,7 @@ read ``ADC_EN`` (``u_regs.adc_enable``) on ``clk`` directly. A write landing
 on the core edge at which ``adc_clk`` rises reached the pin one sample
 earlier in RTL and netlist simulation than in the layout, whose hold check
 keeps the old value. The specification now gives one rule for every divider
-phase (:doc:`../doc/interface`, ADC enable), and the RTL patch
+phase (``doc/interface.rst``, ADC enable), and the RTL patch
 ``eco/adc_enable.patch`` adds a copy of ``ADC_EN`` on ``clk`` that skips that
 edge. The release 1.0 RTL and scripts stay as they are; make applies the patch
 to a copy under ``build/eco1/src``.

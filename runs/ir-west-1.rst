@@ -1,5 +1,5 @@
 ir-west-1: the top's drop with the stripes over the ADC fed from the west alone
-==============================================================================
+===============================================================================
 
 Sign-off of release-1 fed every ``VDD`` and ``VSS`` stripe of the top at both
 die edges but one. The east feeds of five of them (``VSS`` at y = 1531.34,
