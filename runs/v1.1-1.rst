@@ -109,4 +109,5 @@ Beside the run
 and passed the short one. CI (``.ci/run`` with an empty home folder) passed on
 56c9e13, which differs from 33936e7 in the hand-off and ECO report steps only,
 in a clean clone in 10 minutes, with the random start drawing seed
-1982996971. No simulation with delays was run.
+1982996971, and again on 109dbf4, which records this run, in 7 minutes. No
+simulation with delays was run.
