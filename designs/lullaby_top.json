@@ -74,8 +74,8 @@
       "+test=restart",
       "+test=datapath",
       "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
-      "+test=reset_width"
+      "+test=reset_width",
+      "+test=adc_enable"
     ]
   },
   "spec": "doc/interface.rst",

@@ -79,6 +79,17 @@ package lullaby_tb_pkg;
   localparam int CHECK_EXACT = 0;
   localparam int CHECK_ZERO_FILL = 1;
   localparam int CHECK_SWEEP = 2;
+  localparam int CHECK_ENABLE = 3;
+
+  // What a result of the ADC enable run showed of its sample
+  localparam int SEEN_NONE = 0;
+  localparam int SEEN_LOW = 1;
+  localparam int SEEN_HIGH = 2;
+  localparam int SEEN_OTHER = 3;
+
+  // ADC divider: sensor_sync is high in the cycles with count 7
+  localparam int DIVIDER = 16;
+  localparam int SYNC_COUNT = 7;
 
   function automatic logic [17:0] pe_address(int pe, logic [11:0] word);
     return PE_BASE + PE_STRIDE * 18'(pe) + {4'b0000, word, 2'b00};

@@ -1,143 +1,0 @@
-include = "signoff/lullaby_top.limits.toml"
-name = "lullaby_top_eco1"
-design = "build/eco1/src/designs/lullaby_top.json"
-
-[vars]
-pe_views = "build/pe/views_signoff"
-pe_gds = "build/pe/lullaby_pe.gds"
-
-[files]
-synth = "build/eco1/synth/lullaby_top.v"
-def = "build/eco1/lullaby_top.def"
-gds = "build/eco1/lullaby_top.gds"
-
-# Functional ECO 1 on the routed release 1.0 top
-# The ECO adds the held copy of ADC_EN, its select mux and a clock leaf buffer for it, in free sites of
-# the release layout. Nothing of the start may move, and the clock tree keeps its cells, places and sinks
-# but for the new ones.
-[frozen]
-start = "build/top/lullaby_top.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_capture.enable_held*", "eco1_*"]
-reason = "The ECO's own cells, and the fill cells that left the sites which they take."
-
-# Plan of the ECO, set before it ran: two logic cells and a clock leaf buffer, at most four hold buffers,
-# and fill for the sites left over; no start cell moves; the new nets and the nets that gain or lose a pin.
-[[goal]]
-figure = "cells_added"
-max = 12
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 12
-
-[[mode]]
-name = "func"
-sdc = ["constraints/lullaby_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/lullaby_top.shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "adc_4ch12"
-lef = "views/adc_4ch12/adc_4ch12.lef"
-gds = "build/adc/adc_4ch12.gds"
-lib = { slow = "views/adc_4ch12/adc_4ch12_slow_1p08V_125C.lib", typical = "views/adc_4ch12/adc_4ch12_typ_1p20V_25C.lib", fast = "views/adc_4ch12/adc_4ch12_fast_1p32V_m40C.lib" }
-model = ["views/adc_4ch12/adc_4ch12_stim.sv", "views/adc_4ch12/adc_4ch12.sv"]
-
-# The PE is hardened once and placed four times, with views from its own flow.
-[[macro]]
-name = "lullaby_pe"
-lef = "$pe_views/lullaby_pe.lef"
-gds = "$pe_gds"
-lib = { slow = "$pe_views/lullaby_pe_slow.lib", typical = "$pe_views/lullaby_pe_typ.lib", fast = "$pe_views/lullaby_pe_fast.lib" }
-
-# Supply feeds
-# The package reaches each TopMetal2 stripe at the west and east die edges, but the chip makes no
-# connection in the ADC keep-out's outside bands. The six stripes from y = 1481.34 up reach the east edge
-# only through that band, so they are fed from the west alone. AVDD and AVSS are fed at their own
-# north pins.
-[power]
-sources.VDD = [
-    ["TopMetal2", 6.0, 81.34], ["TopMetal2", 3924.0, 81.34],
-    ["TopMetal2", 6.0, 181.34], ["TopMetal2", 3924.0, 181.34],
-    ["TopMetal2", 6.0, 281.34], ["TopMetal2", 3924.0, 281.34],
-    ["TopMetal2", 6.0, 381.34], ["TopMetal2", 3924.0, 381.34],
-    ["TopMetal2", 6.0, 481.34], ["TopMetal2", 3924.0, 481.34],
-    ["TopMetal2", 6.0, 581.34], ["TopMetal2", 3924.0, 581.34],
-    ["TopMetal2", 6.0, 681.34], ["TopMetal2", 3924.0, 681.34],
-    ["TopMetal2", 6.0, 781.34], ["TopMetal2", 3924.0, 781.34],
-    ["TopMetal2", 6.0, 881.34], ["TopMetal2", 3924.0, 881.34],
-    ["TopMetal2", 6.0, 981.34], ["TopMetal2", 3924.0, 981.34],
-    ["TopMetal2", 6.0, 1081.34], ["TopMetal2", 3924.0, 1081.34],
-    ["TopMetal2", 6.0, 1181.34], ["TopMetal2", 3924.0, 1181.34],
-    ["TopMetal2", 6.0, 1281.34], ["TopMetal2", 3924.0, 1281.34],
-    ["TopMetal2", 6.0, 1381.34], ["TopMetal2", 3924.0, 1381.34],
-    ["TopMetal2", 6.0, 1481.34],
-    ["TopMetal2", 6.0, 1581.34],
-    ["TopMetal2", 6.0, 1681.34],
-]
-sources.VSS = [
-    ["TopMetal2", 6.0, 31.34], ["TopMetal2", 3924.0, 31.34],
-    ["TopMetal2", 6.0, 131.34], ["TopMetal2", 3924.0, 131.34],
-    ["TopMetal2", 6.0, 231.34], ["TopMetal2", 3924.0, 231.34],
-    ["TopMetal2", 6.0, 331.34], ["TopMetal2", 3924.0, 331.34],
-    ["TopMetal2", 6.0, 431.34], ["TopMetal2", 3924.0, 431.34],
-    ["TopMetal2", 6.0, 531.34], ["TopMetal2", 3924.0, 531.34],
-    ["TopMetal2", 6.0, 631.34], ["TopMetal2", 3924.0, 631.34],
-    ["TopMetal2", 6.0, 731.34], ["TopMetal2", 3924.0, 731.34],
-    ["TopMetal2", 6.0, 831.34], ["TopMetal2", 3924.0, 831.34],
-    ["TopMetal2", 6.0, 931.34], ["TopMetal2", 3924.0, 931.34],
-    ["TopMetal2", 6.0, 1031.34], ["TopMetal2", 3924.0, 1031.34],
-    ["TopMetal2", 6.0, 1131.34], ["TopMetal2", 3924.0, 1131.34],
-    ["TopMetal2", 6.0, 1231.34], ["TopMetal2", 3924.0, 1231.34],
-    ["TopMetal2", 6.0, 1331.34], ["TopMetal2", 3924.0, 1331.34],
-    ["TopMetal2", 6.0, 1431.34], ["TopMetal2", 3924.0, 1431.34],
-    ["TopMetal2", 6.0, 1531.34],
-    ["TopMetal2", 6.0, 1631.34],
-    ["TopMetal2", 6.0, 1731.34],
-]
-sources.AVDD = [["TopMetal2", 3671.68, 1784.4]]
-sources.AVSS = [["TopMetal2", 3807.68, 1784.4]]
-
-[[timing.analog_port]]
-name = ["adc_vin*"]
-reason = "Analog sensor inputs, wired straight to the ADC's VIN pins, which have no timing arcs."
-
-# Scan muxes and chains are added after synthesis, so the netlist is compared in functional mode. The
-# stitch hands each chain from the top's last flop to PE 0's scan_in pin, which the RTL joins to the port.
-# Inside the PE, scan_in feeds only the scan data of its first flops, so with scan_en at 0 that pin is held at
-# 0 on both sides.
-[[inserted]]
-hold = { scan_en = 0, "u_pe0/scan_in" = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "The layout swaps every flop for a scan flop and stitches the top's flops from scan_in into PE 0."
-
-[[allow]]
-what = "unread_input"
-names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
-reason = "Every access is a whole 32-bit word, so the byte offset bits 1:0 of an AXI address are never decoded."
-
-# Each reset pin is sampled by its own two-stage synchronizer, whose stages the two pins clear only
-# while both are low. Shift mode only shifts the chains and is not searched for crossings, and both pins
-# are held high there.
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "axi_aresetn"]
-modes = ["func"]
-reason = "Board resets, asserted and released at any time and synchronized in clock_gen."
