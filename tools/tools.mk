@@ -376,16 +376,12 @@ $(3): $(2)/6_1_top.gds $$(TOP_GDS_SOURCES) scripts/merge_gds.py
 	--keep-apart '$$(KIT_MEMORY_CELLS)' $$(TOP_GDS_SOURCES)
 endef
 
-# The released layout merged this way, beside its own GDS (run gds-merge-1)
-$(eval $(call top_gds_rules,TOP_ORFS_ECO,$(TOP_ECO_RESULTS),build/top/lullaby_top.once.gds))
-.PHONY: top-gds-once
-top-gds-once: build/top/lullaby_top.once.gds
+# The top's hand-off GDS
+$(eval $(call top_gds_rules,TOP_ORFS_ECO,$(TOP_ECO_RESULTS),build/top/lullaby_top.gds))
 
 # Hand-off layout under fixed names
 build/top/lullaby_top.def: $(TOP_ECO_RESULTS)/6_final.odb
 	cp $(TOP_ECO_RESULTS)/6_final.def $@
-build/top/lullaby_top.gds: $(TOP_ECO_RESULTS)/6_final.gds
-	cp $< $@
 build/top/lullaby_top.final.v: $(TOP_ECO_RESULTS)/6_final.odb
 	cp $(TOP_ECO_RESULTS)/6_final.v $@
 
@@ -543,6 +539,14 @@ HANDOFF_TOP_VIEWS ?= $(TOP_VIEWS_DIR)
 HANDOFF_TOP_PE_VIEWS ?= $(PE_VIEWS)
 HANDOFF_INPUTS ?= pe-layout pe-views top-layout top-views build/pe/lullaby_pe.pg.v build/top/lullaby_top.pg.v
 
+# The hand-off of make signoff: both levels with views from their sign-off parasitics. The stand-alone
+# constraints take their clock arrivals in sta, sign-off's timer: in laypnr's session the register nearest
+# the mean arrival of clk came out another one than sign-off's, and a read-back then missed by 7.4 ps.
+SIGNOFF_HANDOFF = HANDOFF_SDC_TIMER="sta -no_splash -exit" PE_VIEWS=$(PE_SIGNOFF_VIEWS) \
+	HANDOFF_PE_VIEWS=$(PE_SIGNOFF_VIEWS) HANDOFF_TOP_VIEWS=$(TOP_SIGNOFF_VIEWS) \
+	HANDOFF_TOP_PE_VIEWS=$(PE_SIGNOFF_VIEWS) HANDOFF_INPUTS="pe-layout pe-views-signoff top-layout \
+	top-views-signoff build/pe/lullaby_pe.pg.v build/top/lullaby_top.pg.v"
+
 handoff-sdc: $(HANDOFF_INPUTS) handoff-spef
 	$(HANDOFF_SDC) --level lullaby_pe --netlist $(HANDOFF_PE_LAYOUT)/lullaby_pe.final.v --views $(HANDOFF_PE_VIEWS) \
 	--signoff $(PE_SIGNOFF_OUT) --out $(HANDOFF_WORK)/sdc/lullaby_pe
@@ -583,5 +587,4 @@ handoff-check:
 	--signoff lullaby_pe=$(PE_SIGNOFF_OUT) --signoff lullaby_top=$(TOP_SIGNOFF_OUT) \
 	--layout lullaby_top=$(HANDOFF_TOP_LAYOUT)/lullaby_top.def --work $(HANDOFF_WORK)/readback
 	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR)
-include tools/eco1.mk
 include tools/views.mk
