@@ -3,11 +3,12 @@
 // difference of the significands non-negative. Stage 2 aligns the smaller
 // significand with guard, round and sticky bits and adds or subtracts, stage
 // 3 normalises through a leading zero search, and stage 4 rounds to nearest
-// even and packs the result. All stages advance together on enable and hold
-// without it.
+// even and packs the result. Each stage has its own clock gate and loads only
+// when an issued instruction enters it.
 module fp_add (
   input  logic        clk,
-  input  logic        enable,
+  input  logic        scan_en,
+  input  logic [3:0]  advance,
   input  logic [31:0] a,
   input  logic [31:0] b,
   input  logic        subtract,
@@ -15,6 +16,18 @@ module fp_add (
 );
 
   localparam logic [31:0] CanonicalNan = 32'h7FC0_0000;
+
+  // Stage clocks
+  logic [3:0] stage_clk;
+
+  for (genvar k = 0; k < 4; k++) begin : g_stage
+    clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (advance[k]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[k])
+    );
+  end
 
   // Operand classes
   logic        sign_a;
@@ -87,19 +100,17 @@ module fp_add (
   logic        s1_infinite;
   logic        s1_infinite_sign;
 
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      s1_big_sign <= a_is_big ? sign_a : sign_b;
-      s1_big_exponent <= a_is_big ? exponent_a : exponent_b;
-      s1_big_significand <= a_is_big ? significand_a : significand_b;
-      s1_small_significand <= a_is_big ? significand_b : significand_a;
-      s1_align_shift <= align_shift;
-      s1_effective_subtract <= sign_a ^ sign_b;
-      s1_zero_sign <= sign_a & sign_b;
-      s1_nan <= special_nan;
-      s1_infinite <= special_infinite;
-      s1_infinite_sign <= infinite_sign;
-    end
+  always_ff @(posedge stage_clk[0]) begin
+    s1_big_sign <= a_is_big ? sign_a : sign_b;
+    s1_big_exponent <= a_is_big ? exponent_a : exponent_b;
+    s1_big_significand <= a_is_big ? significand_a : significand_b;
+    s1_small_significand <= a_is_big ? significand_b : significand_a;
+    s1_align_shift <= align_shift;
+    s1_effective_subtract <= sign_a ^ sign_b;
+    s1_zero_sign <= sign_a & sign_b;
+    s1_nan <= special_nan;
+    s1_infinite <= special_infinite;
+    s1_infinite_sign <= infinite_sign;
   end
 
   // Alignment
@@ -126,16 +137,14 @@ module fp_add (
   logic        s2_infinite;
   logic        s2_infinite_sign;
 
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      s2_sum <= sum;
-      s2_big_sign <= s1_big_sign;
-      s2_big_exponent <= s1_big_exponent;
-      s2_zero_sign <= s1_zero_sign;
-      s2_nan <= s1_nan;
-      s2_infinite <= s1_infinite;
-      s2_infinite_sign <= s1_infinite_sign;
-    end
+  always_ff @(posedge stage_clk[1]) begin
+    s2_sum <= sum;
+    s2_big_sign <= s1_big_sign;
+    s2_big_exponent <= s1_big_exponent;
+    s2_zero_sign <= s1_zero_sign;
+    s2_nan <= s1_nan;
+    s2_infinite <= s1_infinite;
+    s2_infinite_sign <= s1_infinite_sign;
   end
 
   // Leading zero search and normalising shift
@@ -198,19 +207,17 @@ module fp_add (
   logic        s3_infinite;
   logic        s3_infinite_sign;
 
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      s3_fraction <= normal_fraction;
-      s3_guard <= normal_guard;
-      s3_sticky <= normal_sticky;
-      s3_sign <= s2_big_sign;
-      s3_exponent <= normal_exponent;
-      s3_zero <= sum_zero;
-      s3_zero_sign <= s2_zero_sign;
-      s3_nan <= s2_nan;
-      s3_infinite <= s2_infinite;
-      s3_infinite_sign <= s2_infinite_sign;
-    end
+  always_ff @(posedge stage_clk[2]) begin
+    s3_fraction <= normal_fraction;
+    s3_guard <= normal_guard;
+    s3_sticky <= normal_sticky;
+    s3_sign <= s2_big_sign;
+    s3_exponent <= normal_exponent;
+    s3_zero <= sum_zero;
+    s3_zero_sign <= s2_zero_sign;
+    s3_nan <= s2_nan;
+    s3_infinite <= s2_infinite;
+    s3_infinite_sign <= s2_infinite_sign;
   end
 
   // Round to nearest even
@@ -243,10 +250,8 @@ module fp_add (
   end
 
   // Stage 4 register
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      result <= packed_result;
-    end
+  always_ff @(posedge stage_clk[3]) begin
+    result <= packed_result;
   end
 
 endmodule

@@ -2,17 +2,31 @@
 // exponents and compresses the 24 partial product rows to six carry-save
 // rows, and stage 2 compresses those to one sum and one carry row. Stage 3
 // adds the two rows and picks the 24 significand bits with a guard and a
-// sticky bit, and stage 4 rounds to nearest even and packs the result. All
-// stages advance together on enable and hold without it.
+// sticky bit, and stage 4 rounds to nearest even and packs the result. Each
+// stage has its own clock gate and loads only when an issued instruction
+// enters it.
 module fp_mul (
   input  logic        clk,
-  input  logic        enable,
+  input  logic        scan_en,
+  input  logic [3:0]  advance,
   input  logic [31:0] a,
   input  logic [31:0] b,
   output logic [31:0] result
 );
 
   localparam logic [31:0] CanonicalNan = 32'h7FC0_0000;
+
+  // Stage clocks
+  logic [3:0] stage_clk;
+
+  for (genvar k = 0; k < 4; k++) begin : g_stage
+    clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (advance[k]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[k])
+    );
+  end
 
   function automatic logic [47:0] carry_save_sum(input logic [47:0] x, input logic [47:0] y, input logic [47:0] z);
     return x ^ y ^ z;
@@ -112,15 +126,13 @@ module fp_mul (
   logic        s1_infinite;
   logic        s1_zero;
 
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      s1_rows <= level4;
-      s1_sign <= product_sign;
-      s1_exponent <= product_exponent;
-      s1_nan <= special_nan;
-      s1_infinite <= special_infinite;
-      s1_zero <= special_zero;
-    end
+  always_ff @(posedge stage_clk[0]) begin
+    s1_rows <= level4;
+    s1_sign <= product_sign;
+    s1_exponent <= product_exponent;
+    s1_nan <= special_nan;
+    s1_infinite <= special_infinite;
+    s1_zero <= special_zero;
   end
 
   // Second compression
@@ -152,16 +164,14 @@ module fp_mul (
   logic        s2_infinite;
   logic        s2_zero;
 
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      s2_sum <= product_sum;
-      s2_carry <= product_carry;
-      s2_sign <= s1_sign;
-      s2_exponent <= s1_exponent;
-      s2_nan <= s1_nan;
-      s2_infinite <= s1_infinite;
-      s2_zero <= s1_zero;
-    end
+  always_ff @(posedge stage_clk[1]) begin
+    s2_sum <= product_sum;
+    s2_carry <= product_carry;
+    s2_sign <= s1_sign;
+    s2_exponent <= s1_exponent;
+    s2_nan <= s1_nan;
+    s2_infinite <= s1_infinite;
+    s2_zero <= s1_zero;
   end
 
   // Final add and normalisation
@@ -198,17 +208,15 @@ module fp_mul (
   logic        s3_infinite;
   logic        s3_zero;
 
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      s3_fraction <= normal_fraction;
-      s3_guard <= normal_guard;
-      s3_sticky <= normal_sticky;
-      s3_sign <= s2_sign;
-      s3_exponent <= normal_exponent;
-      s3_nan <= s2_nan;
-      s3_infinite <= s2_infinite;
-      s3_zero <= s2_zero;
-    end
+  always_ff @(posedge stage_clk[2]) begin
+    s3_fraction <= normal_fraction;
+    s3_guard <= normal_guard;
+    s3_sticky <= normal_sticky;
+    s3_sign <= s2_sign;
+    s3_exponent <= normal_exponent;
+    s3_nan <= s2_nan;
+    s3_infinite <= s2_infinite;
+    s3_zero <= s2_zero;
   end
 
   // Round to nearest even
@@ -241,10 +249,8 @@ module fp_mul (
   end
 
   // Stage 4 register
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      result <= packed_result;
-    end
+  always_ff @(posedge stage_clk[3]) begin
+    result <= packed_result;
   end
 
 endmodule

@@ -1,7 +1,8 @@
 // Lullaby-SPA processing element. Instructions run through F1, F2, I, E1 to
-// E4 and W, issuing one add and one multiply a cycle. A stall freezes F1 to W
-// through one clock gate per unit, while the link registers, queue writes and
-// credit counters keep running. Scan is stitched after synthesis, so scan_out
+// E4 and W, issuing one add and one multiply a cycle. Pipeline registers are
+// clocked through gates that open only when their stage takes an issued
+// instruction and the PE is not stalled, while the link valid bits, queue
+// writes and credit counters keep running. Scan is stitched after synthesis, so scan_out
 // is tied low here and scan_en only reaches the clock gates.
 module lullaby_pe #(
   parameter int RF_DEPTH = 16
@@ -50,6 +51,7 @@ module lullaby_pe #(
   logic             stall;
   logic [8:0]       pc;
   logic             fetch;
+  logic             valid_f2;
   logic             valid_i;
   logic             compute;
   logic             loop0_load;
@@ -61,6 +63,7 @@ module lullaby_pe #(
   logic             busy_next;
   logic             add_issued;
   logic             mul_issued;
+  logic [3:0]       advance;
 
   // Operands and results
   logic [3:0][4:0]  operand_code;
@@ -100,15 +103,12 @@ module lullaby_pe #(
   logic [1:0][31:0] dmem_read_data;
   logic [1:0][31:0] dmem_held;
 
-  // Floating point clocks
-  logic             add_clk;
-  logic             mul_clk;
-
   assign scan_out = 4'd0;
 
   pe_cfg u_cfg (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .cfg_valid    (cfg_valid),
     .cfg_write    (cfg_write),
     .cfg_addr     (cfg_addr),
@@ -147,6 +147,7 @@ module lullaby_pe #(
     .busy_next        (busy_next),
     .pc               (pc),
     .fetch            (fetch),
+    .valid_f2         (valid_f2),
     .valid_i          (valid_i),
     .running          (sts_running)
   );
@@ -166,6 +167,7 @@ module lullaby_pe #(
     .rst_n            (rst_n),
     .scan_en          (scan_en),
     .start            (start),
+    .valid_f2         (valid_f2),
     .valid_i          (valid_i),
     .prog_read_data   (prog_read_data),
     .x_empty          (x_empty),
@@ -197,6 +199,7 @@ module lullaby_pe #(
     .push_y           (push_y),
     .push_y_mul       (push_y_mul),
     .busy_next        (busy_next),
+    .advance          (advance),
     .add_issued       (add_issued),
     .mul_issued       (mul_issued)
   );
@@ -249,7 +252,7 @@ module lullaby_pe #(
   pe_crossbar u_crossbar (
     .clk           (clk),
     .scan_en       (scan_en),
-    .stall         (stall),
+    .issue         (compute & ~stall),
     .operand_code  (operand_code),
     .register_data (register_data),
     .x_head        (x_head),
@@ -259,24 +262,11 @@ module lullaby_pe #(
     .operand       (operand)
   );
 
-  // Adder and multiplier, each on its own stall-gated clock
-  clock_gate u_add_gate (
-    .clk         (clk),
-    .enable      (~stall),
-    .test_enable (scan_en),
-    .gated_clk   (add_clk)
-  );
-
-  clock_gate u_mul_gate (
-    .clk         (clk),
-    .enable      (~stall),
-    .test_enable (scan_en),
-    .gated_clk   (mul_clk)
-  );
-
+  // Adder and multiplier
   fp_add u_add (
-    .clk      (add_clk),
-    .enable   (1'b1),
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .advance  (advance),
     .a        (operand[0]),
     .b        (operand[1]),
     .subtract (add_subtract),
@@ -284,11 +274,12 @@ module lullaby_pe #(
   );
 
   fp_mul u_mul (
-    .clk    (mul_clk),
-    .enable (1'b1),
-    .a      (operand[2]),
-    .b      (operand[3]),
-    .result (mul_result)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .advance (advance),
+    .a       (operand[2]),
+    .b       (operand[3]),
+    .result  (mul_result)
   );
 
   // Data SRAMs

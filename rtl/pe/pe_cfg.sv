@@ -1,10 +1,13 @@
 // Configuration port of the PE: registers the request at the input and acts
-// on it in the next cycle. Program and data SRAM writes leave here for the
+// on it in the next cycle. Every register group that holds between requests
+// has its own clock gate, and each counter's upper bits are clocked only on
+// a carry out of its low byte. Program and data SRAM writes leave here for the
 // memories, start and halt for the sequencer, and reads of status, counters and
 // PE_WRAP are answered two cycles after cfg_valid.
 module pe_cfg (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        cfg_valid,
   input  logic        cfg_write,
   input  logic [11:0] cfg_addr,
@@ -48,6 +51,10 @@ module pe_cfg (
   logic [31:0] adds;
   logic [31:0] muls;
   logic [31:0] read_value;
+  logic        request_clk;
+  logic        holding_clk;
+  logic        wrap_clk;
+  logic        read_clk;
 
   // Input registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -57,7 +64,14 @@ module pe_cfg (
       request_valid <= cfg_valid;
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (cfg_valid),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     request_write <= cfg_write;
     request_addr <= cfg_addr;
     request_data <= cfg_wdata;
@@ -87,7 +101,14 @@ module pe_cfg (
   end
 
   // Memory write data
-  always_ff @(posedge clk) begin
+  clock_gate u_holding_gate (
+    .clk         (clk),
+    .enable      (holding_write),
+    .test_enable (scan_en),
+    .gated_clk   (holding_clk)
+  );
+
+  always_ff @(posedge holding_clk) begin
     if (holding_write)
       holding <= request_data;
   end
@@ -98,7 +119,14 @@ module pe_cfg (
   assign dmem_data = request_data;
 
   // Pointer wrap length
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_wrap_gate (
+    .clk         (clk),
+    .enable      (wrap_write),
+    .test_enable (scan_en),
+    .gated_clk   (wrap_clk)
+  );
+
+  always_ff @(posedge wrap_clk or negedge rst_n) begin
     if (!rst_n)
       wrap <= 10'd0;
     else if (wrap_write)
@@ -106,24 +134,58 @@ module pe_cfg (
   end
 
   // Performance counters
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cycles <= 32'd0;
-      adds <= 32'd0;
-      muls <= 32'd0;
-    end else if (start) begin
-      cycles <= 32'd0;
-      adds <= 32'd0;
-      muls <= 32'd0;
-    end else begin
-      if (running)
-        cycles <= cycles + 32'd1;
-      if (add_issued)
-        adds <= adds + 32'd1;
-      if (mul_issued)
-        muls <= muls + 32'd1;
+  logic [2:0]       count_up;
+  logic [2:0][31:0] count;
+
+  assign count_up = {mul_issued, add_issued, running};
+
+  for (genvar k = 0; k < 3; k++) begin : g_counter
+    logic        low_clk;
+    logic        high_clk;
+    logic        carry;
+    logic [7:0]  low;
+    logic [23:0] high;
+
+    assign carry = count_up[k] & (&low);
+
+    clock_gate u_low_gate (
+      .clk         (clk),
+      .enable      (start | count_up[k]),
+      .test_enable (scan_en),
+      .gated_clk   (low_clk)
+    );
+
+    clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (start | carry),
+      .test_enable (scan_en),
+      .gated_clk   (high_clk)
+    );
+
+    always_ff @(posedge low_clk or negedge rst_n) begin
+      if (!rst_n)
+        low <= 8'd0;
+      else if (start)
+        low <= 8'd0;
+      else if (count_up[k])
+        low <= low + 8'd1;
     end
+
+    always_ff @(posedge high_clk or negedge rst_n) begin
+      if (!rst_n)
+        high <= 24'd0;
+      else if (start)
+        high <= 24'd0;
+      else if (carry)
+        high <= high + 24'd1;
+    end
+
+    assign count[k] = {high, low};
   end
+
+  assign cycles = count[0];
+  assign adds = count[1];
+  assign muls = count[2];
 
   // Read response
   always_comb begin
@@ -138,14 +200,28 @@ module pe_cfg (
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       sts_rvalid <= 1'b0;
-      sts_rdata <= 32'd0;
-    end else begin
+    else
       sts_rvalid <= read_request;
-      if (read_request)
-        sts_rdata <= read_value;
-    end
   end
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_request),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n)
+      sts_rdata <= 32'd0;
+    else if (read_request)
+      sts_rdata <= read_value;
+  end
+
+  // The request registers hold between requests and are read only with request_valid
+  request_read_when_valid: assert property (@(posedge clk) disable iff (!rst_n)
+    (prog_write | holding_write | (|dmem_write) | ctrl_write | wrap_write | read_request) |-> request_valid);
 
 endmodule

@@ -1,8 +1,9 @@
-// Operand selects and the four operand registers (adder a, b, multiplier a, b)
+// Operand selects and the four operand registers (adder a, b, multiplier a, b),
+// one clock gate for each unit's pair
 module pe_crossbar (
   input  logic             clk,
   input  logic             scan_en,
-  input  logic             stall,
+  input  logic             issue,
   input  logic [3:0][4:0]  operand_code,
   input  logic [3:0][31:0] register_data,
   input  logic [31:0]      x_head,
@@ -17,15 +18,8 @@ module pe_crossbar (
   localparam logic [31:0] MinusOne = 32'hBF80_0000;
   localparam logic [31:0] PlusHalf = 32'h3F00_0000;
 
-  logic             stage_clk;
+  logic [1:0]       operand_clk;
   logic [3:0][31:0] selected;
-
-  clock_gate u_stage_gate (
-    .clk         (clk),
-    .enable      (~stall),
-    .test_enable (scan_en),
-    .gated_clk   (stage_clk)
-  );
 
   // Source selects
   always_comb begin
@@ -44,9 +38,19 @@ module pe_crossbar (
     end
   end
 
-  // Operand registers, loaded at the end of I
-  always_ff @(posedge stage_clk) begin
-    operand <= selected;
+  // Operand registers, loaded at the end of I by an issuing instruction
+  for (genvar side = 0; side < 2; side++) begin : g_side
+    clock_gate u_operand_gate (
+      .clk         (clk),
+      .enable      (issue),
+      .test_enable (scan_en),
+      .gated_clk   (operand_clk[side])
+    );
+
+    always_ff @(posedge operand_clk[side]) begin
+      operand[2*side] <= selected[2*side];
+      operand[2*side+1] <= selected[2*side+1];
+    end
   end
 
 endmodule

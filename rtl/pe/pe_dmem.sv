@@ -2,7 +2,9 @@
 // in I at pointer plus offset, and writes are done in W at the address taken
 // in I, which travels with the instruction. A write in W takes the SRAM from a
 // read in I in the same cycle, and a configuration write stalls the pipeline
-// and so takes it from both. D0 and D1 load the macro outputs directly.
+// and so takes it from both. D0 and D1 load the macro outputs directly, in
+// the first free cycle after a read, since a macro keeps its output until
+// it is read again.
 module pe_dmem (
   input  logic             clk,
   input  logic             rst_n,
@@ -30,8 +32,11 @@ module pe_dmem (
   localparam int Stages = 5;
   localparam logic [1:0] OpRead = 2'd1;
 
-  logic                   stage_clk;
+  logic                   control_clk;
   logic                   issue;
+  logic [1:0]             write_clk;
+  logic [1:0]             held_clk;
+  logic [1:0]             read_done;
   logic [1:0][8:0]        pointer;
   logic [1:0][8:0]        pointer_step;
   logic [1:0][9:0]        pointer_plus;
@@ -42,14 +47,16 @@ module pe_dmem (
   logic [1:0][Stages-1:0] write_mul_stage;
   logic [Stages-1:0][8:0] address_stage [2];
 
-  clock_gate u_stage_gate (
-    .clk         (clk),
-    .enable      (~stall),
-    .test_enable (scan_en),
-    .gated_clk   (stage_clk)
-  );
-
   assign issue = compute & ~stall;
+
+  // Pointers and write flags
+  // With no issue and every flag clear, a shift would leave them clear.
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (start | issue | (~stall & (|write_stage))),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
 
   for (genvar k = 0; k < 2; k++) begin : g_sram
     // Address in I
@@ -60,7 +67,7 @@ module pe_dmem (
     assign pointer_plus[k] = {1'b0, pointer[k]} + 10'd1;
     assign pointer_step[k] = (pointer_plus[k] == wrap) ? 9'd0 : pointer_plus[k][8:0];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clk or negedge rst_n) begin
       if (!rst_n)
         pointer[k] <= 9'd0;
       else if (start)
@@ -70,7 +77,7 @@ module pe_dmem (
     end
 
     // Write flags from E1 to W
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clk or negedge rst_n) begin
       if (!rst_n)
         write_stage[k] <= '0;
       else if (start)
@@ -79,7 +86,16 @@ module pe_dmem (
         write_stage[k] <= {write_stage[k][Stages-2:0], issue & dmem_op[k][1]};
     end
 
-    always_ff @(posedge stage_clk) begin
+    // Write address and result select from E1 to W, moving while a write is
+    // on its way
+    clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (~stall & ((compute & dmem_op[k][1]) | (|write_stage[k][Stages-2:0]))),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk[k])
+    );
+
+    always_ff @(posedge write_clk[k]) begin
       write_mul_stage[k] <= {write_mul_stage[k][Stages-2:0], dmem_op[k][0]};
       address_stage[k] <= {address_stage[k][Stages-2:0], issue_address[k]};
     end
@@ -109,9 +125,31 @@ module pe_dmem (
     end
 
     // D0 and D1, straight from the macro outputs
-    always_ff @(posedge stage_clk) begin
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        read_done[k] <= 1'b0;
+      else if (sram_enable[k] && !sram_write[k])
+        read_done[k] <= 1'b1;
+      else if (!stall)
+        read_done[k] <= 1'b0;
+    end
+
+    clock_gate u_held_gate (
+      .clk         (clk),
+      .enable      (read_done[k] & ~stall),
+      .test_enable (scan_en),
+      .gated_clk   (held_clk[k])
+    );
+
+    always_ff @(posedge held_clk[k]) begin
       held[k] <= sram_read_data[k];
     end
+  end
+
+  // D0 and D1 load only after a read, which needs the macro to keep its output until then
+  for (genvar k = 0; k < 2; k++) begin : g_held_checks
+    output_held_between_reads: assert property (@(posedge clk) disable iff (!rst_n)
+      !(sram_enable[k] && !sram_write[k]) |=> $stable(sram_read_data[k]));
   end
 
 endmodule

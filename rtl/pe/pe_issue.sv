@@ -2,12 +2,15 @@
 // travel with each instruction from E1 to W. The stall is an OR of a few
 // products of flops only (queue empty, credit zero, the pop and push bits of
 // the instructions in I and W, and a configuration SRAM write), so its buffer
-// tree to the clock gate enables has most of the cycle.
+// tree to the clock gate enables has most of the cycle. The stage registers
+// load only when an issued instruction enters them, so an idle or draining
+// pipeline holds with its clocks stopped.
 module pe_issue (
   input  logic            clk,
   input  logic            rst_n,
   input  logic            scan_en,
   input  logic            start,
+  input  logic            valid_f2,
   input  logic            valid_i,
   input  logic [63:0]     prog_read_data,
   input  logic            x_empty,
@@ -39,13 +42,18 @@ module pe_issue (
   output logic            push_y,
   output logic            push_y_mul,
   output logic            busy_next,
+  output logic [3:0]      advance,
   output logic            add_issued,
   output logic            mul_issued
 );
 
   localparam int Stages = 5;
 
-  logic                   stage_clk;
+  logic                   ir_clk;
+  logic                   control_clk;
+  logic [Stages-1:0]      stage_clk;
+  logic [Stages-1:0]      stage_load;
+  logic                   pipeline_busy;
   logic [63:0]            ir;
   logic [2:0]             kind;
   logic                   issue;
@@ -59,15 +67,15 @@ module pe_issue (
   logic [Stages-1:0]      push_x_mul_stage;
   logic [Stages-1:0]      push_y_mul_stage;
 
-  clock_gate u_stage_gate (
+  // Instruction register
+  clock_gate u_ir_gate (
     .clk         (clk),
-    .enable      (~stall),
+    .enable      (valid_f2 & ~stall),
     .test_enable (scan_en),
-    .gated_clk   (stage_clk)
+    .gated_clk   (ir_clk)
   );
 
-  // Instruction register, straight from the program SRAM
-  always_ff @(posedge stage_clk) begin
+  always_ff @(posedge ir_clk) begin
     ir <= prog_read_data;
   end
 
@@ -103,7 +111,18 @@ module pe_issue (
   assign pop_y = issue & ir[26];
 
   // Control bits from E1 to W
-  always_ff @(posedge clk or negedge rst_n) begin
+  // With no issue and every bit clear, a shift would leave them clear, so
+  // their clock stops.
+  assign pipeline_busy = |{valid_stage, add_stage, mul_stage, push_x_stage, push_y_stage};
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (start | (~stall & (issue | pipeline_busy))),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_stage <= '0;
       add_stage <= '0;
@@ -125,14 +144,37 @@ module pe_issue (
     end
   end
 
-  // Destination and result selects from E1 to W
-  always_ff @(posedge stage_clk) begin
-    add_subtract <= ir[59];
-    add_dst_stage <= {add_dst_stage[Stages-2:0], ir[58:54]};
-    mul_dst_stage <= {mul_dst_stage[Stages-2:0], ir[42:38]};
-    push_x_mul_stage <= {push_x_mul_stage[Stages-2:0], ir[24]};
-    push_y_mul_stage <= {push_y_mul_stage[Stages-2:0], ir[22]};
+  // Destination and result selects from E1 to W, one clock a stage
+  assign stage_load = {valid_stage[Stages-2:0] & {(Stages-1){~stall}}, issue};
+
+  for (genvar k = 0; k < Stages; k++) begin : g_stage
+    clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (stage_load[k]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[k])
+    );
   end
+
+  always_ff @(posedge stage_clk[0]) begin
+    add_subtract <= ir[59];
+    add_dst_stage[0] <= ir[58:54];
+    mul_dst_stage[0] <= ir[42:38];
+    push_x_mul_stage[0] <= ir[24];
+    push_y_mul_stage[0] <= ir[22];
+  end
+
+  for (genvar k = 1; k < Stages; k++) begin : g_shift
+    always_ff @(posedge stage_clk[k]) begin
+      add_dst_stage[k] <= add_dst_stage[k-1];
+      mul_dst_stage[k] <= mul_dst_stage[k-1];
+      push_x_mul_stage[k] <= push_x_mul_stage[k-1];
+      push_y_mul_stage[k] <= push_y_mul_stage[k-1];
+    end
+  end
+
+  // Adder and multiplier stages
+  assign advance = valid_stage[Stages-2:0] & {(Stages-1){~stall}};
 
   // Write back in W
   assign add_write = add_stage[Stages-1];
@@ -159,6 +201,18 @@ module pe_issue (
       add_issued <= issue & ir[60];
       mul_issued <= issue & ir[43];
     end
+  end
+
+  // Gated stage registers are read only with an issued instruction
+  // The instruction register is decoded only in I, and the adder, multiplier,
+  // destination and select stages are written back only for an issued
+  // instruction in W.
+  ir_read_when_valid: assert property (@(posedge clk) disable iff (!rst_n)
+    (issue | loop0_load | loop1_load | jump | halt_instruction) |-> valid_i);
+
+  for (genvar k = 0; k < Stages; k++) begin : g_stage_checks
+    stage_bits_with_valid: assert property (@(posedge clk) disable iff (!rst_n)
+      (add_stage[k] | mul_stage[k] | push_x_stage[k] | push_y_stage[k]) |-> valid_stage[k]);
   end
 
 endmodule

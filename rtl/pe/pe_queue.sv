@@ -1,6 +1,6 @@
 // Eight-entry link queue with its input register and credit return. The input
-// register, the queue write and the credit register run every cycle, outside
-// the stall, and the pop arrives already qualified by it. Empty is kept as its
+// register takes a word only when one arrives, and the queue write and the
+// credit register run every cycle, outside the stall, and the pop arrives already qualified by it. Empty is kept as its
 // own flop because it feeds the stall. A word that reaches the input register
 // on the start edge is not written.
 module pe_queue (
@@ -20,6 +20,7 @@ module pe_queue (
   localparam int Depth = 8;
 
   logic              arrived;
+  logic              arrived_clk;
   logic [31:0]       arrived_data;
   logic              accepted;
   logic [2:0]        write_ptr;
@@ -36,7 +37,14 @@ module pe_queue (
       arrived <= in_valid;
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_arrived_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (arrived_clk)
+  );
+
+  always_ff @(posedge arrived_clk) begin
     arrived_data <= in_data;
   end
 
@@ -91,6 +99,9 @@ module pe_queue (
   end
 
   // Link checks
+  arrived_data_when_valid: assert property (@(posedge clk) disable iff (!rst_n)
+    accepted |-> arrived);
+
   no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
     !(accepted && (count == 4'd8) && !pop));
 

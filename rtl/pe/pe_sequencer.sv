@@ -19,14 +19,16 @@ module pe_sequencer (
   input  logic        busy_next,
   output logic [8:0]  pc,
   output logic        fetch,
+  output logic        valid_f2,
   output logic        valid_i,
   output logic        running
 );
 
-  logic             stage_clk;
+  logic             pc_f2_clk;
+  logic             pc_i_clk;
+  logic             state_clk;
   logic             issuing;
   logic             halt_event;
-  logic             valid_f2;
   logic [8:0]       pc_f2;
   logic [8:0]       pc_i;
   logic [8:0]       pc_next;
@@ -39,13 +41,6 @@ module pe_sequencer (
   logic [1:0]       at_end;
   logic [1:0]       repeat_body;
   logic [1:0]       finish;
-
-  clock_gate u_stage_gate (
-    .clk         (clk),
-    .enable      (~stall),
-    .test_enable (scan_en),
-    .gated_clk   (stage_clk)
-  );
 
   assign halt_event = halt_request | (halt_instruction & ~stall);
   assign fetch = issuing & ~stall;
@@ -81,8 +76,25 @@ module pe_sequencer (
   end
 
   // Fetch addresses of F2 and I
-  always_ff @(posedge stage_clk) begin
+  clock_gate u_pc_f2_gate (
+    .clk         (clk),
+    .enable      (fetch),
+    .test_enable (scan_en),
+    .gated_clk   (pc_f2_clk)
+  );
+
+  clock_gate u_pc_i_gate (
+    .clk         (clk),
+    .enable      (valid_f2 & ~stall),
+    .test_enable (scan_en),
+    .gated_clk   (pc_i_clk)
+  );
+
+  always_ff @(posedge pc_f2_clk) begin
     pc_f2 <= pc;
+  end
+
+  always_ff @(posedge pc_i_clk) begin
     pc_i <= pc_f2;
   end
 
@@ -111,8 +123,16 @@ module pe_sequencer (
       pc_next = pc + 9'd1;
   end
 
-  // Program counter
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Program counter and loop registers
+  // They change only on a start, a fetch or a LOOP in I, so one gate serves both.
+  clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (start | fetch | loop0_load | loop1_load),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n)
       pc <= 9'd0;
     else if (start)
@@ -121,9 +141,9 @@ module pe_sequencer (
       pc <= pc_next;
   end
 
-  // Loop registers. A loop end met in the cycle in which a JUMP leaves I is
-  // passed over, and its count is left as it was.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // A loop end met in the cycle in which a JUMP leaves I is passed over, and
+  // its count is left as it was.
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       loop_active <= 2'b00;
       loop_forever <= 2'b00;
@@ -151,5 +171,9 @@ module pe_sequencer (
       end
     end
   end
+
+  // pc_i is read only by a LOOP in I
+  pc_i_read_when_valid: assert property (@(posedge clk) disable iff (!rst_n)
+    (loop0_load | loop1_load) |-> valid_i);
 
 endmodule

@@ -3,6 +3,7 @@ module adc_capture (
   input  logic        clk,
   input  logic        adc_clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [3:0]  adc_count,
   input  logic        adc_enable,
   output logic        adc_en,
@@ -16,6 +17,8 @@ module adc_capture (
   logic        take;
   logic        slice_valid;
   logic [47:0] slice_data;
+  logic        slice_clk;
+  logic        group_clk;
 
   // ADC_EN held over the adc_clk edge
   // The copy skips the core edge at which adc_clk rises (count 7 to 8), so the
@@ -52,25 +55,51 @@ module adc_capture (
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       slice_valid <= 1'b0;
-      slice_data <= 48'd0;
-    end else begin
+    else
       slice_valid <= take;
-      if (take)
-        slice_data <= captured;
-    end
+  end
+
+  clock_gate u_slice_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (slice_clk)
+  );
+
+  always_ff @(posedge slice_clk or negedge rst_n) begin
+    if (!rst_n)
+      slice_data <= 48'd0;
+    else if (take)
+      slice_data <= captured;
   end
 
   // West slice
+  // slice_data changes only on the edge that sets slice_valid, so at other
+  // edges group_data already holds it.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       group_valid <= 1'b0;
-      group_data <= 48'd0;
-    end else begin
+    else
       group_valid <= slice_valid;
-      group_data <= slice_data;
-    end
   end
+
+  clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (slice_valid),
+    .test_enable (scan_en),
+    .gated_clk   (group_clk)
+  );
+
+  always_ff @(posedge group_clk or negedge rst_n) begin
+    if (!rst_n)
+      group_data <= 48'd0;
+    else
+      group_data <= slice_data;
+  end
+
+  group_data_follows_slice: assert property (@(posedge clk) disable iff (!rst_n)
+    (!slice_valid && !$isunknown(slice_data)) |-> (group_data == slice_data));
 
 endmodule

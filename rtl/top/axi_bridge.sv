@@ -6,6 +6,7 @@
 // other domain is in reset, and the AXI side is told the core is ready only
 // when both are out of reset and nothing is left in flight.
 module axi_bridge (
+  input  logic        scan_en,
   input  logic        axi_clk,
   input  logic        rst_axi_n,
   input  logic        issue,
@@ -49,6 +50,9 @@ module axi_bridge (
   logic        busy;
   logic        response_pending;
   logic        core_idle;
+  logic        pending_clk;
+  logic        request_clk;
+  logic        response_clk;
 
   // AXI half: request register
   always_ff @(posedge axi_clk or negedge rst_axi_n) begin
@@ -60,7 +64,14 @@ module axi_bridge (
       pending <= issue;
   end
 
-  always_ff @(posedge axi_clk or negedge rst_axi_n) begin
+  clock_gate u_pending_gate (
+    .clk         (axi_clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_axi_n) begin
     if (!rst_axi_n) begin
       pending_write <= 1'b0;
       pending_addr <= 18'd0;
@@ -122,7 +133,14 @@ module axi_bridge (
       request_valid <= take;
   end
 
-  always_ff @(posedge clk or negedge rst_core_n) begin
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       request_write <= 1'b0;
       request_addr <= 18'd0;
@@ -164,7 +182,14 @@ module axi_bridge (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_core_n) begin
+  clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (target_done),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       response_code <= 2'b00;
       response_data <= 32'd0;

@@ -177,6 +177,7 @@ module lullaby_top (
   );
 
   axi_bridge u_bridge (
+    .scan_en           (scan_en),
     .axi_clk           (axi_clk),
     .rst_axi_n         (rst_axi_n),
     .issue             (issue),
@@ -204,6 +205,7 @@ module lullaby_top (
   );
 
   top_regs u_regs (
+    .scan_en             (scan_en),
     .clk                 (clk),
     .rst_n               (rst_core_n),
     .request_valid       (request_valid),
@@ -241,6 +243,7 @@ module lullaby_top (
   );
 
   prog_broadcast u_broadcast (
+    .scan_en       (scan_en),
     .clk           (clk),
     .rst_n         (rst_core_n),
     .request_valid (pe_request_valid),
@@ -272,6 +275,7 @@ module lullaby_top (
   );
 
   adc_capture u_capture (
+    .scan_en     (scan_en),
     .clk         (clk),
     .adc_clk     (adc_clk),
     .rst_n       (rst_core_n),
@@ -300,6 +304,7 @@ module lullaby_top (
   );
 
   staging u_staging (
+    .scan_en        (scan_en),
     .clk            (clk),
     .rst_n          (rst_core_n),
     .stream_clear   (stream_clear),
@@ -438,6 +443,7 @@ module lullaby_top (
 
   // Result stream
   result_out u_result (
+    .scan_en      (scan_en),
     .clk          (clk),
     .rst_n        (rst_core_n),
     .result_clear (result_clear),

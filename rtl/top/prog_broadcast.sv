@@ -4,10 +4,12 @@
 // PE registers it at its cfg_ input. START travels the same way to two top
 // taps, so the stream path and the result path clear in the cycle in which
 // every PE holds the start. Read responses come back through one register
-// per PE at the west end.
+// per PE at the west end. The request and response registers are clocked
+// only when they load.
 module prog_broadcast (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic              request_valid,
   input  logic              request_write,
@@ -41,6 +43,10 @@ module prog_broadcast (
   logic [3:0]       return_valid;
   logic [3:0][31:0] return_data;
   logic [31:0]      return_merged;
+  logic             broadcast_clk;
+  logic [3:0]       tap_clk;
+  logic [3:0]       return_clk;
+  logic             read_clk;
 
   // Broadcast register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -53,7 +59,14 @@ module prog_broadcast (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_broadcast_gate (
+    .clk         (clk),
+    .enable      (request_valid),
+    .test_enable (scan_en),
+    .gated_clk   (broadcast_clk)
+  );
+
+  always_ff @(posedge broadcast_clk or negedge rst_n) begin
     if (!rst_n) begin
       broadcast_write <= 1'b0;
       broadcast_addr <= 12'd0;
@@ -68,15 +81,28 @@ module prog_broadcast (
   // PE taps
   // The star from the broadcast register spans the whole top strip, so each
   // tap loads the broadcast register with no logic in between.
+  // A tap's request fields load only with its valid, which is all the PE reads them with.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       cfg_valid <= 4'd0;
-      cfg_write <= 4'd0;
-      cfg_addr <= '0;
-      cfg_wdata <= '0;
-    end else begin
-      for (int k = 0; k < 4; k++) begin
-        cfg_valid[k] <= broadcast_valid[k];
+    else
+      cfg_valid <= broadcast_valid;
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_tap
+    clock_gate u_tap_gate (
+      .clk         (clk),
+      .enable      (broadcast_valid[k]),
+      .test_enable (scan_en),
+      .gated_clk   (tap_clk[k])
+    );
+
+    always_ff @(posedge tap_clk[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        cfg_write[k] <= 1'b0;
+        cfg_addr[k] <= 12'd0;
+        cfg_wdata[k] <= 32'd0;
+      end else begin
         cfg_write[k] <= broadcast_write;
         cfg_addr[k] <= broadcast_addr;
         cfg_wdata[k] <= broadcast_wdata;
@@ -103,12 +129,26 @@ module prog_broadcast (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       return_valid <= 4'd0;
-      return_data <= '0;
       running <= 4'd0;
     end else begin
       return_valid <= sts_rvalid;
-      return_data <= sts_rdata;
       running <= sts_running;
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_return
+    clock_gate u_return_gate (
+      .clk         (clk),
+      .enable      (sts_rvalid[k]),
+      .test_enable (scan_en),
+      .gated_clk   (return_clk[k])
+    );
+
+    always_ff @(posedge return_clk[k] or negedge rst_n) begin
+      if (!rst_n)
+        return_data[k] <= 32'd0;
+      else
+        return_data[k] <= sts_rdata[k];
     end
   end
 
@@ -121,13 +161,36 @@ module prog_broadcast (
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       read_valid <= 1'b0;
-      read_data <= 32'd0;
-    end else begin
+    else
       read_valid <= |return_valid;
+  end
+
+  // The merge is zero in the cycle after a response, so read_data follows it there too.
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      ((|return_valid) | read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n)
+      read_data <= 32'd0;
+    else
       read_data <= return_merged;
-    end
+  end
+
+  // Holds of the gated registers
+  // The merge is zero in the cycle after a response, which read_data loads
+  // before its clock stops.
+  read_data_zero_when_idle: assert property (@(posedge clk) disable iff (!rst_n)
+    !read_valid |-> (read_data == 32'd0));
+
+  for (genvar k = 0; k < 4; k++) begin : g_return_checks
+    return_data_when_valid: assert property (@(posedge clk) disable iff (!rst_n)
+      return_valid[k] |-> (return_data[k] == $past(sts_rdata[k])));
   end
 
 endmodule

@@ -7,6 +7,7 @@
 module staging (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        stream_clear,
   input  logic [9:0]  line_length,
   input  logic        stream_active,
@@ -73,6 +74,13 @@ module staging (
   logic [31:0] stage0_word;
   logic [31:0] stage1_word;
 
+  logic        buffer_clk;
+  logic        index_clk;
+  logic        link_clk;
+  logic        host_clk;
+  logic        word0_clk;
+  logic        word1_clk;
+
   // Writer
   assign stored = write_ptr - read_ptr;
   assign empty = (write_ptr == read_ptr);
@@ -109,7 +117,15 @@ module staging (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Buffer state changes only on these strobes, and dropping clears only while set.
+  clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (stream_clear | store | send_word | drop | send_zero | (dropping & last_sent)),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_ptr <= 10'd0;
       read_ptr <= 10'd0;
@@ -146,7 +162,6 @@ module staging (
       y_credits <= 4'd8;
       x_credit_arrived <= 1'b0;
       y_credit_arrived <= 1'b0;
-      y_index <= 10'd0;
       send_first <= 1'b0;
       zero_first <= 1'b0;
       send_second <= 1'b0;
@@ -156,7 +171,6 @@ module staging (
       y_credits <= 4'd8;
       x_credit_arrived <= 1'b0;
       y_credit_arrived <= 1'b0;
-      y_index <= 10'd0;
       send_first <= 1'b0;
       zero_first <= 1'b0;
       send_second <= 1'b0;
@@ -166,8 +180,6 @@ module staging (
       y_credits <= y_credits - {3'd0, send} + {3'd0, y_credit_arrived};
       x_credit_arrived <= x_credit;
       y_credit_arrived <= y_credit;
-      if (send)
-        y_index <= (y_index == line_length - 10'd1) ? 10'd0 : y_index + 10'd1;
       send_first <= send;
       zero_first <= send_zero;
       send_second <= send_first;
@@ -175,23 +187,51 @@ module staging (
     end
   end
 
+  // Calibration word index
+  clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (stream_clear | send),
+    .test_enable (scan_en),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge index_clk or negedge rst_n) begin
+    if (!rst_n)
+      y_index <= 10'd0;
+    else if (stream_clear)
+      y_index <= 10'd0;
+    else if (send)
+      y_index <= (y_index == line_length - 10'd1) ? 10'd0 : y_index + 10'd1;
+  end
+
   // Link output registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       x_valid <= 1'b0;
       y_valid <= 1'b0;
-      x_data <= 32'd0;
-      y_data <= 32'd0;
     end else if (stream_clear) begin
       x_valid <= 1'b0;
       y_valid <= 1'b0;
     end else begin
       x_valid <= send_second;
       y_valid <= send_second;
-      if (send_second) begin
-        x_data <= zero_second ? 32'd0 : stage0_word;
-        y_data <= stage1_word;
-      end
+    end
+  end
+
+  clock_gate u_link_gate (
+    .clk         (clk),
+    .enable      (send_second),
+    .test_enable (scan_en),
+    .gated_clk   (link_clk)
+  );
+
+  always_ff @(posedge link_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x_data <= 32'd0;
+      y_data <= 32'd0;
+    end else if (!stream_clear && send_second) begin
+      x_data <= zero_second ? 32'd0 : stage0_word;
+      y_data <= stage1_word;
     end
   end
 
@@ -202,7 +242,14 @@ module staging (
   assign host_read_now = host_pending & ~host_pending_write;
   assign host_write_now = host_pending & host_pending_write & ~(send & (y_index[8:0] == host_pending_addr));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_host_gate (
+    .clk         (clk),
+    .enable      (host_valid | host_read_now | host_write_now),
+    .test_enable (scan_en),
+    .gated_clk   (host_clk)
+  );
+
+  always_ff @(posedge host_clk or negedge rst_n) begin
     if (!rst_n) begin
       host_pending <= 1'b0;
       host_pending_write <= 1'b0;
@@ -261,9 +308,35 @@ module staging (
     .read_data     (stage1_read_data)
   );
 
-  always_ff @(posedge clk) begin
+  // Each word register loads in the cycle after its SRAM is read, since a
+  // macro keeps its output until the next read.
+  clock_gate u_word0_gate (
+    .clk         (clk),
+    .enable      (send_first),
+    .test_enable (scan_en),
+    .gated_clk   (word0_clk)
+  );
+
+  clock_gate u_word1_gate (
+    .clk         (clk),
+    .enable      (send_first | host_read_first),
+    .test_enable (scan_en),
+    .gated_clk   (word1_clk)
+  );
+
+  always_ff @(posedge word0_clk) begin
     stage0_word <= stage0_read_data;
+  end
+
+  always_ff @(posedge word1_clk) begin
     stage1_word <= stage1_read_data;
   end
+
+  // The word registers load only after a read, which needs each macro to keep its output until then
+  output0_held_between_reads: assert property (@(posedge clk) disable iff (!rst_n)
+    !send_word |=> $stable(stage0_read_data));
+
+  output1_held_between_reads: assert property (@(posedge clk) disable iff (!rst_n)
+    !(send | host_read_now) |=> $stable(stage1_read_data));
 
 endmodule

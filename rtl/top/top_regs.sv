@@ -6,6 +6,7 @@
 module top_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        request_valid,
   input  logic        request_write,
@@ -56,6 +57,8 @@ module top_regs (
 
   localparam logic [11:0] PeCtrlAddr = 12'h800;
 
+  logic        target_load;
+  logic        target_clk;
   logic        in_top;
   logic        in_stage;
   logic        in_pe;
@@ -188,13 +191,27 @@ module top_regs (
 
   assign target_busy = waiting_pe | waiting_stage;
 
+  assign target_load = immediate | (waiting_pe & pe_read_valid) | (waiting_stage & stage_done);
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       target_done <= 1'b0;
+    else
+      target_done <= target_load;
+  end
+
+  clock_gate u_target_gate (
+    .clk         (clk),
+    .enable      (target_load),
+    .test_enable (scan_en),
+    .gated_clk   (target_clk)
+  );
+
+  always_ff @(posedge target_clk or negedge rst_n) begin
+    if (!rst_n) begin
       target_code <= RespOkay;
       target_data <= 32'd0;
     end else begin
-      target_done <= immediate | (waiting_pe & pe_read_valid) | (waiting_stage & stage_done);
       if (immediate) begin
         target_code <= immediate_code;
         target_data <= (read_ok && in_top) ? register_value : 32'd0;

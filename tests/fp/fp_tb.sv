@@ -21,7 +21,8 @@ module fp_tb;
 
   fp_add u_add (
     .clk      (clk),
-    .enable   (enable[0]),
+    .scan_en  (1'b0),
+    .advance  ({4{enable[0]}}),
     .a        (operand_a[0]),
     .b        (operand_b[0]),
     .subtract (subtract),
@@ -29,8 +30,9 @@ module fp_tb;
   );
 
   fp_mul u_mul (
-    .clk    (clk),
-    .enable (enable[1]),
+    .clk     (clk),
+    .scan_en (1'b0),
+    .advance ({4{enable[1]}}),
     .a      (operand_a[1]),
     .b      (operand_b[1]),
     .result (result[1])
