@@ -503,3 +503,15 @@ record describes.
      - 2026-12-21
      - 33936e7
      - :doc:`v1.1-1`
+   * - power-1
+     - both
+     - release 1.1 power, sign-off's check alone in a steady-state window and an idle span, grouped by class and unit; PE 15.16 / 25.31 / 8.79 mW, top 75.57 / 117.20 / 49.99 mW (whole, window, idle); release 1.2 gating budget, estimates: PE 8.49 / 22.59 / 5.94 mW, top 41.56 / 98.97 / 30.89 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-21
+     - 4a948b5+
+     - :doc:`power-1`
