@@ -134,6 +134,7 @@ sign-off's ``clock_power_mw`` (PE 3.657 against 3.656 mW).
      - 75.569
      - 117.200
      - 49.985
+
 Release 1.1 by unit
 -------------------
 
