@@ -45,7 +45,7 @@ module pe_dmem (
   logic [1:0]             write_w;
   logic [1:0][Stages-1:0] write_stage;
   logic [1:0][Stages-1:0] write_mul_stage;
-  logic [Stages-1:0][8:0] address_stage [2];
+  logic [1:0][Stages-1:0][8:0] address_stage;
 
   assign issue = compute & ~stall;
 
