@@ -367,7 +367,7 @@ TOP_GDS_SOURCES = $(PE_GDS) build/adc/adc_4ch12.gds $(SRAM_DIR)/gds/$(TOP_SRAM).
 
 # $(1) names the variable of the variant's flow call, $(2) is its results folder and $(3) the merged GDS
 define top_gds_rules
-$(2)/6_1_top.gds: $(2)/6_final.odb
+$(2)/6_1_top.gds: $(2)/6_final.odb build/adc/adc_4ch12.gds
 	$$($(1)) PE_GDS= 'GDS_ALLOW_EMPTY=lullaby_pe|$$(KIT_ALLOW_EMPTY)' GDS_MERGED_FILE=$$@ \
 	do-klayout_tech do-klayout do-gds-merged
 $(3): $(2)/6_1_top.gds $$(TOP_GDS_SOURCES) scripts/merge_gds.py
