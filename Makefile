@@ -100,10 +100,38 @@ signoff:
 	$(MAKE) --no-print-directory pe-signoff
 	$(MAKE) --no-print-directory pe-views-signoff
 	$(MAKE) --no-print-directory top-signoff PE_VIEWS=$(PE_SIGNOFF_VIEWS)
+	$(MAKE) --no-print-directory power-windows power-tables
 	$(MAKE) --no-print-directory reset-check scan-flush verify-flat cell-count PE_VIEWS=$(PE_SIGNOFF_VIEWS)
 	$(MAKE) --no-print-directory top-views-signoff PE_VIEWS=$(PE_SIGNOFF_VIEWS)
 	$(MAKE) --no-print-directory handoff $(SIGNOFF_HANDOFF)
 	$(MAKE) --no-print-directory handoff-check views-check PE_VIEWS=$(PE_SIGNOFF_VIEWS)
+
+# ---- Power in the steady-state window and the idle span ----
+# The same databases as the level's sign-off run, with sign-off's power check over a span of the bench's
+# runs (runs power-1 and power-2). The top's window variant counts each PE with its figure in the window.
+POWER_VARIANTS ?= window idle
+POWER_TABLES := build/power
+
+.PHONY: power-windows power-tables
+power-windows:
+	for variant in $(POWER_VARIANTS); do \
+	$(SIGNOFF) run signoff/lullaby_pe_$$variant.toml --only power,goals -j 4 --out build/signoff/lullaby_pe_$$variant \
+	|| exit 1; \
+	$(SIGNOFF) run signoff/lullaby_top_$$variant.toml --only power,goals -j 4 -D pe_views=$(PE_SIGNOFF_VIEWS) \
+	-D pe_gds=$(PE_GDS) --out build/signoff/lullaby_top_$$variant || exit 1; \
+	done
+
+# Each run's per-instance power by class and unit, the top's with its four PEs of the same span
+power-tables:
+	@mkdir -p $(POWER_TABLES)
+	for run in lullaby_pe $(addprefix lullaby_pe_,$(POWER_VARIANTS)); do \
+	$(PYTHON) scripts/power_groups.py --title $$run build/signoff/$$run/power/instances.tsv \
+	build/signoff/$$run/layout/final.v > $(POWER_TABLES)/$$run.rst || exit 1; done
+	for span in "" $(addprefix _,$(POWER_VARIANTS)); do \
+	$(PYTHON) scripts/power_groups.py --title lullaby_top$$span \
+	--block lullaby_pe=build/signoff/lullaby_pe$$span/power/instances.tsv \
+	build/signoff/lullaby_top$$span/power/instances.tsv build/signoff/lullaby_top$$span/layout/final.v \
+	> $(POWER_TABLES)/lullaby_top$$span.rst || exit 1; done
 
 # ---- Antennas of the merged top GDS under a stricter reading of the kit's deck ----
 # Not part of make signoff (about nine minutes). The self-test runs the deck on a flagged and a clean

@@ -1,5 +1,5 @@
 # Idle tail of the datapath run: program loaded, PEs started, ADC clocked, no sample and no AXI access
-include = "signoff/lullaby_pe.toml"
+include = "signoff/lullaby_pe_base.toml"
 
 [power]
 workload = "test=datapath"

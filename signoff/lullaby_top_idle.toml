@@ -1,5 +1,5 @@
 # Idle tail of the datapath run: program loaded, PEs started, ADC clocked, no sample and no AXI access
-include = "signoff/lullaby_top.toml"
+include = "signoff/lullaby_top_base.toml"
 
 [power]
 workload = "test=datapath"

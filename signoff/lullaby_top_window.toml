@@ -1,6 +1,12 @@
 # Steady-state window of the workload run: 120 sample groups inside the stream of the sixth line
-include = "signoff/lullaby_top.toml"
+include = "signoff/lullaby_top_base.toml"
 
 [power]
 from_ns = 212200
 to_ns = 228520
+
+# In all, 5% below release 1.1's 117.20 mW in the same window (run power-1). Sign-off counts each PE with
+# its own run's figure, which is the whole run's, so the PE's figure in this window stands here.
+[[goal]]
+figure = "power_mw"
+max = 111.34
