@@ -8,7 +8,8 @@ R2 cases. A review of three later changes, given the same way (the 16-entry
 register file with its new PE outline, the delay in front of ``axi_aclk`` and
 the size table), added the R3 cases. The ADC enable change of release 1.1 was
 reviewed the same way, by one reviewer given only the specification and the
-change, and added the R4 cases. The plan and this specification were
+change, and added the R4 cases. The clock gating of release 1.2 was reviewed
+in the same way before its RTL was written, and added the R5 cases. The plan and this specification were
 changed for every finding below unless the fix column says otherwise, and each
 one is covered by the testbench run, assertion or flow check named in the
 last column.
@@ -236,3 +237,65 @@ last column.
      - No change. The chain assertions use the same form, and sign-off's
        simulator stops on no warning.
      - Bench runs (the assertion is active in every run).
+   * - R5-1
+     - Two reads of one data SRAM in back-to-back instructions: at the edge
+       where ``D0`` takes the first word, the second read also sets the
+       flag that opens its gate. If the clear won, ``D0`` would keep the
+       first word and the instruction three cycles after the second read
+       would use it.
+     - medium
+     - The set wins. The flag's assertion checks the premise that a macro's
+       output holds between reads.
+     - Bench runs ``workload`` and ``stalls`` (back-to-back reads of the line
+       history), the gating equivalence proof and its expected list, and
+       the fault runs of ``make gating-faults``.
+   * - R5-2
+     - The change listed the staging link data as exact with ``send_second``
+       alone, where rule 3 asks for ``stream_clear`` in every gate of a
+       register that a clear changes.
+     - medium
+     - No change. In release 1.1 ``stream_clear`` clears only the link
+       valid bits, and the data registers keep their word, so
+       ``send_second`` covers every change.
+     - The gating equivalence proof (exact).
+   * - R5-3
+     - A proof register by register would also fail on exact rows: the
+       capture slice copy, the read-return data and the PE's pipeline
+       control bits, whose first enable looked at the valid bits only.
+     - medium
+     - The control bits' gate opens on any of its 25 bits. The capture copy,
+       the read data and the new read flags are on the expected list, each
+       with an assertion of the invariant that makes it equal.
+     - The gating equivalence proof and assertions
+       ``group_data_follows_slice``, ``read_data_zero_when_idle`` and
+       ``stage_bits_with_valid`` in every bench run.
+   * - R5-4
+     - The gate cell was described as ORing ``SCE`` after its latch. The
+       kit latches ``GATE | SCE``, so ``scan_en`` acts from the first
+       rising edge after a low phase.
+     - low
+     - The Clocks and Power sections describe the cell as the kit has it.
+       ``scan_en`` is constant in both sign-off modes, and shift starts a
+       cycle after it rises.
+     - The scan flush simulation of both levels.
+   * - R5-5
+     - ``xin_valid``, ``yin_valid`` and ``cfg_valid`` of the PE, and PE 3's
+       ``xout_valid`` and each ``sts_rvalid`` at the top, now also end at a
+       gate's enable, earlier than at a register by the tree below the gate.
+     - low
+     - The PE ports section states the paths. Sign-off times them as clock
+       gating checks at both corners, and flat timing across the levels.
+     - Sign-off's slack and clocks groups, and flat timing.
+   * - R5-6
+     - The claim that every SRAM access is used missed the fetches and
+       reads that a START or HALT discards in flight.
+     - low
+     - The Memories section names those exceptions.
+     - None needed (text).
+   * - R5-7
+     - The specification still said the stall drives one gate a unit, the
+       table of gated clocks had no rows for the new top gates or the gate
+       on ``axi_clk``, and the AXI tree's balance did not mention it.
+     - low
+     - The PE, Clocks and ADC enable sections are updated.
+     - None needed (text).

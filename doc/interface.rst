@@ -95,6 +95,13 @@ PE ports
 
 Every output of the PE comes straight from a register, and every input goes
 straight into one, except ``clk``, ``rst_n``, ``scan_en`` and ``test_mode``.
+From release 1.2, ``xin_valid``, ``yin_valid`` and ``cfg_valid`` also drive
+the enables of the clock gates of the registers they qualify, so each has a
+second path that ends at a gate. Its setup is checked at the gate's latch,
+which closes at the rising edge at the gate, earlier than at the registers by
+the tree below the gate. The same holds at the top for ``xout_valid`` of PE 3
+and each PE's ``sts_rvalid``. Sign-off and flat timing time these paths with
+the others.
 
 .. list-table::
    :header-rows: 1
@@ -640,9 +647,19 @@ a register on ``clk``, with the outcome of a change on the same core edge.
      - ``axi_clk`` (gated)
      - the bridge's core-in-reset flag, idle flag and response registers
      - Same edge in simulation and in the layout. No change.
-   * - PE stage, register file, queue, link and arithmetic registers
+   * - AXI half of the bridge, request registers
+     - a gate on ``axi_clk``, from release 1.2
+     - the AXI slave's issue strobe
+     - Same edge in simulation and in the layout. No change.
+   * - PE stage, register file, queue, link, configuration, counter and
+       arithmetic registers
      - PE clock gates
      - the PE's own registers on its ungated clock
+     - Same edge in simulation and in the layout. No change.
+   * - Broadcast, read-return, result FIFO, staging, bridge, capture and
+       response registers of the top
+     - top clock gates on ``clk``, from release 1.2
+     - the top's own registers on ``clk``
      - Same edge in simulation and in the layout. No change.
 
 In test mode ``adc_clk`` and ``axi_clk`` are ``clk`` itself through the clock

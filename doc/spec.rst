@@ -51,7 +51,8 @@ path and no data passes through a synchronizer.
 
 The gate's enable register toggles every cycle, so ``axi_clk`` rises on every
 second core edge and is high for half a core period. Because the gate sits
-at the root of the AXI tree, the tree below it is balanced with the core tree.
+at the root of the AXI tree, the tree below it, with the request gate of the
+bridge's AXI half under it, is balanced with the core tree.
 ``clock_gen`` also gives the ``clk`` domain a flag for the first core cycle
 after each ``axi_clk`` edge and the divider's count. The core side of the
 bridge takes a request only in that cycle and holds a response until the next
@@ -161,11 +162,10 @@ no bypass.
 A PE stalls only on its own state: a pop of an empty queue in I, a push with
 no credit in W, or a configuration write that takes one of its SRAMs for a
 cycle. The stall is formed from registered flags only, and it drives the
-enables of a few clock gates, one for each unit's pipeline registers, rather
-than the roughly 2,000 register enables themselves. The link input registers,
-the queue writes, the credit counters and the output valid and credit return
-registers run every cycle, so a stall can neither repeat nor lose a word or a
-credit.
+enables of the pipeline's clock gates rather than the roughly 2,000 register
+enables themselves. The queue writes, the credit counters and the output valid
+and credit return registers run every cycle, so a stall can neither repeat nor
+lose a word or a credit.
 
 Throughput
 ~~~~~~~~~~
@@ -209,11 +209,18 @@ Memories
      - samples, calibration line
 
 Every macro is behind a wrapper with its BIST port off and ``A_DLY`` and
-``B_DLY`` tied to 1. Read data comes 6.4 to 6.6 ns after the clock at the slow
+``B_DLY`` tied to 1. A macro is enabled only for an access whose word is
+used: the program SRAM on a configuration write and on each fetch, a data SRAM
+on a configuration write, a read in I and a write in W, staging 0 on a store
+and a feeder read, and staging 1 on a host access and a feeder read. The
+exceptions are the fetches and reads that a START or HALT discards while they
+are in flight. Read data comes 6.4 to 6.6 ns after the clock at the slow
 corner and 2.3 ns at the fast one, so every read goes straight into a register
 placed at the macro's pins. An SRAM keeps its output while it is not read, and
 also during a write with read enable low, so a stalled pipeline takes the word
-when the stall ends.
+when the stall ends. The registers at the read pins rely on this too: from
+release 1.2 each loads only in the first free cycle after a read of its
+macro.
 
 Size
 ----
@@ -265,6 +272,69 @@ each PE's TopMetal1 stripes. ``AVDD`` and ``AVSS`` are the ADC's own 1.2 V
 supply (3 mA), strapped on TopMetal2 from the north edge and never joined to
 ``VDD``. The static drop limit of 2% is shared between the levels, since their
 drops add: 1% inside a PE and 1% at the top, on ``VDD`` and on ``AVDD``.
+
+Clock gating
+~~~~~~~~~~~~
+
+Most of the block's power is clock. A register on a clock pulse draws 3.7 to
+5 uW at the typical corner even when its data holds, and under 1 uW behind a
+closed gate. From release 1.2 every register group that holds its value for
+whole cycles is clocked through a gate (the ``clock_gate`` wrapper around the
+kit's ``sg13g2_slgcp_1``), opened by the strobe that loads it. The PE has 71
+gates and 51 registers on its free clock, the top 33 gates.
+
+.. list-table:: Gated groups
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Group
+     - Gate enable
+   * - PE adder and multiplier stages, destination and select stages
+     - one gate a stage, open when an issued instruction enters the stage and
+       the PE is not stalled
+   * - PE operand registers, instruction register, F2 and I addresses
+     - an issue, a valid word in F2, a fetch
+   * - PE control bits, pointers and write flags
+     - a start, an issue, or a bit still set
+   * - PE program counter and loop registers
+     - a start, a fetch or a LOOP in I
+   * - PE data SRAM write addresses, ``D0`` and ``D1``
+     - a write on its way to W; the first free cycle after a read
+   * - PE link input data, configuration request, memory write data, wrap
+       length, read data
+     - the link's valid, ``cfg_valid``, the write or read decode
+   * - PE counters
+     - bits 7:0 on a count, bits 31:8 on a carry out of them, and a start
+   * - PE register file rows, queue entries, output link data
+     - a write of the row or entry, a push (as in release 1.0)
+   * - Top broadcast register, PE taps, read returns and read data
+     - a request, the tap's valid, the PE's ``sts_rvalid``, a response
+   * - Top result input, FIFO entries, output word
+     - PE 3's ``xout_valid``, a push into the entry, a refill or bypass
+   * - Top staging buffer state, calibration index, SRAM words, link data,
+       host request
+     - a store, send, drop or clear; the cycle after a read; a send; a host
+       access
+   * - Top bridge request and response registers, capture slices, response
+       register
+     - a request taken (on ``clk``) or issued (on ``axi_clk``), a response,
+       a group taken
+
+Each gate's test enable is ``scan_en``. The kit's gate latches
+``GATE | SCE`` while its clock is low, so in shift every gate is open from the
+first edge after ``scan_en`` rises, and the chains shift through every
+register. In capture and in ``func`` the gates follow their enables, so test
+mode runs functionally. The registers that must change on most edges stay on
+the free clock: valid bits, credit counters, synchronizers, the divider and
+the ``axi_clk`` gate's enable. So do groups of under eight registers, since a
+gate draws about what two registers draw.
+
+Every gated register either loads exactly where its release 1.1 copy changed
+value, or holds in cycles in which its valid is low and nothing reads it
+(the operand, stage, instruction, request, tap and link input registers).
+``D0``, ``D1`` and the staging words hold between reads, which is equal
+because a macro keeps its output until it is read. The clock tree is built
+below each gate, so a closed gate stops its whole subtree.
 
 The floorplans and the PE port budgets are derived in :doc:`floorplan` and
 :doc:`pe_budgets`.
