@@ -181,6 +181,13 @@ module pe_cfg (
     end
 
     assign count[k] = {high, low};
+
+    // Gate enables
+    low_clock_with_count: assert property (@(posedge low_clk) disable iff (!rst_n)
+      scan_en || start || (k == 0 ? running : k == 1 ? add_issued : mul_issued));
+
+    high_clock_with_carry: assert property (@(posedge high_clk) disable iff (!rst_n)
+      scan_en || start || ((k == 0 ? running : k == 1 ? add_issued : mul_issued) && low == 8'hff));
   end
 
   assign cycles = count[0];
@@ -223,5 +230,15 @@ module pe_cfg (
   // The request registers hold between requests and are read only with request_valid
   request_read_when_valid: assert property (@(posedge clk) disable iff (!rst_n)
     (prog_write | holding_write | (|dmem_write) | ctrl_write | wrap_write | read_request) |-> request_valid);
+
+  // Gate enables
+  holding_clock_with_write: assert property (@(posedge holding_clk) disable iff (!rst_n)
+    scan_en || (request_valid && request_write && request_addr[11:10] == 2'b00 && request_addr[0]));
+
+  wrap_clock_with_write: assert property (@(posedge wrap_clk) disable iff (!rst_n)
+    scan_en || (request_valid && request_write && request_addr == AddrWrap));
+
+  read_clock_with_read: assert property (@(posedge read_clk) disable iff (!rst_n)
+    scan_en || (request_valid && !request_write));
 
 endmodule

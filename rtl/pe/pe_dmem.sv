@@ -152,4 +152,16 @@ module pe_dmem (
       !(sram_enable[k] && !sram_write[k]) |=> $stable(sram_read_data[k]));
   end
 
+  // Gate enables
+  control_clock_with_work: assert property (@(posedge control_clk) disable iff (!rst_n)
+    scan_en || start || (!stall && (compute || write_stage[0] != '0 || write_stage[1] != '0)));
+
+  for (genvar k = 0; k < 2; k++) begin : g_gate_checks
+    write_clock_with_write: assert property (@(posedge write_clk[k]) disable iff (!rst_n)
+      scan_en || (!stall && ((compute && dmem_op[k] >= 2'd2) || write_stage[k][Stages-2:0] != '0)));
+
+    held_clock_after_read: assert property (@(posedge held_clk[k]) disable iff (!rst_n)
+      scan_en || (read_done[k] && !stall));
+  end
+
 endmodule

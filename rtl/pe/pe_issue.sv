@@ -215,4 +215,26 @@ module pe_issue (
       (add_stage[k] | mul_stage[k] | push_x_stage[k] | push_y_stage[k]) |-> valid_stage[k]);
   end
 
+  // Gate enables
+  ir_clock_with_fetch: assert property (@(posedge ir_clk) disable iff (!rst_n)
+    scan_en || (valid_f2 && !stall));
+
+  control_clock_with_work: assert property (@(posedge control_clk) disable iff (!rst_n)
+    scan_en || start || (!stall && (compute || valid_stage != '0 || add_stage != '0 || mul_stage != '0
+                                     || push_x_stage != '0 || push_y_stage != '0)));
+
+  first_stage_clock_with_issue: assert property (@(posedge stage_clk[0]) disable iff (!rst_n)
+    scan_en || (compute && !stall));
+
+  for (genvar k = 1; k < Stages; k++) begin : g_stage_gate_checks
+    stage_clock_with_valid: assert property (@(posedge stage_clk[k]) disable iff (!rst_n)
+      scan_en || (valid_stage[k-1] && !stall));
+  end
+
+  // The adder and multiplier stage gates sit in their own modules, so their enables are checked here.
+  for (genvar k = 0; k < Stages - 1; k++) begin : g_advance_checks
+    advance_with_valid: assert property (@(posedge clk) disable iff (!rst_n)
+      advance[k] |-> (valid_stage[k] && !stall));
+  end
+
 endmodule

@@ -176,4 +176,14 @@ module pe_sequencer (
   pc_i_read_when_valid: assert property (@(posedge clk) disable iff (!rst_n)
     (loop0_load | loop1_load) |-> valid_i);
 
+  // Gate enables
+  pc_f2_clock_with_fetch: assert property (@(posedge pc_f2_clk) disable iff (!rst_n)
+    scan_en || (issuing && !stall));
+
+  pc_i_clock_with_valid: assert property (@(posedge pc_i_clk) disable iff (!rst_n)
+    scan_en || (valid_f2 && !stall));
+
+  state_clock_with_change: assert property (@(posedge state_clk) disable iff (!rst_n)
+    scan_en || start || (issuing && !stall) || loop_load != 2'b00);
+
 endmodule

@@ -207,4 +207,8 @@ module axi_bridge (
       core_idle <= ~(busy | target_busy | axi_reset_second | core_reset_held);
   end
 
+  // Gate enables
+  request_clock_with_take: assert property (@(posedge request_clk) disable iff (!rst_core_n)
+    scan_en || (axi_phase && pending && !axi_reset_second && !core_reset_held));
+
 endmodule

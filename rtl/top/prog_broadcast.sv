@@ -193,4 +193,9 @@ module prog_broadcast (
       return_valid[k] |-> (return_data[k] == $past(sts_rdata[k])));
   end
 
+
+  // Gate enables
+  read_clock_with_response: assert property (@(posedge read_clk) disable iff (!rst_n)
+    scan_en || return_valid != 4'd0 || read_valid);
+
 endmodule

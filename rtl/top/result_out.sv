@@ -142,4 +142,14 @@ module result_out (
   arrived_data_when_valid: assert property (@(posedge clk) disable iff (!rst_n)
     (push | bypass) |-> arrived);
 
+
+  // Gate enables
+  for (genvar k = 0; k < 8; k++) begin : g_entry_checks
+    entry_clock_with_push: assert property (@(posedge entry_clk[k]) disable iff (!rst_n)
+      scan_en || (arrived && !((!res_valid || res_ready) && count == 4'd0) && write_ptr == 3'(k)));
+  end
+
+  output_clock_with_word: assert property (@(posedge output_clk) disable iff (!rst_n)
+    scan_en || ((!res_valid || res_ready) && (count != 4'd0 || arrived)));
+
 endmodule

@@ -339,4 +339,19 @@ module staging (
   output1_held_between_reads: assert property (@(posedge clk) disable iff (!rst_n)
     !(send | host_read_now) |=> $stable(stage1_read_data));
 
+
+  // Gate enables
+  buffer_clock_with_change: assert property (@(posedge buffer_clk) disable iff (!rst_n)
+    scan_en || stream_clear || pixel_valid || send || (dropping && last_sent));
+
+  index_clock_with_send: assert property (@(posedge index_clk) disable iff (!rst_n)
+    scan_en || stream_clear || send);
+
+  host_clock_with_request: assert property (@(posedge host_clk) disable iff (!rst_n)
+    scan_en || host_valid
+    || (host_pending && (!host_pending_write || !(send && y_index[8:0] == host_pending_addr))));
+
+  word1_clock_after_read: assert property (@(posedge word1_clk) disable iff (!rst_n)
+    scan_en || send_first || host_read_first);
+
 endmodule

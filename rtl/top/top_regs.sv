@@ -225,4 +225,9 @@ module top_regs (
     end
   end
 
+
+  // Gate enables
+  target_clock_with_answer: assert property (@(posedge target_clk) disable iff (!rst_n)
+    scan_en || immediate || (waiting_pe && pe_read_valid) || (waiting_stage && stage_done));
+
 endmodule
