@@ -2,14 +2,15 @@
 
 include tools/tools.mk
 
-.PHONY: test unit model-test fp-test pe-smoke pe-test-mode top-smoke adc-check adc-gds
+.PHONY: test unit model-test fp-test pe-smoke pe-test-mode pe-gating top-smoke adc-check adc-gds
+.PHONY: gating-faults gating-probe
 .PHONY: bench bench-pe bench-top mutants ci-flow
 
 # CI suite, the README's test command
 test: unit bench bench-random ci-flow
 
 # Unit tests
-unit: model-test fp-test pe-smoke pe-test-mode top-smoke adc-check
+unit: model-test fp-test pe-smoke pe-test-mode pe-gating top-smoke adc-check
 
 model-test:
 	$(PYTHON) tests/model/run.py
@@ -23,6 +24,16 @@ pe-smoke:
 
 pe-test-mode:
 	$(MAKE) --no-print-directory sim SIM_FILES=tests/pe/test_mode.f SIM_TOP=pe_test_mode_tb
+
+pe-gating:
+	$(MAKE) --no-print-directory sim SIM_FILES=tests/pe/gating.f SIM_TOP=pe_gating_tb
+
+# Seeded faults that each gating assertion must catch, and the review's cases counted in the locked bench
+gating-faults:
+	$(PYTHON) scripts/gating_faults.py --simulate "$(SIMULATE)" --work build/gating_faults
+
+gating-probe:
+	$(PYTHON) scripts/gating_probe.py --simulate "$(SIMULATE)" --work build/gating_probe
 
 top-smoke:
 	$(MAKE) --no-print-directory sim SIM_FILES=tests/top_smoke/top_smoke.f SIM_TOP=top_smoke_tb

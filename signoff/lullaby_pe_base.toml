@@ -29,6 +29,12 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 top = "pe_test_mode_tb"
 files = ["tests/pe/link_sender.sv", "tests/pe/link_receiver.sv", "tests/pe/pe_test_mode_tb.sv"]
 
+# Cases of the clock gates that no top-level run reaches: data SRAM reads across a pop stall, a LOOP in a
+# JUMP delay slot and words after a HALT
+[[extra_bench]]
+top = "pe_gating_tb"
+files = ["tests/pe/link_sender.sv", "tests/pe/link_receiver.sv", "tests/pe/pe_gating_tb.sv"]
+
 # Port budgets, derived in doc/pe_budgets.rst: every port is registered on both sides of a channel of at
 # most 30 um, and each side gets 3.75 ns of the 8.5 ns period.
 [[timing.port]]
