@@ -33,7 +33,7 @@ FAULTS = [
         "assertion": r"\.u_dmem\.g_held_checks\[\d\]\.output_held_between_reads",
     },
     # No run of the locked bench leaves a sequencer word in the instruction register with valid_i low, so
-    # these two take the PE's own bench, whose programs put a JUMP and a LOOP1 after a HALT.
+    # these two take the PE's own bench, whose programs put a JUMP and a LOOP0 after a HALT.
     {
         "name": "jump_without_valid",
         "file": "rtl/pe/pe_issue.sv",
@@ -61,8 +61,8 @@ FAULTS = [
     {
         "name": "loop_without_valid",
         "file": "rtl/pe/pe_issue.sv",
-        "old": "assign loop1_load = valid_i & (kind == 3'd2);",
-        "new": "assign loop1_load = (kind == 3'd2);",
+        "old": "assign loop0_load = valid_i & (kind == 3'd1);",
+        "new": "assign loop0_load = (kind == 3'd1);",
         "bench": "pe",
         "assertion": r"\.u_sequencer\.pc_i_read_when_valid",
     },

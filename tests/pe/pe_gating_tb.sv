@@ -314,6 +314,7 @@ module pe_gating_tb;
   initial begin
     instruction_t word;
     logic [31:0] stored [8];
+    logic [31:0] stored_d1 [8];
     int          config_writes;
     real         pushed [11];
 
@@ -339,8 +340,14 @@ module pe_gating_tb;
     for (int i = 0; i < 8; i++) begin
       stored[i] = fp(real'(i + 1) * 0.5);
       cfg_send(1'b1, {3'b010, 9'(i)}, stored[i]);
+      stored_d1[i] = fp(real'(i + 1) * -0.25);
+      cfg_send(1'b1, {3'b011, 9'(i)}, stored_d1[i]);
     end
     cfg_send(1'b1, AddrWrap, 32'd8);
+
+    // A read of a data SRAM address returns 0 and leaves the word in place
+    cfg_read({3'b011, 9'd0}, value);
+    check(value == 32'd0, "read of a data SRAM 1 address returns 0");
 
     program_words.delete();
     program_words.push_back(sequencer_word(1, 3, 12));
@@ -352,6 +359,13 @@ module pe_gating_tb;
       word.push_x = 1'b1;
       word.d0_op = 2'd1;
       word.d0_inc = 1'b1;
+      word.mul_en = 1'b1;
+      word.mul_a = SrcD1;
+      word.mul_b = SrcOne;
+      word.push_y = 1'b1;
+      word.push_y_mul = 1'b1;
+      word.d1_op = 2'd1;
+      word.d1_inc = 1'b1;
       word.pop_x = (i == 1);
       program_words.push_back(word);
     end
@@ -369,19 +383,24 @@ module pe_gating_tb;
       cfg_send(1'b1, {2'b00, 9'd400, 1'b0}, 32'(i));
       config_writes++;
     end
-    wait_received(36, 0);
+    wait_received(36, 36);
     wait_idle("A");
     check(x_receiver.received.size() == 36, $sformatf("A: %0d xout words, expected 36", x_receiver.received.size()));
     for (int j = 2; j < x_receiver.received.size(); j++)
       check(x_receiver.received[j] == stored[(j - 2) % 8],
             $sformatf("A: word %0d is %h, expected D0 of read %0d, %h", j, x_receiver.received[j], j - 2,
                       stored[(j - 2) % 8]));
+    check(y_receiver.received.size() == 36, $sformatf("A: %0d yout words, expected 36", y_receiver.received.size()));
+    for (int j = 2; j < y_receiver.received.size(); j++)
+      check(y_receiver.received[j] == stored_d1[(j - 2) % 8],
+            $sformatf("A: yout word %0d is %h, expected D1 of read %0d, %h", j, y_receiver.received[j], j - 2,
+                      stored_d1[(j - 2) % 8]));
     check(stall_cycles > 24, $sformatf("A: %0d stalled cycles", stall_cycles));
-    check_counters("A", 36, 0);
+    check_counters("A", 36, 36);
     x_gap = 0;
 
     // B: a LOOP0 in the first delay slot of a JUMP, with the body entered at the jump's target, and a
-    // LOOP1 as the word after HALT, which must not issue
+    // JUMP as the word after HALT, which must not issue
     program_words.delete();
     program_words.push_back(push_constant(SrcOne, SrcOne, 1'b0));
     program_words.push_back(sequencer_word(3, 8, 0));
@@ -394,8 +413,8 @@ module pe_gating_tb;
     program_words.push_back(push_constant(SrcMinusOne, SrcZero, 1'b0));
     program_words.push_back(push_constant(SrcHalf, SrcHalf, 1'b1));
     program_words.push_back(sequencer_word(4, 0, 0));
-    program_words.push_back(sequencer_word(2, 15, 3));
     program_words.push_back(sequencer_word(3, 0, 0));
+    program_words.push_back(64'd0);
     load_program();
 
     // The two instructions after the JUMP issue, then its target. The loop end is met at 9 on the
@@ -410,9 +429,10 @@ module pe_gating_tb;
     check_words("B xout", x_receiver.received, expected);
     check_counters("B", 9, 2);
 
-    // C: the same with a JUMP as the word after HALT
+    // C: the same with a LOOP0 as the word after HALT. It stays in the instruction register until the
+    // next start, and its end of 3 lies on the path of D's first program.
     program_words.delete();
-    program_words.push_back(sequencer_word(3, 0, 0));
+    program_words.push_back(sequencer_word(1, 3, 2));
     cfg_send(1'b1, {2'b00, 9'd11, 1'b1}, program_words[0][63:32]);
     cfg_send(1'b1, {2'b00, 9'd11, 1'b0}, program_words[0][31:0]);
     start_pe();
