@@ -515,3 +515,17 @@ record describes.
      - 2026-12-21
      - 4a948b5+
      - :doc:`power-1`
+   * - gating-checks-1
+     - both
+     - release 1.2 gating checks: 12 seeded faults fire their assertions and 7 open gates fire the new
+       clock checks (24 of 24); the review's pop-stall, LOOP-in-delay-slot and host-next-to-feeder cases
+       reached by no locked run; mutants top 45 of 50, PE 43 of 50 before the PE gating bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-21
+     - 02401fa+
+     - :doc:`gating-checks-1`

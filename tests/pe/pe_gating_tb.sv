@@ -71,6 +71,7 @@ module pe_gating_tb;
   logic        sts_rvalid;
   logic [31:0] sts_rdata;
   logic        sts_running;
+  logic        start_taken;
   int          x_gap;
   int          y_gap;
   logic        x_hold;
@@ -121,7 +122,7 @@ module pe_gating_tb;
   link_sender x_sender (
     .clk    (clk),
     .rst_n  (rst_n),
-    .start  (dut.start),
+    .start  (start_taken),
     .valid  (xin_valid),
     .data   (xin_data),
     .credit (xin_credit),
@@ -131,7 +132,7 @@ module pe_gating_tb;
   link_sender y_sender (
     .clk    (clk),
     .rst_n  (rst_n),
-    .start  (dut.start),
+    .start  (start_taken),
     .valid  (yin_valid),
     .data   (yin_data),
     .credit (yin_credit),
@@ -141,7 +142,7 @@ module pe_gating_tb;
   link_receiver x_receiver (
     .clk    (clk),
     .rst_n  (rst_n),
-    .start  (dut.start),
+    .start  (start_taken),
     .valid  (xout_valid),
     .data   (xout_data),
     .credit (xout_credit),
@@ -151,12 +152,21 @@ module pe_gating_tb;
   link_receiver y_receiver (
     .clk    (clk),
     .rst_n  (rst_n),
-    .start  (dut.start),
+    .start  (start_taken),
     .valid  (yout_valid),
     .data   (yout_data),
     .credit (yout_credit),
     .hold   (y_hold)
   );
+
+  // Start as the PE takes it, one cycle after its input register. The bench reaches no internal net, so
+  // it also runs on the flattened models of sign-off.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      start_taken <= 1'b0;
+    else
+      start_taken <= cfg_valid && cfg_write && (cfg_addr == AddrCtrl) && cfg_wdata[0];
+  end
 
   // Clock and monitors
   initial begin
@@ -172,8 +182,6 @@ module pe_gating_tb;
       xout_cycles.push_back(cycle);
     if (xout_credit)
       xout_credit_cycles.push_back(cycle);
-    if (dut.stall)
-      stall_cycles++;
   end
 
   // Checks and encodings
@@ -395,7 +403,9 @@ module pe_gating_tb;
       check(y_receiver.received[j] == stored_d1[(j - 2) % 8],
             $sformatf("A: yout word %0d is %h, expected D1 of read %0d, %h", j, y_receiver.received[j], j - 2,
                       stored_d1[(j - 2) % 8]));
-    check(stall_cycles > 24, $sformatf("A: %0d stalled cycles", stall_cycles));
+    // 36 instructions without a stall would take under 50 cycles
+    cfg_read(AddrCycles, value);
+    check(value > 32'd70, $sformatf("A: PE_CYCLES %0d, expected the pops and writes to stall", value));
     check_counters("A", 36, 36);
     x_gap = 0;
 
