@@ -424,7 +424,7 @@ module pe_gating_tb;
     program_words.push_back(push_constant(SrcHalf, SrcHalf, 1'b1));
     program_words.push_back(sequencer_word(4, 0, 0));
     program_words.push_back(sequencer_word(3, 0, 0));
-    program_words.push_back(64'd0);
+    program_words.push_back(push_constant(SrcOne, SrcOne, 1'b0));
     load_program();
 
     // The two instructions after the JUMP issue, then its target. The loop end is met at 9 on the
@@ -478,6 +478,8 @@ module pe_gating_tb;
     start_pe();
     wait_idle("D");
     repeat (10) @(posedge clk);
+    check(x_receiver.received.size() == 0, $sformatf("D: %0d xout words, expected none", x_receiver.received.size()));
+    check_counters("D", 1, 0);
 
     program_words.delete();
     program_words.push_back(push_constant(5'd5, SrcZero, 1'b0));
