@@ -519,7 +519,7 @@ record describes.
      - both
      - release 1.2 gating checks: 12 seeded faults fire their assertions and 7 open gates fire the new
        clock checks (24 of 24); the review's pop-stall, LOOP-in-delay-slot and host-next-to-feeder cases
-       reached by no locked run; mutants top 45 of 50, PE 43 of 50 before the PE gating bench
+       reached by no locked run; mutants top 45 of 50, PE 43 of 50 before the PE gating bench and 45 with it
      - 
      - 
      - 

@@ -173,7 +173,41 @@ Mutants
 
 Both levels noted that survivors were not tried for equivalence, because
 the prover can't model the design. The top kept 5 of 50, the PE 7 of 50
-before the gating bench joined it.
+before the gating bench joined it. With the bench joined (``--out
+build/signoff/pe_mutants_2``) the PE kept 6, since 105 was caught but 29
+still passed from sign-off's two-state random starts. The stale ``LOOP0``
+sent D's program into never-written program words, which our four-state run
+saw as X and a two-state start as random words that pushed nothing that was
+checked. D now also checks that its first program pushes nothing and counts
+one add, and word 12 after the squashed pair pushes 2.0, so the mutant fails
+from any start (three Verilator seeds: ``D: 1 xout words, expected none``).
+The third run (``--out build/signoff/pe_mutants_3``) kept 5 of 50:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 127 s
+   note: all: 90.0% by the design's own bench alone, which is what binds at a release
+   note: control: 75.0% by the design's own bench alone, which is what binds at a release
+
+An extra bench does not count at a release, so the figures that bind stay
+those of the top's bench (27 of 30 and 15 of 20 at the PE, against bars of
+26 and 14).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Caught of 50
+     - Survivors
+   * - top
+     - 45
+     - 12, 17, 18, 22, 97
+   * - PE, before the gating bench
+     - 43
+     - 18, 29, 91, 96, 105, 106, 109
+   * - PE, with it
+     - 45
+     - 18, 91, 96, 106, 109
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +236,7 @@ before the gating bench joined it.
      - needs operands that no run gives, left
    * - PE 29
      - ``valid_i`` stuck at 1 in ``loop0_load``
-     - caught by ``pe_gating_tb`` (C and D)
+     - caught by ``pe_gating_tb`` (C and D) after the second change
    * - PE 91
      - ``if (holding_write)`` stuck at 1
      - no effect, the gate has the same enable
