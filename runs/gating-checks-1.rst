@@ -1,5 +1,5 @@
 gating-checks-1: checks of the release 1.2 clock gates
-=====================================================
+======================================================
 
 Release 1.2 gates every register group of both levels on the strobe that
 loads it (02401fa) and adds twelve assertions that guard the new holds. We
