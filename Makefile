@@ -88,6 +88,24 @@ verify-flat: flat-timing clock-report supply-check
 cell-count:
 	$(PYTHON) scripts/count_cells.py --pe build/pe/lullaby_pe.def --top build/top/lullaby_top.def
 
+# Clock gates against their registers in both routed levels: the registers and tree buffers below every
+# gate, the buffers above them, and each gate's distance to its registers (run clock-gates-1). The DEFs
+# are no prerequisites, so the report reads the layouts that stand.
+CLOCK_GATES_PE_DEF ?= build/pe/lullaby_pe.def
+CLOCK_GATES_TOP_DEF ?= build/top/lullaby_top.def
+CLOCK_GATES_LIMIT ?= 100
+CLOCK_GATES = $(PYTHON) scripts/clock_gates_report.py --lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
+	--limit $(CLOCK_GATES_LIMIT) lullaby_pe=$(CLOCK_GATES_PE_DEF) lullaby_top=$(CLOCK_GATES_TOP_DEF)
+
+.PHONY: clock-gates-report
+clock-gates-report:
+	@mkdir -p build/reports
+	rm -f build/reports/clock_gates.rst build/reports/clock_gates_worst.rst
+	$(CLOCK_GATES) > build/reports/clock_gates.rst.part
+	$(CLOCK_GATES) --worst 10 > build/reports/clock_gates_worst.rst.part
+	mv build/reports/clock_gates.rst.part build/reports/clock_gates.rst
+	mv build/reports/clock_gates_worst.rst.part build/reports/clock_gates_worst.rst
+
 # One run of the bench with the design's registers and memories started from random values.
 # The seed is drawn afresh on every call and printed first, and RANDOM_SEED=N repeats a run. core_reset
 # applies both resets at power-up and again in mid-traffic, and the core reset alone twice with requests in
