@@ -529,3 +529,17 @@ record describes.
      - 2026-12-21
      - 02401fa+
      - :doc:`gating-checks-1`
+   * - clock-gates-1
+     - both
+     - clock gates against their registers on the routed layouts: release 1.2 PE 71 gates, median 8.1 um
+       from their registers' centroid, 1 over 100 um, 46 of 487 tree buffers above the gates; top 33 gates,
+       5.6 um, 2 over; release 1.1 PE 40 gates, 44.3 um, 14 over; every register reached from clk
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-21
+     - 2a59ed2
+     - :doc:`clock-gates-1`
