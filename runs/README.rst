@@ -467,6 +467,7 @@ record describes.
      - 
      - 2026-12-21
      - 476efd3+
+     - :doc:`random-1`
    * - ir-west-1
      - lullaby_top
      - sign-off's drop check alone, the six supply stripes over the ADC fed from the west: VDD 0.266%, VSS 0.206%
