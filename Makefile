@@ -121,16 +121,17 @@ bench-random:
 
 # ---- Sign-off of every level ----
 # Release 1.2 from a clean checkout: the PE's layout and sign-off, its views from its sign-off parasitics,
-# the top laid out and signed off against those views, then the project's own checks (four-state reset,
-# scan flush, flat timing, clock report, analog supplies, cell count), the top's views from its sign-off
-# parasitics, the hand-off of the signed-off layouts, its read-back and the views check.
+# the top laid out and signed off against those views, the power of both levels in the steady-state window
+# and the idle span, then the project's own checks (four-state reset, scan flush, flat timing, clock
+# report, analog supplies, cell count, clock gates), the top's views from its sign-off parasitics, the
+# hand-off of the signed-off layouts, its read-back and the views check.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory pe-signoff
 	$(MAKE) --no-print-directory pe-views-signoff
 	$(MAKE) --no-print-directory top-signoff PE_VIEWS=$(PE_SIGNOFF_VIEWS)
 	$(MAKE) --no-print-directory power-windows power-tables
-	$(MAKE) --no-print-directory reset-check scan-flush verify-flat cell-count PE_VIEWS=$(PE_SIGNOFF_VIEWS)
+	$(MAKE) --no-print-directory reset-check scan-flush verify-flat cell-count clock-gates-report PE_VIEWS=$(PE_SIGNOFF_VIEWS)
 	$(MAKE) --no-print-directory top-views-signoff PE_VIEWS=$(PE_SIGNOFF_VIEWS)
 	$(MAKE) --no-print-directory handoff $(SIGNOFF_HANDOFF)
 	$(MAKE) --no-print-directory handoff-check views-check PE_VIEWS=$(PE_SIGNOFF_VIEWS)
