@@ -138,16 +138,18 @@ signoff:
 
 # ---- Power in the steady-state window and the idle span ----
 # The same databases as the level's sign-off run, with sign-off's power check over a span of the bench's
-# runs (runs power-1 and power-2). The top's window variant counts each PE with its figure in the window.
+# runs (runs power-1 and power-2). The placement and bench checks give the figures that the locked goals
+# judge. The top's variants count each PE with its figure in the same span.
 POWER_VARIANTS ?= window idle
 POWER_TABLES := build/power
 
 .PHONY: power-windows power-tables
 power-windows:
 	for variant in $(POWER_VARIANTS); do \
-	$(SIGNOFF) run signoff/lullaby_pe_$$variant.toml --only power,goals -j 4 --out build/signoff/lullaby_pe_$$variant \
-	|| exit 1; \
-	$(SIGNOFF) run signoff/lullaby_top_$$variant.toml --only power,goals -j 4 -D pe_views=$(PE_SIGNOFF_VIEWS) \
+	$(SIGNOFF) run signoff/lullaby_pe_$$variant.toml --only power,placement,goals -j 4 \
+	--out build/signoff/lullaby_pe_$$variant || exit 1; \
+	$(SIGNOFF) run signoff/lullaby_top_$$variant.toml --only power,placement,bench,goals -j 4 \
+	-D pe_views=$(PE_SIGNOFF_VIEWS) \
 	-D pe_gds=$(PE_GDS) --out build/signoff/lullaby_top_$$variant || exit 1; \
 	done
 

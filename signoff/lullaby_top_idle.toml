@@ -5,3 +5,5 @@ include = "signoff/lullaby_top_base.toml"
 workload = "test=datapath"
 from_ns = 356100
 to_ns = 358550
+# The PE's figure in the same span of the same layout (run power-2), as in the window variant
+macro_mw.lullaby_pe = 6.041
