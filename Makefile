@@ -173,3 +173,19 @@ ANTENNA_THREADS ?= 4
 antenna-strict:
 	$(KLAYOUT_PYTHON) scripts/antenna_strict.py --self-test --gds $(SUPPLY_GDS) --top lullaby_top \
 	--work build/antenna --threads $(ANTENNA_THREADS)
+
+# ---- Clock gates of release 1.2 read as load enables, against release 1.1 ----
+# Each level of release 1.1 is the reference, and every register of release 1.2 behind a clock gate becomes a
+# register on the gate's input clock that loads on the gate's enable (scan_en at 0, and test_mode at 0 at the
+# top). Every next state, reset, SRAM and PE pin and output is then proved equal with the state of registers of
+# the same name shared, and the registers that differ must be the level's list in tests/cases. GATING_SEQUENTIAL=1
+# adds a proof of the outputs alone over the whole level, and the target then fails unless that proof
+# passes too.
+GATING_REFERENCE ?= 640b672
+GATING_SEQUENTIAL ?=
+
+.PHONY: gating-equiv
+gating-equiv:
+	$(PYTHON) scripts/gating_equiv.py --level lullaby_pe --level lullaby_top --reference $(GATING_REFERENCE) \
+	--names tests/cases/gating_equiv_names.txt --expected 'tests/cases/gating_equiv_{level}.txt' \
+	--work build/gating_equiv --jobs 2 $(if $(GATING_SEQUENTIAL),--sequential)
