@@ -544,3 +544,15 @@ record describes.
      - 2026-12-21
      - 2a59ed2
      - :doc:`clock-gates-1`
+   * - gating-equiv-1
+     - both
+     - release 1.2 RTL against release 1.1 with each clock gate read as a load enable: PASS at both levels, 68 PE and 9 top registers differ as listed, two of them (``u_broadcast.read_data``, ``u_capture.group_data``) not planned as new holds; proofs of the outputs alone undecided
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-21
+     - 02401fa+
+     - :doc:`gating-equiv-1`
