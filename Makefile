@@ -7,7 +7,7 @@ include tools/tools.mk
 .PHONY: bench bench-pe bench-top mutants ci-flow
 
 # CI suite, the README's test command
-test: unit bench bench-random ci-flow
+test: unit bench bench-random gating-faults gating-equiv ci-flow
 
 # Unit tests
 unit: model-test fp-test pe-smoke pe-test-mode pe-gating top-smoke adc-check
