@@ -46,15 +46,18 @@ export TNS_END_PERCENT = 100
 # Clock tree
 # Leaves drive at most 8 pins, the kit's fanout limit. All but 51 of the 2,651 registers sit behind the 71
 # clock gates, so the tree above the gates is small and the one below each gate runs only while it is
-# open. A buffer every 160 um gave 795 buffers in 19 to 22 levels and 1.78 to 1.88 ns of insertion delay.
-# With 800 um, more than any branch needs, the builder sizes its own trunk: 499 buffers in 7 to 8 levels,
-# 1.33 to 1.40 ns and 72 ps of skew, with the registers' clock slew at 84 ps (placement of the release 1.2
-# netlist, run power-2). The three SRAMs are taken off the clock while the tree is built and hung back on
-# it 0.25 ns ahead of their read registers, which the 6.4 to 6.6 ns read paths need more than anything
-# else. Port budgets count from the tree's mean arrival, so the constraints are read again once it is
-# built. The tree builder's own setting for skew (none on purpose) is in tools/.
+# open. The tree was chosen by sign-off's power in the whole run and the steady-state window (run
+# power-2). A buffer every 160 um, as in release 1.1, gave 750 buffers in 16 to 19 levels and 9.16 / 23.27
+# mW; the builder's own spacing (800 um) 484 buffers in 7 to 8 levels and 9.09 / 23.30 mW, since it drives
+# the registers at an 84 to 103 ps slew with large buffers. Aiming the leaves at 140 ps at the slow corner
+# (about 105 ps at the typical one, against sign-off's 150 ps) with buffers up to 500 um apart gave 577
+# smaller buffers in 8 to 9 levels, 1.27 to 1.34 ns of insertion delay, 73 ps of skew and 8.68 / 22.53 mW,
+# with 2,100 um2 less cell area. No skew is planned on purpose. The three SRAMs are taken off the clock
+# while the tree is built and hung back on it 0.25 ns ahead of their read registers, which the 6.4 to 6.6 ns
+# read paths need more than anything else. Port budgets count from the tree's mean arrival, so the
+# constraints are read again once it is built. The tree builder's own options are in tools/.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 800
+export CTS_BUF_DISTANCE = 500
 export SKIP_CTS_REPAIR_TIMING = 1
 export SRAM_CLOCK_LEAD = 0.25
 export PRE_CTS_TCL = $(FLOW_PE)/pre_cts.tcl
