@@ -38,8 +38,9 @@ lullaby_pe_ROUTE_FILES := flow/pe/pre_grt.tcl
 # laypnr's tree builder: leaves of at most 8 pins as the kit's fanout limit asks, and no skew on purpose
 # (-max_skew 0), so that the branches behind the clock gates stay balanced against the rest and later repairs
 # leave the tree alone. These options replace CTS_CLUSTER_SIZE and CTS_BUF_DISTANCE of the level's
-# configuration, so both are repeated here; flow/pe/config.mk gives the reason for the distance.
-lullaby_pe_CTS_ARGS := -sink_clustering_size 8 -distance_between_buffers 800 -max_skew 0
+# configuration, so both are repeated here; flow/pe/config.mk gives the reason for the distance and the
+# slew aim (-max_slew, in ns at the slow corner).
+lullaby_pe_CTS_ARGS := -sink_clustering_size 8 -distance_between_buffers 500 -max_skew 0 -max_slew 0.14
 
 # Settings of a level's configuration, grouped by the first stage that reads them. All others count for
 # the floorplan.
