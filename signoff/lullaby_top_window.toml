@@ -6,7 +6,7 @@ include = "signoff/lullaby_top_base.toml"
 [power]
 from_ns = 212200
 to_ns = 228520
-macro_mw.lullaby_pe = 23.296
+macro_mw.lullaby_pe = 22.533
 
 # In all, 5% below release 1.1's 117.20 mW in the same window (run power-1)
 [[goal]]

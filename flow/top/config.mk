@@ -72,9 +72,11 @@ export TNS_END_PERCENT = 100
 # The tree builder honours the PE clock pin's insertion delay from its timing view, so the trunk reaches
 # the four PE pins first and the top's registers that much later. The staging SRAM clock pins are taken
 # off clk while the tree is built and hung back on the register tree SRAM_CLOCK_LEAD ahead of their read
-# registers. Leaves drive at most 8 pins, the kit's fanout limit. Port budgets count from the tree's mean
-# arrival, so the constraints are read again once it is built. CTS_ACLK_DELAY_CELL goes in front of the
-# axi_aclk pin after the tree.
+# registers. Leaves drive at most 8 pins, the kit's fanout limit. The buffer distance, slew aim and skew
+# are the builder's own: most of this tree delays the top's registers to the PE's insertion delay, and the
+# PE's slew aim of 140 ps took 0.03 mW off the top, lost 0.38 ns of setup slack and added 123 hold buffers
+# (run power-2). Port budgets count from the tree's mean arrival, so the constraints are read again once
+# it is built. CTS_ACLK_DELAY_CELL goes in front of the axi_aclk pin after the tree.
 export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export SRAM_CLOCK_LEAD = 0.25
