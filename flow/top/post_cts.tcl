@@ -20,20 +20,33 @@ proc sta_name {inst} {
     string map {\\ {}} [$inst getName]
 }
 
-# Nets of the tree that carry clk itself and can take two more loads: {net arrival x y}
+# Nets of the ungated tree that can take two more loads: {net arrival x y}
+# Only the tree cells between the clock port and the clock gates are walked, because an SRAM must see
+# every edge. A net below a gate also carries clk at about the right time, and one of them was once chosen.
 set taps {}
-foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} {
-        continue
-    }
-    set out [$inst findITerm X]
-    if {$out eq "NULL" || [$out getNet] eq "NULL" || [llength [[$out getNet] getITerms]] > 7} {
-        continue
-    }
-    set arrival [clk_arrival "[sta_name $inst]/X"]
-    if {$arrival ne ""} {
-        lassign [$out getAvgXY] found x y
-        lappend taps [list [$out getNet] $arrival [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {![$load isInputSignal] || ![string match clkbuf* [$inst getName]]} {
+            continue
+        }
+        foreach out [$inst getITerms] {
+            if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+                continue
+            }
+            lappend nets [$out getNet]
+            if {[llength [[$out getNet] getITerms]] > 7} {
+                continue
+            }
+            set arrival [clk_arrival "[sta_name $inst]/[[$out getMTerm] getName]"]
+            if {$arrival ne ""} {
+                lassign [$out getAvgXY] found x y
+                lappend taps [list [$out getNet] $arrival [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+            }
+        }
     }
 }
 
