@@ -165,6 +165,21 @@ power-tables:
 	build/signoff/lullaby_top$$span/power/instances.tsv build/signoff/lullaby_top$$span/layout/final.v \
 	> $(POWER_TABLES)/lullaby_top$$span.rst || exit 1; done
 
+# Share of cycles in which each SRAM is enabled in the steady-state window, on the RTL (run power-2)
+.PHONY: sram-duty
+sram-duty:
+	@mkdir -p $(VERIFY_DIR)/sram_duty
+	{ echo "-f tests/reset/rtl_models.f"; printf '%s\n' $(ADC_MODEL_FILES); \
+	$(PYTHON) -c 'import json; design = json.load(open("designs/lullaby_top.json")); \
+	print("\n".join(design["files"] + design["bench"]["files"]))'; echo tests/power/sram_probe.sv; } \
+	> $(VERIFY_DIR)/sram_duty/bench.f
+	$(SIMULATE) --timescale 1ns/1ps $(VERIFY_DIR)/sram_duty/bench.f lullaby_tb +test=workload +period_ns=8.5 \
+	> $(VERIFY_DIR)/sram_duty/workload.log 2>&1
+	@grep -q '^BENCH PASS' $(VERIFY_DIR)/sram_duty/workload.log || { echo "sram-duty: the workload run failed"; exit 1; }
+	@grep '^SRAM' $(VERIFY_DIR)/sram_duty/workload.log
+
+ADC_MODEL_FILES ?= views/adc_4ch12/adc_4ch12_stim.sv views/adc_4ch12/adc_4ch12.sv
+
 # ---- Antennas of the merged top GDS under a stricter reading of the kit's deck ----
 # Not part of make signoff (about nine minutes). The self-test runs the deck on a flagged and a clean
 # layout first.
