@@ -4,10 +4,10 @@ Integration notes
 The chip receives Lullaby-SPA as one hard block, ``lullaby_top``, with the
 four PEs, the ADC macro and both staging SRAMs placed inside it. The block's
 power grid reaches up to TopMetal2, and the chip meets the block only at its
-pins. The figures on this page come from run v1.1-1, the sign-off of
-release 1.1, with the PE at 929.76 x 1205.82 um and ``RF_DEPTH`` 16. Release
-1.1 is release 1.0's layout with ECO 1 on the top, so pins, outline and
-floorplan are release 1.0's.
+pins. The figures on this page come from run v1.2-2, the sign-off of
+release 1.2, with the PE at 929.76 x 1205.82 um and ``RF_DEPTH`` 16. Release
+1.2 lays both levels out anew, with clock gating, at release 1.0's pins,
+outline and floorplan.
 
 Outline and layers
 ------------------
@@ -166,19 +166,49 @@ must set its share against the margin that they leave.
      - ``AVDD``
      - Note
    * - PE
-     - v1.1-1
-     - 0.08%
+     - v1.2-2
+     - 0.04%
      - 
-     - 15.2 mW a PE
+     - 8.7 mW a PE (release 1.1: 0.08% at 15.2 mW)
    * - top
-     - v1.1-1
-     - 0.27%
+     - v1.2-2
+     - 0.22%
      - 0.09%
-     - PEs at 15.2 mW each; ``VSS`` 0.21% and ``AVSS`` 0.09%; the six
-       stripes over the ADC fed from the west alone
+     - PEs at 8.7 mW each; ``VSS`` 0.17% and ``AVSS`` 0.09%; the six
+       stripes over the ADC fed from the west alone (release 1.1: 0.27%)
 
-The power of the whole workload is 75.6 mW (v1.1-1). It includes the
-ADC's 4.8 mW, of which 3.6 mW is drawn from ``AVDD``.
+The drop is taken at the power of the whole workload run. Its steady-state
+part, while every PE runs on the stream, draws more, and sign-off does not
+analyse the drop there.
+
+.. list-table:: Power of the block (mW)
+   :header-rows: 1
+
+   * - Span of the bench's runs
+     - A PE
+     - In all
+     - Release 1.1, in all
+   * - Whole ``workload`` run (program load, stream, end)
+     - 8.68
+     - 42.74
+     - 75.57
+   * - Steady state: 120 sample groups in the last line's stream
+       (212,200 to 228,520 ns of the ``workload`` run)
+     - 22.53
+     - 99.42
+     - 117.20
+   * - Idle: PEs started and waiting, no sample and no AXI access
+       (356,100 to 358,550 ns of the ``datapath`` run)
+     - 5.75
+     - 30.44
+     - 49.99
+
+Each figure is sign-off's at the typical corner with the activity of that
+span (runs v1.2-2 and power-2). They include the ADC's 4.8 mW, of which
+3.6 mW is drawn from ``AVDD``. The clock gates keep a PE's pipelines stopped
+while it runs no program, so a host that loads programs, or that leaves the
+PEs idle between lines, sees the lower figures; a PE that issues on every
+cycle draws close to its release 1.1 power.
 
 ADC keep-out
 ------------
@@ -188,7 +218,7 @@ ADC. Inside the block the keep-out is an L along the ADC's west and south
 sides, from x = 3519.68 um and y = 1453.10 um to the east and north edges.
 The block holds it by placement blockages and routing obstructions
 (:doc:`floorplan`, ADC keep-out), and its floorplan check passed 12 of 12
-rules on the routed ECO layout of run v1.1-1.
+rules on the routed layout of run v1.2-2.
 
 Because the ADC lies closer than 40 um to two edges, the keep-out continues
 outside the block, and the chip must keep it free in these two bands:
@@ -237,25 +267,25 @@ stays inside, and the sensor takes its sample phase and line start from
 path).
 
 The port budgets count from the mean clock arrival at the block's registers,
-not from the ``clk`` pin. The final clock tree report of v1.1-1 gives
+not from the ``clk`` pin. The final clock tree report of v1.2-2 gives
 these arrivals, from the edge at the ``clk`` pin and midway between early and
 late arrival:
 
-.. list-table:: Clock arrival, v1.1-1 (ns)
+.. list-table:: Clock arrival, v1.2-2 (ns)
    :header-rows: 1
 
    * - Figure
      - Slow
      - Fast
    * - ``clk`` pin to the top's ``clk`` registers, mean
-     - 2.491
-     - 0.971
+     - 2.568
+     - 1.023
    * - ``clk`` pin to the ``axi_aclk`` pin
-     - 3.301
-     - 1.304
+     - 3.442
+     - 1.379
    * - PE registers less the top's ``clk`` registers
-     - -0.063 to +0.033
-     - +0.020 to +0.045
+     - -0.081 to -0.011
+     - -0.023 to +0.031
 
 How far the ``axi_aclk`` pin trails the mean arrival at the AXI registers,
 and the window that holds it there, are given in :doc:`floorplan`, Forwarded
@@ -272,9 +302,9 @@ has one ``axi_clk`` period of 17 ns. That is safe but pessimistic.
 Flat timing of both levels together, with the ports at their budgets, meets
 setup and hold in both modes at every corner, and no pin breaks Liberty's
 slew, capacitance or fanout limit with every PE copy's own wires loaded
-(run v1.1-1):
+(run v1.2-2):
 
-.. list-table:: Timing across both levels, v1.1-1 (ns)
+.. list-table:: Timing across both levels, v1.2-2 (ns)
    :header-rows: 1
 
    * - Mode
@@ -283,28 +313,28 @@ slew, capacitance or fanout limit with every PE copy's own wires loaded
      - Hold WNS
    * - ``func``
      - slow
-     - +0.834
-     - +0.208
+     - +0.595
+     - +0.220
    * - ``func``
      - typical
-     - +2.571
-     - +0.131
+     - +2.805
+     - +0.138
    * - ``func``
      - fast
-     - +3.326
-     - +0.083
+     - +3.525
+     - +0.069
    * - ``shift``
      - slow
-     - +2.686
-     - +0.208
+     - +2.843
+     - +0.220
    * - ``shift``
      - typical
-     - +3.109
-     - +0.131
+     - +3.197
+     - +0.138
    * - ``shift``
      - fast
-     - +3.366
-     - +0.088
+     - +3.392
+     - +0.086
 
 In ``shift`` the ``axi_aclk`` output carries ``clk`` as data. Its hold at
 both levels and flat is given in :doc:`floorplan`, Forwarded AXI clock.
@@ -352,7 +382,7 @@ crosses the die to the result FIFO in the east margin, and walks back west
 through 367 or 368 of the top's flops. It then runs through PE 0, PE 1,
 PE 2 and PE 3 in that order and leaves at ``scan_out[k]`` on the east edge,
 beside PE 3. No chain inverts its data. The lengths come from the scan flush
-of run v1.1-1; ECO 1 added its flop to chain 2.
+of run v1.2-2.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -367,12 +397,12 @@ of run v1.1-1; ECO 1 added its flop to chain 2.
      - 3,015
    * - 1
      - 368
-     - 662
-     - 3,016
+     - 663
+     - 3,020
    * - 2
      - 368
-     - 662
-     - 3,016
+     - 663
+     - 3,020
    * - 3
      - 368
      - 663
@@ -504,8 +534,8 @@ level, mode and corner from the hand-off files alone in OpenROAD's sta and
 compares the worst setup and hold slack with sign-off's. A difference over
 5 ps fails unless it stands, within its bounds, in
 ``scripts/handoff_known_causes.csv``, which is empty. The table goes into
-``build/handoff/readback.txt``. In run v1.1-1 every figure matched
-sign-off's within 3.9 ps. The view check then holds every port arc of each
+``build/handoff/readback.txt``. In run v1.2-2 every figure matched
+sign-off's within 4.4 ps. The view check then holds every port arc of each
 level's Liberty to its netlist with the SPEF beside it (run views-1).
 
 Estimates and gaps
@@ -522,7 +552,9 @@ The block's Liberty views are written from sign-off's parasitics, the SPEF
 beside them. They agree with the netlist and that SPEF within each arc's
 tolerance of about 4 to 7 ps, but for the AXI and ``axi_aclk`` arcs, which
 they give up to 27 ps pessimistic, because the view writer times the AXI
-registers as ``clk`` through the clock gate (runs views-1 and v1.1-1). A
+registers as ``clk`` through the clock gate (runs views-1 and v1.1-1), and
+for ``scan_en``'s hold, up to 14.6 ps pessimistic at the ``adc_clk`` capture
+registers behind the test clock mux (run v1.2-2). A
 Liberty view also lumps each input's wire into one pin capacitance. With a
 ``sg13g2_buf_4`` on ``scan_en`` that moves its arcs by up to 11 ps. Release
 1.0's views came from the router's extraction, with a fifth of the wire

@@ -227,14 +227,15 @@ Size
 
 The design was estimated at about 79,000 cells and 14 SRAMs as placed. Each
 PE has a register file of 16 entries (``RF_DEPTH``), the planned depth, and
-comes to 17,813 cells as placed against the estimate of 17,500. The top's own
-logic was estimated at 9,000 cells and came to 8,068, 932 under. The plan now
-takes that measured figure as the top's size, since no logic is added to
-reach an estimate. As placed means the routed level without fill cells and
-macros (the kit's rows have no tap cells), counted by
-``scripts/count_cells.py``.
+comes to 17,696 cells as placed against the estimate of 17,500. The top's own
+logic was estimated at 9,000 cells and came to 8,277. The plan takes the
+measured figure as the top's size, since no logic is added to reach an
+estimate. The clock gates of release 1.2 added their gates and enables, and
+its cheaper PE clock tree took more cells away than they added. As placed
+means the routed level without fill cells and macros (the kit's rows have no
+tap cells), counted by ``scripts/count_cells.py``.
 
-.. list-table:: Cells (run release-1)
+.. list-table:: Cells (run v1.2-2)
    :header-rows: 1
 
    * - Level
@@ -243,20 +244,20 @@ macros (the kit's rows have no tap cells), counted by
      - Estimate
      - Planned
    * - ``lullaby_pe``, each of four
-     - 14,490
-     - 17,813
+     - 14,728
+     - 17,696
      - 17,500
      - 17,500
    * - ``lullaby_top``, own logic
-     - 4,818
-     - 8,068
+     - 4,826
+     - 8,277
      - 9,000
-     - 8,068
+     - 8,277
    * - Whole design
-     - 62,778
-     - 79,320
+     - 63,738
+     - 79,061
      - 79,000
-     - 78,068
+     - 78,277
 
 The layout adds scan twins, the clock trees, port and hold buffers, tie cells
 and antenna diodes to what synthesis gives. How the depth of the register file
