@@ -568,5 +568,5 @@ These were not run:
 Antennas are judged at sign-off by the router's check, which reads the PE's
 abstract. A stricter reading of the kit's antenna deck, in which a diode
 protects a gate only on the metal levels that already join them, found no
-fault in the merged top GDS of either release (``make antenna-strict``, runs
-rebuild-1 and v1.1-1).
+fault in the merged top GDS of any release (``make antenna-strict``, runs
+rebuild-1, v1.1-1 and v1.2-1).

@@ -556,3 +556,39 @@ record describes.
      - 2026-12-21
      - 02401fa+
      - :doc:`gating-equiv-1`
+   * - power-2
+     - both
+     - release 1.2 power from sign-off's check against release 1.1 by class and unit: PE 8.68 / 22.53 / 5.75 mW, in all 42.74 / 99.42 / 30.44 mW (whole, window, idle); PE clock trees tried on one placement by sign-off's power; ideas that did not pay
+     - +1.309 (PE), +0.678 (top), sign-off
+     - 0
+     - +0.086 (PE), +0.069 (top)
+     - 
+     - 0
+     - 
+     - 2026-12-21
+     - bb44db5
+     - :doc:`power-2`
+   * - v1.2-1
+     - both
+     - first make signoff of release 1.2 from a clean checkout: SIGNOFF PASS for both levels, the top's views check failed six scan_en hold arcs (view writer's pessimism at the adc_clk registers)
+     - +1.309 (PE), +0.678 (top), sign-off
+     - 0
+     - +0.086 (PE), +0.069 (top)
+     - 
+     - 0
+     - 
+     - 2026-12-21
+     - c53fefc
+     - :doc:`v1.2-1`
+   * - v1.2-2
+     - both
+     - make signoff of release 1.2 from a clean checkout: SIGNOFF PASS lullaby_pe and lullaby_top with lock, record and the power goals, the window variants' goals, every own check, hand-off and view checks
+     - +1.309 (PE), +0.678 (top), sign-off
+     - 0
+     - +0.086 (PE), +0.069 (top)
+     - 
+     - 0
+     - 
+     - 2026-12-21
+     - bb44db5
+     - :doc:`v1.2-2`
