@@ -246,9 +246,12 @@ last column.
      - medium
      - The set wins. The flag's assertion checks the premise that a macro's
        output holds between reads.
-     - Bench runs ``workload`` and ``stalls`` (back-to-back reads of the line
-       history), the gating equivalence proof and its expected list, and
-       the fault runs of ``make gating-faults``.
+     - The locked bench (6,026 back-to-back reads with no stall between, 10
+       across a configuration write, counted by ``make gating-probe``), the
+       PE bench ``pe_gating_tb`` (reads across a pop stall) and the gating
+       equivalence proof's expected list. With the clear winning, in a copy
+       of the RTL, ``pe_gating_tb`` failed 34 checks and the ``workload`` run
+       2,080 results.
    * - R5-2
      - The change listed the staging link data as exact with ``send_second``
        alone, where rule 3 asks for ``stream_clear`` in every gate of a
