@@ -121,7 +121,7 @@ module pe_cfg (
   // Pointer wrap length
   clock_gate u_wrap_gate (
     .clk         (clk),
-    .enable      (wrap_write),
+    .enable      (wrap_write | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (wrap_clk)
   );
@@ -150,14 +150,14 @@ module pe_cfg (
 
     clock_gate u_low_gate (
       .clk         (clk),
-      .enable      (start | count_up[k]),
+      .enable      (start | count_up[k] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (low_clk)
     );
 
     clock_gate u_high_gate (
       .clk         (clk),
-      .enable      (start | carry),
+      .enable      (start | carry | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (high_clk)
     );
@@ -184,10 +184,10 @@ module pe_cfg (
 
     // Gate enables
     low_clock_with_count: assert property (@(posedge low_clk) disable iff (!rst_n)
-      scan_en || start || (k == 0 ? running : k == 1 ? add_issued : mul_issued));
+      scan_en || !rst_n || start || (k == 0 ? running : k == 1 ? add_issued : mul_issued));
 
     high_clock_with_carry: assert property (@(posedge high_clk) disable iff (!rst_n)
-      scan_en || start || ((k == 0 ? running : k == 1 ? add_issued : mul_issued) && low == 8'hff));
+      scan_en || !rst_n || start || ((k == 0 ? running : k == 1 ? add_issued : mul_issued) && low == 8'hff));
   end
 
   assign cycles = count[0];
@@ -215,7 +215,7 @@ module pe_cfg (
 
   clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (read_request),
+    .enable      (read_request | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
@@ -236,9 +236,9 @@ module pe_cfg (
     scan_en || (request_valid && request_write && request_addr[11:10] == 2'b00 && request_addr[0]));
 
   wrap_clock_with_write: assert property (@(posedge wrap_clk) disable iff (!rst_n)
-    scan_en || (request_valid && request_write && request_addr == AddrWrap));
+    scan_en || !rst_n || (request_valid && request_write && request_addr == AddrWrap));
 
   read_clock_with_read: assert property (@(posedge read_clk) disable iff (!rst_n)
-    scan_en || (request_valid && !request_write));
+    scan_en || !rst_n || (request_valid && !request_write));
 
 endmodule

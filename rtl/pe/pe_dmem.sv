@@ -53,7 +53,7 @@ module pe_dmem (
   // With no issue and every flag clear, a shift would leave them clear.
   clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (start | issue | (~stall & (|write_stage))),
+    .enable      (start | issue | (~stall & (|write_stage)) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
@@ -154,7 +154,7 @@ module pe_dmem (
 
   // Gate enables
   control_clock_with_work: assert property (@(posedge control_clk) disable iff (!rst_n)
-    scan_en || start || (!stall && (compute || write_stage[0] != '0 || write_stage[1] != '0)));
+    scan_en || !rst_n || start || (!stall && (compute || write_stage[0] != '0 || write_stage[1] != '0)));
 
   for (genvar k = 0; k < 2; k++) begin : g_gate_checks
     write_clock_with_write: assert property (@(posedge write_clk[k]) disable iff (!rst_n)

@@ -117,7 +117,7 @@ module pe_issue (
 
   clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (start | (~stall & (issue | pipeline_busy))),
+    .enable      (start | (~stall & (issue | pipeline_busy)) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
@@ -220,7 +220,7 @@ module pe_issue (
     scan_en || (valid_f2 && !stall));
 
   control_clock_with_work: assert property (@(posedge control_clk) disable iff (!rst_n)
-    scan_en || start || (!stall && (compute || valid_stage != '0 || add_stage != '0 || mul_stage != '0
+    scan_en || !rst_n || start || (!stall && (compute || valid_stage != '0 || add_stage != '0 || mul_stage != '0
                                      || push_x_stage != '0 || push_y_stage != '0)));
 
   first_stage_clock_with_issue: assert property (@(posedge stage_clk[0]) disable iff (!rst_n)

@@ -127,7 +127,7 @@ module pe_sequencer (
   // They change only on a start, a fetch or a LOOP in I, so one gate serves both.
   clock_gate u_state_gate (
     .clk         (clk),
-    .enable      (start | fetch | loop0_load | loop1_load),
+    .enable      (start | fetch | loop0_load | loop1_load | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (state_clk)
   );
@@ -184,6 +184,6 @@ module pe_sequencer (
     scan_en || (valid_f2 && !stall));
 
   state_clock_with_change: assert property (@(posedge state_clk) disable iff (!rst_n)
-    scan_en || start || (issuing && !stall) || loop_load != 2'b00);
+    scan_en || !rst_n || start || (issuing && !stall) || loop_load != 2'b00);
 
 endmodule

@@ -63,7 +63,7 @@ module adc_capture (
 
   clock_gate u_slice_gate (
     .clk         (clk),
-    .enable      (take),
+    .enable      (take | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (slice_clk)
   );
@@ -87,7 +87,7 @@ module adc_capture (
 
   clock_gate u_group_gate (
     .clk         (clk),
-    .enable      (slice_valid),
+    .enable      (slice_valid | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (group_clk)
   );

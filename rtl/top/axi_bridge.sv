@@ -66,7 +66,7 @@ module axi_bridge (
 
   clock_gate u_pending_gate (
     .clk         (axi_clk),
-    .enable      (issue),
+    .enable      (issue | ~rst_axi_n),
     .test_enable (scan_en),
     .gated_clk   (pending_clk)
   );
@@ -135,7 +135,7 @@ module axi_bridge (
 
   clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (take),
+    .enable      (take | ~rst_core_n),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
   );
@@ -184,7 +184,7 @@ module axi_bridge (
 
   clock_gate u_response_gate (
     .clk         (clk),
-    .enable      (target_done),
+    .enable      (target_done | ~rst_core_n),
     .test_enable (scan_en),
     .gated_clk   (response_clk)
   );
@@ -209,6 +209,6 @@ module axi_bridge (
 
   // Gate enables
   request_clock_with_take: assert property (@(posedge request_clk) disable iff (!rst_core_n)
-    scan_en || (axi_phase && pending && !axi_reset_second && !core_reset_held));
+    scan_en || !rst_core_n || (axi_phase && pending && !axi_reset_second && !core_reset_held));
 
 endmodule

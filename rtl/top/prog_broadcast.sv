@@ -61,7 +61,7 @@ module prog_broadcast (
 
   clock_gate u_broadcast_gate (
     .clk         (clk),
-    .enable      (request_valid),
+    .enable      (request_valid | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (broadcast_clk)
   );
@@ -92,7 +92,7 @@ module prog_broadcast (
   for (genvar k = 0; k < 4; k++) begin : g_tap
     clock_gate u_tap_gate (
       .clk         (clk),
-      .enable      (broadcast_valid[k]),
+      .enable      (broadcast_valid[k] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (tap_clk[k])
     );
@@ -139,7 +139,7 @@ module prog_broadcast (
   for (genvar k = 0; k < 4; k++) begin : g_return
     clock_gate u_return_gate (
       .clk         (clk),
-      .enable      (sts_rvalid[k]),
+      .enable      (sts_rvalid[k] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (return_clk[k])
     );
@@ -170,7 +170,7 @@ module prog_broadcast (
   // The merge is zero in the cycle after a response, so read_data follows it there too.
   clock_gate u_read_gate (
     .clk         (clk),
-    .enable      ((|return_valid) | read_valid),
+    .enable      ((|return_valid) | read_valid | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
@@ -196,6 +196,6 @@ module prog_broadcast (
 
   // Gate enables
   read_clock_with_response: assert property (@(posedge read_clk) disable iff (!rst_n)
-    scan_en || return_valid != 4'd0 || read_valid);
+    scan_en || !rst_n || return_valid != 4'd0 || read_valid);
 
 endmodule

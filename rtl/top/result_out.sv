@@ -52,7 +52,7 @@ module result_out (
 
   clock_gate u_arrived_gate (
     .clk         (clk),
-    .enable      (x_valid),
+    .enable      (x_valid | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (arrived_clk)
   );
@@ -121,7 +121,7 @@ module result_out (
   // Output word
   clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (refill | bypass),
+    .enable      (refill | bypass | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
@@ -150,6 +150,6 @@ module result_out (
   end
 
   output_clock_with_word: assert property (@(posedge output_clk) disable iff (!rst_n)
-    scan_en || ((!res_valid || res_ready) && (count != 4'd0 || arrived)));
+    scan_en || !rst_n || ((!res_valid || res_ready) && (count != 4'd0 || arrived)));
 
 endmodule

@@ -120,7 +120,7 @@ module staging (
   // Buffer state changes only on these strobes, and dropping clears only while set.
   clock_gate u_buffer_gate (
     .clk         (clk),
-    .enable      (stream_clear | store | send_word | drop | send_zero | (dropping & last_sent)),
+    .enable      (stream_clear | store | send_word | drop | send_zero | (dropping & last_sent) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (buffer_clk)
   );
@@ -190,7 +190,7 @@ module staging (
   // Calibration word index
   clock_gate u_index_gate (
     .clk         (clk),
-    .enable      (stream_clear | send),
+    .enable      (stream_clear | send | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (index_clk)
   );
@@ -220,7 +220,7 @@ module staging (
 
   clock_gate u_link_gate (
     .clk         (clk),
-    .enable      (send_second),
+    .enable      (send_second | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (link_clk)
   );
@@ -244,7 +244,7 @@ module staging (
 
   clock_gate u_host_gate (
     .clk         (clk),
-    .enable      (host_valid | host_read_now | host_write_now),
+    .enable      (host_valid | host_read_now | host_write_now | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (host_clk)
   );
@@ -342,13 +342,13 @@ module staging (
 
   // Gate enables
   buffer_clock_with_change: assert property (@(posedge buffer_clk) disable iff (!rst_n)
-    scan_en || stream_clear || pixel_valid || send || (dropping && last_sent));
+    scan_en || !rst_n || stream_clear || pixel_valid || send || (dropping && last_sent));
 
   index_clock_with_send: assert property (@(posedge index_clk) disable iff (!rst_n)
-    scan_en || stream_clear || send);
+    scan_en || !rst_n || stream_clear || send);
 
   host_clock_with_request: assert property (@(posedge host_clk) disable iff (!rst_n)
-    scan_en || host_valid
+    scan_en || !rst_n || host_valid
     || (host_pending && (!host_pending_write || !(send && y_index[8:0] == host_pending_addr))));
 
   word1_clock_after_read: assert property (@(posedge word1_clk) disable iff (!rst_n)

@@ -202,7 +202,7 @@ module top_regs (
 
   clock_gate u_target_gate (
     .clk         (clk),
-    .enable      (target_load),
+    .enable      (target_load | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (target_clk)
   );
@@ -228,6 +228,6 @@ module top_regs (
 
   // Gate enables
   target_clock_with_answer: assert property (@(posedge target_clk) disable iff (!rst_n)
-    scan_en || immediate || (waiting_pe && pe_read_valid) || (waiting_stage && stage_done));
+    scan_en || !rst_n || immediate || (waiting_pe && pe_read_valid) || (waiting_stage && stage_done));
 
 endmodule
