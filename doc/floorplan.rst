@@ -230,8 +230,8 @@ at 15.2 mW each from the PE's own run, 75.6 mW in all) the drop is 3.20 mV
 (0.21%) on ``VSS``, 1.03 mV (0.09%) on ``AVDD`` and 1.08 mV (0.09%) on
 ``AVSS``, against the top's 1% (run v1.1-1; with the east feeds in the band,
 release-1 gave 0.22% on ``VDD``). With release 1.2's clock gating the PEs
-draw 8.7 mW each in that run, and the drop is 2.69 mV (0.22%) on ``VDD`` and
-2.07 mV (0.17%) on ``VSS``, ``AVDD`` and ``AVSS`` unchanged (run v1.2-2). The
+draw 8.7 mW each in that run, and the drop is 2.70 mV (0.23%) on ``VDD`` and
+2.08 mV (0.17%) on ``VSS``, ``AVDD`` and ``AVSS`` unchanged (run v1.2-4). The
 ADC's own current is what its views give, so the ``AVDD`` figure is an
 estimate until characterised views exist.
 

@@ -4,7 +4,7 @@ Integration notes
 The chip receives Lullaby-SPA as one hard block, ``lullaby_top``, with the
 four PEs, the ADC macro and both staging SRAMs placed inside it. The block's
 power grid reaches up to TopMetal2, and the chip meets the block only at its
-pins. The figures on this page come from run v1.2-2, the sign-off of
+pins. The figures on this page come from run v1.2-4, the sign-off of
 release 1.2, with the PE at 929.76 x 1205.82 um and ``RF_DEPTH`` 16. Release
 1.2 lays both levels out anew, with clock gating, at release 1.0's pins,
 outline and floorplan.
@@ -166,13 +166,13 @@ must set its share against the margin that they leave.
      - ``AVDD``
      - Note
    * - PE
-     - v1.2-2
+     - v1.2-4
      - 0.04%
      - 
      - 8.7 mW a PE (release 1.1: 0.08% at 15.2 mW)
    * - top
-     - v1.2-2
-     - 0.22%
+     - v1.2-4
+     - 0.23%
      - 0.09%
      - PEs at 8.7 mW each; ``VSS`` 0.17% and ``AVSS`` 0.09%; the six
        stripes over the ADC fed from the west alone (release 1.1: 0.27%)
@@ -189,22 +189,22 @@ analyse the drop there.
      - In all
      - Release 1.1, in all
    * - Whole ``workload`` run (program load, stream, end)
-     - 8.68
-     - 42.74
+     - 8.66
+     - 42.63
      - 75.57
    * - Steady state: 120 sample groups in the last line's stream
        (212,200 to 228,520 ns of the ``workload`` run)
-     - 22.53
-     - 99.42
+     - 22.54
+     - 99.37
      - 117.20
    * - Idle: PEs started and waiting, no sample and no AXI access
        (356,100 to 358,550 ns of the ``datapath`` run)
      - 5.75
-     - 30.44
+     - 30.43
      - 49.99
 
 Each figure is sign-off's at the typical corner with the activity of that
-span (runs v1.2-2 and power-2). They include the ADC's 4.8 mW, of which
+span (runs v1.2-4 and power-2). They include the ADC's 4.8 mW, of which
 3.6 mW is drawn from ``AVDD``. The clock gates keep a PE's pipelines stopped
 while it runs no program, so a host that loads programs, or that leaves the
 PEs idle between lines, sees the lower figures; a PE that issues on every
@@ -218,7 +218,7 @@ ADC. Inside the block the keep-out is an L along the ADC's west and south
 sides, from x = 3519.68 um and y = 1453.10 um to the east and north edges.
 The block holds it by placement blockages and routing obstructions
 (:doc:`floorplan`, ADC keep-out), and its floorplan check passed 12 of 12
-rules on the routed layout of run v1.2-2.
+rules on the routed layout of run v1.2-4.
 
 Because the ADC lies closer than 40 um to two edges, the keep-out continues
 outside the block, and the chip must keep it free in these two bands:
@@ -267,25 +267,25 @@ stays inside, and the sensor takes its sample phase and line start from
 path).
 
 The port budgets count from the mean clock arrival at the block's registers,
-not from the ``clk`` pin. The final clock tree report of v1.2-2 gives
+not from the ``clk`` pin. The final clock tree report of v1.2-4 gives
 these arrivals, from the edge at the ``clk`` pin and midway between early and
 late arrival:
 
-.. list-table:: Clock arrival, v1.2-2 (ns)
+.. list-table:: Clock arrival, v1.2-4 (ns)
    :header-rows: 1
 
    * - Figure
      - Slow
      - Fast
    * - ``clk`` pin to the top's ``clk`` registers, mean
-     - 2.568
-     - 1.023
+     - 2.156
+     - 0.902
    * - ``clk`` pin to the ``axi_aclk`` pin
-     - 3.442
-     - 1.379
+     - 3.100
+     - 1.275
    * - PE registers less the top's ``clk`` registers
-     - -0.081 to -0.011
-     - -0.023 to +0.031
+     - -0.020 to +0.133
+     - -0.016 to +0.012
 
 How far the ``axi_aclk`` pin trails the mean arrival at the AXI registers,
 and the window that holds it there, are given in :doc:`floorplan`, Forwarded
@@ -302,9 +302,9 @@ has one ``axi_clk`` period of 17 ns. That is safe but pessimistic.
 Flat timing of both levels together, with the ports at their budgets, meets
 setup and hold in both modes at every corner, and no pin breaks Liberty's
 slew, capacitance or fanout limit with every PE copy's own wires loaded
-(run v1.2-2):
+(run v1.2-4):
 
-.. list-table:: Timing across both levels, v1.2-2 (ns)
+.. list-table:: Timing across both levels, v1.2-4 (ns)
    :header-rows: 1
 
    * - Mode
@@ -313,27 +313,27 @@ slew, capacitance or fanout limit with every PE copy's own wires loaded
      - Hold WNS
    * - ``func``
      - slow
-     - +0.595
-     - +0.220
+     - +0.535
+     - +0.216
    * - ``func``
      - typical
-     - +2.805
-     - +0.138
+     - +2.821
+     - +0.135
    * - ``func``
      - fast
-     - +3.525
-     - +0.069
+     - +3.578
+     - +0.083
    * - ``shift``
      - slow
-     - +2.843
-     - +0.220
+     - +2.715
+     - +0.216
    * - ``shift``
      - typical
-     - +3.197
-     - +0.138
+     - +3.107
+     - +0.135
    * - ``shift``
      - fast
-     - +3.392
+     - +3.334
      - +0.086
 
 In ``shift`` the ``axi_aclk`` output carries ``clk`` as data. Its hold at
@@ -382,7 +382,7 @@ crosses the die to the result FIFO in the east margin, and walks back west
 through 367 or 368 of the top's flops. It then runs through PE 0, PE 1,
 PE 2 and PE 3 in that order and leaves at ``scan_out[k]`` on the east edge,
 beside PE 3. No chain inverts its data. The lengths come from the scan flush
-of run v1.2-2.
+of run v1.2-4.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -534,8 +534,8 @@ level, mode and corner from the hand-off files alone in OpenROAD's sta and
 compares the worst setup and hold slack with sign-off's. A difference over
 5 ps fails unless it stands, within its bounds, in
 ``scripts/handoff_known_causes.csv``, which is empty. The table goes into
-``build/handoff/readback.txt``. In run v1.2-2 every figure matched
-sign-off's within 4.4 ps. The view check then holds every port arc of each
+``build/handoff/readback.txt``. In run v1.2-4 every figure matched
+sign-off's within 4.5 ps. The view check then holds every port arc of each
 level's Liberty to its netlist with the SPEF beside it (run views-1).
 
 Estimates and gaps
@@ -554,7 +554,7 @@ tolerance of about 4 to 7 ps, but for the AXI and ``axi_aclk`` arcs, which
 they give up to 27 ps pessimistic, because the view writer times the AXI
 registers as ``clk`` through the clock gate (runs views-1 and v1.1-1), and
 for ``scan_en``'s hold, up to 14.6 ps pessimistic at the ``adc_clk`` capture
-registers behind the test clock mux (run v1.2-2). A
+registers behind the test clock mux (runs v1.2-1 and v1.2-4). A
 Liberty view also lumps each input's wire into one pin capacitance. With a
 ``sg13g2_buf_4`` on ``scan_en`` that moves its arcs by up to 11 ps. Release
 1.0's views came from the router's extraction, with a fifth of the wire
@@ -569,4 +569,4 @@ Antennas are judged at sign-off by the router's check, which reads the PE's
 abstract. A stricter reading of the kit's antenna deck, in which a diode
 protects a gate only on the metal levels that already join them, found no
 fault in the merged top GDS of any release (``make antenna-strict``, runs
-rebuild-1, v1.1-1 and v1.2-1).
+rebuild-1, v1.1-1 and v1.2-3).

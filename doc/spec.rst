@@ -227,15 +227,15 @@ Size
 
 The design was estimated at about 79,000 cells and 14 SRAMs as placed. Each
 PE has a register file of 16 entries (``RF_DEPTH``), the planned depth, and
-comes to 17,696 cells as placed against the estimate of 17,500. The top's own
-logic was estimated at 9,000 cells and came to 8,277. The plan takes the
+comes to 17,823 cells as placed against the estimate of 17,500. The top's own
+logic was estimated at 9,000 cells and came to 7,925. The plan takes the
 measured figure as the top's size, since no logic is added to reach an
 estimate. The clock gates of release 1.2 added their gates and enables, and
-its cheaper PE clock tree took more cells away than they added. As placed
-means the routed level without fill cells and macros (the kit's rows have no
-tap cells), counted by ``scripts/count_cells.py``.
+its cheaper PE clock tree took about as many cells away. As placed means the
+routed level without fill cells and macros (the kit's rows have no tap
+cells), counted by ``scripts/count_cells.py``.
 
-.. list-table:: Cells (run v1.2-2)
+.. list-table:: Cells (run v1.2-4)
    :header-rows: 1
 
    * - Level
@@ -244,20 +244,20 @@ tap cells), counted by ``scripts/count_cells.py``.
      - Estimate
      - Planned
    * - ``lullaby_pe``, each of four
-     - 14,728
-     - 17,696
+     - 14,660
+     - 17,823
      - 17,500
      - 17,500
    * - ``lullaby_top``, own logic
-     - 4,826
-     - 8,277
+     - 4,867
+     - 7,925
      - 9,000
-     - 8,277
+     - 7,925
    * - Whole design
-     - 63,738
-     - 79,061
+     - 63,507
+     - 79,217
      - 79,000
-     - 78,277
+     - 77,925
 
 The layout adds scan twins, the clock trees, port and hold buffers, tie cells
 and antenna diodes to what synthesis gives. How the depth of the register file
@@ -328,7 +328,11 @@ register. In capture and in ``func`` the gates follow their enables, so test
 mode runs functionally. The registers that must change on most edges stay on
 the free clock: valid bits, credit counters, synchronizers, the divider and
 the ``axi_clk`` gate's enable. So do groups of under eight registers, since a
-gate draws about what two registers draw.
+gate draws about what two registers draw. A gate in front of registers with
+an asynchronous reset also opens while that reset is asserted. Silicon clears
+such a register at the reset's level, but in a simulation from random values
+the synchronized reset can start low and never fall, and only a clock edge
+then clears it.
 
 Every gated register either loads exactly where its release 1.1 copy changed
 value, or holds in cycles in which its valid is low and nothing reads it

@@ -558,15 +558,15 @@ record describes.
      - :doc:`gating-equiv-1`
    * - power-2
      - both
-     - release 1.2 power from sign-off's check against release 1.1 by class and unit: PE 8.68 / 22.53 / 5.75 mW, in all 42.74 / 99.42 / 30.44 mW (whole, window, idle); PE clock trees tried on one placement by sign-off's power; ideas that did not pay
-     - +1.309 (PE), +0.678 (top), sign-off
+     - release 1.2 power from sign-off's check against release 1.1 by class and unit: PE 8.66 / 22.54 / 5.75 mW, in all 42.63 / 99.37 / 30.43 mW (whole, window, idle); PE clock trees tried on one placement by sign-off's power; ideas that did not pay
+     - +1.185 (PE), +0.932 (top), sign-off
      - 0
-     - +0.086 (PE), +0.069 (top)
+     - +0.086 (PE), +0.083 (top)
      - 
      - 0
      - 
-     - 2026-12-21
-     - bb44db5
+     - 2026-12-22
+     - 9de91bc
      - :doc:`power-2`
    * - v1.2-1
      - both
@@ -592,3 +592,39 @@ record describes.
      - 2026-12-21
      - bb44db5
      - :doc:`v1.2-2`
+   * - random-2
+     - both
+     - random-start bench failed in CI: gated registers with an asynchronous reset kept their random values through a reset with no falling edge in simulation; the reset joins those gates' enables, 33 seeds pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-22
+     - ca8f4d0
+     - :doc:`random-2`
+   * - v1.2-3
+     - both
+     - make signoff of release 1.2 with the reset in the gate enables, from a clean checkout: SIGNOFF PASS for both levels, every own check, hand-off and view checks; recorded the figures
+     - +1.185 (PE), +0.932 (top), sign-off
+     - 0
+     - +0.086 (PE), +0.083 (top)
+     - 
+     - 0
+     - 
+     - 2026-12-22
+     - ca8f4d0
+     - :doc:`v1.2-3`
+   * - v1.2-4
+     - both
+     - release run of 1.2 from a clean checkout: SIGNOFF PASS lullaby_pe and lullaby_top with lock, record, levels and the power goals, the window variants' goals, every own check, hand-off and view checks
+     - +1.185 (PE), +0.932 (top), sign-off
+     - 0
+     - +0.086 (PE), +0.083 (top)
+     - 
+     - 0
+     - 
+     - 2026-12-22
+     - 9de91bc
+     - :doc:`v1.2-4`

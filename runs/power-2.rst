@@ -3,7 +3,7 @@ power-2: release 1.2 power recovered by clock gating, against release 1.1
 
 Release 1.2 gates every register group of both levels on the strobe that
 loads it (:doc:`../doc/spec`, Clock gating) and builds the PE's clock tree
-for power. Run v1.2-2 is one clean ``make signoff`` of bb44db5; its sign-off
+for power. Run v1.2-4 is one clean ``make signoff`` of 9de91bc; its sign-off
 power checks give the release 1.2 figures below, in the whole workload run
 (the level's own ``[power]``), in the steady-state window and in the idle
 span of run power-1, which are the same spans in ns as for release 1.1,
@@ -17,37 +17,37 @@ the same span.
 
    * - Level, span
      - Release 1.1 (v1.1-1, power-1)
-     - Release 1.2 (v1.2-2)
+     - Release 1.2 (v1.2-4)
      - Change
      - Goal
    * - PE, whole run
      - 15.161
-     - 8.677
-     - -42.8%
+     - 8.661
+     - -42.9%
      - at most 12.9 (15% under)
    * - PE, window
      - 25.307
-     - 22.533
-     - -11.0%
+     - 22.539
+     - -10.9%
      - at most 24.04 (5% under)
    * - PE, idle
      - 8.785
-     - 5.749
-     - -34.6%
+     - 5.754
+     - -34.5%
      - none
    * - In all, whole run
      - 75.569
-     - 42.740
-     - -43.4%
+     - 42.630
+     - -43.6%
      - at most 64.2 (15% under, the ADC's 4.80 mW unchanged)
    * - In all, window
      - 117.200
-     - 99.419
+     - 99.373
      - -15.2%
      - at most 111.34 (5% under)
    * - In all, idle
      - 49.985
-     - 30.444
+     - 30.434
      - -39.1%
      - none
 
@@ -64,45 +64,45 @@ By class
      - Window
      - Idle
    * - PE flops
-     - 8.556 / 4.044
-     - 10.182 / 8.486
-     - 4.899 / 2.815
+     - 8.556 / 4.046
+     - 10.182 / 8.492
+     - 4.899 / 2.817
    * - PE clock gates
-     - 0.110 / 0.182
-     - 0.127 / 0.248
-     - 0.081 / 0.160
+     - 0.110 / 0.179
+     - 0.127 / 0.242
+     - 0.081 / 0.158
    * - PE clock tree
-     - 3.547 / 1.542
-     - 3.705 / 2.593
-     - 2.182 / 1.172
+     - 3.547 / 1.485
+     - 3.705 / 2.502
+     - 2.182 / 1.130
    * - PE logic
-     - 0.876 / 0.836
-     - 1.951 / 1.863
-     - 0.650 / 0.630
+     - 0.876 / 0.877
+     - 1.951 / 1.957
+     - 0.650 / 0.676
    * - PE memories
-     - 2.073 / 2.073
-     - 9.342 / 9.343
-     - 0.974 / 0.973
+     - 2.073 / 2.075
+     - 9.342 / 9.346
+     - 0.974 / 0.974
    * - PE total
-     - 15.161 / 8.677
-     - 25.307 / 22.533
-     - 8.785 / 5.749
+     - 15.161 / 8.661
+     - 25.307 / 22.539
+     - 8.785 / 5.754
    * - Top flops
-     - 6.743 / 1.266
-     - 6.951 / 1.593
-     - 6.949 / 1.054
+     - 6.743 / 1.267
+     - 6.951 / 1.587
+     - 6.949 / 1.051
    * - Top clock gates
-     - 0.006 / 0.076
-     - 0.006 / 0.085
-     - 0.006 / 0.068
+     - 0.006 / 0.077
+     - 0.006 / 0.086
+     - 0.006 / 0.069
    * - Top clock tree
-     - 2.945 / 1.459
-     - 2.945 / 1.547
-     - 2.943 / 1.379
+     - 2.945 / 1.410
+     - 2.945 / 1.476
+     - 2.943 / 1.348
    * - Top logic
      - 0.222 / 0.222
-     - 0.372 / 0.364
-     - 0.117 / 0.118
+     - 0.372 / 0.369
+     - 0.117 / 0.122
    * - Top memories (staging)
      - 0.207 / 0.206
      - 0.896 / 0.895
@@ -112,13 +112,13 @@ By class
      - 4.804 / 4.805
      - 4.800 / 4.800
    * - Four PEs
-     - 60.644 / 34.708
-     - 101.227 / 90.131
-     - 35.141 / 22.996
+     - 60.644 / 34.646
+     - 101.227 / 90.156
+     - 35.141 / 23.016
    * - In all
-     - 75.569 / 42.740
-     - 117.200 / 99.419
-     - 49.985 / 30.444
+     - 75.569 / 42.630
+     - 117.200 / 99.373
+     - 49.985 / 30.433
 
 The flops and the clock tree carry the saving. In the whole run the PE's
 flops draw less than half, because its pipelines stop through the program
@@ -144,48 +144,48 @@ in run power-1. The top's rows are its own cells, without the PEs.
      - Window
    * - ``u_mul``
      - 483
-     - 3.308 / 1.636
-     - 3.530 / 3.503
+     - 3.308 / 1.643
+     - 3.530 / 3.511
    * - ``u_add``
      - 181
-     - 1.462 / 0.911
-     - 1.892 / 1.916
+     - 1.462 / 0.887
+     - 1.892 / 1.877
    * - ``u_cfg``
      - 218
-     - 1.542 / 0.241
-     - 1.601 / 0.346
+     - 1.542 / 0.220
+     - 1.601 / 0.325
    * - ``u_dmem``
      - 192 / 194
-     - 1.332 / 0.368
-     - 1.414 / 0.693
+     - 1.332 / 0.376
+     - 1.414 / 0.710
    * - ``u_issue``
      - 152
-     - 1.165 / 0.690
-     - 1.407 / 1.402
+     - 1.165 / 0.676
+     - 1.407 / 1.381
    * - ``u_crossbar``
      - 128
-     - 1.146 / 0.667
-     - 1.508 / 1.438
+     - 1.146 / 0.669
+     - 1.508 / 1.435
    * - ``u_regfile``
      - 512
-     - 0.942 / 0.817
-     - 1.859 / 1.683
+     - 0.942 / 0.825
+     - 1.859 / 1.717
    * - ``u_sequencer``
      - 103
-     - 0.742 / 0.379
-     - 0.806 / 0.775
+     - 0.742 / 0.381
+     - 0.806 / 0.783
    * - ``u_xq``, ``u_yq``
      - 602
-     - 0.989 / 0.489
+     - 0.989 / 0.493
      - 1.162 / 0.724
    * - ``u_xout``, ``u_yout``
      - 78
-     - 0.289 / 0.254
-     - 0.466 / 0.421
+     - 0.289 / 0.265
+     - 0.466 / 0.436
    * - ``u_prog``, ``u_dmem0``, ``u_dmem1``
      - 
-     - 2.224 / 2.214
-     - 9.629 / 9.610
+     - 2.224 / 2.218
+     - 9.629 / 9.619
 
 .. list-table:: Top by unit, its own cells (mW): release 1.1 / release 1.2
    :header-rows: 1
@@ -196,48 +196,48 @@ in run power-1. The top's rows are its own cells, without the PEs.
      - Window
    * - ``u_broadcast``
      - 407
-     - 2.871 / 0.566
-     - 2.940 / 0.530
+     - 2.871 / 0.574
+     - 2.940 / 0.537
    * - ``u_result``
      - 334
-     - 2.323 / 0.409
-     - 2.398 / 0.553
+     - 2.323 / 0.410
+     - 2.398 / 0.554
    * - ``u_staging``
      - 285
-     - 2.313 / 0.910
-     - 3.133 / 2.023
+     - 2.313 / 0.852
+     - 3.133 / 1.941
    * - ``u_bridge``
      - 146
-     - 0.815 / 0.194
-     - 0.832 / 0.142
+     - 0.815 / 0.179
+     - 0.832 / 0.128
    * - ``u_capture``
      - 149
-     - 0.675 / 0.197
-     - 0.666 / 0.221
+     - 0.675 / 0.162
+     - 0.666 / 0.185
    * - ``u_regs``
      - 55
-     - 0.399 / 0.207
-     - 0.406 / 0.204
+     - 0.399 / 0.202
+     - 0.406 / 0.198
    * - ``u_convert``, ``u_axi_slave``, ``u_clock_gen``
      - 95
-     - 0.593 / 0.662
-     - 0.641 / 0.709
+     - 0.593 / 0.653
+     - 0.641 / 0.697
    * - ``u_adc``
      - 
-     - 4.802 / 4.803
-     - 4.804 / 4.806
+     - 4.802 / 4.802
+     - 4.804 / 4.805
    * - Own cells in all
      - 1,471
-     - 14.925 / 8.032
-     - 15.973 / 9.288
+     - 14.925 / 7.985
+     - 15.973 / 9.217
 
 Against the budget
 ------------------
 
 Run power-1 derived, before the layouts, an expected release 1.2 figure of
 8.49 / 22.59 / 5.94 mW a PE and 41.56 / 98.97 / 30.89 mW in all (whole,
-window, idle). The measured figures lie within 3% of them: 8.68 / 22.53 /
-5.75 and 42.74 / 99.42 / 30.44 mW. The budget counted each held flop's whole
+window, idle). The measured figures lie within 3% of them: 8.66 / 22.54 /
+5.75 and 42.63 / 99.37 / 30.43 mW. The budget counted each held flop's whole
 release 1.1 power as saved and nothing for the 31 new gates (the PE's gates
 draw 0.18 mW against 0.11 mW), which the cheaper tree more than paid for in
 the window.
@@ -260,30 +260,32 @@ Clock trees
      - 33, 1,286
    * - Tree buffers built (after repair)
      - 734
-     - 577 (580)
+     - 576 (579)
      - 281
-     - 365 (366)
+     - 333 (334)
    * - Levels
      - 15 to 18
      - 8 to 9
      - 8 to 18
-     - 5 to 14
+     - 8 to 18
    * - Insertion delay at the registers, slow (ns)
      - 1.453 to 1.604
-     - 1.257 to 1.370
+     - 1.345 to 1.515
      - 1.044 to 2.823
-     - 0.730 to 2.804
+     - 1.153 to 2.454
    * - Tree power, whole run / window (mW)
      - 3.547 / 3.705
-     - 1.542 / 2.593
+     - 1.485 / 2.502
      - 2.945 / 2.945
-     - 1.459 / 1.547
+     - 1.410 / 1.476
 
 Release 1.1's PE tree was built with a buffer every 160 um, and so was 15 to
-18 levels deep. The top's tree delays its own registers to the
-PE's insertion delay, so most of it is delay. Every gate sits a median 9.4 um
-(PE) and 6.9 um (top) from the centroid of its registers, and the tree below
-each gate is its own (``make clock-gates-report``, run clock-gates-1 for the
+18 levels deep. The top's tree delays its own registers to the PE's insertion
+delay, so most of it is delay. A gate sits a median 9.3 um (PE) and 6.1 um
+(top) from the centroid of its registers; 8 PE gates and 2 top gates sit
+more than 100 um from it, most of them gates of release 1.1 (queue entries,
+register file rows) whose registers spread over the core. The tree below each
+gate is its own (``make clock-gates-report``, run clock-gates-1 for the
 method).
 
 PE clock tree
@@ -406,8 +408,9 @@ buffers, and an aim of 140 to 150 ps at the slow corner saved about 0.5 mW a
 PE in the whole run and 0.8 mW in the window. The chosen tree keeps 10 ps
 below 150 ps at the slow corner, where sign-off's limit of 150 ps holds at the
 typical one, and has the shortest insertion delay. With it the PE's cell area
-fell by 2,100 um2, which brought its utilization from 56.12% to 55.85% (the
-requirement is 56%).
+fell by 2,100 um2, which brought its utilization from 56.12% to 55.85% (run
+v1.2-1); with the reset in the gates' enables (run random-2) it is 55.99%,
+still under the requirement of 56%.
 
 Ideas that did not pay
 ----------------------
@@ -435,5 +438,5 @@ RTL. The program SRAMs are enabled on every cycle (one fetch a cycle, each
 issued), data SRAM 0 on half (the line history), data SRAM 1 on none, and the
 staging SRAMs on a quarter each (one write and one read a pixel). No enable
 was found high for an access that is not used, so none was changed. The
-program SRAM, at 1.73 mW in the whole run and 8.14 mW in the window, is the
+program SRAM, at 1.74 mW in the whole run and 8.14 mW in the window, is the
 largest single draw of the PE and is untouched by gating.

@@ -127,3 +127,6 @@ AXI and ``axi_aclk`` arcs lie up to 11.6 ps and ``scan_en``'s hold up to
 Not run here: simulation with delays, crosstalk and metal density. ``make
 antenna-strict`` ran on run v1.2-1's top GDS, which this run rebuilt byte
 for byte, and found 0 items.
+
+CI then failed on the random-start bench (run random-2), and release 1.2 was
+laid out again with the reset in the gates' enables: runs v1.2-3 and v1.2-4.
