@@ -127,3 +127,7 @@ AXI and ``axi_aclk`` arcs lie up to 11.6 ps and ``scan_en``'s hold up to
 Not run here: simulation with delays, crosstalk and metal density. ``make
 antenna-strict`` ran on run v1.2-3's top GDS, which this run rebuilt byte
 for byte, and found 0 items.
+
+CI (``.ci/run`` with an empty home folder) passed on 3aaffe0, which records
+this run, in a clean clone in 8 minutes, with the random start drawing seed
+1876359729 and the gating proof and faults passing.
