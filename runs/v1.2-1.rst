@@ -26,7 +26,7 @@ The six failing arcs are ``scan_en``'s hold at the three corners, rise and
 fall, with the view asking 8 to 15 ps more hold than the netlist. The worst
 hold path from ``scan_en`` ends at ``u_capture.captured[11]``, on ``adc_clk``,
 whose clock comes from the divider register through the clock buffer and the
-test clock mux. Timed on the netlist with sign-off's parasitics, laypnr and
+test clock mux. Timed on the netlist with sign-off's parasitics, the router's timer and
 sta agree within 4 ps (hold slack -1.2948 and -1.2991 ns with the port at 0),
 so the difference lies in how the view writer spreads that clock's early and
 late latency, as it does for the ``axi_clk`` registers behind their gate and
