@@ -72,7 +72,12 @@ define level_rules
 $(1)_SOURCES ?= $$(call design_files,$(1))
 $(1)_THREADS ?= $$(THREADS)
 $(1)_BUILD := build/$$($(1)_AREA)
+# A level that names its NETLIST lays out another level's netlist (a derivative): it has no synthesis or
+# equivalence rules of its own.
+ifndef $(1)_NETLIST
 $(1)_NETLIST := $$($(1)_BUILD)/synth/$(1).v
+$(1)_SYNTHESIZED := 1
+endif
 $(1)_RESULTS := $$(CURDIR)/$$($(1)_BUILD)/flow/results/ihp-sg13g2/$(1)/base
 $(1)_STAMPS := $$($(1)_BUILD)/stamps
 $(1)_FLOW_FILES := $$($(1)_CONFIG) $$(wildcard $$(dir $$($(1)_CONFIG))*.tcl $$(dir $$($(1)_CONFIG))*.sdc) constraints/$(1).func.sdc \
@@ -87,6 +92,7 @@ $(1)_ORFS = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$$(CURDIR)/$$($(1)_NETLIST) $$(if $$($(1)_CTS_ARGS),CTS_ARGS="$$($(1)_CTS_ARGS)") \
 	-o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
+ifdef $(1)_SYNTHESIZED
 # Synthesis
 $$($(1)_NETLIST): $$($(1)_SOURCES) $$($(1)_SDC) tools/synth.tcl designs/$(1).json
 	@mkdir -p $$(dir $$@)
@@ -105,6 +111,11 @@ $$($(1)_BUILD)/counts/synth_cells.txt: $$($(1)_SOURCES) $$($(1)_SDC) tools/synth
 	SYNTH_SOURCES="$$($(1)_SOURCES)" SYNTH_SDC=$$($(1)_SDC) SYNTH_PARAMETERS="$$($(1)_PARAMETERS)" \
 	SYNTH_RESETS="$$($(1)_RESETS)" \
 	$$(GATESYN) tools/synth.tcl > $$($(1)_BUILD)/counts/synth.log 2>&1
+
+# Equivalence of the netlist after global placement (scan stitched) with the RTL
+$$($(1)_BUILD)/eqcheck/report.json: $$($(1)_RESULTS)/3_3_place_gp.odb tools/eqcheck.sh
+	$$(SHELL) tools/eqcheck.sh $(1) $$($(1)_BUILD) $$($(1)_RESULTS)/3_3_place_gp.odb "$$($(1)_SOURCES)"
+endif
 
 # Content stamps of the layout stages
 $$($(1)_STAMPS)/floorplan.sha: FORCE
@@ -177,10 +188,6 @@ $$($(1)_BUILD)/reports/clock_tree.txt: $$($(1)_RESULTS)/4_cts.odb flow/common/re
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/common/report_clock.tcl RUN_LOG_NAME_STEM=report_clock \
 	REPORT_STAGE=4_cts REPORT_FILE=$$(CURDIR)/$$@
 
-# Equivalence of the netlist after global placement (scan stitched) with the RTL
-$$($(1)_BUILD)/eqcheck/report.json: $$($(1)_RESULTS)/3_3_place_gp.odb tools/eqcheck.sh
-	$$(SHELL) tools/eqcheck.sh $(1) $$($(1)_BUILD) $$($(1)_RESULTS)/3_3_place_gp.odb "$$($(1)_SOURCES)"
-
 .PHONY: $$($(1)_AREA)-synth $$($(1)_AREA)-counts $$($(1)_AREA)-floorplan $$($(1)_AREA)-global-place $$($(1)_AREA)-place
 .PHONY: $$($(1)_AREA)-cts $$($(1)_AREA)-grt $$($(1)_AREA)-route $$($(1)_AREA)-final $$($(1)_AREA)-gds
 .PHONY: $$($(1)_AREA)-report $$($(1)_AREA)-clock-report $$($(1)_AREA)-early $$($(1)_AREA)-check $$($(1)_AREA)-eqcheck $$($(1)_AREA)-ci
@@ -203,7 +210,7 @@ $$($(1)_AREA)-early: $$($(1)_BUILD)/$(1).3_3_place_gp.def
 	$$(SIGNOFF) run signoff/$(1).toml --early $$<
 $$($(1)_AREA)-check: $$($(1)_BUILD)/$(1).3_3_place_gp.def
 	$$(PYTHON) scripts/check_floorplan.py --level $(1) --def $$< --config $$($(1)_CONFIG)
-$$($(1)_AREA)-ci: $$($(1)_AREA)-early $$($(1)_AREA)-check $$($(1)_AREA)-eqcheck
+$$($(1)_AREA)-ci: $$($(1)_AREA)-early $$($(1)_AREA)-check $$(if $$($(1)_SYNTHESIZED),$$($(1)_AREA)-eqcheck)
 endef
 
 $(eval $(call level_rules,lullaby_pe))
@@ -419,6 +426,96 @@ top-picture: doc/images/lullaby_top.png
 top-signoff: top-layout top-clock-reports top-check-routed $(lullaby_top_NETLIST)
 	$(SIGNOFF) run signoff/lullaby_top.toml -j 6 -D pe_views=$(PE_VIEWS) -D pe_gds=$(PE_GDS) --out $(TOP_SIGNOFF_OUT) \
 	$(SIGNOFF_ARGS)
+
+# ---- Compact outline (lullaby_top_2x2) ----
+# The same netlist, constraints and PE views as lullaby_top, laid out by laypnr in flow/top_2x2 under
+# build/top_2x2. It has no synthesis of its own: a new top netlist starts its layout afresh.
+lullaby_top_2x2_AREA := top_2x2
+lullaby_top_2x2_THREADS := 4
+lullaby_top_2x2_NETLIST := $(lullaby_top_NETLIST)
+lullaby_top_2x2_LEF := $(lullaby_top_LEF)
+lullaby_top_2x2_CONFIG := flow/top_2x2/config.mk
+lullaby_top_2x2_FLOW_SDC := flow/top/flow.sdc
+lullaby_top_2x2_FLOORPLAN_FILES := flow/top/flow.sdc constraints/lullaby_top.func.sdc flow/top_2x2/macros.tcl \
+	flow/top_2x2/pins.tcl flow/top/rows.tcl flow/top_2x2/pdn.tcl flow/top_2x2/analog.tcl flow/common/tracks.tcl \
+	flow/common/scan_swap.tcl flow/common/check_supply.tcl $(PE_VIEWS)/lullaby_pe.lef views/adc_4ch12/adc_4ch12.lef
+lullaby_top_2x2_PLACE_FILES := $(lullaby_top_PLACE_FILES)
+lullaby_top_2x2_CTS_FILES := $(lullaby_top_CTS_FILES)
+lullaby_top_2x2_ROUTE_FILES := flow/common/fastroute.tcl flow/top_2x2/pre_grt.tcl flow/top/antennas.tcl
+
+$(eval $(call level_rules,lullaby_top_2x2))
+
+TOP2X2_RESULTS := $(lullaby_top_2x2_RESULTS)
+TOP2X2_ORFS = $(lullaby_top_2x2_ORFS) PE_VIEWS=$(PE_VIEWS)
+$(TOP2X2_RESULTS)/2_floorplan.odb: | $(PE_VIEWS)/lullaby_pe.lef
+
+# Clock tree report at each corner, as for lullaby_top; global routing waits for it
+build/top_2x2/reports/clock_cts.txt: $(TOP2X2_RESULTS)/4_cts.odb flow/top/clock_report.tcl
+	@mkdir -p $(dir $@)
+	for corner in slow fast; do \
+	$(TOP2X2_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/clock_report.tcl RUN_LOG_NAME_STEM=clock_cts_$$corner \
+	CORNERS=$$corner REPORT_STAGE=4_cts REPORT_FILE=$(CURDIR)/$@.$$corner || exit 1; done
+	cat $@.slow $@.fast > $@
+$(TOP2X2_RESULTS)/5_1_grt.odb: build/top_2x2/reports/clock_cts.txt
+
+# ECO on the routed layout as its own flow variant, with flow/top/eco.tcl
+TOP2X2_ECO_RESULTS := $(CURDIR)/build/top_2x2/flow/results/ihp-sg13g2/lullaby_top_2x2/eco
+TOP2X2_ORFS_ECO = $(TOP2X2_ORFS) FLOW_VARIANT=eco -o $(TOP2X2_ECO_RESULTS)/1_2_yosys.v -o $(TOP2X2_ECO_RESULTS)/1_2_yosys.sdc
+
+build/top_2x2/stamps/eco.sha: FORCE
+	$(call stamp_recipe,$@,flow/top/eco.tcl,$(call settings_of,$(lullaby_top_2x2_CONFIG),ECO_))
+
+$(TOP2X2_ECO_RESULTS)/6_1_fill.odb: $(TOP2X2_RESULTS)/6_final.odb build/top_2x2/stamps/eco.sha
+	rm -rf $(TOP2X2_ECO_RESULTS)
+	mkdir -p $(TOP2X2_ECO_RESULTS)
+	cp $(TOP2X2_RESULTS)/1_2_yosys.v $(TOP2X2_RESULTS)/1_2_yosys.sdc $(TOP2X2_RESULTS)/5_route.sdc $(TOP2X2_ECO_RESULTS)/
+	cp $(TOP2X2_RESULTS)/6_final.odb $(TOP2X2_ECO_RESULTS)/6_0_eco_start.odb
+	cp $(TOP2X2_RESULTS)/6_final.sdc $(TOP2X2_ECO_RESULTS)/6_0_eco_start.sdc
+	$(TOP2X2_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $@
+
+$(TOP2X2_ECO_RESULTS)/6_final.odb: $(TOP2X2_ECO_RESULTS)/6_1_fill.odb
+	$(TOP2X2_ORFS_ECO) do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+# Hand-off GDS with every cell once, DEF and netlist under fixed names
+$(eval $(call top_gds_rules,TOP2X2_ORFS_ECO,$(TOP2X2_ECO_RESULTS),build/top_2x2/lullaby_top_2x2.gds))
+build/top_2x2/lullaby_top_2x2.def: $(TOP2X2_ECO_RESULTS)/6_final.odb
+	cp $(TOP2X2_ECO_RESULTS)/6_final.def $@
+build/top_2x2/lullaby_top_2x2.final.v: $(TOP2X2_ECO_RESULTS)/6_final.odb
+	cp $(TOP2X2_ECO_RESULTS)/6_final.v $@
+
+# Clock tree of the final layout on extracted wires, and the floorplan check on the routed DEF
+build/top_2x2/reports/clock_final.txt: $(TOP2X2_ECO_RESULTS)/6_final.odb flow/top/clock_report.tcl
+	@mkdir -p $(dir $@)
+	for corner in slow fast; do \
+	$(TOP2X2_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/top/clock_report.tcl RUN_LOG_NAME_STEM=clock_final_$$corner \
+	CORNERS=$$corner REPORT_STAGE=6_final REPORT_FILE=$(CURDIR)/$@.$$corner || exit 1; done
+	cat $@.slow $@.fast > $@
+build/top_2x2/reports/floorplan_routed.txt: build/top_2x2/lullaby_top_2x2.def scripts/check_floorplan.py $(lullaby_top_2x2_CONFIG)
+	@mkdir -p $(dir $@)
+	PE_VIEWS=$(PE_VIEWS) $(PYTHON) scripts/check_floorplan.py --level lullaby_top_2x2 --def $< \
+	--config $(lullaby_top_2x2_CONFIG) --placed > $@.new || (cat $@.new; exit 1)
+	mv $@.new $@
+
+# Layout picture, drawn by OpenROAD from the hand-off DEF
+doc/images/lullaby_top_2x2.png: build/top_2x2/lullaby_top_2x2.def flow/common/picture.tcl
+	@mkdir -p $(dir $@) build/top_2x2/picture
+	PICTURE_LEFS="$(lullaby_top_LEF)" PICTURE_DEF=build/top_2x2/lullaby_top_2x2.def \
+	PICTURE_FILE=build/top_2x2/picture/lullaby_top_2x2.png \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl > build/top_2x2/picture/picture.log 2>&1
+	convert build/top_2x2/picture/lullaby_top_2x2.png -colors 32 png8:$@
+
+# The whole derivative from the top's netlist to its sign-off run
+TOP2X2_SIGNOFF_OUT ?= build/signoff/lullaby_top_2x2
+.PHONY: top_2x2-eco top_2x2-layout top_2x2-clock-reports top_2x2-check-routed top_2x2-picture top_2x2-signoff
+top_2x2-eco: $(TOP2X2_ECO_RESULTS)/6_final.gds
+top_2x2-layout: build/top_2x2/lullaby_top_2x2.def build/top_2x2/lullaby_top_2x2.gds build/top_2x2/lullaby_top_2x2.final.v
+top_2x2-clock-reports: build/top_2x2/reports/clock_cts.txt build/top_2x2/reports/clock_final.txt
+top_2x2-check-routed: build/top_2x2/reports/floorplan_routed.txt
+top_2x2-picture: doc/images/lullaby_top_2x2.png
+top_2x2-signoff: top_2x2-layout top_2x2-clock-reports top_2x2-check-routed $(lullaby_top_NETLIST)
+	$(SIGNOFF) run signoff/lullaby_top_2x2.toml -j 6 -D pe_views=$(PE_VIEWS) -D pe_gds=$(PE_GDS) \
+	--out $(TOP2X2_SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # ---- Reset and scan checks ----
 # Both scripts reach the simulator through SIMULATE. The scan flush takes its netlists from the saved
