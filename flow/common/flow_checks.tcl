@@ -53,7 +53,7 @@ foreach line [concat [split $messages \n] Warning:] {
     }
 }
 
-# Macros: placed, inside the core, on the manufacturing grid, apart
+# Macros: placed, inside the core (or the die, for those of FLOW_EDGE_MACROS), on the manufacturing grid, apart
 set grid [[$block getTech] getManufacturingGrid]
 set core [$block getCoreArea]
 set macros {}
@@ -66,8 +66,14 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} {
         lappend faults "macro $name is [$inst getPlacementStatus], not fixed"
     }
-    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-        lappend faults "macro $name lies outside the core"
+    set area $core
+    set area_name core
+    if {[info exists ::env(FLOW_EDGE_MACROS)] && [[$inst getMaster] getName] in $::env(FLOW_EDGE_MACROS)} {
+        set area [$block getDieArea]
+        set area_name die
+    }
+    if {[$box xMin] < [$area xMin] || [$box yMin] < [$area yMin] || [$box xMax] > [$area xMax] || [$box yMax] > [$area yMax]} {
+        lappend faults "macro $name lies outside the $area_name"
     }
     lassign [$inst getOrigin] x y
     if {$x % $grid || $y % $grid} {

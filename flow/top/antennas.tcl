@@ -29,7 +29,8 @@ foreach pe [$block getInsts] {
         }
         set pin_name [[$iterm getMTerm] getName]
 
-        # Beside the pin, just outside the PE edge that it sits on
+        # Beside the pin, just outside the PE edge that it sits on; a PE in R180 has its north pins on its
+        # south side
         if {[$iterm isInputSignal]} {
             lassign [$iterm getAvgXY] found x y
             set step [expr {2 * $micron}]
@@ -39,6 +40,8 @@ foreach pe [$block getInsts] {
                 set x [expr {[$box xMin] - $step}]
             } elseif {$x >= [$box xMax] - $step} {
                 set x [expr {[$box xMax] + $step}]
+            } elseif {$y <= [$box yMin] + $step} {
+                set y [expr {[$box yMin] - $step}]
             }
             add_diode $net $x $y "antenna_[$pe getName]_[string map {[ _ ] {}} $pin_name]"
             incr at_pe_inputs

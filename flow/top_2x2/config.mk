@@ -1,0 +1,102 @@
+# lullaby_top_2x2 layout flow: the compact outline of lullaby_top
+#
+# The same netlist, constraints and PE views as lullaby_top; only the floorplan, pins, grid, clock tree and
+# routing differ. doc/floorplan.rst derives the figures below from the wire counts.
+
+DERIVATIVE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+TOP_FLOW := $(abspath $(DERIVATIVE_FLOW)/../top)
+PROJECT := $(abspath $(DERIVATIVE_FLOW)/../..)
+
+export DESIGN_NAME = lullaby_top
+export DESIGN_NICKNAME = lullaby_top_2x2
+export PLATFORM = ihp-sg13g2
+
+# Netlist and constraints: those of lullaby_top
+export SYNTH_NETLIST_FILES ?= $(PROJECT)/build/top/synth/lullaby_top.v
+export SDC_FILE = $(TOP_FLOW)/flow.sdc
+export FLOW_CONSTRAINTS = $(TOP_FLOW)/flow.sdc
+
+# Macro views, as for lullaby_top
+PE_VIEWS ?= build/pe/views
+PE_VIEW_DIR = $(abspath $(PE_VIEWS))
+ADC_VIEWS = $(PROJECT)/views/adc_4ch12
+SRAM_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+STAGE_SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(SRAM_REF)/lef/$(STAGE_SRAM).lef \
+                         $(ADC_VIEWS)/adc_4ch12.lef \
+                         $(PE_VIEW_DIR)/lullaby_pe.lef
+export ADDITIONAL_SLOW_LIBS = $(SRAM_REF)/lib/$(STAGE_SRAM)_slow_1p08V_125C.lib \
+                              $(ADC_VIEWS)/adc_4ch12_slow_1p08V_125C.lib \
+                              $(PE_VIEW_DIR)/lullaby_pe_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_REF)/lib/$(STAGE_SRAM)_fast_1p32V_m55C.lib \
+                              $(ADC_VIEWS)/adc_4ch12_fast_1p32V_m40C.lib \
+                              $(PE_VIEW_DIR)/lullaby_pe_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_REF)/lib/$(STAGE_SRAM)_typ_1p20V_25C.lib \
+                             $(ADC_VIEWS)/adc_4ch12_typ_1p20V_25C.lib \
+                             $(PE_VIEW_DIR)/lullaby_pe_typ.lib
+export CORNERS = slow fast
+
+# Floorplan
+# Two rows of two PEs with the top's strip between them. West channel 40.32 um, PE channels 29.76 um,
+# east channel 40 um: 1969.6 um wide. Each PE row is 1205.82 um high and the strip 530 um: the core
+# starts 21 sites and three rows in from the south-west corner and holds 4061 sites by 779 rows, and the
+# die ends 9.8 um above it. The ADC stands outside the core, flush with the east die edge, so the flow's
+# checks hold it to the die (FLOW_EDGE_MACROS).
+export DIE_AREA = 0 0 1969.6 2965.76
+export FLOW_EDGE_MACROS = adc_4ch12
+export CORE_AREA = 10.08 11.34 1959.36 2955.96
+export MAKE_TRACKS = $(PROJECT)/flow/common/tracks.tcl
+export MACRO_PLACEMENT_TCL = $(DERIVATIVE_FLOW)/macros.tcl
+export TAPCELL_TCL = $(TOP_FLOW)/rows.tcl
+export MACRO_PLACE_HALO = 5 10
+export IO_CONSTRAINTS = $(DERIVATIVE_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT)/flow/common/scan_swap.tcl
+export PDN_TCL = $(DERIVATIVE_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(DERIVATIVE_FLOW)/analog.tcl
+
+# Placement and scan
+# Chain k runs from scan_in[k] on the west edge through the top's own flops into PE 0, whose scan_in[k]
+# lies on its west edge in the west channel. The flops are stitched from east to west, as in lullaby_top.
+export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/analog_inputs.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/common/post_global_place.tcl
+export FLOW_UNTIMED_PORTS = adc_vin* axi_aclk
+export SCAN_CHAIN_TAILS = u_pe0/scan_in[0] u_pe0/scan_in[1] u_pe0/scan_in[2] u_pe0/scan_in[3]
+export SCAN_NOT_LAST = *.stage_first*
+export SCAN_EAST_TO_WEST = 1
+
+# Repair
+export HOLD_SLACK_MARGIN = 0.1
+export TNS_END_PERCENT = 100
+
+# Clock tree
+# As in lullaby_top: the tree honours the PE clock pins' insertion delay from the PE's timing view, the
+# staging SRAM clock pins are hung on the register tree SRAM_CLOCK_LEAD ahead of their read registers, and
+# the delay cell goes in front of axi_aclk after the tree.
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export SRAM_CLOCK_LEAD = 0.25
+export CTS_ACLK_DELAY_CELL = sg13g2_dlygate4sd3_1
+export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+
+# Routing
+# Signals at or below TopMetal1, TopMetal2 for supplies only. The keep-out's obstructions from macros.tcl
+# stay in the database through detailed routing.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export FASTROUTE_TCL = $(PROJECT)/flow/common/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(DERIVATIVE_FLOW)/pre_grt.tcl
+
+# Finishing, as in lullaby_top
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+PE_GDS ?= $(PROJECT)/build/pe/lullaby_pe.gds
+export ADDITIONAL_GDS = $(abspath $(PE_GDS)) \
+                        $(PROJECT)/build/adc/adc_4ch12.gds \
+                        $(SRAM_REF)/gds/$(STAGE_SRAM).gds
+
+# ECO margins, as in lullaby_top
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.03
+export ECO_SLEW_MARGIN = 10
