@@ -458,6 +458,12 @@ build/top_2x2/reports/clock_cts.txt: $(TOP2X2_RESULTS)/4_cts.odb flow/top/clock_
 	cat $@.slow $@.fast > $@
 $(TOP2X2_RESULTS)/5_1_grt.odb: build/top_2x2/reports/clock_cts.txt
 
+# Worst paths of the stretched links (turn, feeders, results, configuration) at a saved stage, slow corner
+build/top_2x2/reports/links_%.txt: $(TOP2X2_RESULTS)/%.odb flow/top_2x2/link_report.tcl
+	@mkdir -p $(dir $@)
+	$(TOP2X2_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top_2x2/link_report.tcl RUN_LOG_NAME_STEM=links_$* \
+	CORNERS=slow REPORT_STAGE=$* REPORT_FILE=$(CURDIR)/$@
+
 # ECO on the routed layout as its own flow variant, with flow/top/eco.tcl
 TOP2X2_ECO_RESULTS := $(CURDIR)/build/top_2x2/flow/results/ihp-sg13g2/lullaby_top_2x2/eco
 TOP2X2_ORFS_ECO = $(TOP2X2_ORFS) FLOW_VARIANT=eco -o $(TOP2X2_ECO_RESULTS)/1_2_yosys.v -o $(TOP2X2_ECO_RESULTS)/1_2_yosys.sdc
