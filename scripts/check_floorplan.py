@@ -55,6 +55,26 @@ LEVELS = {
         "lefs_from_config": True,
         "extra": lambda design, masters, settings, placed, check: check_top(design, masters, settings, placed, check),
     },
+    "lullaby_top_2x2": {
+        "utilization_pct": None,
+        "utilization_floor_pct": None,
+        "routing_layer": "TopMetal1",
+        "supply_layer": "TopMetal2",
+        "chains": 4,
+        "chain_tail": "u_pe0/scan_in[%d]",
+        "chain_direction": "west",
+        "sides": {
+            "west": ["clk", "rst_n", "axi_aresetn", "axi_aclk", "s_axi_*", "res_*", "scan_*", "test_mode", "sensor_*"],
+            "east": ["adc_vin*"],
+        },
+        "paired_sides": [],
+        "macros": [],
+        "west_of": [],
+        "band_ports": [],
+        "north_gap_beside": None,
+        "lefs_from_config": True,
+        "extra": lambda design, masters, settings, placed, check: check_top_2x2(design, masters, settings, placed, check),
+    },
 }
 
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
@@ -90,16 +110,24 @@ def read_lefs(paths):
             size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
             kind = re.search(r"CLASS (\w+)", body)
             pins = {}
+            shapes = {}
             for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
                 direction = re.search(r"DIRECTION (\w+)", pin.group(2))
                 use = re.search(r"USE (\w+)", pin.group(2))
                 pins[pin.group(1)] = (direction.group(1) if direction else "INPUT",
                                       use.group(1) if use else "SIGNAL")
+                layer = None
+                for token in re.finditer(r"LAYER (\S+) ;|RECT ([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+) ;", pin.group(2)):
+                    if token.group(1):
+                        layer = token.group(1)
+                    elif layer:
+                        shapes.setdefault(pin.group(1), []).append((layer,) + tuple(float(v) for v in token.groups()[1:]))
             masters[match.group(1)] = {
                 "width": float(size.group(1)),
                 "height": float(size.group(2)),
                 "class": kind.group(1) if kind else "CORE",
                 "pins": pins,
+                "shapes": shapes,
             }
     return masters
 
@@ -145,7 +173,19 @@ def read_def(path):
             "layer": layer.group(1) if layer else None,
             "x": float(place.group(2)) / scale if place else None,
             "y": float(place.group(3)) / scale if place else None,
+            "shapes": pin_shapes(statement, scale),
         }
+
+    blockages = []
+    for statement in section(text, "BLOCKAGES"):
+        rects = re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+        layer = re.search(r"^- LAYER (\S+)", statement)
+        blockages.append({
+            "kind": layer.group(1) if layer else "PLACEMENT" if statement.startswith("- PLACEMENT") else None,
+            "hard": not re.search(r"\+ (SOFT|PARTIAL|COMPONENT|PUSHDOWN)", statement),
+            "rects": [tuple(float(v) / scale for v in rect) for rect in rects],
+            "readable": "POLYGON" not in statement,
+        })
 
     nets = {}
     for statement in section(text, "NETS"):
@@ -154,7 +194,25 @@ def read_def(path):
         nets[name] = [(unescape(a), b) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
     layers = set(re.findall(r"(?:ROUTED|NEW) (\S+)", re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M).group(1)
                                                               if re.search(r"^NETS", text, re.M) else ""))
-    return {"die": die, "rows": rows, "components": components, "pins": pins, "nets": nets, "wire_layers": layers}
+    return {"die": die, "rows": rows, "components": components, "pins": pins, "nets": nets, "wire_layers": layers,
+            "blockages": blockages}
+
+
+def pin_shapes(statement, scale):
+    """Every port's rectangles of a DEF pin, placed: [(layer, x1, y1, x2, y2)], or None where a port can't be read."""
+    shapes = []
+    for port in re.split(r"\+ PORT", statement):
+        rects = re.findall(r"\+ LAYER (\S+)(?: \+ \w+ \S+)* \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port)
+        place = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", port)
+        if not rects:
+            continue
+        if not place or place.group(3) != "N":
+            return None
+        x, y = float(place.group(1)), float(place.group(2))
+        for layer, x1, y1, x2, y2 in rects:
+            shapes.append((layer, (x + float(x1)) / scale, (y + float(y1)) / scale,
+                           (x + float(x2)) / scale, (y + float(y2)) / scale))
+    return shapes
 
 
 class Check:
@@ -247,14 +305,17 @@ def check(level, design, masters, settings, placed, check):
     halo_x, halo_y = [float(v) for v in settings.get("MACRO_PLACE_HALO", "0 0").split()]
     macros = {name: c for name, c in components.items() if masters[c["master"]]["class"].startswith("BLOCK")}
     boxes = {}
+    edge_macros = settings.get("FLOW_EDGE_MACROS", "").split()
     for name, component in macros.items():
         if component["status"] not in ("FIXED", "FIRM", "PLACED"):
             check.fail("macro %s is %s" % (name, component["status"]))
             continue
         box = box_of(component, masters[component["master"]])
         boxes[name] = box
-        if box[0] < core[0] - 0.005 or box[1] < core[1] - 0.005 or box[2] > core[2] + 0.005 or box[3] > core[3] + 0.005:
-            check.fail("macro %s lies outside the core" % name)
+        # A macro of FLOW_EDGE_MACROS stands against the die edge, outside the core
+        bound, bound_name = (die, "die") if component["master"] in edge_macros else (core, "core")
+        if box[0] < bound[0] - 0.005 or box[1] < bound[1] - 0.005 or box[2] > bound[2] + 0.005 or box[3] > bound[3] + 0.005:
+            check.fail("macro %s lies outside the %s" % (name, bound_name))
     for first in boxes:
         for second in boxes:
             if first < second and overlaps(boxes[first], boxes[second]):
@@ -312,7 +373,10 @@ def check(level, design, masters, settings, placed, check):
             if pin["x"] is None:
                 check.fail("pin %s is not placed" % name)
                 continue
-            side = next(s for s, patterns in rules["sides"].items() if matches(name, patterns))
+            side = next((s for s, patterns in rules["sides"].items() if matches(name, patterns)), None)
+            if side is None:
+                check.fail("pin %s has no side in the plan" % name)
+                continue
             at = {"west": pin["x"] - die[0], "east": die[2] - pin["x"],
                   "north": die[3] - pin["y"], "south": pin["y"] - die[1]}[side]
             if at > tolerance:
@@ -454,12 +518,16 @@ def chain_runs_planned_way(rules, first, last):
 
 def config_lefs(config):
     """The flow's ADDITIONAL_LEFS, as make expands them from the level's configuration."""
+    return config_value(config, "ADDITIONAL_LEFS").split()
+
+
+def config_value(config, name):
     with tempfile.NamedTemporaryFile("w", suffix=".mk") as makefile:
-        makefile.write("include %s\nshow:\n\t@echo $(ADDITIONAL_LEFS)\n" % os.path.abspath(config))
+        makefile.write("include %s\nshow:\n\t@echo $(%s)\n" % (os.path.abspath(config), name))
         makefile.flush()
         result = subprocess.run(["make", "--no-print-directory", "-s", "-f", makefile.name, "show"],
                                 capture_output=True, text=True, check=True)
-    return result.stdout.split()
+    return result.stdout.strip()
 
 
 # Top level: outline, macro row, ADC keep-out, pin spans and chain ends
@@ -617,36 +685,15 @@ def check_top(design, masters, settings, placed, check):
     elif inside:
         check.note("%d cells of the unlegalized placement overlap the keep-out" % len(inside))
 
-    adc_nets = {net for net, terms in design["nets"].items() if any(instance == adc[0] for instance, _ in terms)}
-    tech = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef", "sg13g2_tech.lef")
-    wiring = read_wiring(design["def_file"], layer_widths([tech]))
-    signal_wires = sum(len(boxes) for boxes in wiring["NETS"].values())
-    if not signal_wires:
-        check.note("the DEF has no signal wiring yet, so only cells and supplies are held to the keep-out")
-    foreign = {}
-    for net, boxes in wiring["NETS"].items():
-        if net in adc_nets:
-            continue
-        for layer, *shape in boxes:
-            for arm_name, arm in arms.items():
-                if overlaps(shape, arm):
-                    foreign.setdefault(net, "%s on %s at (%.2f, %.2f)" % (arm_name, layer, shape[0], shape[1]))
-    for net in sorted(foreign)[:10]:
-        check.fail("net %s has wire in the %s" % (net, foreign[net]))
-    if len(foreign) > 10:
-        check.fail("%d nets in all have wire in the keep-out" % len(foreign))
+    adc_nets = nets_of_instance(design, adc[0])
+    wiring, signal_wires = keepout_wiring(design, arms, adc_nets, check)
 
     # Supplies: only the VDD and VSS TopMetal2 stripes that cross the west arm onto the ADC's own pins
-    for net, boxes in wiring["SPECIALNETS"].items():
-        for layer, *shape in boxes:
-            for arm_name, arm in arms.items():
-                if not overlaps(shape, arm):
-                    continue
-                own = (net in ("VDD", "VSS") and layer == "TopMetal2" and arm_name == "west arm"
-                       and shape[1] >= adc_box[1] and shape[3] <= adc_box[3] and shape[2] >= adc_box[0])
-                if not own:
-                    check.fail("supply %s has %s wire in the %s at (%.2f, %.2f)" % (net, layer, arm_name, shape[0], shape[1]))
-                    break
+    def own_supply(net, layer, arm_name, shape):
+        return (net in ("VDD", "VSS") and layer == "TopMetal2" and arm_name == "west arm"
+                and shape[1] >= adc_box[1] and shape[3] <= adc_box[3] and shape[2] >= adc_box[0])
+
+    keepout_supplies(wiring, arms, own_supply, check)
     check.note("keep-out %.2f to %.2f um in x and %.2f to %.2f um in y; %d signal wire shapes in the DEF"
                % (arms["west arm"][0], die[2], arms["south arm"][1], die[3], signal_wires))
 
@@ -670,7 +717,58 @@ def check_top(design, masters, settings, placed, check):
         if name not in pins or pins[name]["y"] is None or die[3] - pins[name]["y"] > 5.0:
             check.fail("supply pin %s is not on the north edge" % name)
 
-    # Chain ends: never a synchronizer's first stage, which would drive PE 0's pin as well as its second stage
+    check_chain_ends(design, masters, LEVELS["lullaby_top"], check)
+
+
+def nets_of_instance(design, instance_name):
+    return {net for net, terms in design["nets"].items() if any(instance == instance_name for instance, _ in terms)}
+
+
+def keepout_wiring(design, arms, own_nets, check):
+    """Signal wires of other nets in the keep-out's pieces; returns the DEF's wiring and its count of signal shapes."""
+    tech = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef", "sg13g2_tech.lef")
+    wiring = read_wiring(design["def_file"], layer_widths([tech]))
+    signal_wires = sum(len(boxes) for boxes in wiring["NETS"].values())
+    if not signal_wires:
+        check.note("the DEF has no signal wiring yet, so only cells and supplies are held to the keep-out")
+    foreign = {}
+    for net, boxes in wiring["NETS"].items():
+        if net in own_nets:
+            continue
+        for layer, *shape in boxes:
+            for arm_name, arm in arms.items():
+                if overlaps(shape, arm):
+                    foreign.setdefault(net, "%s on %s at (%.2f, %.2f)" % (arm_name, layer, shape[0], shape[1]))
+    for net in sorted(foreign)[:10]:
+        check.fail("net %s has wire in the %s" % (net, foreign[net]))
+    if len(foreign) > 10:
+        check.fail("%d nets in all have wire in the keep-out" % len(foreign))
+    return wiring, signal_wires
+
+
+def keepout_supplies(wiring, arms, own_supply, check, summary=False):
+    """Supply wires in the keep-out that own_supply does not allow; with summary, one line per net, layer and piece."""
+    found = {}
+    for net, boxes in wiring["SPECIALNETS"].items():
+        for layer, *shape in boxes:
+            for arm_name, arm in arms.items():
+                if not overlaps(shape, arm):
+                    continue
+                if not own_supply(net, layer, arm_name, shape):
+                    if not summary:
+                        check.fail("supply %s has %s wire in the %s at (%.2f, %.2f)" % (net, layer, arm_name, shape[0], shape[1]))
+                    found.setdefault((net, layer, arm_name), []).append(shape)
+                    break
+    if summary:
+        for (net, layer, arm_name), shapes in sorted(found.items()):
+            more = ", %d shapes in all" % len(shapes) if len(shapes) > 1 else ""
+            check.fail("supply %s has %s wire in the %s at (%.2f, %.2f)%s"
+                       % (net, layer, arm_name, shapes[0][0], shapes[0][1], more))
+
+
+def check_chain_ends(design, masters, rules, check):
+    """Chain ends: never a synchronizer's first stage, which would drive PE 0's pin as well as its second stage."""
+    components = design["components"]
     check.group("top chain ends")
     drivers = {}
     inputs = {}
@@ -683,17 +781,309 @@ def check_top(design, masters, settings, placed, check):
                 drivers[net] = instance
             else:
                 inputs.setdefault(instance, net)
-    for index in range(LEVELS["lullaby_top"]["chains"]):
-        net = chain_tail_net(LEVELS["lullaby_top"], design, index, None)
+    for index in range(rules["chains"]):
+        net = chain_tail_net(rules, design, index, None)
         last = drivers.get(net)
         while last is not None and REPEATER.match(components[last]["master"]):
             last = drivers.get(inputs.get(last))
         if last is None:
-            check.fail("u_pe0/scan_in[%d] is not driven by a flop" % index)
+            check.fail("%s is not driven by a flop" % (rules["chain_tail"] % index))
         elif fnmatch.fnmatchcase(last, "*stage_first*"):
             check.fail("chain %d ends on %s, a synchronizer's first stage" % (index, last))
         else:
             check.note("chain %d ends on %s at x = %.2f" % (index, last, components[last]["x"]))
+
+
+# Compact outline: two PE rows facing a strip, the ADC at the strip's east end against the die edge
+
+RATIO_MAX = 1.6
+# The ring's openings reach 1 um past the ADC's outermost west pins, and its pins are entered on Metal2 in a
+# band of 2 um against its west side
+PIN_REACH = 1.0
+PIN_BAND = 2.0
+DEF_ORIENTS = {"N": "R0", "W": "R90", "S": "R180", "E": "R270", "FN": "MY", "FS": "MX", "FW": "MXR90", "FE": "MYR90"}
+PLACE_POINT = {
+    "N": lambda width, height, x, y: (x, y),
+    "W": lambda width, height, x, y: (height - y, x),
+    "S": lambda width, height, x, y: (width - x, height - y),
+    "E": lambda width, height, x, y: (y, width - x),
+    "FN": lambda width, height, x, y: (width - x, y),
+    "FS": lambda width, height, x, y: (x, height - y),
+    "FW": lambda width, height, x, y: (y, x),
+    "FE": lambda width, height, x, y: (height - y, width - x),
+}
+
+
+def placed_shape(component, master, shape):
+    """A (layer, x1, y1, x2, y2) shape of a master's view where the component places it."""
+    layer, x1, y1, x2, y2 = shape
+    turn = PLACE_POINT[component["orient"]]
+    (ax, ay), (bx, by) = [turn(master["width"], master["height"], x, y) for x, y in ((x1, y1), (x2, y2))]
+    return (layer, component["x"] + min(ax, bx), component["y"] + min(ay, by),
+            component["x"] + max(ax, bx), component["y"] + max(ay, by))
+
+
+def touches(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
+def uncovered(region, covers):
+    """Parts of a rectangle that no cover reaches, as cells of the grid that every cover's edges cut."""
+    xs = sorted({region[0], region[2]} | {v for c in covers for v in (c[0], c[2]) if region[0] < v < region[2]})
+    ys = sorted({region[1], region[3]} | {v for c in covers for v in (c[1], c[3]) if region[1] < v < region[3]})
+    gaps = []
+    for x1, x2 in zip(xs, xs[1:]):
+        for y1, y2 in zip(ys, ys[1:]):
+            # Slivers under 5 nm are rounding between the DEF and the LEF
+            if x2 - x1 < 0.005 or y2 - y1 < 0.005:
+                continue
+            middle_x, middle_y = (x1 + x2) / 2, (y1 + y2) / 2
+            if not any(c[0] <= middle_x <= c[2] and c[1] <= middle_y <= c[3] for c in covers):
+                gaps.append((x1, y1, x2, y2))
+    return gaps
+
+
+def report_gaps(check, what, piece_name, gaps):
+    if gaps:
+        area = sum((g[2] - g[0]) * (g[3] - g[1]) for g in gaps)
+        check.fail("%s leave %.2f um2 of the %s open, such as (%.2f, %.2f) to (%.2f, %.2f)"
+                   % (what, area, piece_name, gaps[0][0], gaps[0][1], gaps[0][2], gaps[0][3]))
+
+
+def flow_script_value(config, script_variable, name):
+    """A number set in one of the flow's Tcl scripts (set NAME VALUE), or None."""
+    path = config_value(config, script_variable)
+    if not path or not os.path.exists(path):
+        return None
+    with open(path) as handle:
+        match = re.search(r"^\s*set\s+%s\s+([\d.]+)\s*$" % name, handle.read(), re.M)
+    return float(match.group(1)) if match else None
+
+
+def check_top_2x2(design, masters, settings, placed, check):
+    components = design["components"]
+    pins = design["pins"]
+    die = design["die"]
+    core = [float(v) for v in settings["CORE_AREA"].split()]
+
+    def box(name):
+        component = components[name]
+        return box_of(component, masters[component["master"]])
+
+    # Outline: the longer side at most 1.6 times the shorter
+    check.group("compact outline")
+    width, height = die[2] - die[0], die[3] - die[1]
+    ratio = max(width, height) / min(width, height)
+    check.note("die %.2f x %.2f um, %.4f mm2, sides %.4f to 1" % (width, height, width * height / 1e6, ratio))
+    if ratio > RATIO_MAX:
+        check.fail("the longer side is %.4f times the shorter, over %.1f" % (ratio, RATIO_MAX))
+
+    # PE rows: u_pe0 and u_pe1 in R0 on the core's bottom, u_pe3 and u_pe2 in R180 straight above them, every
+    # PE's own north edge on the strip
+    check.group("PE rows")
+    plan = {"u_pe0": ("south", "N"), "u_pe1": ("south", "N"), "u_pe3": ("north", "S"), "u_pe2": ("north", "S")}
+    for name, (row, orient) in plan.items():
+        if name not in components or components[name]["x"] is None:
+            check.fail("%s is missing or not placed" % name)
+            return
+        if components[name]["orient"] != orient:
+            check.fail("%s in the %s row is %s (%s), so its north edge faces away from the strip; the plan has %s (DEF %s)"
+                       % (name, row, DEF_ORIENTS.get(components[name]["orient"], components[name]["orient"]),
+                          components[name]["orient"], DEF_ORIENTS[orient], orient))
+    boxes = {name: box(name) for name in plan}
+    if abs(boxes["u_pe0"][1] - core[1]) > 0.005:
+        check.fail("u_pe0 sits at y = %.2f, not on the core's bottom at %.2f" % (boxes["u_pe0"][1], core[1]))
+    for west, east in (("u_pe0", "u_pe1"), ("u_pe3", "u_pe2")):
+        if abs(boxes[west][1] - boxes[east][1]) > 0.005:
+            check.fail("%s and %s are not in one row: y = %.2f and %.2f" % (west, east, boxes[west][1], boxes[east][1]))
+        gap = boxes[east][0] - boxes[west][2]
+        if not 0.0 <= gap <= PE_CHANNEL_MAX:
+            check.fail("channel of %.2f um between %s and %s, the plan has 0 to %.0f um"
+                       % (gap, west, east, PE_CHANNEL_MAX))
+    for south, north in (("u_pe0", "u_pe3"), ("u_pe1", "u_pe2")):
+        if abs(boxes[south][0] - boxes[north][0]) > 0.005:
+            check.fail("%s is not straight above %s: x = %.2f and %.2f"
+                       % (north, south, boxes[north][0], boxes[south][0]))
+    strip_bottom = max(boxes["u_pe0"][3], boxes["u_pe1"][3])
+    strip_top = min(boxes["u_pe3"][1], boxes["u_pe2"][1])
+    strip = strip_top - strip_bottom
+    configured = flow_script_value(design["config"], "MACRO_PLACEMENT_TCL", "strip_height")
+    track = flow_script_value(design["config"], "MACRO_PLACEMENT_TCL", "track_y")
+    if configured is None or track is None:
+        check.fail("no strip_height or track_y in the macro placement script")
+    elif not configured - track - 0.005 <= strip <= configured + 0.005:
+        check.fail("strip of %.2f um between the rows, the flow sets %.2f um on a %.2f um grid"
+                   % (strip, configured, track))
+    check.note("PE channels %.2f um (south) and %.2f um (north), strip %.2f um from y = %.2f to %.2f"
+               % (boxes["u_pe1"][0] - boxes["u_pe0"][2], boxes["u_pe2"][0] - boxes["u_pe3"][2],
+                  strip, strip_bottom, strip_top))
+
+    # Staging SRAMs in R0 inside the strip
+    check.group("strip")
+    stages = sorted(name for name, c in components.items() if c["master"].startswith("RM_IHPSG13_2P_"))
+    if len(stages) != 2:
+        check.fail("%d staging SRAMs, the plan has 2" % len(stages))
+    for name in stages:
+        if components[name]["orient"] != "N":
+            check.fail("%s is %s, the plan has R0" % (name, components[name]["orient"]))
+        if box(name)[1] < strip_bottom - 0.005 or box(name)[3] > strip_top + 0.005:
+            check.fail("%s lies outside the strip" % name)
+
+    # ADC: R270, which the DEF writes as E, flush with the east die edge
+    check.group("ADC")
+    adc = [name for name, c in components.items() if c["master"] == "adc_4ch12"]
+    if len(adc) != 1:
+        check.fail("%d ADC macros, the plan has 1" % len(adc))
+        return
+    adc_name = adc[0]
+    adc_master = masters["adc_4ch12"]
+    adc_box = box(adc_name)
+    orient = components[adc_name]["orient"]
+    if orient != "E":
+        check.fail("%s is %s (%s), the plan has R270 (DEF E)" % (adc_name, DEF_ORIENTS.get(orient, orient), orient))
+    lane = die[2] - adc_box[2]
+    if lane > 0.005:
+        check.fail("%s ends %.2f um short of the die's east edge, leaving a lane beside it" % (adc_name, lane))
+
+    # The ring: 40 um on the west, north and south sides, the north and south arms out to the die edge, and
+    # any lane between the ADC and the edge
+    ring = {
+        "west arm": (adc_box[0] - ADC_KEEPOUT, adc_box[1] - ADC_KEEPOUT, adc_box[0], adc_box[3] + ADC_KEEPOUT),
+        "north arm": (adc_box[0], adc_box[3], die[2], adc_box[3] + ADC_KEEPOUT),
+        "south arm": (adc_box[0], adc_box[1] - ADC_KEEPOUT, die[2], adc_box[1]),
+    }
+    if lane > 0.005:
+        ring["lane"] = (adc_box[2], adc_box[1], die[2], adc_box[3])
+    if ring["north arm"][3] > die[3] + 0.005 or ring["south arm"][1] < die[1] - 0.005:
+        check.fail("the ring runs off the die")
+    for name, component in components.items():
+        if name == adc_name or component["x"] is None:
+            continue
+        if masters[component["master"]]["class"].startswith("BLOCK"):
+            for piece_name, piece in ring.items():
+                if overlaps(box(name), piece):
+                    check.fail("macro %s lies in the %s of the ADC's keep-out" % (name, piece_name))
+                    break
+
+    # Openings for the ADC's own west pins
+    west_pins = [placed_shape(components[adc_name], adc_master, shape)
+                 for pin, shapes in adc_master["shapes"].items() if adc_master["pins"][pin][1] in ("SIGNAL", "CLOCK")
+                 for shape in shapes]
+    west_pins = [shape for shape in west_pins if shape[1] <= adc_box[0] + PIN_BAND]
+    if west_pins:
+        pin_low = min(shape[2] for shape in west_pins) - PIN_REACH
+        pin_high = max(shape[4] for shape in west_pins) + PIN_REACH
+        openings = {
+            "Metal3": [(ring["west arm"][0], pin_low, adc_box[0], pin_high)],
+            "Metal2": [(adc_box[0] - PIN_BAND, pin_low, adc_box[0], pin_high)],
+        }
+    else:
+        check.fail("%s has no signal pins on its west side" % adc_name)
+        pin_low = pin_high = adc_box[1]
+        openings = {}
+
+    # Blockages and obstructions over the whole ring
+    check.group("ADC keep-out ring")
+    unreadable = [b for b in design["blockages"] if b["kind"] is None or not b["readable"]]
+    if unreadable:
+        check.fail("%d blockages of the DEF could not be read" % len(unreadable))
+    placement = [r for b in design["blockages"] if b["kind"] == "PLACEMENT" and b["hard"] for r in b["rects"]]
+    for piece_name, piece in ring.items():
+        report_gaps(check, "hard placement blockages", piece_name, uncovered(piece, placement))
+
+    adc_nets = nets_of_instance(design, adc_name)
+    wiring, signal_wires = keepout_wiring(design, ring, adc_nets, check)
+    signal_layers = LAYER_ORDER[:LAYER_ORDER.index(LEVELS["lullaby_top_2x2"]["routing_layer"]) + 1]
+    obstructions = {layer: [r for b in design["blockages"] if b["kind"] == layer for r in b["rects"]]
+                    for layer in signal_layers}
+    if any(obstructions.values()) or not signal_wires:
+        for layer in signal_layers:
+            covers = obstructions[layer] + openings.get(layer, [])
+            for piece_name, piece in ring.items():
+                report_gaps(check, "%s obstructions" % layer, piece_name, uncovered(piece, covers))
+    else:
+        check.note("the routed DEF carries no routing obstructions, so its wires are held to the ring instead")
+
+    # The ADC's own wires enter only across the west arm, within its pins' span
+    entry = (ring["west arm"][0], pin_low, adc_box[0], pin_high)
+    strays = {}
+    entering = 0
+    for net in adc_nets:
+        for layer, *shape in wiring["NETS"].get(net, []):
+            entering += any(overlaps(shape, piece) for piece in ring.values())
+            for piece_name, piece in ring.items():
+                if overlaps(shape, piece) and not (shape[1] >= entry[1] - 0.005 and shape[3] <= entry[3] + 0.005
+                                                   and piece_name == "west arm"):
+                    strays.setdefault(net, "%s on %s at (%.2f, %.2f)" % (piece_name, layer, shape[0], shape[1]))
+    for net in sorted(strays)[:10]:
+        check.fail("net %s of %s has wire outside its pins' span, in the %s" % (net, adc_name, strays[net]))
+
+    # Cells are judged once they are legalized, as in the base
+    inside = [name for name, component in components.items() if component["x"] is not None
+              and not masters[component["master"]]["class"].startswith("BLOCK")
+              and any(overlaps(box(name), piece) for piece in ring.values())]
+    if inside and placed:
+        check.fail("%d cells in the keep-out, such as %s" % (len(inside), inside[0]))
+    elif inside:
+        check.note("%d cells of the unlegalized placement overlap the keep-out" % len(inside))
+
+    # Supplies: only the TopMetal2 stripes that cross the west arm onto the ADC's own VDD and VSS bars
+    bars = {net: [placed_shape(components[adc_name], adc_master, shape)[1:]
+                  for shape in adc_master["shapes"].get(net, []) if shape[0] == "TopMetal1"]
+            for net in ("VDD", "VSS")}
+
+    def own_supply(net, layer, arm_name, shape):
+        return (net in bars and layer == "TopMetal2" and arm_name == "west arm" and shape[2] >= adc_box[0]
+                and any(shape[1] >= bar[1] - 0.005 and shape[3] <= bar[3] + 0.005 for bar in bars[net]))
+
+    keepout_supplies(wiring, ring, own_supply, check, summary=True)
+    check.note("ring from x = %.2f to the east edge at %.2f and y = %.2f to %.2f; pins entered from y = %.2f to %.2f; "
+               "%d signal wire shapes in the DEF, %d of them of the ADC's own nets in the ring"
+               % (ring["west arm"][0], die[2], ring["south arm"][1], ring["north arm"][3], pin_low, pin_high,
+                  signal_wires, entering))
+
+    # Pin spans: digital ports beside the strip, analog ports beside the ADC
+    check.group("compact pins")
+    west = LEVELS["lullaby_top_2x2"]["sides"]["west"]
+    for name, pin in pins.items():
+        if pin["y"] is None:
+            continue
+        if matches(name, west) and not strip_bottom <= pin["y"] <= strip_top:
+            check.fail("west pin %s at y = %.2f lies outside the strip, %.2f to %.2f"
+                       % (name, pin["y"], strip_bottom, strip_top))
+        if matches(name, ["adc_vin*"]) and not adc_box[1] <= pin["y"] <= adc_box[3]:
+            check.fail("east pin %s at y = %.2f lies outside the ADC, %.2f to %.2f"
+                       % (name, pin["y"], adc_box[1], adc_box[3]))
+
+    # AVDD and AVSS: on the east edge beside the ADC, and never on a VDD or VSS shape
+    for name, pin in pins.items():
+        if pin["use"] in ("POWER", "GROUND") and pin["shapes"] is None:
+            check.fail("the shapes of supply pin %s can't be read" % name)
+    digital = [shape for name, pin in pins.items() if pin["net"] in ("VDD", "VSS") for shape in pin["shapes"] or []]
+    digital += [tuple(shape) for net in ("VDD", "VSS") for shape in wiring["SPECIALNETS"].get(net, [])]
+    digital += [placed_shape(components[adc_name], adc_master, shape) for net in ("VDD", "VSS")
+                for shape in adc_master["shapes"].get(net, [])]
+    for name in ("AVDD", "AVSS"):
+        if name not in pins or not pins[name]["shapes"]:
+            check.fail("supply pin %s is missing or its shapes can't be read" % name)
+            continue
+        if pins[name]["net"] != name:
+            check.fail("supply pin %s is on net %s" % (name, pins[name]["net"]))
+        for layer, *shape in pins[name]["shapes"]:
+            if abs(shape[2] - die[2]) > 0.005 or shape[1] < adc_box[1] or shape[3] > adc_box[3]:
+                check.fail("supply pin %s has a %s shape at (%.2f, %.2f) off the east edge beside the ADC"
+                           % (name, layer, shape[0], shape[1]))
+        analog = list(pins[name]["shapes"]) + [tuple(shape) for shape in wiring["SPECIALNETS"].get(name, [])]
+        shorts = {}
+        for layer, *shape in analog:
+            for other_layer, *other in digital:
+                if other_layer == layer and touches(shape, other):
+                    shorts.setdefault(layer, (shape, other))
+        for layer, (shape, other) in sorted(shorts.items()):
+            check.fail("%s meets a VDD or VSS shape on %s at (%.2f, %.2f)"
+                       % (name, layer, max(shape[0], other[0]), max(shape[1], other[1])))
+
+    check_chain_ends(design, masters, LEVELS["lullaby_top_2x2"], check)
 
 
 def main():
@@ -719,6 +1109,7 @@ def main():
     check(arguments.level, design, masters, settings, arguments.placed, result)
     if "extra" in LEVELS[arguments.level]:
         design["def_file"] = arguments.def_file
+        design["config"] = arguments.config
         LEVELS[arguments.level]["extra"](design, masters, settings, arguments.placed, result)
     for note in result.notes:
         print("note: %s" % note)
