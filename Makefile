@@ -35,6 +35,14 @@ gating-faults:
 gating-probe:
 	$(PYTHON) scripts/gating_probe.py --simulate "$(SIMULATE)" --work build/gating_probe
 
+# Seeded faults that the compact outline's floorplan check must catch, each in an edited copy of its legalized DEF
+FLOORPLAN_FAULTS_DEF ?= $(lullaby_top_2x2_BUILD)/lullaby_top_2x2.3_6_place_repair_timing.def
+
+.PHONY: floorplan-check-faults
+floorplan-check-faults: $(FLOORPLAN_FAULTS_DEF)
+	PE_VIEWS=$(PE_VIEWS) $(PYTHON) scripts/floorplan_faults.py --def $< --config $(lullaby_top_2x2_CONFIG) \
+	--work build/floorplan_faults --jobs $(THREADS)
+
 top-smoke:
 	$(MAKE) --no-print-directory sim SIM_FILES=tests/top_smoke/top_smoke.f SIM_TOP=top_smoke_tb
 
