@@ -73,13 +73,13 @@ export TNS_END_PERCENT = 100
 # Clock tree
 # As in lullaby_top: the tree honours the PE clock pins' insertion delay from the PE's timing view, the
 # staging SRAM clock pins are hung on the register tree SRAM_CLOCK_LEAD ahead of their read registers, and
-# the delay cell goes in front of axi_aclk after the tree.
+# the delay cell goes in front of axi_aclk after the tree. The input ports' nets are held from the tree on.
 export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export SRAM_CLOCK_LEAD = 0.25
 export CTS_ACLK_DELAY_CELL = sg13g2_dlygate4sd3_1
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
-export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export POST_CTS_TCL = $(DERIVATIVE_FLOW)/post_cts.tcl
 
 # Routing
 # Signals at or below TopMetal1, TopMetal2 for supplies only. The keep-out's obstructions from macros.tcl

@@ -230,7 +230,7 @@ puts [format "ADC keep-out ring: x %.2f to %.2f, y %.2f to %.2f; pins reached fr
 
 # Analog inputs
 # Each adc_vin pin sits on the east die edge over the VIN pin of the ADC that it feeds, on the same layer
-# and of the same size, so that the two pins meet with no wire.
+# and of the same size.
 foreach iterm [$adc getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -248,6 +248,16 @@ foreach iterm [$adc getITerms] {
         set pin [odb::dbBPin_create $bterm]
         odb::dbBox_create $pin $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
         $pin setPlacementStatus FIRM
+
+        # A short fixed wire inside the two pins gives the net a segment to extract
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set wire [odb::dbWire_create $net]
+        set encoder [odb::dbWireEncoder]
+        $encoder begin $wire
+        $encoder newPath $layer FIXED
+        $encoder addPoint [expr {[$box xMax] - round(0.8 * $micron)}] $y
+        $encoder addPoint [expr {[$box xMax] - round(0.2 * $micron)}] $y
+        $encoder end
         set pin_box [[lindex [$bterm getBPins] 0] getBBox]
         puts [format "Pin %s on %s/%s at %.2f %.2f to %.2f %.2f" [$bterm getName] [$adc getName] \
             [[$iterm getMTerm] getName] [um [$pin_box xMin]] [um [$pin_box yMin]] [um [$pin_box xMax]] [um [$pin_box yMax]]]
