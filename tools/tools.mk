@@ -440,7 +440,7 @@ lullaby_top_2x2_FLOORPLAN_FILES := flow/top/flow.sdc constraints/lullaby_top.fun
 	flow/top_2x2/pins.tcl flow/top/rows.tcl flow/top_2x2/pdn.tcl flow/top_2x2/analog.tcl flow/common/tracks.tcl \
 	flow/common/scan_swap.tcl flow/common/check_supply.tcl $(PE_VIEWS)/lullaby_pe.lef views/adc_4ch12/adc_4ch12.lef
 lullaby_top_2x2_PLACE_FILES := $(lullaby_top_PLACE_FILES)
-lullaby_top_2x2_CTS_FILES := $(lullaby_top_CTS_FILES)
+lullaby_top_2x2_CTS_FILES := $(lullaby_top_CTS_FILES) flow/top_2x2/post_cts.tcl
 lullaby_top_2x2_ROUTE_FILES := flow/common/fastroute.tcl flow/top_2x2/pre_grt.tcl flow/top/antennas.tcl
 
 $(eval $(call level_rules,lullaby_top_2x2))
