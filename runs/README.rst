@@ -628,3 +628,15 @@ record describes.
      - 2026-12-22
      - 9de91bc
      - :doc:`v1.2-4`
+   * - clock-skew-1
+     - lullaby_top
+     - timing of the signed-off top of v1.2-4 and v1.2-2 register by register: the clock report's skew of 1.301 ns (v1.2-2 2.074) is divider bit 3 alone, tapped early so that adc_clk lands with clk; the other 1,470 registers within 0.256 ns; four delay cells behind bit 3, worst hold of its paths +0.167 ns at fast
+     - +3.710 (bit 3's paths)
+     - 
+     - +0.167 (bit 3's paths)
+     - 
+     - 
+     - 
+     - 2026-12-22
+     - 9de91bc
+     - :doc:`clock-skew-1`
