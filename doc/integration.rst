@@ -374,6 +374,82 @@ synchronizer to one core period and give it no hold check (:doc:`floorplan`,
 Exceptions), so the chip can assert and release them at any time, provided
 each pulse meets its minimum width.
 
+Clock skew
+~~~~~~~~~~
+
+Our clock report gives the top's ``clk`` a skew of 1.301 ns at the slow
+corner in run v1.2-4, over 1,321 registers from 1.153 to 2.454 ns. All of it
+but 0.179 ns is one register, bit 3 of the ADC divider
+(``u_clock_gen.adc_count[3]``). That flop runs on ``clk`` and is also the
+source of ``adc_clk``, so the tree builder treats its clock pin as a point of
+the tree. It hangs nine cells below the ``clk`` pin, where every other
+register hangs 15 to 18 cells down, and it leads them by the delay of the
+``adc_clk`` branch behind it (its clock-to-output, the clock buffer, the test
+clock mux and four inverter levels, 1.14 ns at slow). The ADC's capture
+registers and its ``CLK`` pin then clock with the rest, as :doc:`floorplan`,
+Clock tree, plans it. Bits 0 to 2 of the divider are ordinary registers and
+sit with the others. Sign-off's own skew figure of the top, 1.239 ns midway
+between early and late, comes from the same register.
+
+.. list-table:: Clock arrival at the top's registers, v1.2-4 (ns, late arrival from the edge at the ``clk`` pin)
+   :header-rows: 1
+   :widths: 52 12 18 18
+
+   * - Registers
+     - Count
+     - Slow
+     - Fast
+   * - Divider bit 3, the source of ``adc_clk``
+     - 1
+     - 1.153
+     - 0.578
+   * - ``adc_clk``, behind the divider and the test clock mux
+     - 49
+     - 2.270 to 2.316
+     - 1.041 to 1.056
+   * - ``clk`` with no gate
+     - 135
+     - 2.275 to 2.366
+     - 1.000 to 1.088
+   * - ``clk`` behind the 31 clock gates of the core
+     - 1,185
+     - 2.293 to 2.454
+     - 1.004 to 1.112
+   * - ``axi_clk``, behind the AXI gate and the test clock mux
+     - 101
+     - 2.478 to 2.526
+     - 1.072 to 1.100
+
+The gated branches are balanced with the rest. The latest ``clk`` registers
+are the read registers of staging SRAM 0 (``stage0_word``, up to 2.454 ns)
+and the broadcast taps over PE 1 to PE 3 (up to 2.423 ns). That lag is the
+tree builder's own balance, which the top does not bound. ``axi_clk`` comes
+0.16 ns after the ``clk`` mean through its gate and mux, and the forwarded
+clock's window counts from it. None of this shows at the pins. Sign-off puts
+every port register within 0.055 ns of its clock's mean arrival.
+
+The early divider bit costs hold padding on its own data loads and nothing
+else. Its output reaches the counter, ``u_convert.sensor_sync``, the capture
+phase and the scan chain about 1.15 ns before their clock edge at slow, so
+four delay cells sit behind it. The worst hold of its paths is +0.167 ns at
+fast, against the block's +0.083 ns, and every path from or to it keeps at
+least +3.710 ns of setup at slow. In return ``adc_clk`` lands with ``clk``
+(means of 2.290 and 2.339 ns at slow). With bit 3 balanced like any other
+register, ``adc_clk`` would arrive about 1.19 ns later at slow and 0.47 ns
+later at fast. The 19 ``clk`` to ``adc_clk`` endpoints that now hold by +0.14
+to +0.19 ns at fast (the held copy of ``ADC_EN`` into ``u_capture.adc_en``
+and the scan inputs of the capture registers) would then all need padding.
+The spread is therefore intended.
+
+Run v1.2-2 reported 2.074 ns for the same reason. Its placement put the
+divider 2.4 mm west of the capture registers, against 0.9 mm in v1.2-4, so
+the ``adc_clk`` branch took 1.91 ns and bit 3 arrived at 0.730 ns, three cells
+below the pin, with eight delay cells behind it. The rest of that tree ran
+0.4 ns later (``clk`` registers 2.666 to 2.804 ns), because its trunk reached
+the PE clock pins at 1.31 to 1.40 ns against 0.82 to 0.88 ns. Runs v1.2-3 and
+v1.2-4 placed the top anew after the reset joined the gate enables (run
+random-2). The whole comparison is in run clock-skew-1.
+
 Scan
 ----
 
