@@ -229,8 +229,9 @@ puts [format "ADC keep-out ring: x %.2f to %.2f, y %.2f to %.2f; pins reached fr
     $keepout_left $die_right $keepout_bottom $keepout_top $pin_low $pin_high]
 
 # Analog inputs
-# Each adc_vin pin sits on the east die edge over the VIN pin of the ADC that it feeds, on the same layer
-# and of the same size.
+# Each adc_vin pin sits on the east die edge over the VIN pin of the ADC that it feeds, on the same layer.
+# Sign-off's extraction stops on a port pin that lies inside a macro pin, so the port pin reaches 0.5 um
+# further in, within the 1.5 um slot that the ADC keeps free around its VIN pin.
 foreach iterm [$adc getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -246,7 +247,7 @@ foreach iterm [$adc getITerms] {
             odb::dbBPin_destroy $old
         }
         set pin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $pin $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        odb::dbBox_create $pin $layer [expr {[$box xMin] - round(0.5 * $micron)}] [$box yMin] [$box xMax] [$box yMax]
         $pin setPlacementStatus FIRM
 
         # A short fixed wire inside the two pins gives the net a segment to extract
