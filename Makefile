@@ -65,8 +65,10 @@ bench-top:
 bench-pe:
 	$(SIGNOFF) run signoff/lullaby_pe.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
-# Layout checks of CI: the PE through global placement, its equivalence, and the early sign-off of both levels
+# Layout checks of CI: the PE through global placement, its equivalence, the early sign-off of both levels,
+# and the compact outline placed on the same PE views, with its early sign-off, floorplan check and faults
 ci-flow: pe-ci top-early-synth
+	$(MAKE) --no-print-directory top_2x2-ci floorplan-check-faults
 
 # The top binds the PE to its timing view, so the PE is laid out to its views first.
 .PHONY: top-early-synth
