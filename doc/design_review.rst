@@ -9,7 +9,8 @@ register file with its new PE outline, the delay in front of ``axi_aclk`` and
 the size table), added the R3 cases. The ADC enable change of release 1.1 was
 reviewed the same way, by one reviewer given only the specification and the
 change, and added the R4 cases. The clock gating of release 1.2 was reviewed
-in the same way before its RTL was written, and added the R5 cases. The plan and this specification were
+in the same way before its RTL was written, and added the R5 cases. The compact outline of release 1.3
+was reviewed in the same way before its floorplan was drawn, and added the CO cases. The plan and this specification were
 changed for every finding below unless the fix column says otherwise, and each
 one is covered by the testbench run, assertion or flow check named in the
 last column.
@@ -302,3 +303,41 @@ last column.
      - low
      - The PE, Clocks and ADC enable sections are updated.
      - None needed (text).
+   * - CO-1
+     - ``u_pe1``'s 84 north pins (x = 1,815 to 1,934 um) lie under the ADC
+       column. With a 470 um strip the column (440 um with its keep-out)
+       left a 30 um gap, about 106 tracks at the router's capacity, for the
+       158 wires that pass below it, besides the 74 above.
+     - high
+     - The strip is sized from the wire counts: 60 um below the column and
+       30 um above, 530 um in all, a die of 1,969.6 x 2,965.76 um (5.84 mm2,
+       1.51 to 1). The counts are 156 below (84 north-pin nets and 72 turn
+       wires, since a PE side has 72 link pins) and 72 above.
+     - Global route of the first floorplan with no overflow, its tightest
+       region in the gap below the column at 82% of what detailed routing
+       can fill, and ``scripts/cut_wires.py`` counting 156 nets below and
+       68 to 72 above in the guides and the routed wires (run
+       layout-2x2-1, :doc:`floorplan`, Compact outline).
+   * - CO-2
+     - The limits bounded only the die area, so a single row with the ADC
+       and staging SRAMs beside it (about 4,710 x 1,227 um, 5.78 mm2 at 3.8
+       to 1) passed every goal yet was longer than the block the SoC cannot
+       take.
+     - medium
+     - A goal bounds the longer side at 1.6 times the shorter.
+     - Sign-off's goals check at ``lullaby_top_2x2`` (1.506 to 1) and the
+       floorplan check's outline rule, seen to fail on a copy of the DEF
+       stretched to 1.65 to 1 (``make floorplan-check-faults``).
+   * - CO-3
+     - A keep-out on the ADC's west, north and south sides only, with the
+       macro 10 um in from the die edge, left a lane in line with the east
+       channel that about 30 of the turn wires could take, and the base's
+       floorplan check read only the keep-out's arms.
+     - medium
+     - The ADC sits flush with the east die edge, the ring's arms run on to
+       the edge, and every signal layer is obstructed there but for the
+       ADC's own pin openings. The floorplan check reads the whole ring.
+     - The floorplan check on the placed and routed DEF, seen to fail on a
+       lane of 10 um east of the ADC, a ring arm stopping short of the edge
+       and a foreign wire in an arm (``make floorplan-check-faults``), and
+       the supply trace and LVS with ``AVDD`` and ``AVSS`` apart.

@@ -567,6 +567,319 @@ stay nets of their own in the extracted layout: each joins only its north pin,
 its strap and the ADC's pin of the same name, while the ADC's ``VDD`` and
 ``VSS`` pins sit on the core supplies.
 
+Compact outline
+---------------
+
+Some SoCs cannot take a block 3.9 mm long, so release 1.3 adds a second
+layout of the same top, ``lullaby_top_2x2``. It keeps the netlist, the PE
+layout and views, the constraints, the pins' names and every target, and
+changes the floorplan, the pin sides, the grid, the clock tree and the
+routing. Its flow is ``flow/top_2x2``, and it borrows from ``flow/top`` every
+script that does not depend on the outline.
+
+Arrangement
+~~~~~~~~~~~
+
+The PE is 929.76 x 1205.82 um, so within 1.6 to 1 the four PEs sit two by
+two. They form two rows with the top's strip between them, and every PE turns
+its north edge (clock, reset, ``cfg_``, ``sts_`` and its program SRAM) towards
+the strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower left (um)
+     - Notes
+   * - ``u_pe0``
+     - R0
+     - (40.32, 11.34)
+     - South row, west; fed through the west channel
+   * - ``u_pe1``
+     - R0
+     - (999.84, 11.34)
+     - South row, east; links west to east across a 29.76 um channel
+   * - ``u_pe2``
+     - R180
+     - (999.84, 1746.78)
+     - North row, east; links east to west
+   * - ``u_pe3``
+     - R180
+     - (40.32, 1746.78)
+     - North row, west; its outputs go down the west channel to the result FIFO
+   * - ``u_staging.u_stage1.u_macro``
+     - R0
+     - (178.08, 1485.54)
+     - Under the north row, pins down, west of stage 0
+   * - ``u_staging.u_stage0.u_macro``
+     - R0
+     - (883.68, 1485.54)
+     - 20 um east of stage 1, 80 um clear of the keep-out
+   * - ``u_adc``
+     - R270
+     - (1689.60, 1317.30)
+     - Flush with the east die edge, digital pins facing west
+
+R180 keeps every routing direction of the PE, and the PE's width and height
+are whole Metal4 and Metal3 pitches, so its pins land on the top's tracks in
+both orientations. R270 turns the ADC's 50 digital pins (south in its own
+view) to the west and its ``VIN``, ``AVDD`` and ``AVSS`` pins to the east
+edge. The ADC stands outside the core, against the die edge, which the flow's
+macro check allows for the cells named in ``FLOW_EDGE_MACROS``.
+
+Data enters at the ADC, passes the capture logic just west of the keep-out
+and staging SRAM 0, and reaches the feeders at the strip's south-west corner.
+They drive ``u_pe0``'s west link pins through the west channel. The chain
+crosses the south row, climbs the east channel, turns around the ADC's
+keep-out into the north row and crosses it from east to west. ``u_pe3``'s
+outputs come down the west channel to the result FIFO at the strip's
+north-west corner, beside the ``res_`` pins. The AXI slave, registers, clock
+generator and broadcast sit at the strip's west end, where ``clk`` and the AXI
+pins enter.
+
+Outline
+~~~~~~~
+
+.. list-table:: Width
+   :header-rows: 1
+
+   * - Part
+     - um
+     - Why
+   * - West channel
+     - 40.32
+     - Feeder and result links (72 wires each) with their repeaters, and the
+       10 um edge margin
+   * - Two PEs
+     - 1859.52
+     - 2 x 929.76
+   * - Channel
+     - 29.76
+     - 30 um less the snap of the east PE to the site grid
+   * - East channel
+     - 40.00
+     - The 72 turn wires climbing from ``u_pe1`` to the strip
+   * - Die
+     - 1969.60
+     -
+
+.. list-table:: Height
+   :header-rows: 1
+
+   * - Part
+     - um
+     - Why
+   * - South margin
+     - 11.34
+     - Three rows, as in ``lullaby_top``
+   * - South row
+     - 1205.82
+     -
+   * - Strip
+     - 529.62
+     - 530 um on the 0.42 um grid, derived below
+   * - North row
+     - 1205.82
+     -
+   * - North margin
+     - 13.16
+     - The core's last row (2.94 um) and the 9.8 um die margin
+   * - Die
+     - 2965.76
+     -
+
+The die is 5.841 mm2 at 1.506 to 1, 16.8% under the 7.021 mm2 of
+``lullaby_top``.
+
+Strip and channels
+~~~~~~~~~~~~~~~~~~
+
+The strip's height follows from the wires that pass the ADC column. The
+column is the rotated ADC (280 x 360 um) with its keep-out, 440 um high and
+320 um wide, at the strip's east end. ``u_pe1``'s 84 north pins lie at
+x = 1805 to 1925 um, under the column, so all of their nets run west beneath
+it. The turn also passes the column twice. Each side of a PE has 72 link pins
+(two 32-bit buses with their valid and credit, and four scan hops), so 72
+wires come up the east channel, run west below the column, climb west of the
+keep-out and run back east above it to ``u_pe2``.
+
+.. list-table:: Wires past the ADC column
+   :header-rows: 1
+
+   * - Gap
+     - Nets
+     - Height (um)
+     - Tracks on Metal3 and Metal5
+     - At the router's capacity
+   * - Below the column
+     - 84 north-pin nets and 72 turn wires, 156
+     - 60.14
+     - 2 x 143
+     - 93 + 122 = 215
+   * - Above the column
+     - 72 turn wires
+     - 29.48
+     - 2 x 70
+     - 45 + 60 = 105
+
+The horizontal layers are Metal3 and Metal5 at 0.42 um. Global routing cuts
+Metal3 to 65% and Metal5 to 85% of its tracks (see Routing), which gives the
+last column. With the gaps of the table the strip is 60 + 440 + 30 = 530 um,
+and both gaps are filled to about 70% of what the router may use. A cut
+across each gap on the final layout (``scripts/cut_wires.py``) counts 156 nets
+below the column and 68 to 72 above it in the global router's guides and the
+routed wires, as derived. The router's tightest region is in the gap below
+the column, at 82% of what detailed routing can fill (run layout-2x2-1).
+
+The channels follow the same way. The west channel carries the feeder links
+(down from the strip to ``u_pe0``'s pins at 571 to 655 um) and the result
+links (down from ``u_pe3``'s pins at 2309 to 2393 um), 72 vertical wires in
+each half. The east channel carries the 72 turn wires. Metal2 and Metal4 run
+north to south at 0.48 um, and at 35% and 85% of their tracks a 40 um channel
+holds 29 + 71 = 100 wires, which leaves room for the repeaters' pins. The
+channel between the PEs of a row takes only the straight links from one PE's
+pins to the other's, as in ``lullaby_top``.
+
+Under the north row the staging SRAMs leave a 41.5 um gap for the 84 nets of
+``u_pe2``'s north pins, which run west above them to the configuration and
+status logic. Between staging SRAM 0 and the keep-out an 80 um channel holds
+the capture logic and the turn wires' climb. The strip's west end is 168 um
+wide for the AXI slave, registers, clock generator and broadcast, and the band
+of about 250 um under the SRAMs holds the rest of the top's logic.
+
+Keep-out ring
+~~~~~~~~~~~~~
+
+The ADC's keep-out is a ring of 40 um on its west, north and south sides,
+from x = 1649.60 um and y = 1277.30 um to 1717.30 um. Its north and south arms
+run on to the east die edge, and the ADC's east side is the die edge, so no
+lane is left beside the macro for a wire to take. Hard placement blockages
+cover the whole ring, and routing obstructions cover it on Metal1 to
+TopMetal1 with two openings for the ADC's own pins. Metal3 is open across the
+west arm over the span of the 50 pins (y = 1331.53 to 1663.07 um), and Metal2
+in a band of 2 um against the ADC over the same span, where each pin is
+entered. In R270 the pins lie on Metal2 across that layer's direction, and
+the ADC obstructs Metal3 over its whole area, so each pin is reached on a
+Metal3 track that ends at the ADC and a short Metal2 step into the pin. The
+origin puts every pin on a Metal3 track. Neither opening leads anywhere but
+to the ADC. Detailed routing reached all 50 pins on the first floorplan with
+no violation.
+
+Each ``adc_vin`` port lies on the east edge over the ``VIN`` pin that it
+feeds, on Metal4, with a short fixed wire inside both pins. The port pin
+reaches 0.5 um further into the slot that the ADC keeps free around its pin,
+because sign-off's extraction stops on a port pin that lies wholly inside a
+macro pin.
+
+``scripts/check_floorplan.py --level lullaby_top_2x2`` reads the whole ring:
+blockages and obstructions over every arm, no cell in it, no wire of another
+net in it, no supply stripe in it but those that land on the ADC's bars, and
+no lane between the ADC and the edge. It also holds the outline to 1.6 to 1,
+the rows and orientations, the channels to 30 um, the pin sides and the
+scan chains. ``make floorplan-check-faults`` seeds 18 faults into copies of
+the placed DEF (a lane of 10 um east of the ADC, a PE in R0 in the north row,
+a foreign wire in an arm and others) and expects each to fail.
+
+Pins
+~~~~
+
+Every digital port enters on the west edge within the strip, in three spans
+from north to south: ``res_*`` and ``scan_out`` beside the result FIFO, then
+``clk``, the resets, ``axi_aclk``, ``s_axi_*``, ``scan_en`` and ``test_mode``,
+and last ``scan_in``, ``sensor_sync`` and ``sensor_line``, where the chains
+start. The sensor wires run 1.6 mm east along the strip to the capture logic
+with more than 5 ns to spare. ``adc_vin``, ``AVDD`` and ``AVSS`` enter on the
+east edge.
+
+Power grid
+~~~~~~~~~~
+
+In R270 the ADC's TopMetal1 ``VDD`` and ``VSS`` pins run west to east, three
+pairs 120 um apart, so the top's TopMetal2 stripes, which also run west to
+east, cannot cross them. The stripes therefore take the bars' width (10 um),
+spacing (10 um) and pitch (120 um) and lie on them: three pairs land on the
+ADC's bars and join its digital supply, and the pairs next to the ADC lie
+5 um clear of the ring's north and south arms. ``flow/top_2x2/pdn.tcl``
+derives the offset from the bars' place. The 25 pairs cross the whole die and
+join both PE rows' TopMetal1 stripes by vias, in R0 and R180 alike. The
+TopMetal1 stripes, the SRAM straps and the rails are those of
+``lullaby_top``.
+
+``AVDD`` and ``AVSS`` enter at two pins each on the east edge and run west on
+20 um TopMetal2 straps, between the ``VDD`` and ``VSS`` pairs over the ADC,
+onto the ADC's TopMetal1 bars of the same name, which lie 4 to 29 um from the
+edge. The ``AVSS`` strap passes over the ``AVDD`` bar with no cut.
+Sign-off feeds every ``VDD`` and ``VSS`` stripe at both edges, except the
+three pairs on the ADC, which reach the east edge only across the ADC and are
+fed from the west.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters on the west edge and the tree runs east along the strip,
+which reaches all four PE clock pins directly (about 1.9 mm, against the
+base's 3.9 mm trunk). The tree builder, the SRAM clock pins and the divider
+are handled as in ``lullaby_top``, and the tree again honours the PE's
+insertion delay. Repair after the tree once split the ``rst_n`` net and left
+the reset bypass gate on the port with no buffer, so the derivative holds
+every input net that reaches its logic through one buffer from the tree on
+(``flow/top_2x2/post_cts.tcl``).
+
+.. list-table:: Clock tree of the final layout (``scripts/clock_depth.py``)
+   :header-rows: 1
+
+   * - Sinks
+     - ``lullaby_top`` (v1.2-4)
+     - ``lullaby_top_2x2`` (layout-2x2-1)
+   * - Cells from ``clk`` to a register
+     - 15 to 18
+     - 13 to 16
+   * - Tree cells (buffers, inverters, gates and muxes)
+     - 370
+     - 369
+
+Links
+~~~~~
+
+``make build/top_2x2/reports/links_STAGE.txt`` times the links that the
+arrangement stretches at a saved stage. On the final layout of run
+layout-2x2-1 the turn from ``u_pe1`` to ``u_pe2`` keeps +3.28 ns of setup at
+the slow corner, through two repeaters, the feeders +5.35 ns and the result
+links +3.23 ns. The worst path of the top is a staging SRAM read at +1.12 ns,
+as in ``lullaby_top``.
+
+.. list-table:: Worst setup slack of the link groups, slow corner (ns)
+   :header-rows: 1
+
+   * - Group
+     - Placement
+     - Global route
+     - Final
+   * - Turn, ``u_pe1`` to ``u_pe2``
+     - +2.54
+     - +3.56
+     - +3.28
+   * - Feeders to ``u_pe0``
+     - +2.16
+     - +5.21
+     - +5.35
+   * - ``u_pe3`` to the result FIFO
+     - +1.59
+     - +3.18
+     - +3.23
+   * - Configuration and start
+     - +1.92
+     - +2.84
+     - +2.75
+   * - Staging SRAM reads
+     - -0.07
+     - +1.14
+     - +1.12
+
+Placement times with ideal clocks, so its figures read worse than after the
+tree, as in ``lullaby_top``.
+
 Running the flow
 ----------------
 
@@ -611,6 +924,12 @@ that are out of date. The flow's tool commands are in ``tools/``.
    * - ``top-signoff``
      - All of the above but the picture, from a clean checkout, then
        sign-off
+
+The compact outline has the same targets with the prefix ``top_2x2-`` in
+place of ``top-`` (no synthesis of its own: ``top-synth`` makes its netlist),
+its reports in ``build/top_2x2/reports`` and ``top_2x2-signoff`` for the whole
+of it. ``make build/top_2x2/reports/links_STAGE.txt`` adds the link report of
+any saved stage.
 
 ``PE_VIEWS`` names the folder of the PE's abstract and timing views and
 ``PE_GDS`` its GDS. They default to the PE flow's hand-off. A new PE abstract

@@ -640,3 +640,15 @@ record describes.
      - 2026-12-22
      - 9de91bc
      - :doc:`clock-skew-1`
+   * - layout-2x2-1
+     - lullaby_top_2x2
+     - first layouts of the compact outline: no overflow, tightest region under the ADC column at 82%, 156 and 72 nets across the gaps; sign-off failed on the adc_vin nets' parasitics and rst_n's port buffer, then on extraction (ODB-0420), then passed
+     - +1.099, sign-off
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 5.841 (die)
+     - 2026-12-22
+     - 1a7bc38
+     - :doc:`layout-2x2-1`
