@@ -16,6 +16,9 @@ CONDUCTING = (0, 2, 22)
 LABEL = 25
 
 ANALOG = ("AVDD", "AVSS")
+EDGES = ("north", "east", "south", "west")
+# A die pin's label lies within this distance of its edge (um)
+PIN_REACH_UM = 5.0
 # Supply names of the core, the kit's cells and its SRAMs
 CORE = ("VDD", "VSS", "VDD!", "VSS!", "VDDARRAY!")
 
@@ -38,7 +41,7 @@ def extract(layout, top, threads):
         netlist_maker.connect(below, cut)
         netlist_maker.connect(cut, above)
     netlist_maker.extract_netlist()
-    return netlist_maker
+    return netlist_maker, dict(zip((name for name, _ in METALS), metals))
 
 
 class Labels:
@@ -71,12 +74,55 @@ def adc_pins(net, adc_cell):
     return names
 
 
+def pin_labels(layout, top, name):
+    """Each label of NAME on a metal's label layer of the top cell, with its metal and position."""
+    found = []
+    for metal, number in METALS:
+        index = layout.find_layer(number, LABEL)
+        if index is None:
+            continue
+        for shape in top.shapes(index).each(db.Shapes.STexts):
+            if shape.text_string == name:
+                found.append((metal, db.Point(shape.text.x, shape.text.y)))
+    return found
+
+
+def edge_distance(box, point, edge):
+    return {"north": box.top - point.y, "east": box.right - point.x,
+            "south": point.y - box.bottom, "west": point.x - box.left}[edge]
+
+
+def judge_pins(name, layout, top, netlist_maker, metals, edge, adc_cell):
+    """Every die pin of a supply on its edge and joined to the ADC's pin of the same name, one by one."""
+    faults = []
+    passed = 0
+    labels = pin_labels(layout, top, name)
+    if not labels:
+        return 0, [f"{name}: {top.name} has no die pin labelled {name}"]
+    for metal, point in labels:
+        where = f"{name} pin on {metal} at ({point.x * layout.dbu:.2f}, {point.y * layout.dbu:.2f})"
+        distance = edge_distance(top.bbox(), point, edge) * layout.dbu
+        net = netlist_maker.probe_net(metals[metal], point)
+        if distance > PIN_REACH_UM:
+            faults.append(f"{where} lies {distance:.2f} um from the {edge} edge")
+        elif net is None:
+            faults.append(f"{where} stands on no {metal} shape")
+        elif name not in adc_pins(net, adc_cell):
+            faults.append(f"{where} does not reach the ADC's {name} pin")
+        else:
+            passed += 1
+            print(f"{where} is on the {edge} edge and joins the ADC's {name} pin")
+    return passed, faults
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--gds", required=True)
     parser.add_argument("--top", default="lullaby_top")
     parser.add_argument("--adc", default="adc_4ch12", help="cell name of the ADC macro")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--pin-edge", choices=EDGES,
+                        help="die edge of the AVDD and AVSS pins, each of which is then judged on its own")
     args = parser.parse_args()
 
     started = time.time()
@@ -96,7 +142,7 @@ def main():
     if placed != 1:
         faults.append(f"the ADC ({args.adc}) is placed {placed} times in {args.top}, not once")
 
-    netlist_maker = extract(layout, top, args.threads)
+    netlist_maker, metals = extract(layout, top, args.threads)
     circuit = netlist_maker.netlist().circuit_by_name(args.top)
     labels = Labels()
     print(f"{args.gds}: connectivity of Metal1 to TopMetal2 extracted in {time.time() - started:.0f} s")
@@ -115,6 +161,12 @@ def main():
         else:
             passed += 1
             print(f"{name} is apart: no net that reaches it carries another label ({len(reaching)} at the top)")
+
+        if args.pin_edge:
+            pin_passed, pin_faults = judge_pins(name, layout, top, netlist_maker, metals, args.pin_edge, args.adc)
+            passed += pin_passed
+            faults += pin_faults
+            continue
 
         # The die pin's net must be the net of the ADC's own pin.
         at_pin = [net for net in circuit.each_net() if name in (net.name or "").split(",")]
