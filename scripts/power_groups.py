@@ -10,6 +10,8 @@ from pathlib import Path
 COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 CELL_OUTPUTS = {"Y", "X", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 CLASSES = ["flops", "clock gates", "clock tree", "logic", "memories", "ADC", "PE instances"]
+# Beside another layout, buffers, inverters and delay cells outside the clock tree are a class of their own.
+COMPARED = ["flops", "clock gates", "clock tree", "buffers", "logic", "memories", "ADC", "PE instances"]
 UNATTRIBUTED = "(unattributed)"
 
 
@@ -55,6 +57,10 @@ def cell_class(cell):
 
 def is_buffer(cell):
     return re.match(r"sg13g2_(buf|inv|clkbuf|clkinv)_", cell) is not None
+
+
+def is_repeater(cell):
+    return is_buffer(cell) or cell.startswith("sg13g2_dlygate")
 
 
 def clean(name):
@@ -209,6 +215,65 @@ def table(title, header, rows):
     return "\n".join(lines) + "\n"
 
 
+def class_totals(rows, instances, attribution, blocks):
+    """Cells and power (internal, switching, leakage, total) by class, with buffers apart from logic and
+    without the fill cells."""
+    totals = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
+    for name, cell, power in rows:
+        if re.match(r"sg13g2_fill_", cell):
+            continue
+        if cell in blocks:
+            power = blocks[cell]
+        if name in instances and attribution.is_clock_tree(name):
+            kind = "clock tree"
+        elif is_repeater(cell):
+            kind = "buffers"
+        else:
+            kind = cell_class(cell)
+        totals[kind][0] += 1
+        for k in range(4):
+            totals[kind][k + 1] += power[k]
+    return totals
+
+
+def read_run(table_path, netlist_path, blocks):
+    rows = read_table(table_path)
+    instances, pins = read_netlist(netlist_path)
+    header = Path(netlist_path).read_text(errors="replace").split(");", 1)[0]
+    attribution = Attribution(instances, pins, set(re.findall(r"\b(\w+)\b", header)))
+    for name, cell, power in rows:
+        if cell in blocks and any(power):
+            raise InputError(f"{name} ({cell}) has power of its own in {table_path} and a --block table")
+    return class_totals(rows, instances, attribution, blocks)
+
+
+def comparison(title, label, mine, other):
+    """This run against another layout's run of the same span, by class and by kind of power. A hardened
+    block counts with the same figure in both."""
+    name = title.strip() or "this run"
+
+    def change(value):
+        return f"{round(value * 1000, 3) + 0.0:+.3f}"
+
+    rows = []
+    for kind in COMPARED:
+        if kind in mine or kind in other:
+            a, b = other[kind], mine[kind]
+            rows.append([kind, str(a[0]), str(b[0]), milliwatts(a[4]), milliwatts(b[4]), change(b[4] - a[4]),
+                         change(b[2] - a[2])])
+    sums = [[sum(entry[k] for entry in run.values()) for k in range(5)] for run in (other, mine)]
+    rows.append(["total", str(sums[0][0]), str(sums[1][0]), milliwatts(sums[0][4]), milliwatts(sums[1][4]),
+                 change(sums[1][4] - sums[0][4]), change(sums[1][2] - sums[0][2])])
+    text = table(f"{title}power beside {label} by class (mW)",
+                 ["Class", f"Cells, {label}", f"Cells, {name}", f"Total, {label}", f"Total, {name}", "Change",
+                  "Switching change"], rows)
+    kinds = [("internal", 1), ("switching (nets: wires and pins)", 2), ("leakage", 3), ("total", 4)]
+    rows = [[kind, milliwatts(sums[0][k]), milliwatts(sums[1][k]), change(sums[1][k] - sums[0][k])]
+            for kind, k in kinds]
+    text += "\n" + table(f"{title}power beside {label} by kind (mW)", ["Power", label, name, "Change"], rows)
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("table", help="power/instances.tsv of a sign-off run")
@@ -216,6 +281,8 @@ def main():
     parser.add_argument("--block", action="append", default=[], metavar="CELL=TABLE",
                         help="a hardened block's own power/instances.tsv, added for each of its instances")
     parser.add_argument("--title", default="", help="caption prefix of the tables")
+    parser.add_argument("--beside", nargs=3, metavar=("LABEL", "TABLE", "NETLIST"),
+                        help="another layout's run of the same design and span, compared class by class")
     args = parser.parse_args()
 
     try:
@@ -277,6 +344,14 @@ def main():
                       *[milliwatts(sum(by_unit[u][kind] for u in units)) for kind in kinds], milliwatts(total)])
     print(table(f"{args.title}power by unit (mW)", ["Unit", "Flop count", *[k.capitalize() for k in kinds], "Total"],
                 unit_rows))
+
+    if args.beside:
+        label, other_table, other_netlist = args.beside
+        try:
+            other = read_run(other_table, other_netlist, blocks)
+        except (InputError, OSError, ValueError) as error:
+            sys.exit(f"power_groups: {error}")
+        print(comparison(args.title, label, class_totals(rows, instances, attribution, blocks), other))
 
 
 if __name__ == "__main__":
