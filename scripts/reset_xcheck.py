@@ -2,6 +2,7 @@
 """Four-state reset check: no control output of the PE or the top is unknown after reset."""
 
 import argparse
+import hashlib
 import json
 import shlex
 import subprocess
@@ -55,6 +56,27 @@ def read_trace(path):
             continue
         samples.append({"phase": fields[0], "cycle": int(fields[1]), "values": dict(zip(outputs, fields[4:]))})
     return outputs, samples
+
+
+def sha256(path):
+    return hashlib.sha256(Path(path).read_bytes()).hexdigest()
+
+
+def same_netlist(report, top_netlist, copies):
+    """The top netlist that is simulated must be the one that each named layout was laid out from."""
+    if not (ROOT / top_netlist).exists():
+        report.fail("top netlist", "-", "read", f"no {top_netlist}")
+        return
+    digest = sha256(ROOT / top_netlist)
+    print(f"top netlist read: {top_netlist} (sha256 {digest[:16]})")
+    for copy in copies:
+        if not (ROOT / copy).exists():
+            report.fail("top netlist", "-", "laid out from it", f"no {copy}")
+        elif sha256(ROOT / copy) != digest:
+            report.fail("top netlist", "-", "laid out from it", f"{copy} is another netlist")
+        else:
+            report.passed += 1
+            print(f"top netlist is the one laid out in {copy}")
 
 
 def known(value):
@@ -124,10 +146,14 @@ def main():
     parser.add_argument("--work", default="build/verify/reset")
     parser.add_argument("--simulate", default=str(ROOT / "tools/simulate.sh"))
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--laid-out", action="append", default=[], metavar="NETLIST",
+                        help="a layout's own copy of the top netlist, which must equal --top-netlist")
     args = parser.parse_args()
     args.replace = dict(entry.split("=", 1) for entry in args.replace)
 
     report = Report()
+    if args.laid_out:
+        same_netlist(report, args.top_netlist, args.laid_out)
     for level in args.levels.split(","):
         setup = LEVELS[level]
         for kind in args.sources.split(","):
