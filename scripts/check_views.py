@@ -14,7 +14,7 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-from handoff_sdc import CORNERS, liberty, sha256
+from handoff_sdc import CORNERS, MODULES, liberty, sha256
 
 ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "flow/common/check_views.tcl"
@@ -129,11 +129,11 @@ def ports_of(netlist, top):
     return [(declared[name][0], declared[name][1], name) for name in names]
 
 
-def wrapper(ports, level):
-    """A netlist that holds the view's cell alone, with the level's ports."""
-    lines = [f"module {level}_view ({', '.join(name for _, _, name in ports)});"]
+def wrapper(ports, module):
+    """A netlist that holds the view's cell alone, with the module's ports."""
+    lines = [f"module {module}_view ({', '.join(name for _, _, name in ports)});"]
     lines += [f"  {direction} {bits + ' ' if bits else ''}{name};" for direction, bits, name in ports]
-    lines.append(f"  {level} u_view ({', '.join(f'.{name}({name})' for _, _, name in ports)});")
+    lines.append(f"  {module} u_view ({', '.join(f'.{name}({name})' for _, _, name in ports)});")
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
 
@@ -389,7 +389,7 @@ def pe_views_read(signoff, pe_views, corners):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--timer", required=True, help="command that runs an OpenROAD Tcl script")
-    parser.add_argument("--level", required=True, choices=["lullaby_pe", "lullaby_top"])
+    parser.add_argument("--level", required=True, choices=sorted(MODULES))
     parser.add_argument("--views", required=True, help="folder of the timing views to check")
     parser.add_argument("--signoff", required=True, help="the level's sign-off run, with its netlist and parasitics")
     parser.add_argument("--sdc", required=True, help="the constraints that the views were written from")
@@ -406,7 +406,8 @@ def main():
                         help="ports whose arcs may be pessimistic by a stated bound, with the reason")
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
-    if args.level == "lullaby_top" and not args.pe_views:
+    module = MODULES[args.level]
+    if module == "lullaby_top" and not args.pe_views:
         parser.error("the top needs --pe-views")
 
     work = Path(args.work).resolve()
@@ -418,13 +419,13 @@ def main():
     try:
         if not (signoff / "report.json").exists():
             raise ValueError(f"no sign-off run in {args.signoff}")
-        if args.level == "lullaby_top":
+        if module == "lullaby_top":
             pe_views_read(signoff, args.pe_views, args.corners)
         netlist = signoff / "layout/final.v"
-        ports = ports_of(netlist, args.level)
+        ports = ports_of(netlist, module)
         constraints = Constraints(args.sdc)
         work.mkdir(parents=True, exist_ok=True)
-        (work / "view.v").write_text(wrapper(ports, args.level))
+        (work / "view.v").write_text(wrapper(ports, module))
         (work / "drive.sdc").write_text(constraints.session(ports, flat=True))
         for corner in args.corners:
             view = Path(args.views).resolve() / f"{args.level}_{corner}.lib"
@@ -436,12 +437,12 @@ def main():
             if library_conditions(view) != CONDITIONS[corner]:
                 raise ValueError(f"{view} states {library_conditions(view)} (V, C), not the {corner} corner")
             tables[corner] = read_tables(view)
-            netlist_session = {"VIEWCHECK_CORNER": corner, "VIEWCHECK_TOP": args.level, "VIEWCHECK_NETLIST": netlist,
+            netlist_session = {"VIEWCHECK_CORNER": corner, "VIEWCHECK_TOP": module, "VIEWCHECK_NETLIST": netlist,
                                "VIEWCHECK_LIBERTY": " ".join(map(str, libraries)), "VIEWCHECK_SPEF": spef}
             sessions[corner] = {
                 "drive": dict(netlist_session, VIEWCHECK_SDC=work / "drive.sdc"),
                 "netlist": dict(netlist_session, VIEWCHECK_SDC=work / f"{corner}_netlist.sdc"),
-                "view": {"VIEWCHECK_CORNER": corner, "VIEWCHECK_TOP": f"{args.level}_view",
+                "view": {"VIEWCHECK_CORNER": corner, "VIEWCHECK_TOP": f"{module}_view",
                          "VIEWCHECK_NETLIST": work / "view.v", "VIEWCHECK_LIBERTY": f"{libraries[0]} {view}",
                          "VIEWCHECK_SPEF": "", "VIEWCHECK_SDC": work / f"{corner}_view.sdc"},
             }

@@ -12,7 +12,7 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-from handoff_sdc import CORNERS, LAYOUTS, MODES, liberty, sha256
+from handoff_sdc import CORNERS, LAYOUTS, MODES, MODULES, liberty, sha256
 
 ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "flow/common/readback_timing.tcl"
@@ -78,7 +78,7 @@ def run(timer, folder, level, corner, files, libraries):
         "READBACK_CORNER": corner,
         "READBACK_LIBERTY": " ".join(map(str, libraries)),
         "READBACK_NETLIST": files["netlist"],
-        "READBACK_TOP": level,
+        "READBACK_TOP": MODULES[level],
         "READBACK_SPEF": files["spef"],
         "READBACK_SDC": files["sdc"],
     }
@@ -115,7 +115,8 @@ def main():
                         help="a level's DEF as its sign-off configuration names it, if not the release 1.0 one")
     parser.add_argument("--known", default=str(ROOT / "scripts/handoff_known_causes.csv"))
     parser.add_argument("--work", required=True)
-    parser.add_argument("--levels", nargs="+", default=LEVELS, choices=LEVELS)
+    parser.add_argument("--levels", nargs="+", default=LEVELS, choices=sorted(MODULES))
+    parser.add_argument("--table", help="where the read-back table goes, in place of readback.txt in the folder")
     parser.add_argument("--modes", nargs="+", default=MODES)
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=list(CORNERS))
     parser.add_argument("--tolerance-ps", type=float, default=5.0)
@@ -210,7 +211,9 @@ def main():
     lines.append(f"{passed} passed, {len(failures)} failed")
     text = "\n".join(lines) + "\n"
     print(text, end="")
-    if handoff.is_dir():
+    if args.table:
+        Path(args.table).write_text(text)
+    elif handoff.is_dir():
         (handoff / "readback.txt").write_text(text)
     return 1 if failures else 0
 

@@ -25,11 +25,14 @@ CORNERS = {
              "adc": "fast_1p32V_m40C", "text": "fast corner (1.32 V, -40 C)"},
 }
 MODES = ["func", "shift"]
+# Module of each level. lullaby_top_2x2 lays out lullaby_top's netlist in another outline.
+MODULES = {"lullaby_pe": "lullaby_pe", "lullaby_top": "lullaby_top", "lullaby_top_2x2": "lullaby_top"}
 SRAMS = {
     "lullaby_pe": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"],
     "lullaby_top": ["RM_IHPSG13_2P_512x32_c2_bm_bist"],
 }
-LAYOUTS = {"lullaby_pe": "build/pe/lullaby_pe.def", "lullaby_top": "build/top/lullaby_top.def"}
+LAYOUTS = {"lullaby_pe": "build/pe/lullaby_pe.def", "lullaby_top": "build/top/lullaby_top.def",
+           "lullaby_top_2x2": "build/top_2x2/lullaby_top_2x2.def"}
 
 # Lines of the project's constraints that use sign-off's procedures
 HELPER = re.compile(r"^\s*source\s+\S*/signoff/sdc\.tcl\s*$")
@@ -48,8 +51,8 @@ def liberty(level, corner, pe_dir=None, adc_dir=None):
     platform = Path(os.environ["FLOW_HOME"]) / "platforms/ihp-sg13g2"
     sram_dir = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref/sg13g2_sram/lib"
     files = [platform / f"lib/sg13g2_stdcell_{names['cells']}.lib"]
-    files += [sram_dir / f"{sram}_{names['sram']}.lib" for sram in SRAMS[level]]
-    if level == "lullaby_top":
+    files += [sram_dir / f"{sram}_{names['sram']}.lib" for sram in SRAMS[MODULES[level]]]
+    if MODULES[level] == "lullaby_top":
         files.append(Path(adc_dir) / f"adc_4ch12_{names['adc']}.lib")
         files.append(Path(pe_dir) / f"lullaby_pe_{corner}.lib")
     return [file.resolve() for file in files]
@@ -173,7 +176,7 @@ def header_lines(level, mode, corner, source, checksum, layout):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--timer", required=True, help="command that runs an OpenROAD Tcl script")
-    parser.add_argument("--level", required=True, choices=sorted(SRAMS))
+    parser.add_argument("--level", required=True, choices=sorted(MODULES))
     parser.add_argument("--netlist", required=True, help="routed netlist of the level")
     parser.add_argument("--views", required=True, help="folder of the level's views")
     parser.add_argument("--spef-dir", required=True, help="folder of the parasitics that are handed off")
@@ -188,7 +191,8 @@ def main():
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=list(CORNERS))
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
-    if args.level == "lullaby_top" and not args.pe_views:
+    module = MODULES[args.level]
+    if module == "lullaby_top" and not args.pe_views:
         parser.error("the top needs --pe-views")
 
     sessions = []
@@ -203,9 +207,9 @@ def main():
                     "ARRIVAL_CORNER": corner,
                     "ARRIVAL_LIBERTY": " ".join(map(str, libraries)),
                     "ARRIVAL_NETLIST": Path(args.netlist).resolve(),
-                    "ARRIVAL_TOP": args.level,
+                    "ARRIVAL_TOP": module,
                     "ARRIVAL_SPEF": (Path(args.spef_dir) / f"{args.level}_{corner}.spef").resolve(),
-                    "ARRIVAL_SDC": ROOT / f"constraints/{args.level}.{mode}.sdc",
+                    "ARRIVAL_SDC": ROOT / f"constraints/{module}.{mode}.sdc",
                 }
                 sessions.append((mode, corner, folder, libraries, variables))
     except ValueError as error:

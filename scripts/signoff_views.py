@@ -11,7 +11,7 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-from handoff_sdc import CORNERS, liberty, sha256
+from handoff_sdc import CORNERS, MODULES, liberty, sha256
 
 ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "flow/common/signoff_views.tcl"
@@ -57,7 +57,7 @@ def run(timer, folder, variables):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--timer", required=True, help="command that runs a layout Tcl script")
-    parser.add_argument("--level", required=True, choices=["lullaby_pe", "lullaby_top"])
+    parser.add_argument("--level", required=True, choices=sorted(MODULES))
     parser.add_argument("--odb", required=True, help="routed database whose layout sign-off judged")
     parser.add_argument("--sdc", required=True, help="the database's constraints")
     parser.add_argument("--def", dest="layout", required=True,
@@ -70,7 +70,7 @@ def main():
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=list(CORNERS))
     parser.add_argument("--jobs", type=int, default=3)
     args = parser.parse_args()
-    if args.level == "lullaby_top" and not args.pe_views:
+    if MODULES[args.level] == "lullaby_top" and not args.pe_views:
         parser.error("the top needs --pe-views")
 
     work = Path(args.work).resolve()
