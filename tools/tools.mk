@@ -691,4 +691,46 @@ handoff-check:
 	--signoff lullaby_pe=$(PE_SIGNOFF_OUT) --signoff lullaby_top=$(TOP_SIGNOFF_OUT) \
 	--layout lullaby_top=$(HANDOFF_TOP_LAYOUT)/lullaby_top.def --work $(HANDOFF_WORK)/readback
 	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR)
+
+# ---- Checks of the compact outline (lullaby_top_2x2) ----
+# The reset check simulates the top's netlist once more and fails unless it is the very netlist that the
+# derivative was laid out from. The scan flush traces the chains that the derivative's own placement
+# stitched, alone and flat with the PE's netlist; the PE's own checks stand as release 1.2 ran them.
+.PHONY: reset-check-2x2 scan-flush-2x2 clock-report-2x2 flat-inputs-2x2 flat-timing-2x2
+
+reset-check-2x2: $(lullaby_pe_NETLIST) $(lullaby_top_2x2_NETLIST)
+	$(PYTHON) scripts/reset_xcheck.py --simulate "$(SIMULATE)" --work $(VERIFY_DIR)/reset_2x2 --levels top \
+	--sources netlist --pe-netlist $(lullaby_pe_NETLIST) --top-netlist $(lullaby_top_2x2_NETLIST) \
+	--laid-out $(TOP2X2_RESULTS)/1_2_yosys.v
+
+$(VERIFY_DIR)/scan/lullaby_top_2x2.v: $(TOP2X2_RESULTS)/$(SCAN_STAGE).odb tests/scan/write_netlist.tcl
+	@mkdir -p $(dir $@)
+	ODB_FILE=$< NETLIST_FILE=$(CURDIR)/$@ $(LAYPNR) -exit tests/scan/write_netlist.tcl > $@.log 2>&1
+
+scan-flush-2x2: $(VERIFY_DIR)/scan/lullaby_pe.v $(VERIFY_DIR)/scan/lullaby_top_2x2.v
+	$(PYTHON) scripts/scan_flush.py --simulate "$(SIMULATE)" --work $(VERIFY_DIR)/scan_2x2 --levels top,flat \
+	--pe $(VERIFY_DIR)/scan/lullaby_pe.v --top $(VERIFY_DIR)/scan/lullaby_top_2x2.v
+
+# Flat timing and clock figures with the derivative's DEF and sign-off run, in work folders of their own.
+# As for the base, the layouts are no prerequisites.
+VERIFY_FLAT_2X2 := build/verify_flat_2x2
+FLAT_TOP2X2_DEF ?= build/top_2x2/lullaby_top_2x2.def
+FLAT_LEVELS_2X2 = $(PYTHON) scripts/clock_report.py --timer "$(LAYPNR) -exit" --jobs $(FLAT_THREADS) \
+	--pe-def $(FLAT_PE_DEF) --top-def $(FLAT_TOP2X2_DEF) --pe-views $(FLAT_PE_VIEWS) \
+	--signoff lullaby_top=$(TOP2X2_SIGNOFF_OUT) --work $(VERIFY_FLAT_2X2)/levels
+
+clock-report-2x2:
+	$(FLAT_LEVELS_2X2)
+
+flat-inputs-2x2:
+	$(FLAT_LEVELS_2X2) --inputs-only --corners slow typ fast
+
+flat-timing-2x2: flat-inputs-2x2
+	$(PYTHON) scripts/flat_timing.py --timer "$(FLAT_TIMER)" --jobs $(FLAT_THREADS) --corners slow typ fast \
+	--levels $(VERIFY_FLAT_2X2)/levels --work $(VERIFY_FLAT_2X2)/flat
+
+# Netlist with every cell and its supply pins, for LVS in the hand-off
+build/top_2x2/lullaby_top_2x2.pg.v: $(TOP2X2_ECO_RESULTS)/6_final.odb flow/common/write_supply_netlist.tcl
+	ODB_FILE=$< NETLIST_FILE=$@ $(LAYPNR) -exit flow/common/write_supply_netlist.tcl > $@.log 2>&1
+
 include tools/views.mk

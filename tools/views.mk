@@ -28,6 +28,19 @@ pe-views-signoff: $(PE_SIGNOFF_VIEWS)/lullaby_pe.lef
 top-views-signoff: $(TOP_SIGNOFF_VIEWS)/lullaby_top.lef
 views-signoff: pe-views-signoff top-views-signoff
 
+# The compact outline's views, from its own sign-off run. Their cell is lullaby_top, the module, and their
+# files are named after the level.
+TOP2X2_SIGNOFF_VIEWS := build/top_2x2/views_signoff
+
+$(TOP2X2_SIGNOFF_VIEWS)/lullaby_top_2x2.lef: $(TOP2X2_SIGNOFF_OUT)/report.json $(VIEWS_SCRIPTS)
+	$(PYTHON) scripts/signoff_views.py --timer "$(LAYPNR) -exit" --jobs $(VIEWS_THREADS) --level lullaby_top_2x2 \
+	--odb $(TOP2X2_ECO_RESULTS)/6_final.odb --sdc $(TOP2X2_ECO_RESULTS)/6_final.sdc \
+	--def build/top_2x2/lullaby_top_2x2.def --signoff $(TOP2X2_SIGNOFF_OUT) --pe-views $(PE_VIEWS) \
+	--out $(TOP2X2_SIGNOFF_VIEWS) --work build/views_work/lullaby_top_2x2
+
+.PHONY: top_2x2-views-signoff
+top_2x2-views-signoff: $(TOP2X2_SIGNOFF_VIEWS)/lullaby_top_2x2.lef
+
 # Every port arc of the views against the level's netlist and sign-off parasitics, in sta as sign-off times
 # them. The top is timed with the PE views that its sign-off read. The views are no prerequisites, so the
 # check reads what stands; CHECK_PE_VIEWS and CHECK_TOP_VIEWS point it at other views.
@@ -45,3 +58,11 @@ top-views-check:
 	--views $(CHECK_TOP_VIEWS) --signoff $(TOP_SIGNOFF_OUT) --pe-views $(PE_VIEWS) \
 	--sdc $(TOP_VIEWS_RESULTS)/6_final.sdc --work build/views_check/$(notdir $(TOP_SIGNOFF_OUT))
 views-check: pe-views-check top-views-check
+
+CHECK_TOP2X2_VIEWS ?= $(TOP2X2_SIGNOFF_VIEWS)
+
+.PHONY: top_2x2-views-check
+top_2x2-views-check:
+	$(PYTHON) scripts/check_views.py --timer "$(VIEWS_TIMER)" --jobs $(VIEWS_THREADS) --level lullaby_top_2x2 \
+	--views $(CHECK_TOP2X2_VIEWS) --signoff $(TOP2X2_SIGNOFF_OUT) --pe-views $(PE_VIEWS) \
+	--sdc $(TOP2X2_ECO_RESULTS)/6_final.sdc --work build/views_check/lullaby_top_2x2
