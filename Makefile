@@ -134,8 +134,9 @@ bench-random:
 # the top laid out and signed off against those views, the power of both levels in the steady-state window
 # and the idle span, then the project's own checks (four-state reset, scan flush, flat timing, clock
 # report, analog supplies, cell count, clock gates), the top's views from its sign-off parasitics, the
-# hand-off of the signed-off layouts, its read-back and the views check.
-.PHONY: signoff
+# hand-off of the signed-off layouts, its read-back and the views check. The compact outline follows, on
+# the same PE layout and views (signoff-2x2).
+.PHONY: signoff signoff-2x2
 signoff:
 	$(MAKE) --no-print-directory pe-signoff
 	$(MAKE) --no-print-directory pe-views-signoff
@@ -145,6 +146,19 @@ signoff:
 	$(MAKE) --no-print-directory top-views-signoff PE_VIEWS=$(PE_SIGNOFF_VIEWS)
 	$(MAKE) --no-print-directory handoff $(SIGNOFF_HANDOFF)
 	$(MAKE) --no-print-directory handoff-check views-check PE_VIEWS=$(PE_SIGNOFF_VIEWS)
+	$(MAKE) --no-print-directory signoff-2x2
+
+# The compact outline: its layout and sign-off, its power in the same spans as the base's, the project's
+# checks on its layouts, its views from its sign-off parasitics, and its hand-off beside the other levels
+# with the read-back and the views check
+signoff-2x2:
+	$(MAKE) --no-print-directory top_2x2-signoff PE_VIEWS=$(PE_SIGNOFF_VIEWS)
+	$(MAKE) --no-print-directory power-windows-2x2 power-tables-2x2
+	$(MAKE) --no-print-directory reset-check-2x2 scan-flush-2x2 verify-flat-2x2 cell-count-2x2 clock-gates-report-2x2 \
+	PE_VIEWS=$(PE_SIGNOFF_VIEWS)
+	$(MAKE) --no-print-directory top_2x2-views-signoff PE_VIEWS=$(PE_SIGNOFF_VIEWS)
+	$(MAKE) --no-print-directory handoff-2x2 PE_VIEWS=$(PE_SIGNOFF_VIEWS)
+	$(MAKE) --no-print-directory handoff-check-2x2 top_2x2-views-check PE_VIEWS=$(PE_SIGNOFF_VIEWS)
 
 # ---- Power in the steady-state window and the idle span ----
 # The same databases as the level's sign-off run, with sign-off's power check over a span of the bench's
@@ -175,6 +189,24 @@ power-tables:
 	build/signoff/lullaby_top$$span/power/instances.tsv build/signoff/lullaby_top$$span/layout/final.v \
 	> $(POWER_TABLES)/lullaby_top$$span.rst || exit 1; done
 
+# The compact outline in the same spans, with the same PE figures as the base's top. It sets no goal, and
+# each table stands beside the base's run of the same span.
+.PHONY: power-windows-2x2 power-tables-2x2
+power-windows-2x2:
+	for variant in $(POWER_VARIANTS); do \
+	$(SIGNOFF) run signoff/lullaby_top_2x2_$$variant.toml --only power,placement,bench,goals -j 4 \
+	-D pe_views=$(PE_SIGNOFF_VIEWS) -D pe_gds=$(PE_GDS) --out build/signoff/lullaby_top_2x2_$$variant || exit 1; \
+	done
+
+power-tables-2x2:
+	@mkdir -p $(POWER_TABLES)
+	for span in "" $(addprefix _,$(POWER_VARIANTS)); do \
+	$(PYTHON) scripts/power_groups.py --title "lullaby_top_2x2$$span " \
+	--block lullaby_pe=build/signoff/lullaby_pe$$span/power/instances.tsv \
+	--beside lullaby_top$$span build/signoff/lullaby_top$$span/power/instances.tsv \
+	build/signoff/lullaby_top$$span/layout/final.v build/signoff/lullaby_top_2x2$$span/power/instances.tsv \
+	build/signoff/lullaby_top_2x2$$span/layout/final.v > $(POWER_TABLES)/lullaby_top_2x2$$span.rst || exit 1; done
+
 # Share of cycles in which each SRAM is enabled in the steady-state window, on the RTL (run power-2)
 .PHONY: sram-duty
 sram-duty:
@@ -189,6 +221,75 @@ sram-duty:
 	@grep '^SRAM' $(VERIFY_DIR)/sram_duty/workload.log
 
 ADC_MODEL_FILES ?= views/adc_4ch12/adc_4ch12_stim.sv views/adc_4ch12/adc_4ch12.sv
+
+# ---- Compact outline (lullaby_top_2x2): own checks and hand-off ----
+# The analog supplies of its GDS, each AVDD and AVSS pin on the east edge and joined to the ADC on its own.
+# Its layouts are no prerequisites, as for the base.
+SUPPLY_2X2_GDS ?= build/top_2x2/lullaby_top_2x2.gds
+TOP2X2_DEF ?= build/top_2x2/lullaby_top_2x2.def
+
+.PHONY: supply-check-2x2 verify-flat-2x2 cell-count-2x2 clock-gates-report-2x2
+supply-check-2x2:
+	$(KLAYOUT_PYTHON) scripts/check_supplies.py --gds $(SUPPLY_2X2_GDS) --threads $(SUPPLY_THREADS) --pin-edge east
+
+verify-flat-2x2: flat-timing-2x2 clock-report-2x2 supply-check-2x2
+
+# Both tops' cells as placed, each held to the netlist that both were laid out from
+cell-count-2x2:
+	$(PYTHON) scripts/count_cells.py --pe build/pe/lullaby_pe.def --top build/top/lullaby_top.def \
+	--beside lullaby_top_2x2=$(TOP2X2_DEF) --netlist $(lullaby_top_NETLIST)
+
+# The derivative's clock gates beside the base top's, in build/reports/clock_gates_2x2.rst
+CLOCK_GATES_2X2 = $(PYTHON) scripts/clock_gates_report.py --lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
+	--limit $(CLOCK_GATES_LIMIT) lullaby_top=$(CLOCK_GATES_TOP_DEF) lullaby_top_2x2=$(TOP2X2_DEF)
+
+clock-gates-report-2x2:
+	@mkdir -p build/reports
+	rm -f build/reports/clock_gates_2x2.rst build/reports/clock_gates_2x2_worst.rst
+	$(CLOCK_GATES_2X2) > build/reports/clock_gates_2x2.rst.part
+	$(CLOCK_GATES_2X2) --worst 10 > build/reports/clock_gates_2x2_worst.rst.part
+	mv build/reports/clock_gates_2x2.rst.part build/reports/clock_gates_2x2.rst
+	mv build/reports/clock_gates_2x2_worst.rst.part build/reports/clock_gates_2x2_worst.rst
+
+# Hand-off of the compact outline in build/handoff/lullaby_top_2x2, beside the levels that make handoff
+# writes there and in the same manifest, so it comes after make handoff. Its parasitics are its own sign-off
+# run's, and its constraints take their clock arrivals in sta, as the release hand-off's do. The read-back
+# table goes into its own folder.
+HANDOFF_2X2 := $(HANDOFF_DIR)/lullaby_top_2x2
+HANDOFF_2X2_SPEF := $(HANDOFF_WORK)/spef_2x2
+HANDOFF_2X2_SDC_TIMER ?= sta -no_splash -exit
+
+.PHONY: handoff-spef-2x2 handoff-sdc-2x2 handoff-2x2 handoff-check-2x2
+handoff-spef-2x2:
+	@mkdir -p $(HANDOFF_2X2_SPEF)
+	for pair in $(SIGNOFF_CORNERS); do \
+	cp $(TOP2X2_SIGNOFF_OUT)/parasitics/$${pair#*:}.spef $(HANDOFF_2X2_SPEF)/lullaby_top_2x2_$${pair%%:*}.spef || exit 1; \
+	done
+
+handoff-sdc-2x2: top_2x2-layout top_2x2-views-signoff handoff-spef-2x2
+	$(PYTHON) scripts/handoff_sdc.py --timer "$(HANDOFF_2X2_SDC_TIMER)" --jobs $(HANDOFF_THREADS) \
+	--work $(HANDOFF_WORK)/arrivals --spef-dir $(HANDOFF_2X2_SPEF) --level lullaby_top_2x2 \
+	--netlist build/top_2x2/lullaby_top_2x2.final.v --views $(TOP2X2_SIGNOFF_VIEWS) --signoff $(TOP2X2_SIGNOFF_OUT) \
+	--pe-views $(PE_VIEWS) --layout $(TOP2X2_DEF) --out $(HANDOFF_WORK)/sdc/lullaby_top_2x2
+
+handoff-2x2: top_2x2-layout top_2x2-views-signoff build/top_2x2/lullaby_top_2x2.pg.v handoff-sdc-2x2
+	rm -rf $(HANDOFF_2X2)
+	mkdir -p $(HANDOFF_2X2)
+	cp build/top_2x2/lullaby_top_2x2.gds build/top_2x2/lullaby_top_2x2.def build/top_2x2/lullaby_top_2x2.pg.v $(HANDOFF_2X2)/
+	cp build/top_2x2/lullaby_top_2x2.final.v $(HANDOFF_2X2)/lullaby_top_2x2.v
+	cp $(TOP2X2_SIGNOFF_VIEWS)/lullaby_top_2x2.lef $(TOP2X2_SIGNOFF_VIEWS)/lullaby_top_2x2_*.lib \
+	$(HANDOFF_2X2_SPEF)/lullaby_top_2x2_*.spef $(HANDOFF_WORK)/sdc/lullaby_top_2x2/*.sdc $(HANDOFF_2X2)/
+	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR)
+
+# The GDS against the PE's, ADC's and kit's own in the hand-off folder, and every mode and corner timed from
+# the hand-off files alone against the derivative's sign-off run
+handoff-check-2x2:
+	$(KLAYOUT_PYTHON) scripts/check_handoff_gds.py --handoff $(HANDOFF_DIR) --top lullaby_top_2x2/lullaby_top_2x2.gds \
+	--kit $(KIT_DIR)/gds/sg13g2_stdcell.gds --kit $(SRAM_DIR)/gds/$(TOP_SRAM).gds
+	$(PYTHON) scripts/handoff_readback.py --timer "$(HANDOFF_TIMER)" --jobs $(HANDOFF_THREADS) --handoff $(HANDOFF_DIR) \
+	--levels lullaby_top_2x2 --signoff lullaby_top_2x2=$(TOP2X2_SIGNOFF_OUT) --layout lullaby_top_2x2=$(TOP2X2_DEF) \
+	--work $(HANDOFF_WORK)/readback_2x2 --table $(HANDOFF_2X2)/readback.txt
+	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR)
 
 # ---- Antennas of the merged top GDS under a stricter reading of the kit's deck ----
 # Not part of make signoff (about nine minutes). The self-test runs the deck on a flagged and a clean
