@@ -253,8 +253,10 @@ clock-gates-report-2x2:
 
 # Hand-off of the compact outline in build/handoff/lullaby_top_2x2, beside the levels that make handoff
 # writes there and in the same manifest, so it comes after make handoff. Its parasitics are its own sign-off
-# run's, and its constraints take their clock arrivals in sta, as the release hand-off's do. The read-back
-# table goes into its own folder.
+# run's, and its constraints take their clock arrivals in sta, as the release hand-off's do, at the registers
+# that the sign-off run counted the budgets from. A session without a database counts the macros' clock pins
+# into the mean arrival, which sign-off leaves out, and here that chose a register 5 ps later than sign-off's
+# at the slow corner. The read-back table goes into its own folder.
 HANDOFF_2X2 := $(HANDOFF_DIR)/lullaby_top_2x2
 HANDOFF_2X2_SPEF := $(HANDOFF_WORK)/spef_2x2
 HANDOFF_2X2_SDC_TIMER ?= sta -no_splash -exit
@@ -270,7 +272,7 @@ handoff-sdc-2x2: top_2x2-layout top_2x2-views-signoff handoff-spef-2x2
 	$(PYTHON) scripts/handoff_sdc.py --timer "$(HANDOFF_2X2_SDC_TIMER)" --jobs $(HANDOFF_THREADS) \
 	--work $(HANDOFF_WORK)/arrivals --spef-dir $(HANDOFF_2X2_SPEF) --level lullaby_top_2x2 \
 	--netlist build/top_2x2/lullaby_top_2x2.final.v --views $(TOP2X2_SIGNOFF_VIEWS) --signoff $(TOP2X2_SIGNOFF_OUT) \
-	--pe-views $(PE_VIEWS) --layout $(TOP2X2_DEF) --out $(HANDOFF_WORK)/sdc/lullaby_top_2x2
+	--pe-views $(PE_VIEWS) --layout $(TOP2X2_DEF) --out $(HANDOFF_WORK)/sdc/lullaby_top_2x2 --signoff-references
 
 handoff-2x2: top_2x2-layout top_2x2-views-signoff build/top_2x2/lullaby_top_2x2.pg.v handoff-sdc-2x2
 	rm -rf $(HANDOFF_2X2)

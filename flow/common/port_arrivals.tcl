@@ -16,19 +16,37 @@ set ::clock_tree_built 1
 read_sdc $::env(ARRIVAL_SDC)
 set_propagated_clock [all_clocks]
 
-# One line a clock: name, mean register arrival, the register that at_mean_arrival names, and the early and
-# late arrival of the clock's rising edge at that register, all in ns after the clock's own edge. A clock that
-# reaches no register gets "none".
+# Registers that the sign-off run counted the budgets from, one clock and pin a line, where they are given
+set references {}
+if {[info exists ::env(ARRIVAL_REFERENCES)]} {
+    set file [open $::env(ARRIVAL_REFERENCES)]
+    foreach line [split [string trim [read $file]] \n] {
+        lassign [split $line \t] clock pin_name
+        dict set references $clock $pin_name
+    }
+    close $file
+}
+
+# One line a clock: name, mean register arrival, the register that at_mean_arrival names (or the sign-off
+# run's), and the early and late arrival of the clock's rising edge at that register, all in ns after the
+# clock's own edge. A clock that reaches no register gets "none".
 set report [open $out w]
 foreach clock [all_clocks] {
     set name [get_name $clock]
-    set words [at_mean_arrival $name]
-    set at [lsearch -exact $words -reference_pin]
-    if {$at < 0} {
-        puts $report [join [list clock $name none] \t]
-        continue
+    if {[dict exists $references $name]} {
+        set pin [get_pins -quiet [dict get $references $name]]
+        if {[llength $pin] != 1} {
+            error "the sign-off run's register [dict get $references $name] of $name is not one pin of this netlist"
+        }
+    } else {
+        set words [at_mean_arrival $name]
+        set at [lsearch -exact $words -reference_pin]
+        if {$at < 0} {
+            puts $report [join [list clock $name none] \t]
+            continue
+        }
+        set pin [lindex $words [expr {$at + 1}]]
     }
-    set pin [lindex $words [expr {$at + 1}]]
     set pin_name [get_full_name $pin]
     set mean [mean_clock_arrival $name]
     set edge [sta::time_sta_ui [lindex [$clock waveform] 0]]
