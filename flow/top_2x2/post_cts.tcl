@@ -1,8 +1,12 @@
-# Port nets held, then the top's own steps after the clock tree
-# Repair after the tree once split the rst_n net, leaving the reset bypass gate on the port with no buffer
-# between. Every switching input that reaches its logic through one buffer keeps that net as it stands from
-# here on.
+# Port buffers at their pins and port nets held, then the top's own steps after the clock tree
+# A Liberty view lumps the wire between an input pin and its first cell into the pin's capacitance, and
+# placement left the scan_in buffers up to 580 um from their pins, which moved their hold arcs 5 ps past
+# the views check's tolerance. Each input buffer farther than 20 um from its pin goes beside it. Repair
+# after the tree once split the rst_n net and left the reset bypass gate on the port with no buffer
+# between, so every input net that reaches its logic through one buffer is held from here on.
 set block [ord::get_db_block]
+set micron [[$block getTech] getDbUnitsPerMicron]
+set moved 0
 foreach port [$block getBTerms] {
     set net [$port getNet]
     if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
@@ -10,9 +14,19 @@ foreach port [$block getBTerms] {
         continue
     }
     set loads [$net getITerms]
-    if {[llength $loads] == 1 && [string match *buf* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-        $net setDoNotTouch 1
+    if {[llength $loads] != 1 || ![string match *buf* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        continue
     }
+    set buffer [[lindex $loads 0] getInst]
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    lassign [$buffer getLocation] x y
+    if {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin]) > 20 * $micron} {
+        $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+        $buffer setPlacementStatus PLACED
+        incr moved
+    }
+    $net setDoNotTouch 1
 }
+puts "Input buffers moved to their pins: $moved"
 
 source [file join [file dirname [info script]] .. top post_cts.tcl]
