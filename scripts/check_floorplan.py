@@ -62,7 +62,7 @@ LEVELS = {
         "supply_layer": "TopMetal2",
         "chains": 4,
         "chain_tail": "u_pe0/scan_in[%d]",
-        "chain_direction": "west",
+        "chain_direction": "east",
         "sides": {
             "west": ["clk", "rst_n", "axi_aresetn", "axi_aclk", "s_axi_*", "res_*", "scan_*", "test_mode", "sensor_*"],
             "east": ["adc_vin*"],

@@ -57,14 +57,17 @@ export POST_PDN_TCL = $(DERIVATIVE_FLOW)/analog.tcl
 
 # Placement and scan
 # Chain k runs from scan_in[k] on the west edge through the top's own flops into PE 0, whose scan_in[k]
-# lies on its west edge in the west channel. The flops are stitched from east to west, as in lullaby_top.
+# lies on its west edge in the west channel. The flops are stitched from west to east, so the chain leaves
+# its pin for a flop close by and its long hop, back from the strip's east end to PE 0, stays inside the
+# block. Stitched from east to west, the hop from the pin to the capture registers 1.6 mm away put the
+# top view's scan_in hold arcs 5 ps off sign-off's timer, optimistic, since a view lumps that wire.
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/analog_inputs.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/common/post_global_place.tcl
 export FLOW_UNTIMED_PORTS = adc_vin* axi_aclk
 export SCAN_CHAIN_TAILS = u_pe0/scan_in[0] u_pe0/scan_in[1] u_pe0/scan_in[2] u_pe0/scan_in[3]
 export SCAN_NOT_LAST = *.stage_first*
-export SCAN_EAST_TO_WEST = 1
+export SCAN_EAST_TO_WEST = 0
 
 # Repair
 export HOLD_SLACK_MARGIN = 0.1
