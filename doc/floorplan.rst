@@ -792,6 +792,18 @@ start. The sensor wires run 1.6 mm east along the strip to the capture logic
 with more than 5 ns to spare. ``adc_vin``, ``AVDD`` and ``AVSS`` enter on the
 east edge.
 
+Scan
+~~~~
+
+The chains are stitched from west to east, the other way from
+``lullaby_top``. Each leaves its ``scan_in`` pin for a flop close by, walks
+east through the strip and hops back to ``u_pe0``'s scan inputs in the west
+channel. Stitched from east to west, each chain's first hop ran 1.6 mm from
+the pin to the capture registers, and the top view's hold arcs of
+``scan_in[1]`` came out 5 ps optimistic against sign-off's timer, past the
+views check's tolerance, because a Liberty view lumps such a wire into the
+pin. The long hop now lies inside the block, where sign-off times it.
+
 Power grid
 ~~~~~~~~~~
 

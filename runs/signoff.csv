@@ -30,17 +30,17 @@ lullaby_top,timed_endpoints,8402
 lullaby_top,wire_length_um,915804
 lullaby_top_2x2,bench_issue_fill_pct,98.88
 lullaby_top_2x2,bench_overrun_samples,0
-lullaby_top_2x2,cell_area_um2,151192
+lullaby_top_2x2,cell_area_um2,149844
 lullaby_top_2x2,core_area_um2,5.73989e+06
 lullaby_top_2x2,die_area_um2,5.84136e+06
 lullaby_top_2x2,die_aspect_ratio,1.50577
 lullaby_top_2x2,excepted_endpoints,26
 lullaby_top_2x2,exceptions,8
-lullaby_top_2x2,hold_slack_ns,0.084722
+lullaby_top_2x2,hold_slack_ns,0.088307
 lullaby_top_2x2,max_delays_ns,8.5
 lullaby_top_2x2,period_ns,8.5
-lullaby_top_2x2,power_mw,42.4821
-lullaby_top_2x2,setup_slack_ns,1.09895
+lullaby_top_2x2,power_mw,42.3845
+lullaby_top_2x2,setup_slack_ns,1.09132
 lullaby_top_2x2,synth_cells,4867
 lullaby_top_2x2,timed_endpoints,8402
-lullaby_top_2x2,wire_length_um,918824
+lullaby_top_2x2,wire_length_um,912020

@@ -1,7 +1,8 @@
 # Port buffers at their pins and port nets held, then the top's own steps after the clock tree
-# A Liberty view lumps the wire between an input pin and its first cell into the pin's capacitance, and
-# placement left the scan_in buffers up to 580 um from their pins, which moved their hold arcs 5 ps past
-# the views check's tolerance. Each input buffer farther than 20 um from its pin goes beside it. Repair
+# A Liberty view lumps the wire between an input pin and its first cell into the pin's capacitance.
+# Placement left input buffers up to 580 um from their pins, and res_ready's hold arc came out 6.6 ps off
+# sign-off's timer, past the views check's tolerance. Each input buffer farther than 20 um from its pin
+# goes beside it. Repair
 # after the tree once split the rst_n net and left the reset bypass gate on the port with no buffer
 # between, so every input net that reaches its logic through one buffer is held from here on.
 set block [ord::get_db_block]
