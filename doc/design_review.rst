@@ -315,9 +315,10 @@ last column.
        wires, since a PE side has 72 link pins) and 72 above.
      - Global route of the first floorplan with no overflow, its tightest
        region in the gap below the column at 82% of what detailed routing
-       can fill, and ``scripts/cut_wires.py`` counting 156 nets below and
-       68 to 72 above in the guides and the routed wires (run
-       layout-2x2-1, :doc:`floorplan`, Compact outline).
+       can fill, and ``scripts/cut_wires.py`` counting 155 nets below and
+       67 to 72 above in the guides and the routed wires of the final
+       layout (runs layout-2x2-1 and v1.3-1, :doc:`floorplan`, Compact
+       outline).
    * - CO-2
      - The limits bounded only the die area, so a single row with the ADC
        and staging SRAMs beside it (about 4,710 x 1,227 um, 5.78 mm2 at 3.8

@@ -727,10 +727,12 @@ The horizontal layers are Metal3 and Metal5 at 0.42 um. Global routing cuts
 Metal3 to 65% and Metal5 to 85% of its tracks (see Routing), which gives the
 last column. With the gaps of the table the strip is 60 + 440 + 30 = 530 um,
 and both gaps are filled to about 70% of what the router may use. A cut
-across each gap on the final layout (``scripts/cut_wires.py``) counts 156 nets
-below the column and 68 to 72 above it in the global router's guides and the
-routed wires, as derived. The router's tightest region is in the gap below
-the column, at 82% of what detailed routing can fill (run layout-2x2-1).
+across each gap (``scripts/cut_wires.py``) counts 155 nets below the column in
+the global router's guides and in the routed wires, and 67 and 72 above it,
+as derived. Global routing ends with no overflow. Its tightest region lies
+just under staging SRAM 0's pins, at 84% of what detailed routing can fill,
+and on the first floorplan it lay in the gap below the column, at 82% (run
+layout-2x2-1).
 
 The channels follow the same way. The west channel carries the feeder links
 (down from the strip to ``u_pe0``'s pins at 571 to 655 um) and the result
@@ -843,23 +845,22 @@ every input net that reaches its logic through one buffer from the tree on
 
    * - Sinks
      - ``lullaby_top`` (v1.2-4)
-     - ``lullaby_top_2x2`` (layout-2x2-1)
+     - ``lullaby_top_2x2`` (v1.3-1)
    * - Cells from ``clk`` to a register
      - 15 to 18
-     - 13 to 16
+     - 12 to 16
    * - Tree cells (buffers, inverters, gates and muxes)
      - 370
-     - 369
+     - 365
 
 Links
 ~~~~~
 
 ``make build/top_2x2/reports/links_STAGE.txt`` times the links that the
-arrangement stretches at a saved stage. On the final layout of run
-layout-2x2-1 the turn from ``u_pe1`` to ``u_pe2`` keeps +3.28 ns of setup at
-the slow corner, through two repeaters, the feeders +5.35 ns and the result
-links +3.23 ns. The worst path of the top is a staging SRAM read at +1.12 ns,
-as in ``lullaby_top``.
+arrangement stretches at a saved stage. On the final layout the turn from
+``u_pe1`` to ``u_pe2`` keeps +3.78 ns of setup at the slow corner, the feeders
++4.62 ns and the result links +3.13 ns. The worst paths of the top are the
+staging SRAM reads at +1.10 ns, as in ``lullaby_top`` (run v1.3-1).
 
 .. list-table:: Worst setup slack of the link groups, slow corner (ns)
    :header-rows: 1
@@ -869,25 +870,25 @@ as in ``lullaby_top``.
      - Global route
      - Final
    * - Turn, ``u_pe1`` to ``u_pe2``
-     - +2.54
-     - +3.56
-     - +3.28
-   * - Feeders to ``u_pe0``
-     - +2.16
-     - +5.21
-     - +5.35
-   * - ``u_pe3`` to the result FIFO
-     - +1.59
-     - +3.18
+     - +2.46
      - +3.23
+     - +3.78
+   * - Feeders to ``u_pe0``
+     - +1.98
+     - +5.28
+     - +4.62
+   * - ``u_pe3`` to the result FIFO
+     - +1.61
+     - +3.14
+     - +3.13
    * - Configuration and start
-     - +1.92
-     - +2.84
-     - +2.75
+     - +1.75
+     - +1.36
+     - +1.41
    * - Staging SRAM reads
-     - -0.07
-     - +1.14
-     - +1.12
+     - -0.10
+     - +1.11
+     - +1.10
 
 Placement times with ideal clocks, so its figures read worse than after the
 tree, as in ``lullaby_top``.

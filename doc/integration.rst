@@ -7,7 +7,8 @@ power grid reaches up to TopMetal2, and the chip meets the block only at its
 pins. The figures on this page come from run v1.2-4, the sign-off of
 release 1.2, with the PE at 929.76 x 1205.82 um and ``RF_DEPTH`` 16. Release
 1.2 lays both levels out anew, with clock gating, at release 1.0's pins,
-outline and floorplan.
+outline and floorplan. The compact outline of release 1.3,
+``lullaby_top_2x2``, has a section of its own below.
 
 Outline and layers
 ------------------
@@ -613,6 +614,191 @@ compares the worst setup and hold slack with sign-off's. A difference over
 ``build/handoff/readback.txt``. In run v1.2-4 every figure matched
 sign-off's within 4.5 ps. The view check then holds every port arc of each
 level's Liberty to its netlist with the SPEF beside it (run views-1).
+
+Compact outline
+---------------
+
+``lullaby_top_2x2`` is the same block in an outline of 1969.6 x 2965.76 um
+(5.84 mm2, 1.51 to 1), for a chip that cannot take a block 3.9 mm long. Its
+function, ports, modes, clocks, registers and timing budgets are those of
+``lullaby_top``, and its views carry the cell name ``lullaby_top``. What
+differs for the chip is its outline, its pin sides, its supplies and the
+keep-out around the ADC. The figures in this section come from run v1.3-1
+(:doc:`floorplan`, Compact outline).
+
+The PEs sit two by two, ``u_pe0`` and ``u_pe1`` in the south row and
+``u_pe3`` and ``u_pe2`` turned by 180 degrees in the north row, with the top's
+logic and staging SRAMs in a 530 um strip between the rows. The ADC, turned
+by 270 degrees, stands at the strip's east end, flush with the east edge.
+The layers are used as in ``lullaby_top``, and the abstract obstructs every
+layer over the whole outline.
+
+Pins
+~~~~
+
+All signal pins but ``adc_vin`` enter on the west edge on Metal3, on a
+0.84 um pitch, within the strip's height. ``adc_vin``, ``AVDD`` and ``AVSS``
+enter on the east edge. The north and south edges have no signal pins.
+
+.. list-table:: Signal pins of lullaby_top_2x2
+   :header-rows: 1
+   :widths: 10 50 12 28
+
+   * - Side
+     - Pins
+     - Layer
+     - Span along the edge (um)
+   * - West
+     - ``scan_in[3:0]``, ``sensor_line``, ``sensor_sync``
+     - Metal3
+     - y = 1227.66 to 1267.14
+   * - West
+     - ``s_axi_*``, ``clk``, ``axi_aclk``, ``rst_n``, ``axi_aresetn``,
+       ``test_mode``, ``scan_en``
+     - Metal3
+     - y = 1277.22 to 1606.50 (``clk`` at 1331.82, ``axi_aclk`` at 1327.62)
+   * - West
+     - ``res_valid``, ``res_ready``, ``res_data[31:0]``
+     - Metal3
+     - y = 1617.42 to 1674.54
+   * - West
+     - ``scan_out[3:0]``
+     - Metal3
+     - y = 1734.18 to 1736.70
+   * - East
+     - ``adc_vin[0]`` to ``adc_vin[3]``, each on its VIN pin of the ADC
+     - Metal4
+     - y = 1526.10, 1506.90, 1487.70, 1468.50, 1.5 um deep
+
+Supplies
+~~~~~~~~
+
+``VDD`` and ``VSS`` are fed on 25 pairs of 10 um TopMetal2 stripes that cross
+the die, ``VSS`` centred at y = 47.3 + 120 k um and ``VDD`` 20 um above it
+(k = 0 to 24). The chip feeds every stripe at both edges, except the three
+pairs at k = 11 to 13 (y = 1367.3 to 1627.3 um), which land on the ADC's own
+supply bars and reach the east edge only across the ADC: those are fed from
+the west alone. ``AVDD`` and ``AVSS`` enter at two 20 um TopMetal2 pins each
+on the east edge, ``AVDD`` at y = 1402.3 to 1422.3 and 1522.3 to 1542.3 um,
+``AVSS`` at y = 1452.3 to 1472.3 and 1572.3 to 1592.3 um, and must come from
+their own pads, as for ``lullaby_top``.
+
+.. list-table:: Static drop and power, lullaby_top_2x2 beside lullaby_top
+   :header-rows: 1
+
+   * - Figure
+     - ``lullaby_top`` (v1.2-4)
+     - ``lullaby_top_2x2`` (v1.3-1)
+   * - Drop on ``VDD``, ``VSS``
+     - 0.23%, 0.17%
+     - 0.16%, 0.13%
+   * - Drop on ``AVDD``, ``AVSS``
+     - 0.09%, 0.09%
+     - 0.03%, 0.03%
+   * - Power, whole ``workload`` run
+     - 42.63 mW
+     - 42.38 mW
+   * - Power, steady-state window
+     - 99.37 mW
+     - 99.23 mW
+   * - Power, idle span
+     - 30.43 mW
+     - 30.21 mW
+
+ADC keep-out
+~~~~~~~~~~~~
+
+Inside the block the keep-out is a ring of 40 um on the ADC's west, north and
+south sides, from x = 1649.60 um and y = 1277.30 to 1717.30 um, whose north
+and south arms run on to the east edge. Because the ADC's east side is the
+block's east edge, the keep-out continues 40 um beyond it: the chip must keep
+the band from x = 1969.60 to 2009.60 um (block coordinates) and y = 1277.30
+to 1717.30 um free of every cell and wire but the ADC's own, that is the
+wires to ``adc_vin[3:0]``, ``AVDD`` and ``AVSS``. It feeds no ``VDD`` or
+``VSS`` stripe in that band.
+
+Clocks and timing
+~~~~~~~~~~~~~~~~~
+
+``clk`` enters at y = 1331.82 um on the west edge. The port budgets count
+from the mean clock arrival at the registers, as for ``lullaby_top``. The
+final clock tree report gives, midway between early and late arrival:
+
+.. list-table:: Clock arrival, lullaby_top_2x2 (ns)
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+   * - ``clk`` pin to the top's ``clk`` registers, mean
+     - 2.003
+     - 0.812
+   * - ``clk`` pin to the ``axi_aclk`` pin
+     - 2.791
+     - 1.133
+   * - PE registers less the top's ``clk`` registers
+     - -0.032 to +0.043
+     - -0.034 to -0.011
+
+Sign-off's clock skew of the derivative, 1.25 ns at slow, is again bit 3 of
+the ADC divider, tapped early on purpose (see Clock skew above). The other
+``clk`` registers arrive within 0.23 ns of each other.
+
+Flat timing of both levels together meets setup and hold in both modes at
+every corner, with no slew, capacitance or fanout violation:
+
+.. list-table:: Timing across both levels, lullaby_top_2x2, v1.3-1 (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Hold WNS
+   * - ``func``
+     - slow
+     - +0.952
+     - +0.193
+   * - ``func``
+     - typical
+     - +2.908
+     - +0.133
+   * - ``func``
+     - fast
+     - +3.627
+     - +0.057
+   * - ``shift``
+     - slow
+     - +2.724
+     - +0.193
+   * - ``shift``
+     - typical
+     - +3.095
+     - +0.113
+   * - ``shift``
+     - fast
+     - +3.317
+     - +0.045
+
+Scan
+~~~~
+
+The four chains have the lengths of ``lullaby_top`` (367 or 368 top flops,
+3,015 to 3,020 in all). Each enters at ``scan_in[k]`` on the west edge, runs
+through the top's flops and PE 0, PE 1, PE 2 and PE 3, and leaves at
+``scan_out[k]`` on the west edge beside the result FIFO. The order of the
+top's flops differs from ``lullaby_top``'s, so the chip's patterns must come
+from this block's own netlist.
+
+Views
+~~~~~
+
+``make signoff`` writes the derivative's views into
+``build/handoff/lullaby_top_2x2`` beside the other levels, named
+``lullaby_top_2x2`` but with the cell ``lullaby_top`` inside: GDS, DEF,
+LEF, Liberty at three corners from sign-off's parasitics, both netlists,
+SPEF and stand-alone SDC for each mode and corner. The manifest lists them,
+and ``make handoff-check-2x2`` reads them back against sign-off's figures.
+A chip takes either layout, not both, since they share the cell name.
 
 Estimates and gaps
 ------------------

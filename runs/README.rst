@@ -642,13 +642,25 @@ record describes.
      - :doc:`clock-skew-1`
    * - layout-2x2-1
      - lullaby_top_2x2
-     - first layouts of the compact outline: no overflow, tightest region under the ADC column at 82%, 156 and 72 nets across the gaps; sign-off failed on the adc_vin nets' parasitics and rst_n's port buffer, then on extraction (ODB-0420), then passed
-     - +1.099, sign-off
+     - first layouts of the compact outline: no overflow, 155 and 72 nets across the ADC column's gaps; sign-off failed on the adc_vin nets' parasitics and rst_n's port buffer, then on extraction (ODB-0420); the views check then failed on scan_in and res_ready arcs until the input buffers went beside their pins and the chains were stitched west to east
+     - +1.091, sign-off
      - 0
-     - +0.085
+     - +0.088
      - 0
      - 0
      - 5.841 (die)
      - 2026-12-22
-     - 1a7bc38
+     - 1a7bc38 to 85c13ae
      - :doc:`layout-2x2-1`
+   * - v1.3-1
+     - all
+     - release run of 1.3 from a clean checkout: SIGNOFF PASS lullaby_pe, lullaby_top and lullaby_top_2x2 with lock, record, levels and goals, the window and idle variants of all three, every own check of both tops, hand-off and view checks; release 1.2's DEFs and top GDS byte for byte
+     - +1.185 (PE), +0.932 (top), +1.091 (2x2), sign-off
+     - 0
+     - +0.086 (PE), +0.083 (top), +0.088 (2x2)
+     - 
+     - 0
+     - 
+     - 2026-12-22
+     - 85c13ae
+     - :doc:`v1.3-1`
