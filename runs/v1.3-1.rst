@@ -127,8 +127,18 @@ tree buffers. No logic was added or removed at either top
 within -0.032 to +0.043 ns of the top's ``clk`` registers at slow, and
 ``axi_aclk`` 0.762 ns after the mean ``axi_clk`` register, inside its window.
 
+After the run
+-------------
+
+The stricter antenna reading (``make antenna-strict
+SUPPLY_GDS=build/top_2x2/lullaby_top_2x2.gds``) passed its self-test and
+found 0 items on 31 rules in the derivative's merged GDS, in 502 s. CI
+(``.ci/run`` with an empty home folder, in a clean clone of d3dd50f, which
+differs from 85c13ae only in documents and run records) passed in 9 minutes
+43 seconds, with the derivative's placement, early sign-off, floorplan check
+and 18 of 18 seeded floorplan faults caught.
+
 Not run
 -------
 
 Crosstalk and the kit's density rules, at every level, as in release 1.2.
-The stricter antenna reading was not run on the derivative's GDS.
