@@ -852,6 +852,12 @@ every input net that reaches its logic through one buffer from the tree on
    * - Tree cells (buffers, inverters, gates and muxes)
      - 370
      - 365
+   * - ``clk`` registers at slow, mean (spread), from the final clock report
+     - 2.156 ns (0.237)
+     - 2.003 ns (0.225)
+   * - Tree power, whole ``workload`` run
+     - 1.410 mW
+     - 1.105 mW
 
 Links
 ~~~~~
