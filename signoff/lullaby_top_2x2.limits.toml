@@ -86,10 +86,11 @@ min = 85.0
 figure = "bench_overrun_samples"
 max = 0
 
-# Compact outline: at most 6.0 mm2, about 15% under the base's 7,020,552 um2.
+# Compact outline fixed by its first routed layout: 1969.6 x 2965.76 um, 5,841,360 um2, under 6.0 mm2.
 [[goal]]
 figure = "die_area_um2"
-max = 6000000
+min = 5841300
+max = 5841400
 
 # The longer side at most 1.6 times the shorter.
 [[goal]]
