@@ -1,5 +1,4 @@
-# What both top-level layouts of lullaby_top share: design, modes, macros and the netlist's exceptions
-design = "designs/lullaby_top.json"
+# What every top-level layout of lullaby_top shares: modes, macros and the netlist's exceptions
 
 [vars]
 pe_views = "build/pe/views"
