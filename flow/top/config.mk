@@ -54,8 +54,24 @@ export POST_PDN_TCL = $(TOP_FLOW)/analog.tcl
 # flops are stitched from east to west, so that each chain ends in the west margin beside PE 0's scan pins
 # and the long hop across the die comes at its head, from the scan_in pin.
 export PLACE_DENSITY = 0.60
-export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/analog_inputs.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/common/post_global_place.tcl
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/pre_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_place.tcl
+
+# Spare clusters
+# Placed by flow/common/spares.tcl before global placement so that every register lies within SPARE_REACH
+# (Manhattan) of a cluster centre. They are planned at SPARE_PLAN_REACH from trial placements, in up to
+# SPARE_ROUNDS rounds, and kept out of the macro halos, the ADC keep-out and the gaps of up to
+# SPARE_CHANNEL_MAX beside the PEs. Wirelength-driven placement keeps the registers where the trials put
+# them, and the top's paths have slack to spare; timing-driven trials moved registers by up to 250 um
+# from one round to the next.
+export SPARE_REACH = 200
+export SPARE_PLAN_REACH = 150
+export SPARE_KEPT_REACH = 170
+export SPARE_ROUNDS = 4
+export GPL_TIMING_DRIVEN = 0
+export SPARE_HALO = $(MACRO_PLACE_HALO)
+export SPARE_ADC_KEEPOUT = 40
+export SPARE_CHANNEL_MAX = 70
 
 # Ports that the flow's timing check passes over: the analog inputs reach only the ADC's VIN pins, which
 # have no timing arcs, and axi_aclk carries the forwarded clock itself.

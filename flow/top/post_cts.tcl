@@ -155,4 +155,11 @@ set_dont_touch [get_cells aclk_delay]
 puts "Delay cell $::env(CTS_ACLK_DELAY_CELL) put in front of axi_aclk"
 global_connect
 
+# Spare flops held again before the repair
+foreach inst [$block getInsts] {
+    if {[string match spare_*_flop_* [$inst getName]]} {
+        $inst setDoNotTouch true
+    }
+}
+
 source [file join [file dirname [info script]] .. common post_cts.tcl]

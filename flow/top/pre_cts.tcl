@@ -4,6 +4,15 @@
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 
+# Spare flops free for the tree builder
+# The builder refuses a dont_touch register as a sink, so the spare flops are released while the tree is
+# built and held again in post_cts.tcl, before any repair.
+foreach inst [$block getInsts] {
+    if {[string match spare_*_flop_* [$inst getName]]} {
+        $inst setDoNotTouch false
+    }
+}
+
 set ::sram_clock_pins {}
 foreach iterm [$clock_net getITerms] {
     set master [[$iterm getInst] getMaster]

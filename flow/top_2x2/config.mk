@@ -62,8 +62,25 @@ export POST_PDN_TCL = $(DERIVATIVE_FLOW)/analog.tcl
 # block. Stitched from east to west, the hop from the pin to the capture registers 1.6 mm away put the
 # top view's scan_in hold arcs 5 ps off sign-off's timer, optimistic, since a view lumps that wire.
 export PLACE_DENSITY = 0.60
-export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/analog_inputs.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/common/post_global_place.tcl
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/pre_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_place.tcl
+
+# Spare clusters
+# Placed by flow/common/spares.tcl before global placement so that every register lies within SPARE_REACH
+# (Manhattan) of a cluster centre. They are planned at SPARE_PLAN_REACH from trial placements, in up to
+# SPARE_ROUNDS rounds, and kept out of the macro halos, the ADC keep-out and the gaps of up to
+# SPARE_CHANNEL_MAX beside the PEs. Wirelength-driven placement keeps the registers where the trials put
+# them, and the top's paths have slack to spare; timing-driven trials moved registers by up to 250 um
+# from one round to the next.
+export SPARE_REACH = 200
+export SPARE_PLAN_REACH = 150
+export SPARE_KEPT_REACH = 170
+export SPARE_ROUNDS = 4
+export GPL_TIMING_DRIVEN = 0
+export SPARE_HALO = $(MACRO_PLACE_HALO)
+export SPARE_ADC_KEEPOUT = 40
+export SPARE_CHANNEL_MAX = 70
+export SPARE_ADC_COLUMN = 1
 export FLOW_UNTIMED_PORTS = adc_vin* axi_aclk
 export SCAN_CHAIN_TAILS = u_pe0/scan_in[0] u_pe0/scan_in[1] u_pe0/scan_in[2] u_pe0/scan_in[3]
 export SCAN_NOT_LAST = *.stage_first*
