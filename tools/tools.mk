@@ -44,7 +44,7 @@ lullaby_pe_CTS_ARGS := -sink_clustering_size 8 -distance_between_buffers 500 -ma
 
 # Settings of a level's configuration, grouped by the first stage that reads them. All others count for
 # the floorplan.
-PLACE_SETTINGS := PLACE_DENSITY|PRE_GLOBAL_PLACE_TCL|POST_GLOBAL_PLACE_TCL|SCAN_|GPL_|HOLD_SLACK_MARGIN|SETUP_SLACK_MARGIN|TNS_END_PERCENT
+PLACE_SETTINGS := PLACE_DENSITY|PRE_GLOBAL_PLACE_TCL|POST_GLOBAL_PLACE_TCL|SCAN_|SPARE_|GPL_|HOLD_SLACK_MARGIN|SETUP_SLACK_MARGIN|TNS_END_PERCENT
 CTS_SETTINGS := CTS_|SRAM_CLOCK_|PRE_CTS_TCL|POST_CTS_TCL|SKIP_CTS_REPAIR_TIMING
 ROUTE_SETTINGS := GLOBAL_ROUTE|SKIP_INCREMENTAL_REPAIR|ANTENNA|DETAIL_ROUTE|DETAILED_ROUTE|FILL_CELLS|FILLCELL
 FINISH_SETTINGS := USE_FILL|FINAL_REPORT|PWR_NETS|GND_NETS
@@ -312,7 +312,8 @@ lullaby_top_RESETS := rst_n axi_aresetn
 lullaby_top_FLOORPLAN_FILES := flow/top/flow.sdc constraints/lullaby_top.func.sdc flow/top/macros.tcl \
 	flow/top/pins.tcl flow/top/rows.tcl flow/top/pdn.tcl flow/top/analog.tcl flow/common/tracks.tcl \
 	flow/common/scan_swap.tcl flow/common/check_supply.tcl $(PE_VIEWS)/lullaby_pe.lef views/adc_4ch12/adc_4ch12.lef
-lullaby_top_PLACE_FILES := flow/top/analog_inputs.tcl flow/common/post_global_place.tcl \
+lullaby_top_PLACE_FILES := flow/top/pre_place.tcl flow/top/analog_inputs.tcl flow/common/spares.tcl \
+	scripts/spare_sites.py flow/top/post_place.tcl flow/common/spare_reach.tcl flow/common/post_global_place.tcl \
 	flow/common/scan_stitch.tcl flow/common/flow_checks.tcl
 lullaby_top_CTS_FILES := flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/common/post_cts.tcl \
 	$(foreach corner,slow typ fast,$(PE_VIEWS)/lullaby_pe_$(corner).lib)
@@ -734,3 +735,4 @@ build/top_2x2/lullaby_top_2x2.pg.v: $(TOP2X2_ECO_RESULTS)/6_final.odb flow/commo
 	ODB_FILE=$< NETLIST_FILE=$@ $(LAYPNR) -exit flow/common/write_supply_netlist.tcl > $@.log 2>&1
 
 include tools/views.mk
+include tools/eco2.mk
