@@ -317,3 +317,13 @@ gating-equiv:
 	$(PYTHON) scripts/gating_equiv.py --level lullaby_pe --level lullaby_top --reference $(GATING_REFERENCE) \
 	--names tests/cases/gating_equiv_names.txt --expected 'tests/cases/gating_equiv_{level}.txt' \
 	--work build/gating_equiv --jobs 2 $(if $(GATING_SEQUENTIAL),--sequential)
+
+# ---- Release 1.4: ECO 2 sources ----
+# The frozen sources with the patches of eco/eco2 applied, in build/eco2/src. rtl/, tb/, model/ and doc/
+# stay as they are, so that the base layouts rebuild from them.
+ECO2_PATCHES := eco/eco2/eco2.series $(shell sed -e 's/\#.*//' -e '/^ *$$/d' -e 's|^|eco/eco2/|' eco/eco2/eco2.series)
+
+.PHONY: eco2-tree
+eco2-tree: $(ECO2_SRC)/designs/lullaby_top.json
+$(ECO2_SRC)/designs/lullaby_top.json: $(ECO2_PATCHES) scripts/eco_tree.py $(wildcard rtl/*/*.sv tb/*.sv tb/models/*.sv designs/*.json model/lullaby/*.py doc/*.rst)
+	$(PYTHON) scripts/eco_tree.py --series eco/eco2/eco2.series --out $(ECO2_SRC)
