@@ -241,11 +241,12 @@ $(PE_ECO_RESULTS)/6_final.odb: $(PE_ECO_RESULTS)/6_1_fill.odb
 $(PE_ECO_RESULTS)/6_final.gds: $(PE_ECO_RESULTS)/6_final.odb
 	$(PE_ORFS_ECO) do-gds
 
-# Hand-off layout: the ECO's DEF, GDS and netlist under fixed names
+# Hand-off layout: the ECO's DEF, GDS and netlist under fixed names, the GDS with its dates zeroed so that
+# a rebuild gives the same bytes
 build/pe/lullaby_pe.def: $(PE_ECO_RESULTS)/6_final.odb
 	cp $(PE_ECO_RESULTS)/6_final.def $@
-build/pe/lullaby_pe.gds: $(PE_ECO_RESULTS)/6_final.gds
-	cp $< $@
+build/pe/lullaby_pe.gds: $(PE_ECO_RESULTS)/6_final.gds scripts/gds_fixed_dates.py
+	$(PYTHON) scripts/gds_fixed_dates.py $< $@
 build/pe/lullaby_pe.final.v: $(PE_ECO_RESULTS)/6_final.odb
 	cp $(PE_ECO_RESULTS)/6_final.v $@
 
