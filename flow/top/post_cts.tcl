@@ -57,15 +57,37 @@ foreach entry $::sram_clock_pins {
 }
 dict for {name pins} $by_sram {
     set inst [$block findInst $name]
+    # Placement repair can put buffers on the read data, so the walk goes through buffers to the registers
     set captures {}
+    set read_nets {}
     foreach iterm [$inst getITerms] {
         if {[string match B_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-            foreach load [[$iterm getNet] getITerms] {
-                if {[$load isInputSignal] && [[$load getInst] findITerm CLK] ne "NULL"} {
-                    lappend captures [clk_arrival "[sta_name [$load getInst]]/CLK"]
+            lappend read_nets [$iterm getNet]
+        }
+    }
+    while {[llength $read_nets]} {
+        set net [lindex $read_nets 0]
+        set read_nets [lrange $read_nets 1 end]
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            set load_inst [$load getInst]
+            if {[$load_inst findITerm CLK] ne "NULL"} {
+                set arrival [clk_arrival "[sta_name $load_inst]/CLK"]
+                if {$arrival ne ""} {
+                    lappend captures $arrival
+                }
+            } elseif {[string match sg13g2_buf_* [[$load_inst getMaster] getName]]} {
+                set out [$load_inst findITerm X]
+                if {[$out getNet] ne "NULL"} {
+                    lappend read_nets [$out getNet]
                 }
             }
         }
+    }
+    if {[llength $captures] == 0} {
+        utl::error FLW 984 "No register that takes the read data of $name has a clk arrival."
     }
     set aim [expr {[tcl::mathop::+ {*}$captures] / [llength $captures] - $lead}]
     lassign [[$inst findITerm [lindex $pins 0]] getAvgXY] found pin_x pin_y
