@@ -648,6 +648,8 @@ HANDOFF_INPUTS ?= pe-layout pe-views top-layout top-views build/pe/lullaby_pe.pg
 # The hand-off of make signoff: both levels with views from their sign-off parasitics. The stand-alone
 # constraints take their clock arrivals in sta, sign-off's timer: in laypnr's session the register nearest
 # the mean arrival of clk came out another one than sign-off's, and a read-back then missed by 7.4 ps.
+# Every top takes each clock's arrival at the register that its sign-off run counted the port budgets
+# from (RF-11), so that both outlines reproduce sign-off's own reference and not a count of macro pins.
 SIGNOFF_HANDOFF = HANDOFF_SDC_TIMER="sta -no_splash -exit" PE_VIEWS=$(PE_SIGNOFF_VIEWS) \
 	HANDOFF_PE_VIEWS=$(PE_SIGNOFF_VIEWS) HANDOFF_TOP_VIEWS=$(TOP_SIGNOFF_VIEWS) \
 	HANDOFF_TOP_PE_VIEWS=$(PE_SIGNOFF_VIEWS) HANDOFF_INPUTS="pe-layout pe-views-signoff top-layout \
@@ -658,7 +660,7 @@ handoff-sdc: $(HANDOFF_INPUTS) handoff-spef
 	--signoff $(PE_SIGNOFF_OUT) --out $(HANDOFF_WORK)/sdc/lullaby_pe
 	$(HANDOFF_SDC) --level lullaby_top --netlist $(HANDOFF_TOP_LAYOUT)/lullaby_top.final.v --views $(HANDOFF_TOP_VIEWS) \
 	--signoff $(TOP_SIGNOFF_OUT) --pe-views $(HANDOFF_TOP_PE_VIEWS) --layout $(HANDOFF_TOP_LAYOUT)/lullaby_top.def \
-	--out $(HANDOFF_WORK)/sdc/lullaby_top
+	--out $(HANDOFF_WORK)/sdc/lullaby_top --signoff-references
 
 # Both levels' views, the ADC's views and a manifest under build/handoff
 HANDOFF_DIR := build/handoff
