@@ -6,3 +6,26 @@ design = "build/eco2/src/designs/lullaby_top.json"
 synth = "build/eco2/synth/lullaby_top.v"
 def = "build/eco2/lullaby_top_2x2/lullaby_top_2x2.def"
 gds = "build/eco2/lullaby_top_2x2/lullaby_top_2x2.gds"
+
+# A metal-only change on the signed-off base layout with spares
+[frozen]
+start = "build/top_2x2/lullaby_top_2x2.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+reason = "ECO 2 reconnects spare cells of the base layout in metal and via layers alone"
+
+# Set before the ECO ran: no cell of the base layout is added, removed, moved or resized
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0

@@ -17,10 +17,11 @@ proc eco_error {message} {
     utl::error FLW 995 "ECO2: $message"
 }
 
+# Names are matched without the escapes that the database keeps before brackets
 proc find_one {pattern} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match $pattern [$inst getName]]} {
+        if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
             lappend found $inst
         }
     }
@@ -71,11 +72,13 @@ if {$status_read eq "" || $status_read eq "NULL"} {
 puts "ECO2: reads res_valid [$valid getName], res_ready [$ready getName], stream_clear [$clear getName]"
 puts "ECO2: STATUS select [$status_read getName], target_data\[5\] D [$old_data getName]"
 
-# Spares, nearest to target_data[5] first
+# Spares
+# The set side (flop, inverter, A21OI, NOR2) is taken from the cluster nearest res_valid, which sits by the
+# res_ready port, and the read leg from the cluster nearest target_data[5], nearest first in each case.
 set used {}
-proc take_spare {master_name} {
-    global target used
-    lassign [centre $target] x y
+proc take_spare {master_name point what} {
+    global used micron
+    lassign $point x y
     set best ""
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne $master_name
@@ -93,17 +96,19 @@ proc take_spare {master_name} {
     }
     set inst [lindex $best 1]
     lappend used [$inst getName]
-    puts [format "ECO2: %s taken, %.1f um from target_data\[5\]" [$inst getName] [expr {[lindex $best 0] / double([[[ord::get_db_block] getTech] getDbUnitsPerMicron])}]]
+    puts [format "ECO2: %s taken, %.1f um from %s" [$inst getName] [expr {[lindex $best 0] / double($micron)}] $what]
     return $inst
 }
 
-set flop [take_spare sg13g2_sdfrbp_1]
-set ready_inverter [take_spare sg13g2_inv_2]
-set hold_off [take_spare sg13g2_a21oi_1]
-set next_gate [take_spare sg13g2_nor2_1]
-set data_inverter [take_spare sg13g2_inv_2]
-set select_gate [take_spare sg13g2_nand2_1]
-set data_gate [take_spare sg13g2_nand2_1]
+set set_point [centre [find_one {u_result.res_valid*}]]
+set read_point [centre $target]
+set flop [take_spare sg13g2_sdfrbp_1 $set_point res_valid]
+set ready_inverter [take_spare sg13g2_inv_2 $set_point res_valid]
+set hold_off [take_spare sg13g2_a21oi_1 $set_point res_valid]
+set next_gate [take_spare sg13g2_nor2_1 $set_point res_valid]
+set data_inverter [take_spare sg13g2_inv_2 $read_point target_data\[5\]]
+set select_gate [take_spare sg13g2_nand2_1 $read_point target_data\[5\]]
+set data_gate [take_spare sg13g2_nand2_1 $read_point target_data\[5\]]
 set held [pin_net $flop Q]
 
 # Parasitics as sign-off extracts them, for the reports
@@ -167,6 +172,87 @@ foreach inst [list $flop $ready_inverter $hold_off $next_gate $data_inverter $se
     $inst setDoNotTouch false
 }
 
+# Long nets
+# The set side and the read leg stand at opposite ends of the die, so a net that reaches a spare more than
+# ECO2_REPEAT_SPAN from its driver is carried by the clusters' spare BUF_4 cells, one hop at a time along
+# the way, the first beside the driver so that the net's own loads see only one more pin.
+set span [expr {$::env(ECO2_REPEAT_SPAN) * $micron}]
+set repeats 0
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+proc driver_point {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [centre [$iterm getInst]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    eco_error "[$net getName] has no driver"
+}
+proc repeat {net sink} {
+    global span used repeats micron
+    set current [driver_point $net]
+    set first 1
+    set hops {}
+    while {[distance $current [centre $sink]] > $span} {
+        set target [centre $sink]
+        set left [distance $current $target]
+        set best ""
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![string match spare_*_buf [$inst getName]] || [lsearch -exact $used [$inst getName]] >= 0} {
+                continue
+            }
+            set point [centre $inst]
+            set hop [distance $current $point]
+            set rest [distance $point $target]
+            if {$first} {
+                if {$hop > $span / 2 || $rest > $left + $span / 4} {
+                    continue
+                }
+                set cost $hop
+            } else {
+                if {$rest > $left - $span / 3 || $hop > 2 * $span} {
+                    continue
+                }
+                set cost [expr {abs($hop - $span) + 2 * ($hop + $rest - $left)}]
+            }
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $inst $point]
+            }
+        }
+        if {$best eq ""} {
+            if {$first} {
+                set first 0
+                continue
+            }
+            break
+        }
+        lassign $best cost buffer point
+        lappend used [$buffer getName]
+        $buffer setDoNotTouch false
+        incr repeats
+        set out [new_net eco2_repeat_$repeats]
+        move_pin $buffer A $net
+        move_pin $buffer X $out
+        lappend hops [format "%s (%.0f um)" [$buffer getName] [expr {[distance $current $point] / double($micron)}]]
+        set net $out
+        set current $point
+        set first 0
+    }
+    set last [expr {[distance $current [centre $sink]] / double($micron)}]
+    if {$last > 2 * $span / $micron} {
+        eco_error [format "no spare buffer carries a net to %s: %.0f um left" [$sink getName] $last]
+    }
+    if {[llength $hops]} {
+        puts [format "ECO2: to %s through %s, last hop %.0f um" [$sink getName] [join $hops {, }] $last]
+    }
+    return $net
+}
+
 set ready_n [new_net eco2_res_ready_n]
 set keep_n [new_net eco2_res_held_keep_n]
 set next [new_net eco2_res_held_next]
@@ -174,29 +260,29 @@ set data_n [new_net eco2_status_data5_n]
 set select_n [new_net eco2_status_res_held_n]
 set data [new_net eco2_status_data5]
 
-move_pin $ready_inverter A $ready
+move_pin $ready_inverter A [repeat $ready $ready_inverter]
 move_pin $ready_inverter Y $ready_n
-move_pin $hold_off A1 $valid
+move_pin $hold_off A1 [repeat $valid $hold_off]
 move_pin $hold_off A2 $ready_n
 move_pin $hold_off B1 $held
 move_pin $hold_off Y $keep_n
-move_pin $next_gate A $clear
+move_pin $next_gate A [repeat $clear $next_gate]
 move_pin $next_gate B $keep_n
 move_pin $next_gate Y $next
 move_pin $flop D $next
 
-move_pin $data_inverter A $old_data
+move_pin $data_inverter A [repeat $old_data $data_inverter]
 move_pin $data_inverter Y $data_n
-move_pin $select_gate A $status_read
-move_pin $select_gate B $held
+move_pin $select_gate A [repeat $status_read $select_gate]
+move_pin $select_gate B [repeat $held $select_gate]
 move_pin $select_gate Y $select_n
 move_pin $data_gate A $data_n
 move_pin $data_gate B $select_n
 move_pin $data_gate Y $data
 move_pin $target D $data
 
-foreach inst [list $flop $ready_inverter $hold_off $next_gate $data_inverter $select_gate $data_gate] {
-    $inst setDoNotTouch true
+foreach name $used {
+    [$block findInst $name] setDoNotTouch true
 }
 
 # The plan of the routing: every net that gains or loses a pin, the new nets and the tie nets left

@@ -120,3 +120,8 @@ export ADDITIONAL_GDS = $(abspath $(PE_GDS)) \
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.03
 export ECO_SLEW_MARGIN = 10
+
+# ECO 2
+# A net that reaches a spare farther than this from its driver (um) is carried by spare buffers, each hop
+# about this long and never over twice it, which keeps the slew of a BUF_4 hop under the kit's limit at the slow corner
+export ECO2_REPEAT_SPAN = 500
