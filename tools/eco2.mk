@@ -24,9 +24,9 @@ eco2-synth: $(ECO2_NETLIST)
 
 # The STATUS select that the read leg taps: the net in the fan-in of target_data bits 0 and 4 that equals
 # a read of STATUS (word 3 of the top's registers), from the base's routed netlist
-ECO2_TAP_ARGS := --endpoint 'u_regs.target_data[4]$$*/D' --endpoint 'u_regs.target_data[0]$$*/D' \
-	--source 'valid=u_bridge.request_valid$$*' --source 'write=u_bridge.request_write$$*' \
-	$(foreach bit,2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17,--source 'a$(bit)=u_bridge.request_addr[$(bit)]$$*') \
+ECO2_TAP_ARGS := --endpoint 'u_regs.target_data[4]$$$$*/D' --endpoint 'u_regs.target_data[0]$$$$*/D' \
+	--source 'valid=u_bridge.request_valid$$$$*' --source 'write=u_bridge.request_write$$$$*' \
+	$(foreach bit,2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17,--source 'a$(bit)=u_bridge.request_addr[$(bit)]$$$$*') \
 	$(foreach bit,5 6 7 8 9 10 11 12 13 14 15 16 17,--bias a$(bit)=0) \
 	--function 'valid & ~write & ~(a5|a6|a7|a8|a9|a10|a11|a12|a13|a14|a15|a16|a17) & ~a4 & a3 & a2'
 
@@ -42,7 +42,7 @@ $$($(1)_ECO2_OUT)/taps.txt: $(4)/6_final.odb scripts/eco_taps.py
 	mv $$@.new $$@
 
 $(ECO2_BUILD)/stamps/$(1).sha: FORCE
-	$$(call stamp_recipe,$$@,flow/common/eco2.tcl,true)
+	$$(call stamp_recipe,$$@,flow/common/eco2.tcl,$$(call settings_of,$$($(1)_CONFIG),$$(ECO2_SETTINGS)))
 
 $$($(1)_ECO2_RESULTS)/6_1_fill.odb: $(4)/6_final.odb $(ECO2_BUILD)/stamps/$(1).sha $$($(1)_ECO2_OUT)/taps.txt
 	rm -rf $$($(1)_ECO2_RESULTS)
