@@ -327,3 +327,50 @@ ECO2_PATCHES := eco/eco2/eco2.series $(shell sed -e 's/\#.*//' -e '/^ *$$/d' -e 
 eco2-tree: $(ECO2_SRC)/designs/lullaby_top.json
 $(ECO2_SRC)/designs/lullaby_top.json: $(ECO2_PATCHES) scripts/eco_tree.py $(wildcard rtl/*/*.sv tb/*.sv tb/models/*.sv designs/*.json model/lullaby/*.py doc/*.rst)
 	$(PYTHON) scripts/eco_tree.py --series eco/eco2/eco2.series --out $(ECO2_SRC)
+
+# ---- Release 1.4: ECO 2 on both outlines, and its checks ----
+# Each ECO level is signed off on its own run, then held to the project's checks as its base is: the
+# four-state reset on the patched netlist, the scan flush through the ECO's chains, flat timing and the
+# clock report on the ECO's layout and sign-off run, the supply trace of its GDS, the cell count beside the
+# bases, and the mask layers that differ from its base.
+ECO2_LEVELS := lullaby_top lullaby_top_2x2
+ECO2_VERIFY := build/verify_eco2
+
+.PHONY: signoff-eco2 eco2-checks reset-check-eco2 scan-flush-eco2 verify-flat-eco2 cell-count-eco2 mask-layers
+signoff-eco2:
+	$(MAKE) --no-print-directory $(foreach level,$(ECO2_LEVELS),$(level)-eco2-signoff) PE_VIEWS=$(PE_SIGNOFF_VIEWS)
+	$(MAKE) --no-print-directory eco2-checks PE_VIEWS=$(PE_SIGNOFF_VIEWS)
+
+eco2-checks: reset-check-eco2 scan-flush-eco2 verify-flat-eco2 cell-count-eco2 mask-layers
+
+# The ECO's final netlist is proved equal to the patched synthesis by sign-off, so the reset check
+# simulates that synthesis
+reset-check-eco2: $(lullaby_pe_NETLIST) $(ECO2_NETLIST)
+	$(PYTHON) scripts/reset_xcheck.py --simulate "$(SIMULATE)" --work $(ECO2_VERIFY)/reset --levels top \
+	--sources netlist --pe-netlist $(lullaby_pe_NETLIST) --top-netlist $(ECO2_NETLIST)
+
+scan-flush-eco2: $(VERIFY_DIR)/scan/lullaby_pe.v $(foreach level,$(ECO2_LEVELS),$(VERIFY_DIR)/scan/$(level)_eco2.v)
+	for level in $(ECO2_LEVELS); do \
+	$(PYTHON) scripts/scan_flush.py --simulate "$(SIMULATE)" --work $(ECO2_VERIFY)/scan_$$level --levels top,flat \
+	--pe $(VERIFY_DIR)/scan/lullaby_pe.v --top $(VERIFY_DIR)/scan/$${level}_eco2.v || exit 1; done
+
+verify-flat-eco2:
+	$(MAKE) --no-print-directory flat-timing clock-report supply-check VERIFY_FLAT=$(ECO2_VERIFY)/flat_lullaby_top \
+	FLAT_TOP_DEF=$(lullaby_top_ECO2_OUT)/lullaby_top.def TOP_SIGNOFF_OUT=build/signoff/lullaby_top_eco2 \
+	SUPPLY_GDS=$(lullaby_top_ECO2_OUT)/lullaby_top.gds
+	$(MAKE) --no-print-directory verify-flat-2x2 VERIFY_FLAT_2X2=$(ECO2_VERIFY)/flat_lullaby_top_2x2 \
+	FLAT_TOP2X2_DEF=$(lullaby_top_2x2_ECO2_OUT)/lullaby_top_2x2.def TOP2X2_SIGNOFF_OUT=build/signoff/lullaby_top_2x2_eco2 \
+	SUPPLY_2X2_GDS=$(lullaby_top_2x2_ECO2_OUT)/lullaby_top_2x2.gds
+
+cell-count-eco2:
+	$(PYTHON) scripts/count_cells.py --pe build/pe/lullaby_pe.def --top build/top/lullaby_top.def \
+	--beside lullaby_top_2x2=$(TOP2X2_DEF) --beside lullaby_top_eco2=$(lullaby_top_ECO2_OUT)/lullaby_top.def \
+	--beside lullaby_top_2x2_eco2=$(lullaby_top_2x2_ECO2_OUT)/lullaby_top_2x2.def --netlist $(lullaby_top_NETLIST)
+
+# Mask layers that differ between each base GDS and its ECO's; a base layer fails
+mask-layers:
+	$(KLAYOUT_PYTHON) scripts/mask_layers.py --base build/top/lullaby_top.gds \
+	--eco $(lullaby_top_ECO2_OUT)/lullaby_top.gds --threads $(SUPPLY_THREADS) --report $(ECO2_VERIFY)/masks_lullaby_top.txt
+	$(KLAYOUT_PYTHON) scripts/mask_layers.py --base build/top_2x2/lullaby_top_2x2.gds \
+	--eco $(lullaby_top_2x2_ECO2_OUT)/lullaby_top_2x2.gds --threads $(SUPPLY_THREADS) \
+	--report $(ECO2_VERIFY)/masks_lullaby_top_2x2.txt

@@ -29,3 +29,9 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# The nets that the ECO planned after its incremental global route (6_0_eco2_plan.txt): its own nets, the
+# nets that gain or lose a pin and the tie nets of the spares it took
+[[goal]]
+figure = "nets_rerouted"
+max = 16
