@@ -7,7 +7,7 @@ include tools/tools.mk
 .PHONY: bench bench-pe bench-top mutants ci-flow
 
 # CI suite, the README's test command
-test: unit bench bench-random gating-faults gating-equiv ci-flow
+test: unit bench bench-eco2 bench-random gating-faults gating-equiv ci-flow
 
 # Unit tests
 unit: model-test fp-test pe-smoke pe-test-mode pe-gating top-smoke adc-check
@@ -65,10 +65,16 @@ bench-top:
 bench-pe:
 	$(SIGNOFF) run signoff/lullaby_pe.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
+# ECO 2's design and bench on the patched copy of the sources
+.PHONY: bench-eco2
+bench-eco2: eco2-tree
+	$(SIGNOFF) run signoff/lullaby_top_eco2.toml --only design,bench -j $(THREADS) --out build/signoff/bench_eco2
+
 # Layout checks of CI: the PE through global placement, its equivalence, the early sign-off of both levels,
-# and the compact outline placed on the same PE views, with its early sign-off, floorplan check and faults
+# and both tops placed with their spares on the same PE views, each with its early sign-off, floorplan
+# check and the compact outline's faults
 ci-flow: pe-ci top-early-synth
-	$(MAKE) --no-print-directory top_2x2-ci floorplan-check-faults
+	$(MAKE) --no-print-directory top-ci top_2x2-ci floorplan-check-faults
 
 # The top binds the PE to its timing view, so the PE is laid out to its views first.
 .PHONY: top-early-synth

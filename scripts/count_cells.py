@@ -10,11 +10,13 @@ from pathlib import Path
 FILL = re.compile(r"sg13g2_(fill|decap)_\d+$")
 TAP = re.compile(r"sg13g2_tap\w*$")
 TOP_MACROS = ("RM_IHPSG13_", "lullaby_pe", "adc_4ch12")
+SPARE = re.compile(r"spare_\d+_")
 
 # Cells that a layout adds for drive, timing, the clock tree, ties and antennas, by kind. The clock tree's
 # cells are named by the tree builder, and gates that timing repair rebuilds are named remap*.
 STATE = re.compile(r"sg13g2_(s?df|dl[hl]|s?lgcp)")
 ADDED = [
+    ("spare cells", lambda name, master: SPARE.match(name)),
     ("clock tree buffers", lambda name, master: name.startswith("clkbuf")),
     ("buffers and inverters", lambda name, master: re.match(r"sg13g2_(buf|inv)_", master)),
     ("hold and delay cells", lambda name, master: master.startswith("sg13g2_dlygate")),
@@ -37,7 +39,9 @@ def components(path):
 
 def count(path, macro_prefixes):
     kinds = Counter()
-    for _, master in components(path):
+    for name, master in components(path):
+        if SPARE.match(name):
+            kinds["spare"] += 1
         if FILL.match(master):
             kinds["fill"] += 1
         elif TAP.match(master):
@@ -118,8 +122,8 @@ def compare_tops(tops, netlist_path):
             failed += 1
             print(f"FAIL {label}: logic added or removed, such as {faults[0]} ({len(faults)} in all)")
         else:
-            print(f"{label}: no logic added or removed; every other difference from the netlist is a buffer, "
-                  "inverter, delay, tie, antenna or clock tree cell, or a gate rebuilt by timing repair")
+            print(f"{label}: no logic added or removed; every other difference from the netlist is a spare, "
+                  "buffer, inverter, delay, tie, antenna or clock tree cell, or a gate rebuilt by timing repair")
     return failed
 
 
@@ -141,13 +145,17 @@ def main():
     tops = [("lullaby_top", top)] + [(label, count(path, TOP_MACROS)) for label, path in beside]
     width = max(12, *(len(label) for label, _ in tops))
     total = args.pe_copies * pe["cell"] + top["cell"]
-    print(f"{'level':{width}} {'cells':>7} {'macros':>6} {'fill':>7} {'taps':>5}")
+    print(f"{'level':{width}} {'cells':>7} {'spares':>6} {'macros':>6} {'fill':>7} {'taps':>5}")
     for name, kinds in [("lullaby_pe", pe)] + tops:
-        print(f"{name:{width}} {kinds['cell']:7d} {kinds['macro']:6d} {kinds['fill']:7d} {kinds['tap']:5d}")
+        print(f"{name:{width}} {kinds['cell']:7d} {kinds['spare']:6d} {kinds['macro']:6d} {kinds['fill']:7d} "
+              f"{kinds['tap']:5d}")
     print(f"design as placed: {args.pe_copies} x {pe['cell']} + {top['cell']} = {total} cells")
     for label, kinds in tops[1:]:
         print(f"{label} as placed: {args.pe_copies} x {pe['cell']} + {kinds['cell']} = "
               f"{args.pe_copies * pe['cell'] + kinds['cell']} cells")
+    for label, kinds in tops:
+        if kinds["spare"]:
+            print(f"{label}: {kinds['cell']} cells with spares, {kinds['cell'] - kinds['spare']} without")
     if args.netlist:
         return 1 if compare_tops([("lullaby_top", args.top)] + beside, args.netlist) else 0
     return 0
