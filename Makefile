@@ -72,9 +72,10 @@ bench-eco2: eco2-tree
 
 # Layout checks of CI: the PE through global placement, its equivalence, the early sign-off of both levels,
 # and both tops placed with their spares on the same PE views, each with its early sign-off, floorplan
-# check and the compact outline's faults
+# check and the compact outline's faults. The top's netlist holds the PE and the ADC as macros, which the
+# equivalence tool cannot read from the RTL, so the top has no equivalence run in CI.
 ci-flow: pe-ci top-early-synth
-	$(MAKE) --no-print-directory top-ci top_2x2-ci floorplan-check-faults
+	$(MAKE) --no-print-directory top-early top-check top_2x2-ci floorplan-check-faults
 
 # The top binds the PE to its timing view, so the PE is laid out to its views first.
 .PHONY: top-early-synth
