@@ -35,13 +35,17 @@ gating-faults:
 gating-probe:
 	$(PYTHON) scripts/gating_probe.py --simulate "$(SIMULATE)" --work build/gating_probe
 
-# Seeded faults that the compact outline's floorplan check must catch, each in an edited copy of its legalized DEF
+# Seeded faults that the floorplan check must catch, each in an edited copy of a placed DEF: the compact
+# outline's legalized DEF, and lullaby_top's spare faults on its global placement
 FLOORPLAN_FAULTS_DEF ?= $(lullaby_top_2x2_BUILD)/lullaby_top_2x2.3_6_place_repair_timing.def
+FLOORPLAN_FAULTS_TOP_DEF ?= $(lullaby_top_BUILD)/lullaby_top.3_3_place_gp.def
 
 .PHONY: floorplan-check-faults
-floorplan-check-faults: $(FLOORPLAN_FAULTS_DEF)
-	PE_VIEWS=$(PE_VIEWS) $(PYTHON) scripts/floorplan_faults.py --def $< --config $(lullaby_top_2x2_CONFIG) \
-	--work build/floorplan_faults --jobs $(THREADS)
+floorplan-check-faults: $(FLOORPLAN_FAULTS_DEF) $(FLOORPLAN_FAULTS_TOP_DEF)
+	PE_VIEWS=$(PE_VIEWS) $(PYTHON) scripts/floorplan_faults.py --def $(FLOORPLAN_FAULTS_DEF) \
+	--config $(lullaby_top_2x2_CONFIG) --work build/floorplan_faults --jobs $(THREADS)
+	PE_VIEWS=$(PE_VIEWS) $(PYTHON) scripts/floorplan_faults.py --level lullaby_top --def $(FLOORPLAN_FAULTS_TOP_DEF) \
+	--config $(lullaby_top_CONFIG) --global-placement --work build/floorplan_faults/top --jobs $(THREADS)
 
 top-smoke:
 	$(MAKE) --no-print-directory sim SIM_FILES=tests/top_smoke/top_smoke.f SIM_TOP=top_smoke_tb

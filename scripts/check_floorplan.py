@@ -717,6 +717,7 @@ def check_top(design, masters, settings, placed, check):
         if name not in pins or pins[name]["y"] is None or die[3] - pins[name]["y"] > 5.0:
             check.fail("supply pin %s is not on the north edge" % name)
 
+    check_spares(design, masters, settings, dict(row), adc_box, arms, check)
     check_chain_ends(design, masters, LEVELS["lullaby_top"], check)
 
 
@@ -764,6 +765,175 @@ def keepout_supplies(wiring, arms, own_supply, check, summary=False):
             more = ", %d shapes in all" % len(shapes) if len(shapes) > 1 else ""
             check.fail("supply %s has %s wire in the %s at (%.2f, %.2f)%s"
                        % (net, layer, arm_name, shapes[0][0], shapes[0][1], more))
+
+
+# Spare clusters: two scan flops, two ties and eleven gates each, placed and locked before global placement
+SPARE_CLUSTER = {
+    "flop_0": "sg13g2_sdfrbp_1", "flop_1": "sg13g2_sdfrbp_1", "tielo": "sg13g2_tielo", "tiehi": "sg13g2_tiehi",
+    "nand2_0": "sg13g2_nand2_1", "nand2_1": "sg13g2_nand2_1", "nor2_0": "sg13g2_nor2_1", "nor2_1": "sg13g2_nor2_1",
+    "inv_0": "sg13g2_inv_2", "inv_1": "sg13g2_inv_2", "mux2": "sg13g2_mux2_1", "a21oi": "sg13g2_a21oi_1",
+    "o21ai": "sg13g2_o21ai_1", "buf": "sg13g2_buf_4", "delay": "sg13g2_dlygate4sd3_1",
+}
+SPARE_NAME = re.compile(r"^spare_(\d+)_(.+)$")
+SPARE_REACH_MAX = 200.0
+
+
+def spare_settings(design, settings, check):
+    """The SPARE_ settings as lists of numbers, or None when one is missing."""
+    values = {}
+    for name in ("SPARE_REACH", "SPARE_ADC_KEEPOUT", "SPARE_CHANNEL_MAX", "SPARE_HALO", "SPARE_ADC_COLUMN"):
+        # SPARE_HALO refers to MACRO_PLACE_HALO, so it is read as make expands it
+        text = settings.get(name) or config_value(design["config"], name)
+        if name == "SPARE_ADC_COLUMN" and not text:
+            text = "0"
+        try:
+            values[name] = [float(v) for v in text.split()]
+        except ValueError:
+            values[name] = []
+        if len(values[name]) != (2 if name == "SPARE_HALO" else 1):
+            check.fail("%s is missing from the configuration or can't be read: '%s'" % (name, text))
+            return None
+    return values
+
+
+def spare_regions(design, masters, values, pe_boxes, adc_box, adc_keepout):
+    """Named boxes that no spare cell may overlap, as the flow's cluster placement forbids them."""
+    components = design["components"]
+    die = design["die"]
+    regions = []
+    for piece_name, piece in adc_keepout.items():
+        regions.append(("the %s of the ADC keep-out" % piece_name, piece))
+
+    # The strip beside the ADC column, from its keep-out to the east edge and between the PE rows
+    keepout = values["SPARE_ADC_KEEPOUT"][0]
+    if values["SPARE_ADC_COLUMN"][0]:
+        bottom = max([box[3] for box in pe_boxes.values() if die[1] < box[3] <= adc_box[1]], default=die[1])
+        top = min([box[1] for box in pe_boxes.values() if adc_box[3] <= box[1] < die[3]], default=die[3])
+        regions.append(("the band beside the ADC column", (adc_box[0] - keepout, bottom, die[2], top)))
+
+    # Channels: a gap of up to SPARE_CHANNEL_MAX on any side of a PE, to the next PE or the die edge
+    channel_max = values["SPARE_CHANNEL_MAX"][0]
+    channels = {}
+    for pe, box in pe_boxes.items():
+        others = [(name, other) for name, other in pe_boxes.items() if name != pe]
+        beside = [(name, o) for name, o in others if o[1] < box[3] and box[1] < o[3]]
+        above = [(name, o) for name, o in others if o[0] < box[2] and box[0] < o[2]]
+        west = max([(o[2], name) for name, o in beside if o[2] <= box[0]], default=(die[0], "the west edge"))
+        east = min([(o[0], name) for name, o in beside if o[0] >= box[2]], default=(die[2], "the east edge"))
+        south = max([(o[3], name) for name, o in above if o[3] <= box[1]], default=(die[1], "the south edge"))
+        north = min([(o[1], name) for name, o in above if o[1] >= box[3]], default=(die[3], "the north edge"))
+        gaps = [
+            (box[0] - west[0], west[1], (west[0], box[1], box[0], box[3])),
+            (east[0] - box[2], east[1], (box[2], box[1], east[0], box[3])),
+            (box[1] - south[0], south[1], (box[0], south[0], box[2], box[1])),
+            (north[0] - box[3], north[1], (box[0], box[3], box[2], north[0])),
+        ]
+        for width, neighbour, gap in gaps:
+            if 0.0 < width <= channel_max:
+                pair = " and ".join(sorted([pe, neighbour], key=lambda name: name.startswith("the ")))
+                channels.setdefault(tuple(round(v, 3) for v in gap), "the %.2f um channel between %s" % (width, pair))
+    regions += [(name, gap) for gap, name in channels.items()]
+
+    # Macros and PEs with their halo
+    halo_x, halo_y = values["SPARE_HALO"]
+    for name, component in components.items():
+        master = masters[component["master"]]
+        if master["class"].startswith("BLOCK") and component["x"] is not None:
+            box = box_of(component, master)
+            regions.append(("the halo of %s" % name, (box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y)))
+
+    for blockage in design["blockages"]:
+        if blockage["kind"] == "PLACEMENT" and blockage["hard"]:
+            for rect in blockage["rects"]:
+                regions.append(("a placement blockage at (%.2f, %.2f)" % rect[:2], rect))
+    return regions
+
+
+def check_spares(design, masters, settings, pe_boxes, adc_box, adc_keepout, check):
+    """Spare clusters whole, out of the forbidden regions, and within reach of every register."""
+    components = design["components"]
+    check.group("spare clusters")
+    values = spare_settings(design, settings, check)
+    if values is None:
+        return
+    if values["SPARE_REACH"][0] > SPARE_REACH_MAX:
+        check.fail("SPARE_REACH is %.0f um, over the plan's %.0f um" % (values["SPARE_REACH"][0], SPARE_REACH_MAX))
+    if values["SPARE_CHANNEL_MAX"][0] < PE_CHANNEL_MAX:
+        check.fail("SPARE_CHANNEL_MAX is %.0f um, so channels of up to %.0f um are open to spares"
+                   % (values["SPARE_CHANNEL_MAX"][0], PE_CHANNEL_MAX))
+    if values["SPARE_ADC_KEEPOUT"][0] < ADC_KEEPOUT:
+        check.fail("SPARE_ADC_KEEPOUT is %.0f um, under the ADC's keep-out of %.0f um"
+                   % (values["SPARE_ADC_KEEPOUT"][0], ADC_KEEPOUT))
+
+    # Whole clusters
+    clusters = {}
+    for name, component in components.items():
+        match = SPARE_NAME.match(name)
+        if match:
+            clusters.setdefault("spare_" + match.group(1), {})[match.group(2)] = component
+    if not clusters:
+        check.fail("no spare cluster in the design")
+        return
+    centres = {}
+    for cluster, cells in sorted(clusters.items()):
+        missing = sorted(set(SPARE_CLUSTER) - set(cells))
+        if missing:
+            check.fail("cluster %s lacks %d of its %d cells: %s"
+                       % (cluster, len(missing), len(SPARE_CLUSTER), ", ".join(missing)))
+        for role, component in sorted(cells.items()):
+            if role not in SPARE_CLUSTER:
+                check.fail("cluster %s has a cell %s_%s that is not one of its own" % (cluster, cluster, role))
+            elif component["master"] != SPARE_CLUSTER[role]:
+                check.fail("%s_%s is %s, the cluster has %s" % (cluster, role, component["master"], SPARE_CLUSTER[role]))
+            if component["status"] not in ("FIXED", "FIRM"):
+                check.fail("%s_%s is %s, not fixed" % (cluster, role, component["status"]))
+        boxes = [box_of(c, masters[c["master"]]) for c in cells.values() if c["x"] is not None]
+        if boxes:
+            centres[cluster] = ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                                (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2)
+
+    # Forbidden regions
+    regions = spare_regions(design, masters, values, pe_boxes, adc_box, adc_keepout)
+    for cluster, cells in sorted(clusters.items()):
+        entered = {}
+        for role, component in sorted(cells.items()):
+            if component["x"] is None:
+                continue
+            box = box_of(component, masters[component["master"]])
+            for index, (name, region) in enumerate(regions):
+                if overlaps(box, region):
+                    entered.setdefault(name, (index, "%s_%s at (%.2f, %.2f)" % (cluster, role, box[0], box[1])))
+        if entered:
+            names = sorted(entered, key=lambda name: entered[name][0])
+            where = " and ".join([", ".join(names[:-1]), names[-1]] if len(names) > 1 else names)
+            check.fail("cluster %s lies in %s, such as %s" % (cluster, where, entered[names[0]][1]))
+
+    # Reach of every cell with a scan enable, as the flow measures it after global placement. In this kit those
+    # are the scan flops, the spare flops among them, and the clock gates.
+    reach = values["SPARE_REACH"][0]
+    farthest = (None, -1.0)
+    beyond = 0
+    for name, component in components.items():
+        master = masters[component["master"]]
+        if master["class"].startswith("BLOCK") or "SCE" not in master["pins"]:
+            continue
+        if component["x"] is None:
+            check.fail("register %s is not placed" % name)
+            continue
+        box = box_of(component, master)
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        nearest = min((abs(x - cx) + abs(y - cy) for cx, cy in centres.values()), default=float("inf"))
+        if nearest > farthest[1]:
+            farthest = (name, nearest)
+        beyond += nearest > reach
+    if farthest[0] is None:
+        check.fail("no register with a scan enable in the design")
+        return
+    check.note("%d spare clusters, farthest register %s at %.1f um from a cluster centre"
+               % (len(clusters), farthest[0], farthest[1]))
+    if beyond:
+        check.fail("%d registers lie beyond %.0f um of every cluster centre, the farthest %s at %.1f um"
+                   % (beyond, reach, farthest[0], farthest[1]))
 
 
 def check_chain_ends(design, masters, rules, check):
@@ -1083,7 +1253,18 @@ def check_top_2x2(design, masters, settings, placed, check):
             check.fail("%s meets a VDD or VSS shape on %s at (%.2f, %.2f)"
                        % (name, layer, max(shape[0], other[0]), max(shape[1], other[1])))
 
+    check_spares(design, masters, settings, boxes, adc_box, ring, check)
     check_chain_ends(design, masters, LEVELS["lullaby_top_2x2"], check)
+
+
+def level_lefs(level, config):
+    """The kit's cells, its SRAMs and, where the level asks for them, the configuration's own LEFs."""
+    kit = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
+    lefs = [os.path.join(kit, "sg13g2_stdcell.lef")]
+    lefs += sorted(glob.glob(os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef", "*.lef")))
+    if LEVELS[level].get("lefs_from_config"):
+        lefs += config_lefs(config)
+    return lefs
 
 
 def main():
@@ -1095,16 +1276,9 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="more LEF files")
     arguments = parser.parse_args()
 
-    kit = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
-    lefs = [os.path.join(kit, "sg13g2_stdcell.lef")]
-    lefs += sorted(glob.glob(os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef", "*.lef")))
-    lefs += arguments.lef
-
     result = Check()
-    if LEVELS[arguments.level].get("lefs_from_config"):
-        lefs += config_lefs(arguments.config)
     design = read_def(arguments.def_file)
-    masters = read_lefs(lefs)
+    masters = read_lefs(level_lefs(arguments.level, arguments.config) + arguments.lef)
     settings = read_config(arguments.config)
     check(arguments.level, design, masters, settings, arguments.placed, result)
     if "extra" in LEVELS[arguments.level]:

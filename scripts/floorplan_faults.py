@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Seeded floorplan faults of the compact outline, each an edited copy of its placed DEF."""
+"""Seeded floorplan faults of the top levels, each an edited copy of a placed DEF."""
 
 import argparse
 import concurrent.futures
@@ -13,8 +13,6 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "scripts"))
 import check_floorplan  # noqa: E402
 
-LEVEL = "lullaby_top_2x2"
-
 
 class EditError(Exception):
     pass
@@ -23,18 +21,22 @@ class EditError(Exception):
 class Layout:
     """The placed DEF's text, with the figures that the edits are measured from."""
 
-    def __init__(self, path, config):
+    def __init__(self, path, level, config):
         self.text = Path(path).read_text()
+        self.level = level
         self.scale = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", self.text).group(1))
         self.design = check_floorplan.read_def(path)
+        self.design["config"] = config
+        self.masters = check_floorplan.read_lefs(check_floorplan.level_lefs(level, config))
+        self.settings = check_floorplan.read_config(config)
         adc = self.design["components"]["u_adc"]
         self.adc_x = round(adc["x"] * self.scale)
         self.adc_y = round(adc["y"] * self.scale)
-        # The ADC stands in R270, so its view's width is its placed height
-        lefs = [path for path in check_floorplan.config_lefs(config) if path.endswith("/adc_4ch12.lef")]
-        view = check_floorplan.read_lefs(lefs)["adc_4ch12"]
-        self.adc_top = self.adc_y + round(view["width"] * self.scale)
+        self.adc_box = check_floorplan.box_of(adc, self.masters[adc["master"]])
+        self.adc_top = self.um(self.adc_box[3])
         self.die = [round(v * self.scale) for v in self.design["die"]]
+        self.pes = {name: check_floorplan.box_of(c, self.masters[c["master"]])
+                    for name, c in self.design["components"].items() if c["master"] == "lullaby_pe"}
 
     def um(self, value):
         return round(value * self.scale)
@@ -168,8 +170,123 @@ def long_outline(layout):
                                "DIEAREA ( %d %d ) ( %d %d )" % (die[0], die[1], die[2], round(die[2] * 1.65)), 1)
 
 
+def section_bounds(text, name):
+    return text.index("\n%s " % name), text.index("\nEND %s" % name)
+
+
+def move_components(text, names, dx, dy):
+    start, end = section_bounds(text, "COMPONENTS")
+    parts = text[start:end].split(";")
+    moved = 0
+    for index, part in enumerate(parts):
+        match = re.match(r"\s*- (\S+) ", part)
+        if match and match.group(1) in names:
+            place = re.search(r"\+ (FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \)", part)
+            parts[index] = part[:place.start()] + "+ %s ( %d %d )" % (
+                place.group(1), int(place.group(2)) + dx, int(place.group(3)) + dy) + part[place.end():]
+            moved += 1
+    if moved != len(names):
+        raise EditError("moved %d of %d cells" % (moved, len(names)))
+    return text[:start] + ";".join(parts) + text[end:]
+
+
+def remove_components(text, names):
+    """The DEF without the cells, and without their pins on every net."""
+    start, end = section_bounds(text, "COMPONENTS")
+    parts = text[start:end].split(";")
+    kept = [part for part in parts if (re.match(r"\s*- (\S+) ", part) or [None, None])[1] not in names]
+    if len(parts) - len(kept) != len(names):
+        raise EditError("found %d of %d cells" % (len(parts) - len(kept), len(names)))
+    body = ";".join(kept)
+    body = re.sub(r"COMPONENTS (\d+) ", lambda m: "COMPONENTS %d " % (int(m.group(1)) - len(names)), body, count=1)
+    text = text[:start] + body + text[end:]
+    start, end = section_bounds(text, "NETS")
+    pattern = re.compile(r"\(\s*(?:%s)\s+\S+\s*\)" % "|".join(re.escape(name) for name in names))
+    return text[:start] + pattern.sub("", text[start:end]) + text[end:]
+
+
+def spare_clusters(layout):
+    """Each cluster's cell names and the centre of the box around them."""
+    cells = {}
+    for name in layout.design["components"]:
+        match = check_floorplan.SPARE_NAME.match(name)
+        if match:
+            cells.setdefault("spare_" + match.group(1), []).append(name)
+    components = layout.design["components"]
+    clusters = {}
+    for cluster, names in cells.items():
+        boxes = [check_floorplan.box_of(components[n], layout.masters[components[n]["master"]]) for n in names]
+        clusters[cluster] = (names, ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                                     (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2))
+    if not clusters:
+        raise EditError("no spare cluster in the DEF")
+    return clusters
+
+
+def cluster_to(layout, x, y):
+    """Move the cluster nearest the point so that its centre lands there, on the site and row-pair grid."""
+    clusters = spare_clusters(layout)
+    names, centre = min(clusters.values(), key=lambda c: abs(c[1][0] - x) + abs(c[1][1] - y))
+    site = layout.um(check_floorplan.SITE_WIDTH)
+    pair = layout.um(2 * check_floorplan.ROW_HEIGHT)
+    dx = round(layout.um(x - centre[0]) / site) * site
+    dy = round(layout.um(y - centre[1]) / pair) * pair
+    return move_components(layout.text, set(names), dx, dy)
+
+
+def spare_in_channel(layout):
+    west, east = layout.pes["u_pe0"], layout.pes["u_pe1"]
+    return cluster_to(layout, (west[2] + east[0]) / 2, (west[1] + west[3]) / 2)
+
+
+def spare_by_adc(layout):
+    # The band under the ADC's keep-out at the compact outline, the keep-out's west arm at the base outline
+    adc = layout.adc_box
+    keepout = check_floorplan.ADC_KEEPOUT
+    if layout.level == "lullaby_top_2x2":
+        bottom = max(box[3] for box in layout.pes.values() if box[3] <= adc[1])
+        return cluster_to(layout, (adc[0] + adc[2]) / 2, (bottom + adc[1] - keepout) / 2)
+    return cluster_to(layout, adc[0] - keepout / 2, (adc[1] + adc[3]) / 2)
+
+
+def spare_cluster_removed(layout):
+    """Remove the cluster whose loss leaves the farthest register farthest from the others."""
+    clusters = spare_clusters(layout)
+    registers = []
+    for name, component in layout.design["components"].items():
+        master = layout.masters[component["master"]]
+        if not master["class"].startswith("BLOCK") and "SCE" in master["pins"] and not name.startswith("spare_"):
+            box = check_floorplan.box_of(component, master)
+            registers.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+
+    def farthest(left):
+        return max(min(abs(x - cx) + abs(y - cy) for _, (cx, cy) in left) for x, y in registers)
+
+    losses = {cluster: farthest([c for other, c in clusters.items() if other != cluster]) for cluster in clusters}
+    cluster = max(losses, key=losses.get)
+    reach = float(layout.settings["SPARE_REACH"])
+    print("%s: removing %s leaves a register %.1f um from the nearest cluster"
+          % (layout.level, cluster, losses[cluster]))
+    if losses[cluster] <= reach:
+        raise EditError("no single cluster leaves a register beyond %.0f um" % reach)
+    return remove_components(layout.text, set(clusters[cluster][0]))
+
+
+def spare_cell_missing(layout):
+    return remove_components(layout.text, {"spare_00_delay"})
+
+
 # Each fault: an edit of the placed DEF and the message that the check must give for it
-FAULTS = [
+SPARE_FAULTS = [
+    ("spare_in_pe_channel", spare_in_channel,
+     r"FAIL spare clusters: cluster spare_\d+ lies in the [\d.]+ um channel between u_pe0 and u_pe1"),
+    ("spare_cluster_removed", spare_cluster_removed,
+     r"FAIL spare clusters: \d+ registers lie beyond 200 um of every cluster centre"),
+    ("spare_cell_missing", spare_cell_missing,
+     r"FAIL spare clusters: cluster spare_00 lacks 1 of its 15 cells: delay"),
+]
+
+COMPACT_FAULTS = [
     ("north_pe_in_r0", lambda l: move(l.text, "u_pe3", orient="N"),
      r"FAIL PE rows: u_pe3 in the north row is R0 \(N\), so its north edge faces away from the strip"),
     ("south_pe_in_r180", lambda l: move(l.text, "u_pe1", orient="S"),
@@ -208,10 +325,21 @@ FAULTS = [
      r"FAIL compact outline: the longer side is 1\.6500 times the shorter, over 1\.6"),
 ]
 
+FAULTS = {
+    "lullaby_top": SPARE_FAULTS + [
+        ("spare_in_adc_keepout", spare_by_adc,
+         r"FAIL spare clusters: cluster spare_\d+ lies in the west arm of the ADC keep-out"),
+    ],
+    "lullaby_top_2x2": COMPACT_FAULTS + SPARE_FAULTS + [
+        ("spare_in_adc_band", spare_by_adc,
+         r"FAIL spare clusters: cluster spare_\d+ lies in the band beside the ADC column"),
+    ],
+}
 
-def run_check(def_file, config, report):
-    command = [sys.executable, str(ROOT / "scripts/check_floorplan.py"), "--level", LEVEL, "--def", str(def_file),
-               "--config", config, "--placed"]
+
+def run_check(level, def_file, config, placed, report):
+    command = [sys.executable, str(ROOT / "scripts/check_floorplan.py"), "--level", level, "--def", str(def_file),
+               "--config", config] + (["--placed"] if placed else [])
     result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
     Path(report).write_text(result.stdout + result.stderr)
     return result.returncode, result.stdout + result.stderr
@@ -219,8 +347,11 @@ def run_check(def_file, config, report):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", required=True, help="the placed DEF (legalized)")
+    parser.add_argument("--level", default="lullaby_top_2x2", choices=sorted(FAULTS))
+    parser.add_argument("--def", dest="def_file", required=True, help="the placed DEF")
     parser.add_argument("--config", required=True)
+    parser.add_argument("--global-placement", action="store_true",
+                        help="the DEF is from global placement, so the check runs without --placed")
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--only", nargs="*", help="names of faults to run")
@@ -228,17 +359,18 @@ def main():
 
     work = Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)
-    layout = Layout(arguments.def_file, arguments.config)
+    layout = Layout(arguments.def_file, arguments.level, arguments.config)
+    placed = not arguments.global_placement
 
     # The unedited DEF must pass, or no fault below proves anything
-    code, output = run_check(arguments.def_file, arguments.config, work / "clean.txt")
+    code, output = run_check(arguments.level, arguments.def_file, arguments.config, placed, work / "clean.txt")
     if code != 0:
         print(output)
         print("the unedited DEF fails its check")
         return 1
     print("clean: passes")
 
-    faults = [f for f in FAULTS if not arguments.only or f[0] in arguments.only]
+    faults = [f for f in FAULTS[arguments.level] if not arguments.only or f[0] in arguments.only]
     jobs = []
     for name, edit, expected in faults:
         try:
@@ -256,7 +388,7 @@ def main():
         name, expected, def_file, problem = job
         if problem:
             return name, False, problem
-        code, output = run_check(def_file, arguments.config, work / (name + ".txt"))
+        code, output = run_check(arguments.level, def_file, arguments.config, placed, work / (name + ".txt"))
         found = re.search("^" + expected + ".*$", output, re.M)
         if code == 1 and found:
             return name, True, found.group(0)
