@@ -385,3 +385,18 @@ mask-layers:
 	$(KLAYOUT_PYTHON) scripts/mask_layers.py --base build/top_2x2/lullaby_top_2x2.gds \
 	--eco $(lullaby_top_2x2_ECO2_OUT)/lullaby_top_2x2.gds --threads $(SUPPLY_THREADS) \
 	--report $(ECO2_VERIFY)/masks_lullaby_top_2x2.txt
+
+# Spare clusters of both routed tops, drawn from their DEFs for the documents
+SPARE_PICTURE_FONT ?= /usr/share/fonts/truetype/dejavu/DejaVuSans.ttf
+SPARE_PICTURE = PE_VIEWS=$(PE_VIEWS) $(PYTHON) scripts/spare_picture.py --out build/pictures/$(1)_spares.svg \
+	--level $(1) --def build/$(2)/$(1).def --config flow/$(2)/config.mk && \
+	convert -font $(SPARE_PICTURE_FONT) build/pictures/$(1)_spares.svg -colors 32 png8:doc/images/$(1)_spares.png
+
+.PHONY: spare-pictures
+spare-pictures: doc/images/lullaby_top_spares.png doc/images/lullaby_top_2x2_spares.png
+doc/images/lullaby_top_spares.png: build/top/lullaby_top.def scripts/spare_picture.py
+	@mkdir -p build/pictures
+	$(call SPARE_PICTURE,lullaby_top,top)
+doc/images/lullaby_top_2x2_spares.png: build/top_2x2/lullaby_top_2x2.def scripts/spare_picture.py
+	@mkdir -p build/pictures
+	$(call SPARE_PICTURE,lullaby_top_2x2,top_2x2)
