@@ -9,11 +9,14 @@ register file with its new PE outline, the delay in front of ``axi_aclk`` and
 the size table), added the R3 cases. The ADC enable change of release 1.1 was
 reviewed the same way, by one reviewer given only the specification and the
 change, and added the R4 cases. The clock gating of release 1.2 was reviewed
-in the same way before its RTL was written, and added the R5 cases. The compact outline of release 1.3
-was reviewed in the same way before its floorplan was drawn, and added the CO cases. The plan and this specification were
-changed for every finding below unless the fix column says otherwise, and each
-one is covered by the testbench run, assertion or flow check named in the
-last column.
+in the same way before its RTL was written, and added the R5 cases. The
+compact outline of release 1.3 was reviewed in the same way before its
+floorplan was drawn, and added the CO cases. The spare clusters and the
+metal-only ECO of release 1.4 were reviewed in the same way before the base
+layouts were laid out again, and added the SP cases. The plan and this
+specification were changed for every finding below unless the fix column says
+otherwise, and each one is covered by the testbench run, assertion or flow
+check named in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -342,3 +345,53 @@ last column.
        lane of 10 um east of the ADC, a ring arm stopping short of the edge
        and a foreign wire in an arm (``make floorplan-check-faults``), and
        the supply trace and LVS with ``AVDD`` and ``AVSS`` apart.
+   * - SP-1
+     - Spare flops with their clock pins on a tie cell would be 30 to 60
+       unclocked register pins, which the timer's constraint check reports at
+       every level with spares. An ECO flop hung on a full ungated leaf of 8
+       sinks would break the tree's fanout limit and change the tree that the
+       ECO must keep.
+     - high
+     - The spare flops are registers of the base layout, with their clock
+       pins on the ungated ``clk`` net before the tree is built and their
+       reset pins on the core's synchronized reset. Only ``D`` is tied, and
+       the ECO touches no clock or reset net.
+     - Sign-off's constraint and electrical checks at both base levels, CI's
+       early sign-off of both placed tops, and the ``[frozen]`` table with
+       ``clock_tree`` kept at both ECO levels (run v1.4-1).
+   * - SP-2
+     - With the set term "the FIFO holds 8 words", a receiver ready one cycle
+       in five holds the count at 7, because the credit loop keeps one word or
+       credit in flight. PE 3 stalls, ``OVERRUN`` counts and the bit stays 0.
+     - high
+     - ``RES_HELD`` is set in any core cycle with ``res_valid`` high and
+       ``res_ready`` low, which every hold-off raises.
+     - ECO bench case ``res_held_trickle`` (ready one cycle in five) beside
+       ``res_held_low``.
+   * - SP-3
+     - A ``START`` clears the stream path in cycle n+3 while a word may still
+       be held off, so a set and the clear meet in one cycle, and the RTL and
+       a bench written from the specification could pick different winners.
+     - medium
+     - The clear wins, and the specification gives the next value as
+       ``~clear & (held | (res_valid & ~res_ready))``.
+     - ECO bench case ``res_held_start``.
+   * - SP-4
+     - A fallback that left the ECO register off the chains would miss full
+       scan, and the scan flush, which walks only the existing chains, would
+       still pass.
+     - medium
+     - No fallback. The spare flops are on the chains in the base layout, so
+       the ECO changes only a flop's ``D`` and ``Q`` loads and no chain.
+     - The scan flush at the base and ECO levels, counting the spare flops
+       (27 of 27 checks at each ECO level, run v1.4-1).
+   * - SP-5
+     - A ``nets_rerouted`` bound of the ECO's own nets (about 15) fails as soon
+       as the router rips up nets next to the new pins or a hold fix with a
+       spare delay cell is added.
+     - medium
+     - The bound comes from the ECO's own plan, written after its incremental
+       global route and before detailed routing: every net that gains or
+       loses a pin, with the new nets and the tie nets.
+     - Sign-off's ``nets_rerouted`` goal at both ECO levels, 39 at
+       ``lullaby_top_eco2`` and 16 at ``lullaby_top_2x2_eco2`` (run v1.4-1).

@@ -899,6 +899,194 @@ staging SRAM reads at +1.10 ns, as in ``lullaby_top`` (run v1.3-1).
 Placement times with ideal clocks, so its figures read worse than after the
 tree, as in ``lullaby_top``.
 
+Spare clusters
+--------------
+
+From release 1.4 both outlines carry spare clusters, so that a late change of
+the top's logic can be made in the metal and via masks alone
+(:doc:`integration`, Metal-only ECOs). A cluster is 15 kit cells in three rows
+about 24 um wide. Each cell is named ``spare_NN_`` and its kind, where NN is
+the cluster's number, and the two tie cells drive the cluster's own tie nets
+``spare_NN_low`` and ``spare_NN_high``.
+
+.. list-table:: A spare cluster
+   :header-rows: 1
+
+   * - Cells
+     - Kit cell
+     - In the base layout
+   * - ``flop_0``, ``flop_1``
+     - ``sg13g2_sdfrbp_1``
+     - Live registers, ``D`` low (see below)
+   * - ``nand2_0``, ``nand2_1``
+     - ``sg13g2_nand2_1``
+     - Inputs high
+   * - ``nor2_0``, ``nor2_1``
+     - ``sg13g2_nor2_1``
+     - Inputs low
+   * - ``inv_0``, ``inv_1``
+     - ``sg13g2_inv_2``
+     - Input low
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - Select high, data inputs low
+   * - ``a21oi``
+     - ``sg13g2_a21oi_1``
+     - Inputs low
+   * - ``o21ai``
+     - ``sg13g2_o21ai_1``
+     - Inputs high
+   * - ``buf``
+     - ``sg13g2_buf_4``
+     - Input high
+   * - ``delay``
+     - ``sg13g2_dlygate4sd3_1``
+     - Input low
+   * - ``tielo``, ``tiehi``
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - Drive ``spare_NN_low`` and ``spare_NN_high``
+
+The outputs of the logic spares are left open. The two flops are registers
+of the base layout like any other. Their clock pins join the ungated ``clk``
+net before the tree is built, so the tree builder counts them as sinks, their
+reset pins take the root of the core's synchronized reset, their ``SCE`` pins
+take ``scan_en``, and the stitch puts them on the four chains. A change
+therefore moves only a flop's ``D`` and ``Q`` loads, and no clock, reset or
+chain net. The logic spares and the tie nets are ``dont_touch`` and every
+spare cell is LOCKED in place, so repair, the tree builder and the filler
+never use or move them. The flops are ``dont_touch`` as well, except while the
+tree is built.
+
+The TIELO of a cluster drives 14 pins and the TIEHI 9, more than the kit's
+fanout limit of 8. Sign-off's electrical check passed at both base levels
+(run v1.4-1).
+
+Reach and placement
+~~~~~~~~~~~~~~~~~~~
+
+Every register of the top must lie within 200 um (Manhattan) of a cluster
+centre, the middle of the box around the cluster's cells. A register here is
+any cell with a scan enable, so the clock gates count as well.
+
+The clusters are placed before the flow's global placement
+(``flow/common/spares.tcl``), because afterwards there is no room for them
+without moving cells. A trial global placement with the flow's own options
+shows where the register groups lie, and ``scripts/spare_sites.py`` then
+picks, by a greedy cover, the fewest cluster sites that bring every register
+within 150 um of a centre (``SPARE_PLAN_REACH``). We plan under the 200 um
+rule because the registers move a little once the clusters stand. Each later
+round places the design again around the clusters and adds clusters for the
+registers that now lie beyond 170 um of every centre (``SPARE_KEPT_REACH``),
+for at most four rounds (``SPARE_ROUNDS``). The flow's global placement then
+starts from the last trial, and ``flow/common/spare_reach.tcl`` stops the flow
+if any register lies beyond 200 um after it.
+
+Both tops are placed for wirelength alone (``GPL_TIMING_DRIVEN`` = 0). With
+timing-driven trials the registers moved by up to 250 um from one round to the
+next, and no plan converged.
+
+No cluster may overlap these regions:
+
+* Every macro with the floorplan's halo (``SPARE_HALO``, which is
+  ``MACRO_PLACE_HALO``).
+* The ADC with 40 um around it (``SPARE_ADC_KEEPOUT``).
+* Every gap of 70 um or less between a PE and its neighbour or the die edge,
+  over the PE's height (``SPARE_CHANNEL_MAX``). The architecture's channels
+  are 30 um, and 70 um also keeps the clusters out of ``lullaby_top``'s west
+  and east margins (60 and 61.68 um) and the compact outline's west and east
+  channels (40 um), which carry the links and their repeaters.
+* Hard placement blockages, which include the ADC keep-out, and cells that
+  are already fixed.
+* At the compact outline, the strip's whole height from 40 um west of the ADC
+  to the east edge (``SPARE_ADC_COLUMN``), because the gaps above and below
+  the column carry the wires past it (Compact outline, Strip and channels).
+
+``scripts/check_floorplan.py`` holds both placed tops to the same rule: every
+cluster whole, with its 15 cells fixed, none in a forbidden region, and every
+register within 200 um of a centre. ``make floorplan-check-faults`` seeds four
+spare faults into a copy of each outline's placed DEF and sees each fail: a
+cluster moved into a PE channel, a cluster removed (which leaves a register
+406 um from a centre at ``lullaby_top`` and 458 um at the compact outline), a
+cell missing, and a cluster in the ADC keep-out (at the compact outline, in
+the band beside the column).
+
+Count
+~~~~~
+
+The number of clusters follows from the rule and from where the registers
+lie. Planned at 150 um, a cluster covers at most 300 um of a line of
+registers. A cluster in the middle of a band h um high covers the band's
+whole height over only 300 - h um of its length, so a band higher than about
+200 um takes fewer clusters in two rows, each row covering half of it.
+
+At ``lullaby_top`` the registers lie in one band above the PE row, 3,930 um
+long. Over most of its length they sit in a line along the top of the PE row,
+where one row of clusters, one every 300 um, covers them: 3930 / 300 = 13.
+The dense groups at both ends fill the band's height. The AXI slave,
+registers, clock generator and feeders at the west end (about 620 registers
+over 1,000 um, 290 um high) need 2 x 1000 / (300 - 145) = 13 clusters, and the
+ADC capture logic at the east end (about 530 registers over 500 um, 220 um
+high) needs 2 x 500 / (300 - 110) = 5, where the single row counted 3 and 2.
+The groups that rise up to 330 um above the line, under and beside staging
+SRAM 0 and near x = 2,700 um, take about four more. That makes
+13 + 10 + 3 + 4 = 30, the count that the cover found.
+
+At the compact outline the registers lie in the strip west of the ADC column,
+about 1,630 um long. About 1,020 of them fill a band 250 um high under the
+staging SRAMs, which takes 2 x 1630 / (300 - 125) = 19 clusters. About 190 lie
+in the 41.5 um gap above the SRAMs, one row of 1180 / 300 = 4, and about 190
+fill the strip's height at its west end, beside staging SRAM 1, which takes
+two more. That makes 25, again the count that the cover found.
+
+The plan expected spares to be 2 to 5% of the top's cells. ``lullaby_top``
+comes out at 5.3%, because its registers are spread along a band as long as
+the die.
+
+Results
+~~~~~~~
+
+.. list-table:: Spare clusters of the base layouts (run v1.4-1)
+   :header-rows: 1
+
+   * - Figure
+     - ``lullaby_top``
+     - ``lullaby_top_2x2``
+   * - Clusters (cells)
+     - 30 (450)
+     - 25 (375)
+   * - Top cells with spares, without
+     - 8,523, 8,073
+     - 8,306, 7,931
+   * - Spares among the top's cells
+     - 5.3%
+     - 4.5%
+   * - Farthest register from a cluster centre, after global placement
+     - 173.2 um (``u_convert.sensor_line``)
+     - 164.4 um
+   * - Farthest register, routed
+     - 172.3 um
+     - 168.5 um
+   * - Top flops on chains 0 to 3, spare flops included
+     - 382, 383, 383, 383 (1,531)
+     - 380, 380, 380, 381 (1,521)
+   * - Setup at slow, hold at fast (sign-off)
+     - +0.56 ns, +0.080 ns
+     - +0.66 ns, +0.078 ns
+
+The flow's own timer puts setup at ``lullaby_top`` at +0.40 ns. In release
+1.3 sign-off gave +0.93 and +1.09 ns (run v1.3-1).
+
+The pictures show every cluster with its 200 um reach and every register of
+the final layout (``make spare-pictures``).
+
+.. image:: images/lullaby_top_spares.png
+   :width: 600
+   :alt: Spare clusters of lullaby_top
+
+.. image:: images/lullaby_top_2x2_spares.png
+   :width: 300
+   :alt: Spare clusters of lullaby_top_2x2
+
 Running the flow
 ----------------
 

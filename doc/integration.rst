@@ -800,6 +800,163 @@ SPEF and stand-alone SDC for each mode and corner. The manifest lists them,
 and ``make handoff-check-2x2`` reads them back against sign-off's figures.
 A chip takes either layout, not both, since they share the cell name.
 
+Metal-only ECOs
+---------------
+
+From release 1.4 both outlines carry spare clusters, so that a late change of
+the top's logic can be made in the metal and via masks alone, on the base
+layers that the chip already has. Every register of the top lies within
+200 um of a cluster centre. What a cluster holds, where the clusters stand and
+pictures of both outlines are given in :doc:`floorplan`, Spare clusters. The
+figures in this section come from run v1.4-1.
+
+.. list-table:: Spare cells and what a change may do with them
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Spares
+     - In the base layout
+     - In a change
+   * - NAND2, NOR2, INV_2, MUX2, A21OI, O21AI
+     - Inputs on the cluster's tie nets, output open
+     - New logic
+   * - BUF_4
+     - Input on a tie net, output open
+     - Repeater for a long net
+   * - Delay cell
+     - Input on a tie net, output open
+     - Hold repair
+   * - Two scan flops with reset
+     - On the ungated ``clk`` tree, the core's synchronized reset,
+       ``scan_en`` and a scan chain, ``D`` tied low
+     - New register on ``clk``. Only its ``D`` net and the loads of ``Q``
+       change.
+   * - TIELO, TIEHI
+     - Drive ``spare_NN_low`` and ``spare_NN_high``
+     - Lose the inputs that the change takes
+
+Making a change
+~~~~~~~~~~~~~~~
+
+A change is a script on the base's routed database with a sign-off
+configuration of its own, as ECO 2 below. It finds its spares by name
+(``spare_NN_`` and the kind, such as ``spare_07_nand2_1``), nearest first to
+the logic that each one joins, so the same script works on either outline.
+Each input that it uses is taken off its tie net and connected to its new net
+in metal, and each output, which is open, is connected to its loads. A spare
+flop keeps its clock, reset and chain, so a register added this way is
+scanned and the chain lengths do not change. The chip's test patterns must
+still come from the changed netlist.
+
+Where the change needs a decoded signal that the netlist already has, such as
+the select of a register read, ``scripts/eco_taps.py`` finds the net by
+evaluating the Liberty functions of the netlist on random vectors. A net that
+has to reach a spare more than 500 um from its driver runs through the spare
+BUF_4 cells of the clusters along the way, hop by hop. Hold is mended with
+the spare delay cells.
+
+The configuration's ``[frozen]`` table keeps the ports, pins, pin order,
+outline, placement, base layers and clock tree of the base. Its goals allow no
+cell to be added, removed, moved or resized, and bound the nets that may be
+routed again by the change's own plan, which the script writes after its
+incremental global route.
+
+Metal alone cannot:
+
+* Add a register on ``axi_clk``. The spare flops are on ``clk`` only.
+* Change anything inside the PE. The PE has no spares, because its
+  utilization is 55.99% against the specification's 56% with its outline
+  fixed, so a PE change stays a base-layer ECO in its free sites, as release
+  1.1's ADC enable change was at the top.
+* Use more spares of a kind than the clusters within reach of the logic hold,
+  for example more than two flops a cluster.
+* Make any fix that needs a new cell size, such as a stronger driver.
+
+ECO 2: RES_HELD
+~~~~~~~~~~~~~~~
+
+Release 1.4 adds ``STATUS`` bit 5 ``RES_HELD`` in metal alone, as the levels
+``lullaby_top_eco2`` and ``lullaby_top_2x2_eco2``. The bit is set at the end of
+every core cycle in which ``res_valid`` is high and ``res_ready`` is low. It is
+cleared when ``START`` clears the stream path, or by the core reset, and the
+clear wins over a set in the same cycle. Its next value is therefore
+``~stream_clear & (held | (res_valid & ~res_ready))``. A ``STATUS`` read
+returns it through bit 5 of the read data register (``u_regs.target_data[5]``),
+whose next value becomes ``old | (status_read & held)``, where ``status_read``
+is the existing net that selects ``STATUS``. Its sources are patches in
+``eco/eco2``, which also carry the register's entry for :doc:`interface`, Top
+registers.
+
+.. list-table:: Spares that ECO 2 connects
+   :header-rows: 1
+
+   * - Spare
+     - Inputs
+     - Output
+   * - INV_2
+     - ``res_ready`` after its port buffer
+     - ``ready_n``
+   * - A21OI
+     - ``A1`` ``res_valid``, ``A2`` ``ready_n``, ``B1`` ``held``
+     - ``keep_n``
+   * - NOR2
+     - ``stream_clear``, ``keep_n``
+     - ``next``
+   * - Scan flop
+     - ``next`` on ``D``, clock, reset and chain as in the base
+     - ``held`` (``Q``)
+   * - INV_2
+     - The old ``D`` net of ``target_data[5]``
+     - ``data_n``
+   * - NAND2
+     - ``status_read``, ``held``
+     - ``select_n``
+   * - NAND2
+     - ``data_n``, ``select_n``
+     - ``D`` of ``target_data[5]``
+
+``flow/common/eco2.tcl`` takes the set side from the cluster nearest
+``res_valid``, which sits by the ``res_ready`` port, and the read leg from
+the cluster nearest ``target_data[5]``. At ``lullaby_top`` the two lie 3,100 um
+apart, because the ``res_`` pins are on the east edge and the registers at the
+west end. ``stream_clear`` therefore crosses east through six spare buffers
+(in ``spare_18``, ``spare_21``, ``spare_26``, ``spare_27``, ``spare_04`` and
+``spare_05``) and ``held`` crosses west through six (``spare_15``,
+``spare_24``, ``spare_03``, ``spare_07``, ``spare_02`` and ``spare_25``), the
+first beside the driver and no hop over 1,000 um. At the compact outline both
+sides lie at the strip's west end, within 500 um of every driver, so no
+repeater is needed. The script then routes again every net that gained or
+lost a pin, with the new nets and the tie nets.
+
+.. list-table:: ECO 2 (run v1.4-1)
+   :header-rows: 1
+
+   * - Figure
+     - ``lullaby_top_eco2``
+     - ``lullaby_top_2x2_eco2``
+   * - Spares used (repeaters among them)
+     - 19 (12)
+     - 7 (0)
+   * - Nets planned, routed again
+     - 39, 39
+     - 16, 16
+   * - Cells added, removed, moved or resized
+     - 0
+     - 0
+   * - Setup at slow, base and after the ECO
+     - +0.56 ns, +0.557 ns
+     - +0.66 ns, +0.663 ns
+   * - Hold at fast after the ECO
+     - +0.080 ns
+     - +0.078 ns
+   * - ``[frozen]`` keep
+     - all seven pass
+     - all seven pass
+
+Only metal and via layers differ between each ECO level's GDS and its base's
+(``make mask-layers``). The README lists the layers, which are the masks that
+a chip taking ECO 2 must make again.
+
 Estimates and gaps
 ------------------
 
