@@ -146,7 +146,8 @@ bench-random:
 # and the idle span, then the project's own checks (four-state reset, scan flush, flat timing, clock
 # report, analog supplies, cell count, clock gates), the top's views from its sign-off parasitics, the
 # hand-off of the signed-off layouts, its read-back and the views check. The compact outline follows, on
-# the same PE layout and views (signoff-2x2).
+# the same PE layout and views (signoff-2x2), then ECO 2 on both routed tops with its checks and hand-off
+# (signoff-eco2), and the layout and spare pictures.
 .PHONY: signoff signoff-2x2
 signoff:
 	$(MAKE) --no-print-directory pe-signoff
@@ -158,6 +159,9 @@ signoff:
 	$(MAKE) --no-print-directory handoff $(SIGNOFF_HANDOFF)
 	$(MAKE) --no-print-directory handoff-check views-check PE_VIEWS=$(PE_SIGNOFF_VIEWS)
 	$(MAKE) --no-print-directory signoff-2x2
+	$(MAKE) --no-print-directory signoff-eco2
+	$(MAKE) --no-print-directory handoff-eco2 handoff-check-eco2 PE_VIEWS=$(PE_SIGNOFF_VIEWS)
+	$(MAKE) --no-print-directory top-picture top_2x2-picture spare-pictures PE_VIEWS=$(PE_SIGNOFF_VIEWS)
 
 # The compact outline: its layout and sign-off, its power in the same spans as the base's, the project's
 # checks on its layouts, its views from its sign-off parasitics, and its hand-off beside the other levels
@@ -304,6 +308,65 @@ handoff-check-2x2:
 	--work $(HANDOFF_WORK)/readback_2x2 --table $(HANDOFF_2X2)/readback.txt
 	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR)
 
+# ---- Release 1.4: hand-off of the ECO levels ----
+# Each ECO level goes to build/handoff/LEVEL_eco2 beside the levels of make handoff and handoff-2x2, in the
+# same manifest, so it comes after them. Its files are named after the ECO level and hold the module
+# lullaby_top. Views, parasitics and constraints are the ECO's own sign-off run's, and the constraints count
+# each budget from that run's reference registers, as the compact outline's do.
+ECO2_HANDOFF_TIMER ?= sta -no_splash -exit
+
+# $(1) is the base level
+define eco2_handoff_rules
+$(1)_ECO2_HANDOFF := $$(HANDOFF_DIR)/$(1)_eco2
+
+.PHONY: $(1)-eco2-handoff-spef $(1)-eco2-handoff-sdc $(1)-eco2-handoff $(1)-eco2-handoff-check
+$(1)-eco2-handoff-spef:
+	@mkdir -p $$(ECO2_HANDOFF_WORK)/spef
+	for pair in $$(SIGNOFF_CORNERS); do \
+	cp $$($(1)_ECO2_SIGNOFF_OUT)/parasitics/$$$${pair#*:}.spef $$(ECO2_HANDOFF_WORK)/spef/$(1)_eco2_$$$${pair%%:*}.spef \
+	|| exit 1; done
+
+$(1)-eco2-handoff-sdc: $(1)-eco2-layout $(1)-eco2-views-signoff $(1)-eco2-handoff-spef
+	$$(PYTHON) scripts/handoff_sdc.py --timer "$$(ECO2_HANDOFF_TIMER)" --jobs $$(HANDOFF_THREADS) \
+	--work $$(ECO2_HANDOFF_WORK)/arrivals --spef-dir $$(ECO2_HANDOFF_WORK)/spef --level $(1)_eco2 \
+	--netlist $$($(1)_ECO2_OUT)/$(1).final.v --views $$($(1)_ECO2_VIEWS) --signoff $$($(1)_ECO2_SIGNOFF_OUT) \
+	--pe-views $$(PE_VIEWS) --layout $$($(1)_ECO2_OUT)/$(1).def --out $$(ECO2_HANDOFF_WORK)/sdc/$(1)_eco2 \
+	--signoff-references
+
+$(1)-eco2-handoff: $(1)-eco2-layout $(1)-eco2-views-signoff $$($(1)_ECO2_SUPPLY_NETLIST) $(1)-eco2-handoff-sdc
+	rm -rf $$($(1)_ECO2_HANDOFF)
+	mkdir -p $$($(1)_ECO2_HANDOFF)
+	cp $$($(1)_ECO2_OUT)/$(1).gds $$($(1)_ECO2_HANDOFF)/$(1)_eco2.gds
+	cp $$($(1)_ECO2_OUT)/$(1).def $$($(1)_ECO2_HANDOFF)/$(1)_eco2.def
+	cp $$($(1)_ECO2_OUT)/$(1).final.v $$($(1)_ECO2_HANDOFF)/$(1)_eco2.v
+	cp $$($(1)_ECO2_SUPPLY_NETLIST) $$($(1)_ECO2_VIEWS)/$(1)_eco2.lef $$($(1)_ECO2_VIEWS)/$(1)_eco2_*.lib \
+	$$(ECO2_HANDOFF_WORK)/spef/$(1)_eco2_*.spef $$(ECO2_HANDOFF_WORK)/sdc/$(1)_eco2/*.sdc $$($(1)_ECO2_HANDOFF)/
+
+# The GDS against the PE's, ADC's and kit's own in the hand-off folder, every mode and corner timed from the
+# hand-off files alone against the ECO's sign-off run, and every port arc of its views against its netlist
+$(1)-eco2-handoff-check:
+	$$(KLAYOUT_PYTHON) scripts/check_handoff_gds.py --handoff $$(HANDOFF_DIR) --top $(1)_eco2/$(1)_eco2.gds \
+	--kit $$(KIT_DIR)/gds/sg13g2_stdcell.gds --kit $$(SRAM_DIR)/gds/$$(TOP_SRAM).gds
+	$$(PYTHON) scripts/handoff_readback.py --timer "$$(HANDOFF_TIMER)" --jobs $$(HANDOFF_THREADS) \
+	--handoff $$(HANDOFF_DIR) --levels $(1)_eco2 --signoff $(1)_eco2=$$($(1)_ECO2_SIGNOFF_OUT) \
+	--layout $(1)_eco2=$$($(1)_ECO2_OUT)/$(1).def --work $$(ECO2_HANDOFF_WORK)/readback \
+	--table $$($(1)_ECO2_HANDOFF)/readback.txt
+	$$(PYTHON) scripts/check_views.py --timer "$$(VIEWS_TIMER)" --jobs $$(VIEWS_THREADS) --level $(1)_eco2 \
+	--views $$($(1)_ECO2_VIEWS) --signoff $$($(1)_ECO2_SIGNOFF_OUT) --pe-views $$(PE_VIEWS) \
+	--sdc $$($(1)_ECO2_RESULTS)/6_final.sdc --work $$(ECO2_HANDOFF_WORK)/views_check/$(1)_eco2
+endef
+
+$(eval $(call eco2_handoff_rules,lullaby_top))
+$(eval $(call eco2_handoff_rules,lullaby_top_2x2))
+
+.PHONY: handoff-eco2 handoff-check-eco2
+handoff-eco2: lullaby_top-eco2-handoff lullaby_top_2x2-eco2-handoff
+	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR)
+
+# The read-back tables join the folder, so the manifest is written again
+handoff-check-eco2: lullaby_top-eco2-handoff-check lullaby_top_2x2-eco2-handoff-check
+	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR)
+
 # ---- Antennas of the merged top GDS under a stricter reading of the kit's deck ----
 # Not part of make signoff (about nine minutes). The self-test runs the deck on a flagged and a clean
 # layout first.
@@ -352,7 +415,7 @@ signoff-eco2:
 	$(MAKE) --no-print-directory $(foreach level,$(ECO2_LEVELS),$(level)-eco2-signoff) PE_VIEWS=$(PE_SIGNOFF_VIEWS)
 	$(MAKE) --no-print-directory eco2-checks PE_VIEWS=$(PE_SIGNOFF_VIEWS)
 
-eco2-checks: reset-check-eco2 scan-flush-eco2 verify-flat-eco2 cell-count-eco2 mask-layers
+eco2-checks: reset-check-eco2 scan-flush-eco2 verify-flat-eco2 cell-count-eco2 mask-layers mask-layers-faults
 
 # The ECO's final netlist is proved equal to the patched synthesis by sign-off, so the reset check
 # simulates that synthesis
@@ -377,6 +440,11 @@ cell-count-eco2:
 	$(PYTHON) scripts/count_cells.py --pe build/pe/lullaby_pe.def --top build/top/lullaby_top.def \
 	--beside lullaby_top_2x2=$(TOP2X2_DEF) --beside lullaby_top_eco2=$(lullaby_top_ECO2_OUT)/lullaby_top.def \
 	--beside lullaby_top_2x2_eco2=$(lullaby_top_2x2_ECO2_OUT)/lullaby_top_2x2.def --netlist $(lullaby_top_NETLIST)
+
+# The comparison's two seeded cases on the PE's GDS: a Metal2 shape passes, a moved cell fails
+.PHONY: mask-layers-faults
+mask-layers-faults: build/pe/lullaby_pe.gds
+	$(KLAYOUT_PYTHON) scripts/mask_layers_faults.py --gds $< --work build/mask_layers_faults --threads $(SUPPLY_THREADS)
 
 # Mask layers that differ between each base GDS and its ECO's; a base layer fails
 mask-layers:

@@ -189,16 +189,17 @@ def main():
             rows.append((level, mode, corner, check, reference, found[check], difference, verdict))
 
     known = Path(args.known).resolve()
+    width = max(len(level) for level in ["level", *args.levels])
     lines = [
         "Written by scripts/handoff_readback.py: timing of the hand-off files alone against sign-off",
         f"Slack in ns and difference in ps (read-back less sign-off), with a tolerance of {args.tolerance_ps:g} ps.",
         f"Known causes are explained in {known.relative_to(ROOT) if known.is_relative_to(ROOT) else known}.",
         "",
-        f"{'level':12} {'mode':6} {'corner':6} {'check':6} {'sign-off':>9} {'read-back':>9} {'diff':>8}  verdict",
+        f"{'level':{width}} {'mode':6} {'corner':6} {'check':6} {'sign-off':>9} {'read-back':>9} {'diff':>8}  verdict",
     ]
     for level, mode, corner, check, reference, value, difference, verdict in rows:
-        lines.append(f"{level:12} {mode:6} {corner:6} {check:6} {reference:9.4f} {value:9.4f} {difference:+8.1f}  "
-                     f"{verdict}")
+        lines.append(f"{level:{width}} {mode:6} {corner:6} {check:6} {reference:9.4f} {value:9.4f} "
+                     f"{difference:+8.1f}  {verdict}")
     lines.append("")
     lines += [f"note: {level} {mode} {corner} {check} slack is negative in the read-back ({value:.4f} ns)"
               for level, mode, corner, check, _, value, _, _ in rows if value < 0]
