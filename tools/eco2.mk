@@ -5,6 +5,7 @@ ECO2_BUILD := build/eco2
 ECO2_SRC := $(ECO2_BUILD)/src
 ECO2_SOURCES = $(filter-out $(ECO2_SRC)/rtl/pe/%,$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO2_SRC)/designs/lullaby_top.json 2>/dev/null))
 ECO2_NETLIST := $(ECO2_BUILD)/synth/lullaby_top.v
+ECO2_HANDOFF_WORK := $(HANDOFF_WORK)/eco2
 
 # Synthesis of the patched RTL with the top's settings, for sign-off's equivalence check
 $(ECO2_BUILD)/stamps/sources.sha: $(ECO2_SRC)/designs/lullaby_top.json FORCE
@@ -35,6 +36,7 @@ define eco2_rules
 $(1)_ECO2_RESULTS := $$(CURDIR)/build/$(2)/flow/results/ihp-sg13g2/$(1)/eco2
 $(1)_ORFS_ECO2 = $$($(3)) FLOW_VARIANT=eco2 -o $$($(1)_ECO2_RESULTS)/1_2_yosys.v -o $$($(1)_ECO2_RESULTS)/1_2_yosys.sdc
 $(1)_ECO2_OUT := $(ECO2_BUILD)/$(1)
+$(1)_ECO2_SIGNOFF_OUT ?= build/signoff/$(1)_eco2
 
 $$($(1)_ECO2_OUT)/taps.txt: $(4)/6_final.odb scripts/eco_taps.py
 	@mkdir -p $$(dir $$@)
@@ -87,7 +89,25 @@ $(1)-eco2-layout: $$($(1)_ECO2_OUT)/$(1).def $$($(1)_ECO2_OUT)/$(1).final.v $$($
 $(1)-eco2-reports: $$($(1)_ECO2_OUT)/reports/clock_final.txt $$($(1)_ECO2_OUT)/reports/floorplan_routed.txt
 $(1)-eco2-signoff: $(1)-eco2-layout $(1)-eco2-reports $(ECO2_NETLIST)
 	$$(SIGNOFF) run signoff/$(1)_eco2.toml -j 6 -D pe_views=$$(PE_VIEWS) -D pe_gds=$$(PE_GDS) \
-	--out build/signoff/$(1)_eco2 $$(SIGNOFF_ARGS)
+	--out $$($(1)_ECO2_SIGNOFF_OUT) $$(SIGNOFF_ARGS)
+
+# Hand-off views from the ECO's own sign-off run, one corner a session, and the netlist with supply pins
+# for LVS. Both are written under the hand-off's work folder and named after the ECO level.
+$(1)_ECO2_VIEWS := $(ECO2_HANDOFF_WORK)/views/$(1)_eco2
+$(1)_ECO2_SUPPLY_NETLIST := $(ECO2_HANDOFF_WORK)/netlists/$(1)_eco2.pg.v
+
+$$($(1)_ECO2_VIEWS)/$(1)_eco2.lef: $$($(1)_ECO2_SIGNOFF_OUT)/report.json $$(VIEWS_SCRIPTS)
+	$$(PYTHON) scripts/signoff_views.py --timer "$$(LAYPNR) -exit" --jobs $$(VIEWS_THREADS) --level $(1)_eco2 \
+	--odb $$($(1)_ECO2_RESULTS)/6_final.odb --sdc $$($(1)_ECO2_RESULTS)/6_final.sdc --def $$($(1)_ECO2_OUT)/$(1).def \
+	--signoff $$($(1)_ECO2_SIGNOFF_OUT) --pe-views $$(PE_VIEWS) --out $$($(1)_ECO2_VIEWS) \
+	--work $(ECO2_HANDOFF_WORK)/views_work/$(1)_eco2
+
+$$($(1)_ECO2_SUPPLY_NETLIST): $$($(1)_ECO2_RESULTS)/6_final.odb flow/common/write_supply_netlist.tcl
+	@mkdir -p $$(dir $$@)
+	ODB_FILE=$$< NETLIST_FILE=$$@ $$(LAYPNR) -exit flow/common/write_supply_netlist.tcl > $$@.log 2>&1
+
+.PHONY: $(1)-eco2-views-signoff
+$(1)-eco2-views-signoff: $$($(1)_ECO2_VIEWS)/$(1)_eco2.lef
 endef
 
 $(eval $(call eco2_rules,lullaby_top,top,TOP_ORFS,$(TOP_ECO_RESULTS)))
