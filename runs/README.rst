@@ -664,3 +664,27 @@ record describes.
      - 2026-12-22
      - 85c13ae
      - :doc:`v1.3-1`
+   * - spares-1
+     - lullaby_top, lullaby_top_2x2
+     - routed and filled with spare clusters; sign-off without the decks and bench at the compact outline, whole run of lullaby_top still in DRC
+     - +0.557 (top), +0.663 (2x2), sign-off
+     - 0
+     - +0.080 (top), +0.078 (2x2)
+     - 0
+     - 0 (router)
+     - 
+     - 2026-12-22
+     - 66a5124
+     - :doc:`spares-1`
+   * - eco2-1
+     - lullaby_top_eco2, lullaby_top_2x2_eco2
+     - metal-only ECO on both routed bases; sign-off without the decks and bench
+     - +0.557 (top), +0.663 (2x2), sign-off
+     - 0
+     - +0.080 (top), +0.078 (2x2)
+     - 0
+     - 0 (router)
+     - 
+     - 2026-12-22
+     - 95486ed
+     - :doc:`eco2-1`
