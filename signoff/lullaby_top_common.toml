@@ -62,9 +62,3 @@ scheme = "reset"
 from = ["rst_n", "axi_aresetn"]
 modes = ["func"]
 reason = "Board resets, asserted and released at any time and synchronized in clock_gen."
-
-# The kit's extra rules (latch-up and well spacing) took over two hours on a top with 67,000 cells, against
-# 20 minutes for the main rules. A release run of over 10,000 cells leaves them out, and every top run does
-# the same so that a whole run judges exactly what the release run judges.
-[decks]
-extra_rules = false
