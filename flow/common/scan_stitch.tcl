@@ -3,8 +3,9 @@
 # counts. Each band is walked from west to east in columns, up one column and down the next, so that a
 # chain enters at its west pin and leaves at its east pin with short hops. Chain k ends at scan_out[k],
 # or at the k-th pin of SCAN_CHAIN_TAILS (INSTANCE/PIN) where a level hands its chains on to a block.
-# No flop that matches SCAN_NOT_LAST ends a chain. With SCAN_EAST_TO_WEST = 1 the columns are walked from
-# east to west, for a level whose chains end at a block on its west side.
+# No flop that matches SCAN_NOT_LAST ends a chain, and none that matches SCAN_NOT_FIRST starts one. With
+# SCAN_EAST_TO_WEST = 1 the columns are walked from east to west, for a level whose chains end at a block
+# on its west side.
 set block [ord::get_db_block]
 set micron [[$block getTech] getDbUnitsPerMicron]
 set column_width 20.0
@@ -165,6 +166,24 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             utl::error FLW 936 "Every flop of chain $chain matches SCAN_NOT_LAST."
         }
         set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+    }
+
+    if {[info exists ::env(SCAN_NOT_FIRST)]} {
+        set first -1
+        set allowed 0
+        while {!$allowed && [incr first] < [llength $order]} {
+            set name [string map {\\ {}} [[lindex $order $first 0] getName]]
+            set allowed 1
+            foreach pattern $::env(SCAN_NOT_FIRST) {
+                if {[string match $pattern $name]} {
+                    set allowed 0
+                }
+            }
+        }
+        if {$first >= [llength $order]} {
+            utl::error FLW 937 "Every flop of chain $chain matches SCAN_NOT_FIRST."
+        }
+        set order [concat [list [lindex $order $first]] [lreplace $order $first $first]]
     }
 
     set previous [chain_head [lindex $inputs $chain]]

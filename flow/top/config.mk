@@ -78,6 +78,9 @@ export SPARE_CHANNEL_MAX = 70
 export FLOW_UNTIMED_PORTS = adc_vin* axi_aclk
 export SCAN_CHAIN_TAILS = u_pe0/scan_in[0] u_pe0/scan_in[1] u_pe0/scan_in[2] u_pe0/scan_in[3]
 export SCAN_NOT_LAST = *.stage_first*
+# Each chain starts on a register of the ungated clk tree: the view writer times scan_in's hold arc at an
+# axi_clk or adc_clk register behind the clock muxes up to 22 ps optimistic, which the views check refuses
+export SCAN_NOT_FIRST = u_axi_slave.* u_capture.* u_clock_gen.* u_bridge.core_* u_bridge.pending$$*
 export SCAN_EAST_TO_WEST = 1
 
 # Repair
