@@ -358,7 +358,7 @@ check named in the last column.
        the ECO touches no clock or reset net.
      - Sign-off's constraint and electrical checks at both base levels, CI's
        early sign-off of both placed tops, and the ``[frozen]`` table with
-       ``clock_tree`` kept at both ECO levels (run v1.4-1).
+       ``clock_tree`` kept at both ECO levels (run eco2-2).
    * - SP-2
      - With the set term "the FIFO holds 8 words", a receiver ready one cycle
        in five holds the count at 7, because the credit loop keeps one word or
@@ -384,7 +384,7 @@ check named in the last column.
      - No fallback. The spare flops are on the chains in the base layout, so
        the ECO changes only a flop's ``D`` and ``Q`` loads and no chain.
      - The scan flush at the base and ECO levels, counting the spare flops
-       (27 of 27 checks at each ECO level, run v1.4-1).
+       (27 of 27 checks at each ECO level, run eco2-2).
    * - SP-5
      - A ``nets_rerouted`` bound of the ECO's own nets (about 15) fails as soon
        as the router rips up nets next to the new pins or a hold fix with a
@@ -394,4 +394,4 @@ check named in the last column.
        global route and before detailed routing: every net that gains or
        loses a pin, with the new nets and the tie nets.
      - Sign-off's ``nets_rerouted`` goal at both ECO levels, 39 at
-       ``lullaby_top_eco2`` and 16 at ``lullaby_top_2x2_eco2`` (run v1.4-1).
+       ``lullaby_top_eco2`` and 16 at ``lullaby_top_2x2_eco2`` (run eco2-2).

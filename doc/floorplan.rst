@@ -959,7 +959,7 @@ tree is built.
 
 The TIELO of a cluster drives 14 pins and the TIEHI 9, more than the kit's
 fanout limit of 8. Sign-off's electrical check passed at both base levels
-(run v1.4-1).
+(run spares-2).
 
 Reach and placement
 ~~~~~~~~~~~~~~~~~~~
@@ -1039,13 +1039,13 @@ fill the strip's height at its west end, beside staging SRAM 1, which takes
 two more. That makes 25, again the count that the cover found.
 
 The plan expected spares to be 2 to 5% of the top's cells. ``lullaby_top``
-comes out at 5.3%, because its registers are spread along a band as long as
+comes out at 5.1%, because its registers are spread along a band as long as
 the die.
 
 Results
 ~~~~~~~
 
-.. list-table:: Spare clusters of the base layouts (run v1.4-1)
+.. list-table:: Spare clusters of the base layouts (run spares-2)
    :header-rows: 1
 
    * - Figure
@@ -1055,26 +1055,28 @@ Results
      - 30 (450)
      - 25 (375)
    * - Top cells with spares, without
-     - 8,523, 8,073
+     - 8,741, 8,291
      - 8,306, 7,931
    * - Spares among the top's cells
-     - 5.3%
+     - 5.1%
      - 4.5%
    * - Farthest register from a cluster centre, after global placement
      - 173.2 um (``u_convert.sensor_line``)
      - 164.4 um
    * - Farthest register, routed
-     - 172.3 um
+     - 171.2 um
      - 168.5 um
    * - Top flops on chains 0 to 3, spare flops included
      - 382, 383, 383, 383 (1,531)
      - 380, 380, 380, 381 (1,521)
    * - Setup at slow, hold at fast (sign-off)
-     - +0.56 ns, +0.080 ns
-     - +0.66 ns, +0.078 ns
+     - +0.490 ns, +0.068 ns
+     - +0.663 ns, +0.078 ns
 
-The flow's own timer puts setup at ``lullaby_top`` at +0.40 ns. In release
-1.3 sign-off gave +0.93 and +1.09 ns (run v1.3-1).
+The flow's own final report puts setup at ``lullaby_top`` at +0.70 ns. Release
+1.3's layouts gave +0.93 and +1.09 ns at sign-off (run v1.3-1). The tops are
+now placed wirelength-driven, which costs that margin but keeps the registers
+where the cluster plan expects them.
 
 The pictures show every cluster with its 200 um reach and every register of
 the final layout (``make spare-pictures``).

@@ -808,7 +808,7 @@ the top's logic can be made in the metal and via masks alone, on the base
 layers that the chip already has. Every register of the top lies within
 200 um of a cluster centre. What a cluster holds, where the clusters stand and
 pictures of both outlines are given in :doc:`floorplan`, Spare clusters. The
-figures in this section come from run v1.4-1.
+figures in this section come from runs spares-2 and eco2-2.
 
 .. list-table:: Spare cells and what a change may do with them
    :header-rows: 1
@@ -928,7 +928,7 @@ sides lie at the strip's west end, within 500 um of every driver, so no
 repeater is needed. The script then routes again every net that gained or
 lost a pin, with the new nets and the tie nets.
 
-.. list-table:: ECO 2 (run v1.4-1)
+.. list-table:: ECO 2 (run eco2-2)
    :header-rows: 1
 
    * - Figure
@@ -944,10 +944,10 @@ lost a pin, with the new nets and the tie nets.
      - 0
      - 0
    * - Setup at slow, base and after the ECO
-     - +0.56 ns, +0.557 ns
-     - +0.66 ns, +0.663 ns
+     - +0.490 ns, +0.482 ns
+     - +0.663 ns, +0.663 ns
    * - Hold at fast after the ECO
-     - +0.080 ns
+     - +0.068 ns
      - +0.078 ns
    * - ``[frozen]`` keep
      - all seven pass
