@@ -688,3 +688,27 @@ record describes.
      - 2026-12-22
      - 95486ed
      - :doc:`eco2-1`
+   * - spares-2
+     - lullaby_top, lullaby_top_2x2
+     - chains started on the clk tree; whole sign-off of both bases (30 passed, record moved), every project check and the power spans
+     - +0.490 (top), +0.663 (2x2), sign-off
+     - 0
+     - +0.068 (top), +0.078 (2x2)
+     - 0
+     - 0
+     - 
+     - 2026-12-23
+     - 20bf1b9
+     - :doc:`spares-2`
+   * - eco2-2
+     - lullaby_top_eco2, lullaby_top_2x2_eco2
+     - ECO 2 on the bases of spares-2; whole sign-off of lullaby_top_eco2 (31 passed, no record row yet), the ECO checks and masks
+     - +0.482 (top), +0.663 (2x2), sign-off
+     - 0
+     - +0.068 (top), +0.078 (2x2)
+     - 0
+     - 0
+     - 
+     - 2026-12-23
+     - 20bf1b9
+     - :doc:`eco2-2`
