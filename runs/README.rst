@@ -702,7 +702,7 @@ record describes.
      - :doc:`spares-2`
    * - eco2-2
      - lullaby_top_eco2, lullaby_top_2x2_eco2
-     - ECO 2 on the bases of spares-2; whole sign-off of lullaby_top_eco2 (31 passed, no record row yet), the ECO checks and masks
+     - ECO 2 on the bases of spares-2; whole sign-off of both ECO levels (31 passed each, no record row yet), the ECO checks, masks and hand-off
      - +0.482 (top), +0.663 (2x2), sign-off
      - 0
      - +0.068 (top), +0.078 (2x2)

@@ -23,10 +23,16 @@ changed no cell of either base.
      - ``lullaby_top_2x2_eco2``
    * - Sign-off (whole run)
      - 31 passed, record has no row yet
-     - see below
+     - 31 passed, record has no row yet
    * - Setup at slow, hold at fast, sign-off
      - +0.482 ns, +0.068 ns
-     - +0.663 ns, +0.078 ns (without decks and bench)
+     - +0.663 ns, +0.078 ns
+   * - Flat setup at slow, flat hold
+     - +0.482 ns, +0.062 ns
+     - +0.506 ns, +0.036 ns
+   * - Hand-off read-back
+     - 11 of 12, func slow setup 5.7 ps under sign-off's
+     - 12 of 12
    * - Cells added, removed, moved, resized
      - 0, 0, 0, 0
      - 0, 0, 0, 0
@@ -44,8 +50,9 @@ The reset check on the patched netlist (24 checks), the scan flush through
 each ECO level's chains (27 checks each), the cell count, the floorplan
 check and the mask-layer comparison passed, and the comparison's two seeded
 cases came out as planned (a Metal2 shape passes, a moved cell fails on
-Activ, GatPoly, Cont, pSD and NWell). The mutants and coverage at
-``lullaby_top_eco2`` passed with the base's three survivors.
+Activ, GatPoly, Cont, pSD and NWell). Flat timing, the clock report and the
+supply trace passed at both ECO levels. The mutants and coverage passed at
+both, with the base's three survivors.
 
 The record check can pass only once a run has written the ECO levels' rows
 into ``runs/signoff.csv``, which the release run does.
