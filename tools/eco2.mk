@@ -63,8 +63,8 @@ $$(eval $$(call top_gds_rules,$(1)_ORFS_ECO2,$$($(1)_ECO2_RESULTS),$$($(1)_ECO2_
 
 $$($(1)_ECO2_OUT)/$(1).def: $$($(1)_ECO2_RESULTS)/6_final.odb
 	cp $$($(1)_ECO2_RESULTS)/6_final.def $$@
-$$($(1)_ECO2_OUT)/$(1).final.v: $$($(1)_ECO2_RESULTS)/6_final.odb
-	cp $$($(1)_ECO2_RESULTS)/6_final.v $$@
+$$($(1)_ECO2_OUT)/$(1).final.v: $$($(1)_ECO2_RESULTS)/6_final.odb flow/common/write_timing_netlist.tcl
+	ODB_FILE=$$< NETLIST_FILE=$$@ $$(LAYPNR) -exit flow/common/write_timing_netlist.tcl > $$@.log 2>&1
 
 # Clock tree on extracted wires, each corner in a session of its own, and the floorplan check
 $$($(1)_ECO2_OUT)/reports/clock_final.txt: $$($(1)_ECO2_RESULTS)/6_final.odb flow/top/clock_report.tcl

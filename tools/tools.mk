@@ -82,7 +82,7 @@ endif
 $(1)_RESULTS := $$(CURDIR)/$$($(1)_BUILD)/flow/results/ihp-sg13g2/$(1)/base
 $(1)_STAMPS := $$($(1)_BUILD)/stamps
 $(1)_FLOW_FILES := $$($(1)_CONFIG) $$(wildcard $$(dir $$($(1)_CONFIG))*.tcl $$(dir $$($(1)_CONFIG))*.sdc) constraints/$(1).func.sdc \
-	$$(filter-out flow/common/report_placed.tcl flow/common/write_views.tcl,$$(wildcard flow/common/*.tcl))
+	$$(filter-out flow/common/report_placed.tcl flow/common/write_views.tcl flow/common/write_timing_netlist.tcl,$$(wildcard flow/common/*.tcl))
 $(1)_FLOORPLAN_FILES ?= $$(filter-out $$($(1)_CONFIG),$$($(1)_FLOW_FILES))
 
 # The stock flow on laypnr, from the netlist of gatesyn. The synthesis step of the flow is never run:
@@ -248,8 +248,10 @@ build/pe/lullaby_pe.def: $(PE_ECO_RESULTS)/6_final.odb
 	cp $(PE_ECO_RESULTS)/6_final.def $@
 build/pe/lullaby_pe.gds: $(PE_ECO_RESULTS)/6_final.gds scripts/gds_fixed_dates.py
 	$(PYTHON) scripts/gds_fixed_dates.py $< $@
-build/pe/lullaby_pe.final.v: $(PE_ECO_RESULTS)/6_final.odb
-	cp $(PE_ECO_RESULTS)/6_final.v $@
+# The netlist handed off for timing keeps the antenna diodes, which the flow's own netlist leaves out
+TIMING_NETLIST = ODB_FILE=$< NETLIST_FILE=$@ $(LAYPNR) -exit flow/common/write_timing_netlist.tcl > $@.log 2>&1
+build/pe/lullaby_pe.final.v: $(PE_ECO_RESULTS)/6_final.odb flow/common/write_timing_netlist.tcl
+	$(TIMING_NETLIST)
 
 # Parasitics for flat timing and the views: one extraction with the kit's rules, its capacitance scaled by
 # 1.12 for the slow corner and 0.88 for the fast one, as sign-off extracts them
@@ -393,8 +395,8 @@ $(eval $(call top_gds_rules,TOP_ORFS_ECO,$(TOP_ECO_RESULTS),build/top/lullaby_to
 # Hand-off layout under fixed names
 build/top/lullaby_top.def: $(TOP_ECO_RESULTS)/6_final.odb
 	cp $(TOP_ECO_RESULTS)/6_final.def $@
-build/top/lullaby_top.final.v: $(TOP_ECO_RESULTS)/6_final.odb
-	cp $(TOP_ECO_RESULTS)/6_final.v $@
+build/top/lullaby_top.final.v: $(TOP_ECO_RESULTS)/6_final.odb flow/common/write_timing_netlist.tcl
+	$(TIMING_NETLIST)
 
 # Clock tree of the final layout on extracted wires, and the floorplan check on its routed DEF, where the
 # keep-out's wire rule has wires to judge
@@ -490,8 +492,8 @@ $(TOP2X2_ECO_RESULTS)/6_final.odb: $(TOP2X2_ECO_RESULTS)/6_1_fill.odb
 $(eval $(call top_gds_rules,TOP2X2_ORFS_ECO,$(TOP2X2_ECO_RESULTS),build/top_2x2/lullaby_top_2x2.gds))
 build/top_2x2/lullaby_top_2x2.def: $(TOP2X2_ECO_RESULTS)/6_final.odb
 	cp $(TOP2X2_ECO_RESULTS)/6_final.def $@
-build/top_2x2/lullaby_top_2x2.final.v: $(TOP2X2_ECO_RESULTS)/6_final.odb
-	cp $(TOP2X2_ECO_RESULTS)/6_final.v $@
+build/top_2x2/lullaby_top_2x2.final.v: $(TOP2X2_ECO_RESULTS)/6_final.odb flow/common/write_timing_netlist.tcl
+	$(TIMING_NETLIST)
 
 # Clock tree of the final layout on extracted wires, and the floorplan check on the routed DEF
 build/top_2x2/reports/clock_final.txt: $(TOP2X2_ECO_RESULTS)/6_final.odb flow/top/clock_report.tcl
