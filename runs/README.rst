@@ -712,3 +712,15 @@ record describes.
      - 2026-12-23
      - 20bf1b9
      - :doc:`eco2-2`
+   * - handoff-3
+     - lullaby_top, lullaby_top_eco2, lullaby_top_2x2_eco2
+     - hand-off netlists written with the antenna diodes; read-back and views check of the eco2-2 layouts
+     - +0.490 (top), +0.482 (top ECO), sign-off
+     - 0
+     - +0.068 (top), +0.068 (top ECO)
+     - 
+     - 
+     - 
+     - 2026-12-23
+     - 0357c3b
+     - :doc:`handoff-3`
