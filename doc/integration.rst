@@ -808,7 +808,8 @@ the top's logic can be made in the metal and via masks alone, on the base
 layers that the chip already has. Every register of the top lies within
 200 um of a cluster centre. What a cluster holds, where the clusters stand and
 pictures of both outlines are given in :doc:`floorplan`, Spare clusters. The
-figures in this section come from runs spares-2 and eco2-2.
+figures in this section come from runs spares-2 and eco2-2, whose layouts
+the release run v1.4-1 rebuilt byte for byte.
 
 .. list-table:: Spare cells and what a change may do with them
    :header-rows: 1

@@ -724,3 +724,15 @@ record describes.
      - 2026-12-23
      - 0357c3b
      - :doc:`handoff-3`
+   * - v1.4-1
+     - lullaby_pe, lullaby_top, lullaby_top_eco2, lullaby_top_2x2, lullaby_top_2x2_eco2
+     - make signoff from a clean checkout with --record: SIGNOFF PASS at all five levels, every project check, hand-off and pictures, in 169 minutes
+     - +0.490 (top), +0.482 (top ECO), +0.663 (2x2, 2x2 ECO), sign-off
+     - 0
+     - +0.068 (top, top ECO), +0.078 (2x2, 2x2 ECO)
+     - 0
+     - 0
+     - 
+     - 2026-12-23
+     - 72e100e
+     - :doc:`v1.4-1`
