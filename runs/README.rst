@@ -736,3 +736,15 @@ record describes.
      - 2026-12-23
      - 72e100e
      - :doc:`v1.4-1`
+   * - mutant-start-1
+     - lullaby_pe
+     - PE bench case E: a restart with data SRAM writes in flight, seen to catch the surviving mutant of v1.4-1 on a scratch copy
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-23
+     - 2d5c344+
+     - :doc:`mutant-start-1`

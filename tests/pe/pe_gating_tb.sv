@@ -1,5 +1,5 @@
-// Directed cases for the PE's clock gates: data SRAM reads across stalls, a LOOP in a JUMP delay slot
-// and words squashed by a HALT
+// Directed cases for the PE's clock gates: data SRAM reads across stalls, a LOOP in a JUMP delay slot,
+// words squashed by a HALT and a restart with data SRAM writes in flight
 module pe_gating_tb;
 
   typedef struct packed {
@@ -325,6 +325,9 @@ module pe_gating_tb;
     logic [31:0] stored_d1 [8];
     int          config_writes;
     real         pushed [11];
+    logic [31:0] marker_d0 [8];
+    logic [31:0] marker_d1 [8];
+    logic [31:0] expected_y [$];
 
     passed = 0;
     failed = 0;
@@ -493,6 +496,89 @@ module pe_gating_tb;
     expected.delete();
     expected.push_back(FpTwo);
     check_words("D r5", x_receiver.received, expected);
+
+    // E: the first program writes both data SRAMs and then pops the empty X queue, which freezes the
+    // pipeline with the writes to 2 to 5 in E1 to E4 and a NOP in W. A start restarts it there, so only
+    // address 0 may change. The markers are values that none of its adds or multiplies gives.
+    for (int i = 0; i < 8; i++) begin
+      marker_d0[i] = fp(real'(i) + 100.0);
+      cfg_send(1'b1, {3'b010, 9'(i)}, marker_d0[i]);
+      marker_d1[i] = fp(-(real'(i) + 100.0));
+      cfg_send(1'b1, {3'b011, 9'(i)}, marker_d1[i]);
+    end
+
+    program_words.delete();
+    for (int i = 0; i < 6; i++) begin
+      word = nop();
+      if (i != 1) begin
+        word.add_en = 1'b1;
+        word.add_a = SrcOne;
+        word.add_b = SrcOne;
+        word.mul_en = 1'b1;
+        word.mul_a = SrcMinusOne;
+        word.mul_b = SrcHalf;
+        word.d0_op = 2'd2;
+        word.d1_op = 2'd3;
+        word.d0_off = 6'(i);
+        word.d1_off = 6'(i);
+      end
+      program_words.push_back(word);
+    end
+    word = nop();
+    word.pop_x = 1'b1;
+    program_words.push_back(word);
+    load_program();
+    start_pe();
+    repeat (20) @(posedge clk);
+    cfg_read(AddrCtrl, value);
+    check(value[0], "E: running while stalled on the X pop");
+    check_counters("E first run", 5, 5);
+
+    // Read-back program, loaded while the first one is stalled. Its reads begin after six NOPs.
+    program_words.delete();
+    for (int i = 0; i < 6; i++)
+      program_words.push_back(nop());
+    for (int i = 0; i < 10; i++) begin
+      word = nop();
+      if (i < 8) begin
+        word.d0_op = 2'd1;
+        word.d1_op = 2'd1;
+        word.d0_off = 6'(i);
+        word.d1_off = 6'(i);
+      end
+      if (i >= 2) begin
+        word.add_en = 1'b1;
+        word.add_a = SrcD0;
+        word.add_b = SrcZero;
+        word.push_x = 1'b1;
+        word.mul_en = 1'b1;
+        word.mul_a = SrcD1;
+        word.mul_b = SrcOne;
+        word.push_y = 1'b1;
+        word.push_y_mul = 1'b1;
+      end
+      program_words.push_back(word);
+    end
+    program_words.push_back(sequencer_word(4, 0, 0));
+    program_words.push_back(64'd0);
+    program_words.push_back(64'd0);
+    load_program();
+
+    // Restart
+    start_pe();
+    wait_received(8, 8);
+    wait_idle("E");
+    expected.delete();
+    expected_y.delete();
+    expected.push_back(FpTwo);
+    expected_y.push_back(fp(-0.5));
+    for (int i = 1; i < 8; i++) begin
+      expected.push_back(marker_d0[i]);
+      expected_y.push_back(marker_d1[i]);
+    end
+    check_words("E data SRAM 0", x_receiver.received, expected);
+    check_words("E data SRAM 1", y_receiver.received, expected_y);
+    check_counters("E", 8, 8);
 
     $display("%0d passed, %0d failed", passed, failed);
     // The simulator's exit status follows $error, so a miss fails make as well as the last line
