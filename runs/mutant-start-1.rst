@@ -31,6 +31,16 @@ Exactly the four writes in flight in each SRAM landed after the restart, and
 nothing else failed. The four-state simulator gives them as X, since the
 restart also drops their operands. The case adds 236 cycles to the bench.
 
+The third survivor, the crossbar's constant ``5'd31`` (``PlusHalf``) with
+its bit 3 inverted, was put in a scratch copy of ``pe_crossbar.sv`` too.
+The bench already catches it in cases B and C, whose programs take +0.5 as
+an operand, where the top's programs never do:
+
+.. code-block:: text
+
+   scratch pe_crossbar.sv, 5'd23         165 passed, 15 failed  BENCH FAIL
+     FAIL 307: B xout: word 1 is 3f800000, expected 3fc00000
+
 The case restarts a stalled pipeline only, so a start that arrives while the
 pipeline moves is not tested. The sign-off command counts the design's own
 bench alone at a release, so its mutant figure at the top is unchanged (the

@@ -135,7 +135,9 @@ ECO levels. Number 12 (``issue`` stuck at 1 in ``issue & ir[43]``) and the
 crossbar constant ``5'd31`` were analysed in run gating-checks-1: the PE's
 gating bench catches the first, and the top's programs never use the code
 of the second. Number 10, ``u_pe2.u_cfg.start`` stuck at 0 as the condition
-that clears ``write_stage`` in ``pe_dmem``, was not analysed, and no test was
-added for it in this release. None lies in logic that ECO 2 touches.
+that clears ``write_stage`` in ``pe_dmem``, was not analysed in this run.
+After it, the PE bench gained a case that catches it, and the bench was seen
+to catch the crossbar constant as well (run mutant-start-1). None lies in
+logic that ECO 2 touches.
 Sign-off's DRC notes that density was not checked, as at every earlier
 release.
