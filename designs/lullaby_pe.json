@@ -16,7 +16,9 @@
     "rtl/pe/pe_cfg.sv",
     "rtl/pe/lullaby_pe.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl/pe"
+  ],
   "clocks": [
     {
       "port": "clk",
@@ -53,7 +55,9 @@
       "tb/lullaby_tb_pkg.sv",
       "tb/lullaby_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "rtl/top"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -31,7 +31,10 @@
     "rtl/top/result_out.sv",
     "rtl/top/lullaby_top.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl/pe",
+    "rtl/top"
+  ],
   "clocks": [
     {
       "port": "clk",

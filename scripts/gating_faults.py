@@ -100,7 +100,7 @@ FAULTS = [
     },
     {
         "name": "stage0_read_on_zero",
-        "file": "rtl/top/staging.sv",
+        "file": "rtl/top/staging_body.svh",
         "old": ".read_enable   (send_word),",
         "new": ".read_enable   (send),",
         "run": "+test=overrun",
@@ -108,7 +108,7 @@ FAULTS = [
     },
     {
         "name": "stage1_read_on_write",
-        "file": "rtl/top/staging.sv",
+        "file": "rtl/top/staging_body.svh",
         "old": ".read_enable   (send | host_read_now),",
         "new": ".read_enable   (send | host_pending),",
         "run": "+test=config_write",
@@ -166,7 +166,7 @@ FAULTS = [
     },
     {
         "name": "word1_gate_open",
-        "file": "rtl/top/staging.sv",
+        "file": "rtl/top/staging_body.svh",
         "old": ".enable      (send_first | host_read_first),",
         "new": ".enable      (1'b1),",
         "run": "+test=axi",

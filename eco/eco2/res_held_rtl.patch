@@ -1,7 +1,7 @@
-diff -ru a/rtl/top/lullaby_top.sv b/rtl/top/lullaby_top.sv
---- a/rtl/top/lullaby_top.sv
-+++ b/rtl/top/lullaby_top.sv
-@@ -239,7 +239,9 @@
+diff -ru a/rtl/top/lullaby_top_body.svh b/rtl/top/lullaby_top_body.svh
+--- a/rtl/top/lullaby_top_body.svh
++++ b/rtl/top/lullaby_top_body.svh
+@@ -248,7 +248,9 @@
      .line_length         (line_length),
      .writer_storing      (writer_storing),
      .overrun             (overrun),
@@ -15,8 +15,8 @@ diff -ru a/rtl/top/lullaby_top.sv b/rtl/top/lullaby_top.sv
 diff -ru a/rtl/top/top_regs.sv b/rtl/top/top_regs.sv
 --- a/rtl/top/top_regs.sv
 +++ b/rtl/top/top_regs.sv
-@@ -42,7 +42,9 @@
-   output logic [9:0]  line_length,
+@@ -46,7 +46,9 @@
+   output logic [AddressBits:0] line_length,
    input  logic        writer_storing,
    input  logic [31:0] overrun,
 -  input  logic [3:0]  result_count
@@ -26,15 +26,15 @@ diff -ru a/rtl/top/top_regs.sv b/rtl/top/top_regs.sv
  );
  
    localparam logic [1:0] RespOkay = 2'b00;
-@@ -80,6 +82,7 @@
-   logic [7:0]  active_groups;
+@@ -88,6 +90,7 @@
+   logic [GroupBits-1:0] active_groups;
    logic        waiting_pe;
    logic        waiting_stage;
 +  logic        res_held;
  
    // Decode
    assign in_top = (request_addr[17:5] == 13'd0);
-@@ -161,11 +164,22 @@
+@@ -169,11 +172,22 @@
  
    assign line_length = {active_groups, 2'b00};
  
@@ -52,7 +52,7 @@ diff -ru a/rtl/top/top_regs.sv b/rtl/top/top_regs.sv
    always_comb begin
      case (register_index)
        RegCtrl:    register_value = {30'd0, adc_enable, stream_enable};
-       RegLineLen: register_value = {22'd0, line_groups, 2'b00};
+       RegLineLen: register_value = 32'({line_groups, 2'b00});
 -      RegStatus:  register_value = {20'd0, result_count, 3'd0, writer_storing, pe_running};
 +      RegStatus:  register_value = {20'd0, result_count, 2'd0, res_held, writer_storing, pe_running};
        RegOverrun: register_value = overrun;

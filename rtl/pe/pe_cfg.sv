@@ -4,7 +4,10 @@
 // a carry out of its low byte. Program and data SRAM writes leave here for the
 // memories, start and halt for the sequencer, and reads of status, counters and
 // PE_WRAP are answered two cycles after cfg_valid.
-module pe_cfg (
+module pe_cfg #(
+  parameter int LINE_WORDS = 512,
+  localparam int AddressBits = $clog2(LINE_WORDS)
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -20,12 +23,12 @@ module pe_cfg (
   output logic        start,
   output logic        flush,
   output logic        halt,
-  output logic [9:0]  wrap,
+  output logic [AddressBits:0] wrap,
   output logic        prog_write,
   output logic [8:0]  prog_address,
   output logic [63:0] prog_data,
   output logic [1:0]  dmem_write,
-  output logic [8:0]  dmem_address,
+  output logic [AddressBits-1:0] dmem_address,
   output logic [31:0] dmem_data,
   output logic        sram_write
 );
@@ -35,6 +38,11 @@ module pe_cfg (
   localparam logic [11:0] AddrAdds = 12'h802;
   localparam logic [11:0] AddrMuls = 12'h803;
   localparam logic [11:0] AddrWrap = 12'h804;
+
+  // Each data SRAM has a window of LINE_WORDS words, aligned to its size. With
+  // 1024 words, data SRAM 1 moves to 0xC00 so that the registers keep 0x800.
+  localparam logic [11:0] AddrDmem0 = 12'h400;
+  localparam logic [11:0] AddrDmem1 = (LINE_WORDS > 512) ? 12'hC00 : 12'h600;
 
   logic        request_valid;
   logic        request_write;
@@ -83,8 +91,8 @@ module pe_cfg (
   assign in_prog = (request_addr[11:10] == 2'b00);
   assign holding_write = write_request & in_prog & request_addr[0];
   assign prog_write = write_request & in_prog & ~request_addr[0];
-  assign dmem_write[0] = write_request & (request_addr[11:9] == 3'b010);
-  assign dmem_write[1] = write_request & (request_addr[11:9] == 3'b011);
+  assign dmem_write[0] = write_request & (request_addr[11:AddressBits] == AddrDmem0[11:AddressBits]);
+  assign dmem_write[1] = write_request & (request_addr[11:AddressBits] == AddrDmem1[11:AddressBits]);
   assign sram_write = prog_write | dmem_write[0] | dmem_write[1];
   assign ctrl_write = write_request & (request_addr == AddrCtrl);
   assign wrap_write = write_request & (request_addr == AddrWrap);
@@ -115,7 +123,7 @@ module pe_cfg (
 
   assign prog_address = request_addr[9:1];
   assign prog_data = {holding, request_data};
-  assign dmem_address = request_addr[8:0];
+  assign dmem_address = request_addr[AddressBits-1:0];
   assign dmem_data = request_data;
 
   // Pointer wrap length
@@ -128,9 +136,9 @@ module pe_cfg (
 
   always_ff @(posedge wrap_clk or negedge rst_n) begin
     if (!rst_n)
-      wrap <= 10'd0;
+      wrap <= '0;
     else if (wrap_write)
-      wrap <= request_data[9:0];
+      wrap <= request_data[AddressBits:0];
   end
 
   // Performance counters
@@ -201,7 +209,7 @@ module pe_cfg (
       AddrCycles: read_value = cycles;
       AddrAdds:   read_value = adds;
       AddrMuls:   read_value = muls;
-      AddrWrap:   read_value = {22'd0, wrap};
+      AddrWrap:   read_value = 32'(wrap);
       default:    read_value = 32'd0;
     endcase
   end

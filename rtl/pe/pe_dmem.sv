@@ -5,13 +5,16 @@
 // and so takes it from both. D0 and D1 load the macro outputs directly, in
 // the first free cycle after a read, since a macro keeps its output until
 // it is read again.
-module pe_dmem (
+module pe_dmem #(
+  parameter int LINE_WORDS = 512,
+  localparam int AddressBits = $clog2(LINE_WORDS)
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic             stall,
   input  logic             start,
-  input  logic [9:0]       wrap,
+  input  logic [AddressBits:0] wrap,
   input  logic             compute,
   input  logic [1:0][1:0]  dmem_op,
   input  logic [1:0]       dmem_step,
@@ -19,11 +22,11 @@ module pe_dmem (
   input  logic [31:0]      add_result,
   input  logic [31:0]      mul_result,
   input  logic [1:0]       cfg_write,
-  input  logic [8:0]       cfg_address,
+  input  logic [AddressBits-1:0] cfg_address,
   input  logic [31:0]      cfg_data,
   output logic [1:0]       sram_enable,
   output logic [1:0]       sram_write,
-  output logic [1:0][8:0]  sram_address,
+  output logic [1:0][AddressBits-1:0] sram_address,
   output logic [1:0][31:0] sram_write_data,
   input  logic [1:0][31:0] sram_read_data,
   output logic [1:0][31:0] held
@@ -37,15 +40,15 @@ module pe_dmem (
   logic [1:0]             write_clk;
   logic [1:0]             held_clk;
   logic [1:0]             read_done;
-  logic [1:0][8:0]        pointer;
-  logic [1:0][8:0]        pointer_step;
-  logic [1:0][9:0]        pointer_plus;
-  logic [1:0][8:0]        issue_address;
+  logic [1:0][AddressBits-1:0] pointer;
+  logic [1:0][AddressBits-1:0] pointer_step;
+  logic [1:0][AddressBits:0]   pointer_plus;
+  logic [1:0][AddressBits-1:0] issue_address;
   logic [1:0]             read_i;
   logic [1:0]             write_w;
   logic [1:0][Stages-1:0] write_stage;
   logic [1:0][Stages-1:0] write_mul_stage;
-  logic [1:0][Stages-1:0][8:0] address_stage;
+  logic [1:0][Stages-1:0][AddressBits-1:0] address_stage;
 
   assign issue = compute & ~stall;
 
@@ -60,18 +63,18 @@ module pe_dmem (
 
   for (genvar k = 0; k < 2; k++) begin : g_sram
     // Address in I
-    assign issue_address[k] = pointer[k] + {3'd0, dmem_offset[k]};
+    assign issue_address[k] = pointer[k] + AddressBits'(dmem_offset[k]);
     assign read_i[k] = compute & (dmem_op[k] == OpRead);
 
-    // Pointer step, back to 0 on reaching PE_WRAP (0 wraps at 512)
-    assign pointer_plus[k] = {1'b0, pointer[k]} + 10'd1;
-    assign pointer_step[k] = (pointer_plus[k] == wrap) ? 9'd0 : pointer_plus[k][8:0];
+    // Pointer step, back to 0 on reaching PE_WRAP (0 wraps at LINE_WORDS)
+    assign pointer_plus[k] = {1'b0, pointer[k]} + 1'b1;
+    assign pointer_step[k] = (pointer_plus[k] == wrap) ? '0 : pointer_plus[k][AddressBits-1:0];
 
     always_ff @(posedge control_clk or negedge rst_n) begin
       if (!rst_n)
-        pointer[k] <= 9'd0;
+        pointer[k] <= '0;
       else if (start)
-        pointer[k] <= 9'd0;
+        pointer[k] <= '0;
       else if (issue && dmem_step[k])
         pointer[k] <= pointer_step[k];
     end

@@ -3,13 +3,17 @@
 // STREAM_EN, which only raises sensor_line, a group of the line, or nothing
 // while streaming is off. The decision travels two sample periods with the
 // group, which then leaves here as four pixels, one every four core cycles.
-module adc_convert (
+module adc_convert #(
+  parameter int LINE_WORDS = 512,
+  localparam int AddressBits = $clog2(LINE_WORDS),
+  localparam int GroupBits = AddressBits - 1
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [3:0]  adc_count,
   input  logic        stream_enable,
   input  logic        stream_clear,
-  input  logic [9:0]  line_length,
+  input  logic [AddressBits:0] line_length,
   input  logic        group_valid,
   input  logic [47:0] group_data,
   output logic        sensor_sync,
@@ -21,8 +25,8 @@ module adc_convert (
 
   logic        decide;
   logic        armed;
-  logic [7:0]  group_count;
-  logic [7:0]  group_last;
+  logic [GroupBits-1:0] group_count;
+  logic [GroupBits-1:0] group_last;
   logic        line_end;
   logic        store_next;
   logic        line_next;
@@ -41,7 +45,7 @@ module adc_convert (
   // START may clear in a decision cycle. That edge then becomes the start
   // edge, so the decision looks at armed through stream_clear.
   assign decide = (adc_count == 4'd6);
-  assign group_last = line_length[9:2] - 8'd1;
+  assign group_last = line_length[AddressBits:2] - 1'b1;
   assign line_end = (group_count == group_last);
 
   always_comb begin
@@ -58,19 +62,19 @@ module adc_convert (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
-      group_count <= 8'd0;
+      group_count <= '0;
     end else if (!stream_enable) begin
       armed <= 1'b0;
-      group_count <= 8'd0;
+      group_count <= '0;
     end else if (decide) begin
       armed <= 1'b1;
       if (store_next && !line_end)
-        group_count <= group_count + 8'd1;
+        group_count <= group_count + 1'b1;
       else
-        group_count <= 8'd0;
+        group_count <= '0;
     end else if (stream_clear) begin
       armed <= 1'b0;
-      group_count <= 8'd0;
+      group_count <= '0;
     end
   end
 

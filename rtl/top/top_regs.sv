@@ -3,7 +3,11 @@
 // and CMD leave on the ordered configuration path, and staging 1 accesses and
 // PE reads wait for their data. PE_CTRL is reachable only through CMD, so a
 // direct write to it is answered OKAY and dropped.
-module top_regs (
+module top_regs #(
+  parameter int LINE_WORDS = 512,
+  localparam int AddressBits = $clog2(LINE_WORDS),
+  localparam int GroupBits = AddressBits - 1
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -31,7 +35,7 @@ module top_regs (
 
   output logic        stage_request_valid,
   output logic        stage_request_write,
-  output logic [8:0]  stage_request_addr,
+  output logic [AddressBits-1:0] stage_request_addr,
   output logic [31:0] stage_request_wdata,
   input  logic        stage_done,
   input  logic [31:0] stage_rdata,
@@ -39,7 +43,7 @@ module top_regs (
   input  logic        stream_clear,
   output logic        stream_enable,
   output logic        adc_enable,
-  output logic [9:0]  line_length,
+  output logic [AddressBits:0] line_length,
   input  logic        writer_storing,
   input  logic [31:0] overrun,
   input  logic [3:0]  result_count
@@ -56,6 +60,10 @@ module top_regs (
   localparam logic [2:0] RegOverrun = 3'd4;
 
   localparam logic [11:0] PeCtrlAddr = 12'h800;
+
+  // Staging 1 takes the second window of its own size, at 0x00800 for 512
+  // words and at 0x01000 for 1024.
+  localparam int StageLow = AddressBits + 2;
 
   logic        target_load;
   logic        target_clk;
@@ -76,14 +84,14 @@ module top_regs (
   logic        immediate;
   logic [1:0]  immediate_code;
   logic [31:0] register_value;
-  logic [7:0]  line_groups;
-  logic [7:0]  active_groups;
+  logic [GroupBits-1:0] line_groups;
+  logic [GroupBits-1:0] active_groups;
   logic        waiting_pe;
   logic        waiting_stage;
 
   // Decode
   assign in_top = (request_addr[17:5] == 13'd0);
-  assign in_stage = (request_addr[17:11] == 7'b0000001);
+  assign in_stage = (request_addr[17:StageLow] == (18 - StageLow)'(1));
   assign in_pe = (request_addr[17:16] == 2'b10);
   assign in_broadcast = (request_addr[17:14] == 4'b1100);
   assign register_index = request_addr[4:2];
@@ -132,7 +140,7 @@ module top_regs (
   // Staging 1 host port
   assign stage_request_valid = stage_access;
   assign stage_request_write = request_write;
-  assign stage_request_addr = request_addr[10:2];
+  assign stage_request_addr = request_addr[StageLow-1:2];
   assign stage_request_wdata = request_wdata;
 
   // Registers
@@ -140,21 +148,21 @@ module top_regs (
     if (!rst_n) begin
       stream_enable <= 1'b0;
       adc_enable <= 1'b0;
-      line_groups <= 8'd128;
+      line_groups <= GroupBits'(LINE_WORDS / 4);
     end else if (register_write) begin
       if (register_index == RegCtrl) begin
         stream_enable <= request_wdata[0];
         adc_enable <= request_wdata[1];
       end
       if (register_index == RegLineLen)
-        line_groups <= request_wdata[9:2];
+        line_groups <= request_wdata[AddressBits:2];
     end
   end
 
   // Line length in use, loaded at START
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      active_groups <= 8'd128;
+      active_groups <= GroupBits'(LINE_WORDS / 4);
     else if (stream_clear)
       active_groups <= line_groups;
   end
@@ -164,7 +172,7 @@ module top_regs (
   always_comb begin
     case (register_index)
       RegCtrl:    register_value = {30'd0, adc_enable, stream_enable};
-      RegLineLen: register_value = {22'd0, line_groups, 2'b00};
+      RegLineLen: register_value = 32'({line_groups, 2'b00});
       RegStatus:  register_value = {20'd0, result_count, 3'd0, writer_storing, pe_running};
       RegOverrun: register_value = overrun;
       default:    register_value = 32'd0;
