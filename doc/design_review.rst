@@ -13,10 +13,14 @@ in the same way before its RTL was written, and added the R5 cases. The
 compact outline of release 1.3 was reviewed in the same way before its
 floorplan was drawn, and added the CO cases. The spare clusters and the
 metal-only ECO of release 1.4 were reviewed in the same way before the base
-layouts were laid out again, and added the SP cases. The plan and this
-specification were changed for every finding below unless the fix column says
-otherwise, and each one is covered by the testbench run, assertion or flow
-check named in the last column.
+layouts were laid out again, and added the SP cases. The long-line derivative
+of release 1.5 was reviewed in the same way before its RTL was written, and
+added the LL cases. The review of release 1.4's signed-off results added the
+RF-13 to RF-16 cases. The plan and this specification were changed for every
+finding below unless the fix column says otherwise, and each one is covered
+by the testbench run, assertion or flow check named in the last column.
+Where that run has not been made yet, the column names the run that is to
+record it.
 
 .. list-table::
    :header-rows: 1
@@ -395,3 +399,121 @@ check named in the last column.
        loses a pin, with the new nets and the tie nets.
      - Sign-off's ``nets_rerouted`` goal at both ECO levels, 39 at
        ``lullaby_top_eco2`` and 16 at ``lullaby_top_2x2_eco2`` (run eco2-2).
+   * - LL-1
+     - The plan added the 120,925 um2 of extra macro area straight to the PE,
+       about 1.25 mm2 (973 x 1,285 um). Utilization counts cells and macros
+       over the core. The base PE holds 617,188 um2 at 55.98%, so the
+       derivative holds about 738,100 um2 and needs a core of at least
+       1,318,100 um2. The planned PE would run at 60.0%, and its 1.32 mm2
+       ceiling could not be met at 56%.
+     - high
+     - The PE is derived as cells plus macros over 0.56 plus the base's
+       margins, at least 1.338 mm2 and about 1,001 x 1,336 um, in a die of
+       about 4,217 x 1,917 um (8.08 mm2). The locked ceilings are 1.38 mm2
+       and 8.4 mm2.
+     - The floorplan check's utilization at ``lullaby_pe_1k`` and sign-off's
+       die goals at both derivative levels, to be recorded in runs pe_1k-1
+       and top_1k-1.
+   * - LL-2
+     - The plan said that a line is stored only if staging SRAM 0 has room
+       for all L words at its first pixel. The buffer keeps 512 words, so at
+       L = 1024 (the reset value) there is never room. Every line would be
+       dropped, and the sustained case would report 6,144 overrun samples and
+       no results.
+     - high
+     - The derivative keeps the writer's per-pixel rule as built. A pixel
+       that finds the buffer full is not stored, counts in ``OVERRUN`` and is
+       replaced by +0.0, and later pixels are dropped until the backlog of
+       words and zeros has been sent. The specification states the rule for
+       lines longer than the buffer, with an example at L = 1024.
+     - The derivative's testbench (``tests/long_lines``): a backlog at
+       L = 1024 left by ``res_ready`` held low and then released, with later
+       pixels stored and aligned with their calibration words and the dropped
+       ones counted, and the sustained workload over six lines of 1,024
+       pixels with no overrun. To be recorded in run top_1k-1.
+   * - LL-3
+     - The read budget took 0.1 ns of register setup and the one-port access
+       time for ``u_stage1``. The read registers are scan flops with about
+       0.33 ns of setup at slow, and ``u_stage1`` is the two-port macro at
+       7.41 to 7.71 ns. With no lead the slack is -0.01 ns at the PE's data
+       SRAMs and -0.18 ns at ``u_stage1``, and the top's way of finding a
+       clock tap gave leads of 0.08 to 0.40 ns against a 0.25 ns aim.
+     - medium
+     - Leads of at least 0.41 ns (PE) and 0.58 ns (``u_stage1``) are planned
+       from each macro's own Liberty, from a tap nearer the root with a sized
+       delay, and the flow stops when a lead after the tree is short. The
+       top's fallback is a two-cycle ``u_stage1`` read with a testbench
+       assertion. A later PE read changes the specification, the model and
+       the workload, and is taken only with a run that shows the need.
+     - The worst SRAM read and write paths of both derivative levels after
+       the tree and at sign-off, and the flow's lead check seen to stop once,
+       to be recorded in runs pe_1k-1 and top_1k-1.
+   * - LL-4
+     - A cluster has 23 tied inputs (14 low, 9 high), so one TIELO and one
+       TIEHI of 8 pins each cannot hold the kit's fanout limit.
+     - low
+     - Two TIELO and two TIEHI per cluster, 17 cells. The cluster table, the
+       floorplan check's count, the cell counts and ECO 2's tie nets follow.
+     - The floorplan check's count of tie cells and of the pins on each at
+       every top, to be recorded in runs rf13-1 and top_1k-1. Sign-off's
+       electrical check passed with 14 pins on a tie cell in release 1.4, so
+       it does not cover this case.
+   * - LL-5
+     - A grid that must bring any point of the free area within 200 um of a
+       cluster cannot cover the areas where clusters may not stand. At
+       ``lullaby_top`` the 61.68 um east margin beside PE 3's link pins is at
+       least 562 um from an allowed site, and at the compact outline the band
+       beside the ADC column reaches 360 um past the last one. A register that
+       timing-driven placement puts there stops the flow.
+     - low
+     - The grid covers the area where clusters may stand. Registers are kept
+       out of the excluded areas that lie beyond reach by the floorplan, and
+       the floorplan check holds both.
+     - The floorplan check on every placed top, with a seeded register in
+       such an area seen to fail, to be recorded in runs rf13-1 and top_1k-1.
+   * - RF-13
+     - Both base tops of release 1.4 were placed for wirelength alone, because
+       the spare planner did not converge with timing-driven trials. Setup at
+       slow fell from +0.932 to +0.490 ns at ``lullaby_top`` and from +1.091
+       to +0.663 ns at ``lullaby_top_2x2`` (run v1.4-1).
+     - medium
+     - Every top is placed timing-driven again. The clusters stand on a
+       staggered grid over the area where a cluster may stand, found by
+       query from the floorplan, so that their sites do not depend on where
+       the registers land (LL-5).
+     - To be recorded in run rf13-1, which compares setup with releases 1.3
+       and 1.4 and names the worst paths.
+   * - RF-14
+     - Each spare tie cell drives 9 to 14 pins, against the kit's fanout
+       limit of 8.
+     - low
+     - Two TIELO and two TIEHI per cluster (LL-4).
+     - As LL-4, to be recorded in runs rf13-1 and top_1k-1.
+   * - RF-15
+     - The README's opening table of targets gave release 1.2's figures (run
+       v1.2-4), while the released tops were release 1.4's (``lullaby_top``
+       at +0.490 ns, not +0.932 ns).
+     - low
+     - The opening table carries the current release's figures for every
+       level, and older tables stay under their releases.
+     - The README's opening table against ``runs/signoff.csv`` of the release
+       run, to be recorded in run v1.5-1.
+   * - RF-16
+     - The worst setup path of ``lullaby_top`` in run v1.4-1 (func, slow,
+       +0.490 ns) is the core reset's release from
+       ``u_clock_gen.u_reset_core.stage_second`` to ``u_pe1/rst_n``. It is
+       launched from a leaf at 2.28 ns and passes the test-mode mux and 24
+       slew-repair buffers (five of them ``buf_1``) in 4.5 ns, against the PE
+       pin's clock at 0.68 ns and 1.11 ns of the PE's setup. The next paths
+       are the staging logic (+0.678 ns) and the ``u_stage0`` reads
+       (+0.70 ns, the macro's clock 0.03 ns ahead of the read registers),
+       which the two-port 1024-word macro, about 0.9 ns slower, would turn
+       negative without a planned lead.
+     - medium
+     - The core reset is distributed by a buffered tree sized for timing from
+       a synchronizer placed for its loads, a layout change that leaves the
+       synthesized netlist as it is, so that it is not the worst path of any
+       top. ``u_stage1`` of the derivative gets its planned lead (LL-3), and
+       ``u_stage0`` gets one where it binds.
+     - The worst paths of every top, to be recorded in runs rf13-1 and
+       top_1k-1.

@@ -6,6 +6,11 @@ This page gives what can be seen at the ports and registers of the two levels,
 written from it. Times are in core cycles of ``clk`` (8.5 ns) unless a unit is
 given, and "cycle n" means the cycle that starts at rising edge n.
 
+The long-line derivative, ``lullaby_top_1k`` and ``lullaby_pe_1k``, has the
+same ports and behaviour. Only its line length, address windows and pointer
+range differ, and the table under Long-line derivative gives each of them
+beside the base's value.
+
 Top ports
 ---------
 
@@ -269,7 +274,9 @@ request every two cycles.
 
 The PE memories can be written but not read: a read through the port would
 change the word that a SRAM holds at its output for a stalled pipeline. A
-read of any other address returns 0. The counters are 32 bits and wrap.
+read of any other address returns 0. The counters are 32 bits and wrap. The
+long-line derivative moves data SRAM 1 and widens both data SRAM windows and
+``PE_WRAP`` (Long-line derivative below).
 
 A write to one of the three SRAMs takes that SRAM for one cycle, in the
 cycle after the PE registers the request, and stalls the PE for that cycle.
@@ -388,7 +395,8 @@ are sequencer forms and do no computing, popping or pushing.
      -
      - Reserved, written as 0.
 
-The data SRAM address is the pointer plus the offset, modulo 512, taken in I.
+The data SRAM address is the pointer plus the offset, modulo 512 (1024 in the
+long-line derivative), taken in I.
 A pointer steps by one after its instruction issues, and goes back to 0 when it
 reaches ``PE_WRAP``. A result that is pushed or written to a SRAM is the one that
 the instruction's own adder or multiplier computed, whether or not it is also
@@ -494,7 +502,9 @@ nothing.
    * - anything else
      - DECERR
 
-A read from the broadcast space is answered with DECERR.
+A read from the broadcast space is answered with DECERR. The long-line
+derivative moves staging SRAM 1 to a window of its own size, and its
+``LINE_LEN`` takes longer lines (Long-line derivative below).
 
 .. list-table:: Top registers
    :header-rows: 1
@@ -540,6 +550,70 @@ n+1, in the register at each PE's tap in n+2 and in each PE's ``cfg_``
 input register in n+3. Writes to PE memories take the same path, so a start
 never overtakes an earlier write. The top clears its own stream path in cycle
 n+3 too.
+
+Long-line derivative
+--------------------
+
+The derivative is built from the same sources with ``LINE_WORDS`` = 1024,
+where the base has 512. Each value below replaces the base's in the tables
+and rules of this page. Everything that the table does not list is the same
+at both.
+
+.. list-table:: Base and long-line derivative
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - ``lullaby_top``, ``lullaby_pe`` (``LINE_WORDS`` = 512)
+     - ``lullaby_top_1k``, ``lullaby_pe_1k`` (``LINE_WORDS`` = 1024)
+   * - ``LINE_LEN`` (0x08)
+     - 4 to 512 in steps of 4, bits 9:0, reset 512
+     - 4 to 1024 in steps of 4, bits 10:0, reset 1024
+   * - Staging SRAM 1 at the AXI port
+     - 512 words at byte addresses 0x00800 to 0x00FFF, word ``addr[10:2]``
+     - 1024 words at byte addresses 0x01000 to 0x01FFF, word ``addr[11:2]``
+   * - Byte addresses 0x00800 to 0x00FFF
+     - staging SRAM 1
+     - DECERR
+   * - Byte addresses 0x01000 to 0x01FFF
+     - DECERR
+     - staging SRAM 1
+   * - ``cfg_addr`` 0x000 to 0x3FF
+     - program, word ``addr[9:1]``
+     - program, as the base
+   * - ``cfg_addr`` of data SRAM 0
+     - 0x400 to 0x5FF, word ``addr[8:0]``
+     - 0x400 to 0x7FF, word ``addr[9:0]``
+   * - ``cfg_addr`` of data SRAM 1
+     - 0x600 to 0x7FF, word ``addr[8:0]``
+     - 0xC00 to 0xFFF, word ``addr[9:0]``
+   * - ``cfg_addr`` 0x800 to 0x804
+     - ``PE_CTRL``, ``PE_STATUS``, counters, ``PE_WRAP``
+     - as the base
+   * - Other ``cfg_addr``
+     - 0x805 to 0xFFF: a write does nothing, a read returns 0
+     - 0x805 to 0xBFF, as the base
+   * - ``PE_WRAP`` (0x804)
+     - 1 to 512, bits 9:0, 0 means 512, reset 0
+     - 1 to 1024, bits 10:0, 0 means 1024, reset 0
+   * - Data SRAM address (pointer plus offset) and both pointers
+     - modulo 512
+     - modulo 1024
+   * - Staging SRAM 0
+     - 512 words
+     - 512 words
+   * - Program SRAM
+     - 512 words, PC wraps from 511 to 0
+     - as the base
+
+The 12-bit ``cfg_addr`` gives each data SRAM an aligned window of its own
+size, and the PE registers stay at 0x800, so the PE windows at the AXI port
+still follow as 4 x ``cfg_addr``. In the derivative PE k's data SRAM 1 starts
+at byte address 0x23000 + k x 0x4000, and the broadcast copy at 0x33000. Note
+that a write to ``cfg_addr`` 0x600, data SRAM 1 in the base, lands in word
+0x200 of data SRAM 0 in the derivative, so firmware must take the data SRAM
+windows from the product it runs on. The memories of both are listed in
+:doc:`spec` (Memories).
 
 ADC enable
 ----------
@@ -692,6 +766,14 @@ The X feeder sends the pixels to PE 0's X link in order, and the Y feeder
 sends calibration word p mod L from staging SRAM 1 with pixel p on the Y link.
 A host write to staging 1 that meets a feeder read of the same word in one
 cycle is held for one cycle, so the feeder reads the old word.
+
+The writer's drop rule looks only at how full the buffer is, never at L, and
+it holds for lines longer than the buffer. In the long-line derivative
+staging SRAM 0 keeps its 512 words while L goes up to 1024, so the buffer
+holds a backlog of at most half such a line. A word's place in the buffer is
+not its pixel index. Every pixel p, stored or replaced by +0.0, still meets
+calibration word p mod L, and ``OVERRUN`` counts one for each of the zeros.
+:doc:`spec` (Overrun) works one case through at L = 1024.
 
 Result stream
 -------------

@@ -18,6 +18,10 @@ registers, instruction set and every timing rule that verification needs are
 in :doc:`interface`. This page explains how the design works and how its
 main figures were derived.
 
+A long-line derivative for sensors of up to 1,024 pixels is built from the
+same sources with deeper line memories, as the levels ``lullaby_pe_1k`` and
+``lullaby_top_1k`` (Long lines below).
+
 Clocks
 ------
 
@@ -149,6 +153,40 @@ until the feeder has sent every stored word and every zero owed. A short
 backlog therefore costs nothing, and a long one costs only the pixels that
 really found no room.
 
+The rule is per pixel and never looks at the line length, so it also holds
+where a line is longer than the buffer. In the long-line derivative staging
+SRAM 0 keeps 512 words, half a line of 1,024 pixels. While the PEs keep up
+the buffer holds only a few words, since it holds the backlog and not the
+line, and a word's place in it is not its pixel index.
+
+As an example, take L = 1024 and a program of one instruction a pixel, like
+the one of the testbench's ``overrun`` run, and let the receiver hold
+``res_ready`` low during a line. The result FIFO, the PE queues and the links
+fill, the X feeder runs out of credits, and from then on the buffer fills at
+one pixel every four cycles. Say the feeder stopped after pixel 99, so that
+the buffer holds pixels 100 to 611 when pixel 612 arrives, 2,048 cycles after
+pixel 100. Pixel 612 is dropped, and so is every pixel after it while
+``res_ready`` stays low. If the receiver takes words again 160 cycles later,
+pixels 612 to 651 have been dropped and the backlog is 512 words and 40
+zeros. The feeder
+now sends one a cycle, while a pixel still arrives every four cycles and is
+dropped, owing one zero more. The backlog shrinks by three every four cycles
+and is gone after about 736 cycles, in which pixels 652 to about 835 are
+dropped. Pixel 836 is the first one stored again.
+
+PE 0 therefore gets pixels 0 to 611, then 224 words of +0.0 in place of
+pixels 612 to 835, then pixels 836 to 1023, each with its own calibration
+word, and pixel 0 of the next line meets calibration word 0 again.
+``OVERRUN`` reads 224, one for each zero. The figures after the release are
+rounded, because the chain takes some cycles to empty its queues and return
+credits before the feeder sends again. Note that pixels 652 to 835 are
+dropped although the buffer has room for them. The zeros owed are a count,
+not words in the buffer, so a pixel stored before they have been sent would
+reach PE 0 ahead of them and take the index of a dropped one. With the
+sustained workload, which spends four instructions on every pixel, the
+backlog never shrinks, and every later pixel is dropped until the next
+``START``, as at L = 512.
+
 PE
 --
 
@@ -207,6 +245,14 @@ Memories
      - RM_IHPSG13_2P_512x32_c2_bm_bist
      - 685.5 x 219.8
      - samples, calibration line
+   * - ``u_pe*/u_dmem0``, ``u_dmem1`` of ``lullaby_pe_1k``
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - 416.6 x 336.5
+     - line history, coefficients
+   * - ``u_stage1`` of ``lullaby_top_1k``
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - 685.5 x 385.4
+     - calibration line
 
 Every macro is behind a wrapper with its BIST port off and ``A_DLY`` and
 ``B_DLY`` tied to 1. A macro is enabled only for an access whose word is
@@ -221,6 +267,38 @@ also during a write with read enable low, so a stalled pipeline takes the word
 when the stall ends. The registers at the read pins rely on this too: from
 release 1.2 each loads only in the first free cycle after a read of its
 macro.
+
+Long lines
+----------
+
+A camera with a line sensor of up to 1,024 pixels gets the same design with
+longer line memories. The sources take one parameter, ``LINE_WORDS``, which
+is 512 in the base and 1024 in the derivative, and the derivative is hardened
+as its own levels: ``lullaby_pe_1k``, placed four times as ``u_pe0`` to
+``u_pe3``, and ``lullaby_top_1k``. Everything that holds a whole line doubles
+in depth. Each PE's two data SRAMs, addressed by the same pointers, take 1024
+words, so that a PE can keep one earlier line of 1,024 pixels. The
+calibration line in staging SRAM 1 takes 1024 words as well. The program
+SRAM and staging SRAM 0 keep their 512-word macros, because neither a
+program nor the backlog that a stall leaves grows with the line (Overrun
+above). The clocks, modes, ports, pixel
+rate and every target of the base hold. The registers and address maps
+differ only as the table in :doc:`interface` (Long-line derivative) gives.
+
+The 1024-word macros read later than the 512-word ones at the slow corner:
+the one-port macro in 7.25 to 7.55 ns and the two-port ``u_stage1`` in 7.41
+to 7.71 ns. At the fast corner they read in about 2.7 ns. The read registers
+are scan flops with about 0.33 ns of setup at slow, so with the 5% derate a
+read keeps +0.4 ns of slack only if the macro's clock runs ahead of its read
+registers by at least 0.41 ns in the PE and 0.58 ns at ``u_stage1``. Each of
+these macros therefore takes its clock from a tap nearer the root of the
+tree, and the flow stops when a lead after the tree is short of its need.
+The lead is paid for by the macro's address, data and enable inputs, which
+come straight from registers and have several ns to spare. :doc:`floorplan`
+derives each lead and both outlines of the derivative.
+
+The sustained workload and its goal of 85% of the issue slots hold at
+L = 1024. The derivative's testbench runs it over six lines of 1,024 pixels.
 
 Size
 ----
