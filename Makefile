@@ -399,7 +399,7 @@ ECO2_PATCHES := eco/eco2/eco2.series $(shell sed -e 's/\#.*//' -e '/^ *$$/d' -e 
 
 .PHONY: eco2-tree
 eco2-tree: $(ECO2_SRC)/designs/lullaby_top.json
-$(ECO2_SRC)/designs/lullaby_top.json: $(ECO2_PATCHES) scripts/eco_tree.py $(wildcard rtl/*/*.sv tb/*.sv tb/models/*.sv designs/*.json model/lullaby/*.py doc/*.rst)
+$(ECO2_SRC)/designs/lullaby_top.json: $(ECO2_PATCHES) scripts/eco_tree.py $(wildcard rtl/*/*.sv rtl/*/*.svh tb/*.sv tb/models/*.sv designs/*.json model/lullaby/*.py doc/*.rst)
 	$(PYTHON) scripts/eco_tree.py --series eco/eco2/eco2.series --out $(ECO2_SRC)
 
 # ---- Release 1.4: ECO 2 on both outlines, and its checks ----
@@ -468,3 +468,51 @@ doc/images/lullaby_top_spares.png: build/top/lullaby_top.def scripts/spare_pictu
 doc/images/lullaby_top_2x2_spares.png: build/top_2x2/lullaby_top_2x2.def scripts/spare_picture.py
 	@mkdir -p build/pictures
 	$(call SPARE_PICTURE,lullaby_top_2x2,top_2x2)
+
+# ---- Release 1.5: testbench of the long-line derivative ----
+# The locked bench with the derivative's top, map, line lengths and cases (tests/cases_1k), patched into
+# build/long_lines/tb so that tb/ stays as the lock has it, and the PE's test-mode reset bench on
+# lullaby_pe_1k in build/long_lines/pe. A patch must apply without offset or fuzz, so a bench that moved
+# under it stops here instead of giving a half-patched copy.
+LONG_LINES_PATCH := tests/long_lines/lullaby_tb_1k.patch
+LONG_LINES_PE_PATCH := tests/long_lines/pe_test_mode_1k.patch
+LONG_LINES_BASE ?= tb
+LONG_LINES_TB ?= build/long_lines/tb
+LONG_LINES_PE := build/long_lines/pe
+
+# $(1) the folder to copy, $(2) its path in the patch, $(3) the patch, $(4) the patched copy
+define long_lines_copy
+	rm -rf $(4) $(4).part
+	mkdir -p $(dir $(4).part/$(2))
+	cp -r $(1) $(4).part/$(2)
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(4).part -i $(abspath $(3)) \
+	> $(4).part/patch.log || { cat $(4).part/patch.log; exit 1; }
+	@! grep -i 'offset\|fuzz' $(4).part/patch.log || { echo "tb-1k: $(3) is out of step with $(1)"; exit 1; }
+	mv $(4).part/$(2) $(4)
+	rm -rf $(4).part
+endef
+
+.PHONY: tb-1k bench-1k bench-1k-top bench-1k-pe bench-1k-ci
+tb-1k: $(LONG_LINES_TB)/lullaby_tb.sv $(LONG_LINES_PE)/pe_test_mode_tb.sv
+
+$(LONG_LINES_TB)/lullaby_tb.sv: $(LONG_LINES_PATCH) $(wildcard $(LONG_LINES_BASE)/*.sv $(LONG_LINES_BASE)/models/*.sv)
+	$(call long_lines_copy,$(LONG_LINES_BASE),tb,$(LONG_LINES_PATCH),$(LONG_LINES_TB))
+
+$(LONG_LINES_PE)/pe_test_mode_tb.sv: $(LONG_LINES_PE_PATCH) $(wildcard tests/pe/*.sv)
+	$(call long_lines_copy,tests/pe,tests/pe,$(LONG_LINES_PE_PATCH),$(LONG_LINES_PE))
+
+# Design, bench, coverage and mutants of both derivative levels, each in its own folder so that the
+# levels' sign-off runs stay as they are. CI takes design and bench alone.
+bench-1k: bench-1k-top bench-1k-pe
+
+bench-1k-top: tb-1k
+	$(SIGNOFF) run signoff/lullaby_top_1k.toml --only design,bench,coverage,mutants -j $(THREADS) \
+	--out build/signoff/bench_lullaby_top_1k
+
+bench-1k-pe: tb-1k
+	$(SIGNOFF) run signoff/lullaby_pe_1k.toml --only design,bench,coverage,mutants -j $(THREADS) \
+	--out build/signoff/bench_lullaby_pe_1k
+
+bench-1k-ci: tb-1k
+	$(SIGNOFF) run signoff/lullaby_top_1k.toml --only design,bench -j $(THREADS) --out build/signoff/bench_lullaby_top_1k
+	$(SIGNOFF) run signoff/lullaby_pe_1k.toml --only design,bench -j $(THREADS) --out build/signoff/bench_lullaby_pe_1k

@@ -29,6 +29,11 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
+# Resets in test mode at the PE's own pins, which the top's bench can't see; make tb-1k writes the copy
+[[extra_bench]]
+top = "pe_test_mode_tb"
+files = ["tests/pe/link_sender.sv", "tests/pe/link_receiver.sv", "build/long_lines/pe/pe_test_mode_tb.sv"]
+
 # Port budgets as the base PE's: every port is registered on both sides of a channel of at most 30 um
 [[timing.port]]
 name = ["*"]

@@ -28,8 +28,8 @@ class ChainResult:
 
 
 class Chain:
-    def __init__(self, rf_depth=isa.RF_DEPTH):
-        self.pes = [PE(rf_depth) for _ in range(PE_COUNT)]
+    def __init__(self, rf_depth=isa.RF_DEPTH, line_words=isa.DMEM_WORDS):
+        self.pes = [PE(rf_depth, line_words) for _ in range(PE_COUNT)]
         self.last = None
 
     def start(self):
@@ -73,6 +73,7 @@ def run_chain(
     registers=None,
     rf_depth=isa.RF_DEPTH,
     max_slots=MAX_SLOTS,
+    line_words=isa.DMEM_WORDS,
 ):
     """Load, start and run a chain once.
 
@@ -80,7 +81,7 @@ def run_chain(
     dmem1 and registers are lists of four images (None to leave a PE's
     unknown), wraps a list of four PE_WRAP values.
     """
-    chain = Chain(rf_depth)
+    chain = Chain(rf_depth, line_words)
     if programs and isinstance(programs[0], int):
         programs = [programs] * PE_COUNT
     for index, pe in enumerate(chain.pes):

@@ -17,7 +17,11 @@ from dataclasses import dataclass
 
 RF_DEPTH = 16
 PROGRAM_WORDS = 512
+
+# Words of a data SRAM: LINE_WORDS of the RTL, 512 in the base and 1024 in
+# the long-line derivative
 DMEM_WORDS = 512
+LINE_WORDS_CHOICES = (512, 1024)
 
 KIND_COMPUTE = 0
 KIND_LOOP0 = 1

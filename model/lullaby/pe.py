@@ -34,8 +34,9 @@ Choices where the specification is silent:
 * d0_inc or d1_inc steps the pointer even when the SRAM field is 0 (no access),
   and also when the read is not done because of a write in W.
 * A pointer is compared with PE_WRAP after each step: it goes to 0 when it
-  equals PE_WRAP (0 meaning 512) and wraps at 512 in any case, so a PE_WRAP
-  above 512 acts as 512.
+  equals PE_WRAP (0 meaning the data SRAM's depth, 512 words or 1024 in the
+  long-line derivative) and wraps at that depth in any case, so a PE_WRAP
+  above it acts as the depth.
 * A register destination is written only when its unit is issued.
 * A queue head read without a pop gives the next word of the input stream.
   That is what the PE reads if the word has reached its queue by then, which
@@ -115,12 +116,15 @@ class _Loop:
 class PE:
     """One PE with its memories, registers and counters."""
 
-    def __init__(self, rf_depth=isa.RF_DEPTH):
+    def __init__(self, rf_depth=isa.RF_DEPTH, line_words=isa.DMEM_WORDS):
         if not 1 <= rf_depth <= 24:
             raise ValueError(f"RF_DEPTH {rf_depth}")
+        if line_words not in isa.LINE_WORDS_CHOICES:
+            raise ValueError(f"LINE_WORDS {line_words}")
         self.rf_depth = rf_depth
+        self.line_words = line_words
         self.program = [0] * isa.PROGRAM_WORDS
-        self.dmem = [[None] * isa.DMEM_WORDS, [None] * isa.DMEM_WORDS]
+        self.dmem = [[None] * line_words, [None] * line_words]
         self.wrap = 0
         self.registers = [None] * rf_depth
         self.data = [None, None]
@@ -151,7 +155,7 @@ class PE:
         self.dmem[sram][address] = word
 
     def load_dmem(self, sram, words, base=0):
-        if base + len(words) > isa.DMEM_WORDS:
+        if base + len(words) > self.line_words:
             raise ValueError("data does not fit")
         for offset, word in enumerate(words):
             self.write_dmem(sram, base + offset, word)
@@ -207,9 +211,9 @@ class PE:
         return self.x_out[first_x:], self.y_out[first_y:]
 
     def _step_pointer(self, sram):
-        wrap = self.wrap if self.wrap else isa.DMEM_WORDS
+        wrap = self.wrap if self.wrap else self.line_words
         pointer = self.pointers[sram] + 1
-        if pointer == wrap or pointer >= isa.DMEM_WORDS:
+        if pointer == wrap or pointer >= self.line_words:
             pointer = 0
         self.pointers[sram] = pointer
 
@@ -349,7 +353,7 @@ class PE:
             (0, instruction.d0_op, instruction.d0_off, instruction.d0_inc),
             (1, instruction.d1_op, instruction.d1_off, instruction.d1_inc),
         ):
-            address = (self.pointers[sram] + offset) % isa.DMEM_WORDS
+            address = (self.pointers[sram] + offset) % self.line_words
             if operation == isa.D_READ:
                 if sram not in written_in_w:
                     self._data_updates.append((slot, sram, self.dmem[sram][address]))
@@ -385,9 +389,10 @@ def run_pe(
     registers=None,
     rf_depth=isa.RF_DEPTH,
     max_slots=MAX_SLOTS,
+    line_words=isa.DMEM_WORDS,
 ):
     """Load a PE, start it and run it once. Returns (PEResult, PE)."""
-    pe = PE(rf_depth)
+    pe = PE(rf_depth, line_words)
     pe.load_program(program)
     if dmem0 is not None:
         pe.load_dmem(0, dmem0)

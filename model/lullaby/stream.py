@@ -45,9 +45,9 @@ def codes_from_groups(groups):
     return codes
 
 
-def check_line_length(line_length):
-    if line_length % 4 or not 4 <= line_length <= 512:
-        raise ValueError(f"line length {line_length} is not a multiple of 4 from 4 to 512")
+def check_line_length(line_length, line_words=512):
+    if line_length % 4 or not 4 <= line_length <= line_words:
+        raise ValueError(f"line length {line_length} is not a multiple of 4 from 4 to {line_words}")
 
 
 def dropped_runs(dropped):
@@ -66,8 +66,8 @@ def x_words(codes, dropped=()):
     return [ZERO if pixel in dropped else code_to_word(code) for pixel, code in enumerate(codes)]
 
 
-def y_words(calibration, line_length, count):
-    check_line_length(line_length)
+def y_words(calibration, line_length, count, line_words=512):
+    check_line_length(line_length, line_words)
     if len(calibration) < line_length:
         raise ValueError(f"calibration line has {len(calibration)} words, fewer than {line_length}")
     return [calibration[pixel % line_length] for pixel in range(count)]
@@ -84,7 +84,7 @@ class StreamWords:
     overrun: int
 
 
-def feed(codes, calibration, line_length, dropped=()):
+def feed(codes, calibration, line_length, dropped=(), line_words=512):
     """Return the X and Y words sent to PE 0 and the OVERRUN count."""
     dropped = set(dropped)
     outside = [pixel for pixel in dropped if not 0 <= pixel < len(codes)]
@@ -92,6 +92,6 @@ def feed(codes, calibration, line_length, dropped=()):
         raise ValueError(f"dropped pixels {sorted(outside)[:4]} are not in the stream")
     return StreamWords(
         x=x_words(codes, dropped),
-        y=y_words(calibration, line_length, len(codes)),
+        y=y_words(calibration, line_length, len(codes), line_words),
         overrun=overrun(dropped),
     )

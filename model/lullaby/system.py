@@ -19,6 +19,12 @@ A typical run::
     result = system.stream(codes, dropped=range(1000, 1040))
     result.res_data, result.y_sink_count, result.overrun, result.adds
 
+System(line_words=1024) is the long-line derivative, whose data SRAMs and
+calibration line hold 1024 words. LINE_MAPS gives what that moves in the
+host's view: the staging SRAM 1 window, the data SRAM 1 window of cfg_addr
+and the kept bits of LINE_LEN and PE_WRAP. Staging SRAM 0 and the program
+SRAM keep 512 words in both.
+
 The model has no clock. stream() may be called several times after one START
 and appends the codes to the stream, and every call gives the totals since
 START. Results are those that have left the chain once every code has been
@@ -38,13 +44,14 @@ Choices where the specification is silent:
 * Address bits 1:0 are ignored. Unlisted offsets in the top register block
   and unlisted cfg_addr values read 0 and ignore writes, answered OKAY.
 * CTRL bits 31:2 read 0. LINE_LEN keeps bits 9:2. PE_WRAP keeps bits 9:0, and
-  a value above 512 acts as 512.
+  a value above 512 acts as 512. With 1024-word lines LINE_LEN keeps bits
+  10:2 and PE_WRAP bits 10:0, and a value above 1024 acts as 1024.
 * The program holding register of each PE is 0 after reset and is not
   cleared by START.
 * After a core reset the register file, D0 and D1 are unknown (None), and the
   performance counters read 0.
-* START with LINE_LEN outside 4 to 512 raises ValueError, as no such line
-  length is allowed.
+* START with LINE_LEN outside 4 to LINE_WORDS raises ValueError, as no such
+  line length is allowed.
 * The Y feeder reads the calibration line as it stands when stream() is
   called. A host write that meets a feeder read is a matter of timing.
 * STATUS bits 4 and 11:8 and PE_CYCLES depend on timing and are not modeled:
@@ -95,11 +102,30 @@ PE_MULS = 0x803
 PE_WRAP = 0x804
 
 WORD_MASK = 0xFFFFFFFF
-LINE_LEN_RESET = 512
 
 # Shortest reset pulses, counted in clk edges that sample the pin low
 CORE_RESET_MIN_CYCLES = 3
 AXI_RESET_MIN_CYCLES = 2
+
+
+@dataclass(frozen=True)
+class LineMap:
+    """What the depth of the line memories sets in the host's view."""
+
+    line_words: int
+    calibration_base: int
+    calibration_end: int
+    dmem1: int
+    line_len_mask: int
+    wrap_mask: int
+
+
+# Base and long-line derivative. Each data SRAM has an aligned window of
+# LINE_WORDS words, and the PE registers stay at 0x800 in both.
+LINE_MAPS = {
+    512: LineMap(512, CALIBRATION_BASE, CALIBRATION_END, PE_DMEM1, 0x3FC, 0x3FF),
+    1024: LineMap(1024, 0x01000, 0x02000, 0xC00, 0x7FC, 0x7FF),
+}
 
 
 def pe_address(pe, cfg_addr):
@@ -119,14 +145,18 @@ class SystemResult:
 
 
 class System:
-    def __init__(self, rf_depth=isa.RF_DEPTH):
+    def __init__(self, rf_depth=isa.RF_DEPTH, line_words=isa.DMEM_WORDS):
+        if line_words not in LINE_MAPS:
+            raise ValueError(f"LINE_WORDS {line_words}")
         self.rf_depth = rf_depth
-        self.chain = Chain(rf_depth)
-        self.calibration = [None] * 512
+        self.line_words = line_words
+        self.map = LINE_MAPS[line_words]
+        self.chain = Chain(rf_depth, line_words)
+        self.calibration = [None] * line_words
         self.holding = [0] * PE_COUNT
         self.ctrl = 0
-        self.line_len = LINE_LEN_RESET
-        self.line_length = LINE_LEN_RESET
+        self.line_len = line_words
+        self.line_length = line_words
         self.overrun = 0
         self.codes = []
         self.dropped = set()
@@ -191,8 +221,8 @@ class System:
     def _decode(self, address, reading=False):
         if address < TOP_REGISTERS_END:
             return ("top",)
-        if CALIBRATION_BASE <= address < CALIBRATION_END:
-            return ("calibration", (address >> 2) & 0x1FF)
+        if self.map.calibration_base <= address < self.map.calibration_end:
+            return ("calibration", (address >> 2) & (self.line_words - 1))
         if PE_BASE <= address < BROADCAST_BASE:
             return ("pe", (address - PE_BASE) // PE_STRIDE, ((address - PE_BASE) % PE_STRIDE) >> 2)
         if BROADCAST_BASE <= address < BROADCAST_BASE + PE_STRIDE:
@@ -210,7 +240,7 @@ class System:
             elif data & CMD_HALT:
                 self.halt()
         elif address == LINE_LEN:
-            self.line_len = data & 0x3FC
+            self.line_len = data & self.map.line_len_mask
 
     def _read_top(self, address):
         if address == CTRL:
@@ -237,13 +267,15 @@ class System:
             word = (self.holding[pe] << 32) | data
             for target in self._pes_to_update(pe):
                 target.write_program(cfg_addr >> 1, word)
-        elif cfg_addr < PE_CTRL:
-            sram = 0 if cfg_addr < PE_DMEM1 else 1
+        elif cfg_addr < PE_DMEM0 + self.line_words:
             for target in self._pes_to_update(pe):
-                target.write_dmem(sram, cfg_addr & 0x1FF, data)
+                target.write_dmem(0, cfg_addr - PE_DMEM0, data)
+        elif self.map.dmem1 <= cfg_addr < self.map.dmem1 + self.line_words:
+            for target in self._pes_to_update(pe):
+                target.write_dmem(1, cfg_addr - self.map.dmem1, data)
         elif cfg_addr == PE_WRAP:
             for target in self._pes_to_update(pe):
-                target.wrap = data & 0x3FF
+                target.wrap = data & self.map.wrap_mask
 
     def _read_pe(self, pe, cfg_addr):
         target = self.chain.pes[pe]
@@ -268,7 +300,7 @@ class System:
             self.write(pe_address(pe, PE_PROGRAM + address), word & WORD_MASK)
 
     def load_dmem(self, pe, sram, words, base=0):
-        first = PE_DMEM0 if sram == 0 else PE_DMEM1
+        first = PE_DMEM0 if sram == 0 else self.map.dmem1
         for offset, word in enumerate(words):
             self.write(pe_address(pe, first + base + offset), word)
 
@@ -277,11 +309,11 @@ class System:
 
     def load_calibration(self, words, base=0):
         for offset, word in enumerate(words):
-            self.write(CALIBRATION_BASE + 4 * (base + offset), word)
+            self.write(self.map.calibration_base + 4 * (base + offset), word)
 
     def start(self):
         length = self.line_len
-        stream.check_line_length(length)
+        stream.check_line_length(length, self.line_words)
         self.line_length = length
         self.overrun = 0
         self.codes = []
@@ -321,7 +353,7 @@ class System:
             pe.registers = [None] * self.rf_depth
         self.holding = [0] * PE_COUNT
         self.ctrl = 0
-        self.line_len = LINE_LEN_RESET
+        self.line_len = self.line_words
         self.overrun = 0
         self.codes = []
         self.dropped = set()
@@ -362,7 +394,7 @@ class System:
             raise RuntimeError("STREAM_EN is 0, so the writer stores nothing")
         self.codes.extend(codes)
         self.dropped.update(dropped)
-        words = stream.feed(self.codes, self.calibration, self.line_length, self.dropped)
+        words = stream.feed(self.codes, self.calibration, self.line_length, self.dropped, self.line_words)
 
         self.chain.pes = copy.deepcopy(self._snapshot)
         chain_result = self.chain.run(words.x, words.y)

@@ -31,9 +31,11 @@ later PEs only through the running sum. Each PE therefore delays its own
 state z rather than a copy of the raw line, and the five-line template of the
 chain is composed of the four layers' templates.
 
-Data SRAM 0 is a ring of 512 words (PE_WRAP = 512), read three words ahead
-of the pointer and written at the pointer, so the program is for lines of
-512 pixels only.
+Data SRAM 0 is a ring of PE_WRAP words, read three words ahead of the
+pointer and written at the pointer, so m[q] is z one ring length ago and the
+program is for lines as long as the ring. That is 512 pixels in the base
+(PE_WRAP = 512) and 1024 in the long-line derivative, where PE_WRAP = 0 gives
+the whole 1024-word SRAM. The formulas above then read q - 1024 and mod 1024.
 
 Schedule
 --------
@@ -95,7 +97,7 @@ instructions past issue finish.
 
 from dataclasses import dataclass
 
-from . import asm
+from . import asm, isa
 from .chain import PE_COUNT
 from .fp32 import from_float
 from .system import ADC_EN, CTRL, LINE_LEN, STREAM_EN, System
@@ -190,33 +192,39 @@ def program_words(rf_depth=REGISTERS_USED):
 
 
 def history_image(previous_line):
-    """Data SRAM 0 image that makes m[p] = previous_line[p] for line 0."""
-    if len(previous_line) != LINE_LENGTH:
-        raise ValueError(f"a line has {LINE_LENGTH} words")
-    image = [0] * LINE_LENGTH
+    """Data SRAM 0 image that makes m[p] = previous_line[p] for line 0.
+
+    The line is as long as the ring, 512 or 1024 words."""
+    length = len(previous_line)
+    if length not in isa.LINE_WORDS_CHOICES:
+        raise ValueError(f"a line has {' or '.join(map(str, isa.LINE_WORDS_CHOICES))} words, not {length}")
+    image = [0] * length
     for pixel, word in enumerate(previous_line):
-        image[(pixel + HISTORY_SKEW) % LINE_LENGTH] = word
+        image[(pixel + HISTORY_SKEW) % length] = word
     return image
 
 
-def configure(system, calibration, coefficients=DEFAULT_COEFFICIENTS, histories=None):
+def configure(system, calibration, coefficients=DEFAULT_COEFFICIENTS, histories=None, wrap=None):
     """Make the host writes for the workload (program broadcast to all PEs).
 
-    histories is a list of four data SRAM 0 images, zeros when None."""
+    The line is as long as the system's data SRAMs. histories is a list of
+    four data SRAM 0 images, zeros when None. wrap is the PE_WRAP written,
+    the line length when None; 0 means the same with 1024-word lines."""
+    length = system.line_words
     system.load_program(program_words(system.rf_depth))
     for pe in range(PE_COUNT):
         system.load_dmem(pe, 1, coefficients[pe].words())
-        history = histories[pe] if histories is not None else [0] * LINE_LENGTH
+        history = histories[pe] if histories is not None else [0] * length
         system.load_dmem(pe, 0, history)
-        system.set_wrap(pe, LINE_LENGTH)
+        system.set_wrap(pe, length if wrap is None else wrap)
     system.load_calibration(calibration)
-    system.write(LINE_LEN, LINE_LENGTH)
+    system.write(LINE_LEN, length)
     system.write(CTRL, STREAM_EN | ADC_EN)
 
 
-def run(codes, calibration, coefficients=DEFAULT_COEFFICIENTS, histories=None, dropped=()):
+def run(codes, calibration, coefficients=DEFAULT_COEFFICIENTS, histories=None, dropped=(), line_words=LINE_LENGTH):
     """Configure a fresh System, START it and stream the codes."""
-    system = System()
+    system = System(line_words=line_words)
     configure(system, calibration, coefficients, histories)
     system.start()
     return system.stream(codes, dropped)

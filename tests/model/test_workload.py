@@ -8,17 +8,17 @@ LINE = 512
 ONE = from_float(1.0)
 
 
-def template(codes, calibration, coefficients, histories, dropped=()):
+def template(codes, calibration, coefficients, histories, dropped=(), line=LINE):
     """The five-line template written out, in the program's order of operations."""
     x = [0 if pixel in dropped else from_float(float(code)) for pixel, code in enumerate(codes)]
-    y = [calibration[pixel % LINE] for pixel in range(len(codes))]
+    y = [calibration[pixel % line] for pixel in range(len(codes))]
     for layer in range(4):
         e, a, b, d = [mul(word, ONE) for word in coefficients[layer].words()]
         history = histories[layer]
         z = [add(x[q], mul(e, y[q])) for q in range(len(x))]
 
         def delayed(q):
-            return z[q - LINE] if q >= LINE else history[(q + 5) % LINE]
+            return z[q - line] if q >= line else history[(q + 5) % line]
 
         x = []
         y = []
