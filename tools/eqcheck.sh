@@ -13,7 +13,8 @@ rm -rf "$work"
 mkdir -p "$work/in"
 
 kit=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-srams=$(ls "$PDK_ROOT"/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x*_c2_bm_bist_slow_1p08V_125C.lib)
+# EQCHECK_SRAMS names the SRAM views of a level with other macros
+srams=${EQCHECK_SRAMS:-$(ls "$PDK_ROOT"/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x*_c2_bm_bist_slow_1p08V_125C.lib)}
 
 # Netlist of the layout; the scan outputs are taken off a copy, since the RTL ties them low
 cat > "$work/netlist.tcl" <<TCL

@@ -16,6 +16,8 @@ KIT_LEFS := $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef
 
 # RTL sources of a level, in the order of its design description
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+# Module bodies that the shells of both line lengths include
+RTL_INCLUDES := $(wildcard rtl/*/*.svh)
 
 # Per level: build area, macros (Liberty and LEF), constraints for synthesis and the flow's configuration
 lullaby_pe_AREA := pe
@@ -44,7 +46,7 @@ lullaby_pe_CTS_ARGS := -sink_clustering_size 8 -distance_between_buffers 500 -ma
 
 # Settings of a level's configuration, grouped by the first stage that reads them. All others count for
 # the floorplan.
-PLACE_SETTINGS := PLACE_DENSITY|PRE_GLOBAL_PLACE_TCL|POST_GLOBAL_PLACE_TCL|SCAN_|SPARE_|GPL_|HOLD_SLACK_MARGIN|SETUP_SLACK_MARGIN|TNS_END_PERCENT
+PLACE_SETTINGS := PLACE_DENSITY|PRE_GLOBAL_PLACE_TCL|POST_GLOBAL_PLACE_TCL|SCAN_|SPARE_|GPL_|HOLD_SLACK_MARGIN|SETUP_SLACK_MARGIN|TNS_END_PERCENT|RESET_TREE_
 CTS_SETTINGS := CTS_|SRAM_CLOCK_|PRE_CTS_TCL|POST_CTS_TCL|SKIP_CTS_REPAIR_TIMING
 ROUTE_SETTINGS := GLOBAL_ROUTE|SKIP_INCREMENTAL_REPAIR|ANTENNA|DETAIL_ROUTE|DETAILED_ROUTE|FILL_CELLS|FILLCELL
 FINISH_SETTINGS := USE_FILL|FINAL_REPORT|PWR_NETS|GND_NETS
@@ -95,7 +97,7 @@ $(1)_ORFS = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
 
 ifdef $(1)_SYNTHESIZED
 # Synthesis
-$$($(1)_NETLIST): $$($(1)_SOURCES) $$($(1)_SDC) tools/synth.tcl designs/$(1).json
+$$($(1)_NETLIST): $$($(1)_SOURCES) $$(RTL_INCLUDES) $$($(1)_SDC) tools/synth.tcl designs/$(1).json
 	@mkdir -p $$(dir $$@)
 	SYNTH_TOP=$(1) SYNTH_OUTPUT=$$@ SYNTH_REPORTS=$$($(1)_BUILD)/synth SYNTH_STAGES=$$($(1)_BUILD)/synth/stages \
 	SYNTH_THREADS=$$($(1)_THREADS) SYNTH_LIBERTY="$$($(1)_LIBERTY)" SYNTH_LEF="$$($(1)_LEF)" \
@@ -105,7 +107,7 @@ $$($(1)_NETLIST): $$($(1)_SOURCES) $$($(1)_SDC) tools/synth.tcl designs/$(1).jso
 	@grep -h 'FLOW-040' $$($(1)_BUILD)/synth/synth.log
 
 # Cell count by module: the same synthesis with every module kept, for reports only
-$$($(1)_BUILD)/counts/synth_cells.txt: $$($(1)_SOURCES) $$($(1)_SDC) tools/synth.tcl
+$$($(1)_BUILD)/counts/synth_cells.txt: $$($(1)_SOURCES) $$(RTL_INCLUDES) $$($(1)_SDC) tools/synth.tcl
 	@mkdir -p $$(dir $$@)
 	SYNTH_TOP=$(1) SYNTH_OUTPUT=$$($(1)_BUILD)/counts/$(1).v SYNTH_REPORTS=$$($(1)_BUILD)/counts SYNTH_KEEP_HIERARCHY=1 \
 	SYNTH_THREADS=$$($(1)_THREADS) SYNTH_LIBERTY="$$($(1)_LIBERTY)" SYNTH_LEF="$$($(1)_LEF)" \
@@ -317,7 +319,8 @@ lullaby_top_FLOORPLAN_FILES := flow/top/flow.sdc constraints/lullaby_top.func.sd
 	flow/top/pins.tcl flow/top/rows.tcl flow/top/pdn.tcl flow/top/analog.tcl flow/common/tracks.tcl \
 	flow/common/scan_swap.tcl flow/common/check_supply.tcl $(PE_VIEWS)/lullaby_pe.lef views/adc_4ch12/adc_4ch12.lef
 lullaby_top_PLACE_FILES := flow/top/pre_place.tcl flow/top/analog_inputs.tcl flow/common/spares.tcl \
-	scripts/spare_sites.py flow/top/post_place.tcl flow/common/spare_reach.tcl flow/common/post_global_place.tcl \
+	scripts/spare_sites.py flow/top/post_place.tcl flow/top/reset_tree.tcl flow/common/spare_reach.tcl \
+	flow/common/post_global_place.tcl \
 	flow/common/scan_stitch.tcl flow/common/flow_checks.tcl
 lullaby_top_CTS_FILES := flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/common/post_cts.tcl \
 	$(foreach corner,slow typ fast,$(PE_VIEWS)/lullaby_pe_$(corner).lib)
@@ -742,3 +745,4 @@ build/top_2x2/lullaby_top_2x2.pg.v: $(TOP2X2_ECO_RESULTS)/6_final.odb flow/commo
 
 include tools/views.mk
 include tools/eco2.mk
+include tools/long_lines.mk
