@@ -34,6 +34,27 @@ LEVELS = {
         "band_ports": ["xin_*", "yin_*", "xout_*", "yout_*", "scan_in*", "scan_out*"],
         "north_gap_beside": "*u_prog*",
     },
+    "lullaby_pe_1k": {
+        "utilization_pct": 56.0,
+        "utilization_floor_pct": 45.0,
+        "routing_layer": "Metal5",
+        "supply_layer": "TopMetal1",
+        "chains": 4,
+        "sides": {
+            "west": ["xin_*", "yin_*", "scan_in*"],
+            "east": ["xout_*", "yout_*", "scan_out*"],
+            "north": ["*"],
+        },
+        "paired_sides": [("xin_", "xout_"), ("yin_", "yout_"), ("scan_in", "scan_out")],
+        "macros": [
+            {"pattern": "*u_prog*", "orient": "N", "edge": "north"},
+            {"pattern": "*u_dmem0*", "orient": "FS", "edge": "south"},
+            {"pattern": "*u_dmem1*", "orient": "FS", "edge": "south"},
+        ],
+        "west_of": [("*u_dmem0*", "*u_dmem1*")],
+        "band_ports": ["xin_*", "yin_*", "xout_*", "yout_*", "scan_in*", "scan_out*"],
+        "north_gap_beside": "*u_prog*",
+    },
     "lullaby_top": {
         "utilization_pct": None,
         "utilization_floor_pct": None,
@@ -76,6 +97,8 @@ LEVELS = {
         "extra": lambda design, masters, settings, placed, check: check_top_2x2(design, masters, settings, placed, check),
     },
 }
+# The long-line top keeps lullaby_top's outline rules, pin sides, layers and chains with its own PE block
+LEVELS["lullaby_top_1k"] = dict(LEVELS["lullaby_top"])
 
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
@@ -767,15 +790,102 @@ def keepout_supplies(wiring, arms, own_supply, check, summary=False):
                        % (net, layer, arm_name, shapes[0][0], shapes[0][1], more))
 
 
-# Spare clusters: two scan flops, two ties and eleven gates each, placed and locked before global placement
+# Spare clusters: two scan flops, four ties and eleven gates each, placed and locked before global placement.
+# Two ties of each kind hold the 14 low and 9 high inputs within the kit's fanout limit of 8.
 SPARE_CLUSTER = {
-    "flop_0": "sg13g2_sdfrbp_1", "flop_1": "sg13g2_sdfrbp_1", "tielo": "sg13g2_tielo", "tiehi": "sg13g2_tiehi",
+    "flop_0": "sg13g2_sdfrbp_1", "flop_1": "sg13g2_sdfrbp_1", "tielo_0": "sg13g2_tielo", "tielo_1": "sg13g2_tielo",
+    "tiehi_0": "sg13g2_tiehi", "tiehi_1": "sg13g2_tiehi",
     "nand2_0": "sg13g2_nand2_1", "nand2_1": "sg13g2_nand2_1", "nor2_0": "sg13g2_nor2_1", "nor2_1": "sg13g2_nor2_1",
     "inv_0": "sg13g2_inv_2", "inv_1": "sg13g2_inv_2", "mux2": "sg13g2_mux2_1", "a21oi": "sg13g2_a21oi_1",
     "o21ai": "sg13g2_o21ai_1", "buf": "sg13g2_buf_4", "delay": "sg13g2_dlygate4sd3_1",
 }
 SPARE_NAME = re.compile(r"^spare_(\d+)_(.+)$")
 SPARE_REACH_MAX = 200.0
+SPARE_SAMPLE_STEP = 9.6
+
+
+def row_intervals(design):
+    """Row spans by the bottom of their rows."""
+    rows = {}
+    for row in design["rows"]:
+        rows.setdefault(round(row["y"], 3), []).append([row["x"], row["x"] + row["count"] * row["step"]])
+    return {y: merge_intervals(spans) for y, spans in rows.items()}
+
+
+def merge_intervals(spans):
+    merged = []
+    for start, end in sorted(spans):
+        if merged and start <= merged[-1][1] + 1e-6:
+            merged[-1][1] = max(merged[-1][1], end)
+        else:
+            merged.append([start, end])
+    return merged
+
+
+def subtract_intervals(spans, cuts):
+    for cut_start, cut_end in cuts:
+        left = []
+        for start, end in spans:
+            if cut_end <= start or cut_start >= end:
+                left.append([start, end])
+                continue
+            if start < cut_start:
+                left.append([start, cut_start])
+            if cut_end < end:
+                left.append([cut_end, end])
+        spans = left
+    return spans
+
+
+def free_intervals(rows, regions):
+    """Row spans by row bottom, less every region that reaches into the row."""
+    free = {}
+    for y, spans in rows.items():
+        cuts = [(r[0], r[2]) for r in regions if r[1] < y + ROW_HEIGHT - 1e-6 and r[3] > y + 1e-6]
+        free[y] = subtract_intervals([list(span) for span in spans], cuts)
+    return free
+
+
+def cluster_area(free, width, height_rows):
+    """Row spans that a cluster of the given width and number of rows can cover at some legal place."""
+    heights = sorted(free)
+    area = {y: [] for y in heights}
+    for index in range(len(heights) - height_rows + 1):
+        stack = heights[index:index + height_rows]
+        if any(abs(b - a - ROW_HEIGHT) > 0.01 for a, b in zip(stack, stack[1:])):
+            continue
+        common = free[stack[0]]
+        for y in stack[1:]:
+            common = [[max(a[0], b[0]), min(a[1], b[1])] for a in common for b in free[y]
+                      if min(a[1], b[1]) - max(a[0], b[0]) > 0]
+        for start, end in common:
+            if end - start >= width - 1e-6:
+                for y in stack:
+                    area[y].append([start, end])
+    return {y: merge_intervals(spans) for y, spans in area.items()}
+
+
+def sample_points(spans_by_row):
+    points = []
+    for y, spans in spans_by_row.items():
+        for start, end in spans:
+            x = start + SPARE_SAMPLE_STEP / 2
+            while x < end:
+                points.append((x, y + ROW_HEIGHT / 2))
+                x += SPARE_SAMPLE_STEP
+    return points
+
+
+def nearest_centre(points, centres):
+    """Manhattan distance from each point to its nearest centre."""
+    import numpy
+    if not points:
+        return numpy.zeros(0)
+    array = numpy.array(points)
+    best = numpy.full(len(points), numpy.inf)
+    for x, y in centres:
+        best = numpy.minimum(best, numpy.abs(array[:, 0] - x) + numpy.abs(array[:, 1] - y))
+    return best
 
 
 def spare_settings(design, settings, check):
@@ -850,7 +960,8 @@ def spare_regions(design, masters, values, pe_boxes, adc_box, adc_keepout):
 
 
 def check_spares(design, masters, settings, pe_boxes, adc_box, adc_keepout, check):
-    """Spare clusters whole, out of the forbidden regions, and within reach of every register."""
+    """Spare clusters whole and out of the forbidden regions, every point of their area and every register within
+    reach, and the rows beyond reach under placement blockages."""
     components = design["components"]
     check.group("spare clusters")
     values = spare_settings(design, settings, check)
@@ -934,6 +1045,47 @@ def check_spares(design, masters, settings, pe_boxes, adc_box, adc_keepout, chec
     if beyond:
         check.fail("%d registers lie beyond %.0f um of every cluster centre, the farthest %s at %.1f um"
                    % (beyond, reach, farthest[0], farthest[1]))
+
+    # The grid: every point of the area where a cluster may stand within reach of a centre
+    rows = row_intervals(design)
+    widths = []
+    for cells in clusters.values():
+        boxes = [box_of(c, masters[c["master"]]) for c in cells.values() if c["x"] is not None]
+        if boxes:
+            widths.append(max(b[2] for b in boxes) - min(b[0] for b in boxes))
+    width = max(widths, default=0.0)
+    allowed = cluster_area(free_intervals(rows, [region for _, region in regions]), width, 3)
+    allowed_points = sample_points(allowed)
+    if not allowed_points:
+        check.fail("no area where a cluster of %.2f um may stand" % width)
+        return
+    distance = nearest_centre(allowed_points, centres.values())
+    worst = int(distance.argmax())
+    check.note("grid: %d points of the area where a cluster may stand, the farthest at (%.1f, %.1f), %.1f um "
+               "from a cluster centre" % (len(allowed_points), allowed_points[worst][0], allowed_points[worst][1],
+                                          distance[worst]))
+    if distance[worst] > reach:
+        check.fail("the grid leaves %d points of the area where a cluster may stand beyond %.0f um of every "
+                   "cluster centre, such as (%.1f, %.1f) at %.1f um"
+                   % (int((distance > reach).sum()), reach, allowed_points[worst][0], allowed_points[worst][1],
+                      distance[worst]))
+
+    # Rows outside that area and beyond reach must lie under a placement blockage, so that no register lands there
+    hard = [rect for b in design["blockages"] if b["kind"] == "PLACEMENT" and b["hard"] for rect in b["rects"]]
+    every = [rect for b in design["blockages"] if b["kind"] == "PLACEMENT" for rect in b["rects"]]
+    outside = {y: subtract_intervals(spans, [tuple(a) for a in allowed.get(y, [])])
+               for y, spans in free_intervals(rows, hard).items()}
+    outside_points = sample_points(outside)
+    distance = nearest_centre(outside_points, centres.values())
+    open_points = [point for point, far in zip(outside_points, distance > reach)
+                   if far and not any(r[0] <= point[0] <= r[2] and r[1] <= point[1] <= r[3] for r in every)]
+    kept = sum(1 for far in distance > reach if far)
+    check.note("%d points where cells may stand lie beyond %.0f um of every cluster centre, outside the grid's area; "
+               "%d of them under placement blockages" % (kept, reach, kept - len(open_points)))
+    if open_points:
+        check.fail("%d points where cells may stand lie beyond %.0f um of every cluster centre with no placement "
+                   "blockage to keep registers out, such as (%.1f, %.1f)"
+                   % (len(open_points), reach, open_points[0][0], open_points[0][1]))
 
 
 def check_chain_ends(design, masters, rules, check):

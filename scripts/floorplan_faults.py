@@ -250,26 +250,35 @@ def spare_by_adc(layout):
 
 
 def spare_cluster_removed(layout):
-    """Remove the cluster whose loss leaves the farthest register farthest from the others."""
+    """Remove the cluster nearest the middle of all clusters, which leaves a hole in the grid."""
     clusters = spare_clusters(layout)
-    registers = []
-    for name, component in layout.design["components"].items():
-        master = layout.masters[component["master"]]
-        if not master["class"].startswith("BLOCK") and "SCE" in master["pins"] and not name.startswith("spare_"):
-            box = check_floorplan.box_of(component, master)
-            registers.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
-
-    def farthest(left):
-        return max(min(abs(x - cx) + abs(y - cy) for _, (cx, cy) in left) for x, y in registers)
-
-    losses = {cluster: farthest([c for other, c in clusters.items() if other != cluster]) for cluster in clusters}
-    cluster = max(losses, key=losses.get)
-    reach = float(layout.settings["SPARE_REACH"])
-    print("%s: removing %s leaves a register %.1f um from the nearest cluster"
-          % (layout.level, cluster, losses[cluster]))
-    if losses[cluster] <= reach:
-        raise EditError("no single cluster leaves a register beyond %.0f um" % reach)
+    xs = [centre[0] for _, centre in clusters.values()]
+    ys = [centre[1] for _, centre in clusters.values()]
+    middle = ((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)
+    cluster = min(clusters, key=lambda c: abs(clusters[c][1][0] - middle[0]) + abs(clusters[c][1][1] - middle[1]))
+    print("%s: removing %s at (%.1f, %.1f)" % (layout.level, cluster, *clusters[cluster][1]))
     return remove_components(layout.text, set(clusters[cluster][0]))
+
+
+def register_beyond_reach(layout):
+    """A register moved into the rows outside the grid's area that lie beyond reach: at lullaby_top the east
+    margin beside PE 3's link pins, at the compact outline the band under the ADC column."""
+    register = next(name for name, c in layout.design["components"].items()
+                    if c["master"].startswith("sg13g2_sdf") and not name.startswith("spare_")
+                    and c["status"] == "PLACED" and re.fullmatch(r"[\w.$]+", name))
+    if layout.level == "lullaby_top_2x2":
+        bottom = max(box[3] for box in layout.pes.values() if box[3] <= layout.adc_box[1])
+        x, y = layout.die[2] / layout.scale - 40.0, bottom + 15.0
+    else:
+        east = max(layout.pes.values(), key=lambda box: box[2])
+        x, y = (east[2] + layout.die[2] / layout.scale) / 2 - 10.0, east[1] + 600.0
+    print("%s: moving %s to (%.1f, %.1f)" % (layout.level, register, x, y))
+    return place_at(layout.text, register, layout.um(x), layout.um(y))
+
+
+def exclusion_removed(layout):
+    """The soft placement blockages that keep registers out of the rows beyond reach, removed."""
+    return blockages(layout.text, lambda kind, r: None if "SOFT" in kind else r)
 
 
 def spare_cell_missing(layout):
@@ -281,9 +290,14 @@ SPARE_FAULTS = [
     ("spare_in_pe_channel", spare_in_channel,
      r"FAIL spare clusters: cluster spare_\d+ lies in the [\d.]+ um channel between u_pe0 and u_pe1"),
     ("spare_cluster_removed", spare_cluster_removed,
-     r"FAIL spare clusters: \d+ registers lie beyond 200 um of every cluster centre"),
+     r"FAIL spare clusters: the grid leaves \d+ points of the area where a cluster may stand beyond 200 um"),
+    ("register_beyond_reach", register_beyond_reach,
+     r"FAIL spare clusters: 1 registers lie beyond 200 um of every cluster centre"),
+    ("exclusion_removed", exclusion_removed,
+     r"FAIL spare clusters: \d+ points where cells may stand lie beyond 200 um of every cluster centre with no "
+     r"placement blockage"),
     ("spare_cell_missing", spare_cell_missing,
-     r"FAIL spare clusters: cluster spare_00 lacks 1 of its 15 cells: delay"),
+     r"FAIL spare clusters: cluster spare_00 lacks 1 of its 17 cells: delay"),
 ]
 
 COMPACT_FAULTS = [

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Picture of a top layout's spare clusters: macros, registers, clusters and the reach of each cluster."""
+"""Picture of a top layout's spare clusters: macros, registers, clusters, the reach of each and the areas kept free."""
 
 import argparse
 import re
@@ -61,6 +61,10 @@ def main():
     for name, box in macros:
         shapes.append(rect(box, 'fill="#d8d8d8" stroke="#606060"'))
         shapes.append(f'<text x="{px(box[0]) + 4:.1f}" y="{py(box[3]) + 14:.1f}" font-size="12" {FONT}>{name}</text>')
+    kept_free = [area for blockage in design["blockages"]
+                 if blockage["kind"] == "PLACEMENT" and not blockage["hard"] for area in blockage["rects"]]
+    for box in kept_free:
+        shapes.append(rect(box, 'fill="#20a040" fill-opacity="0.35" stroke="none"'))
     for box in registers:
         shapes.append(f'<circle cx="{px((box[0] + box[2]) / 2):.1f}" cy="{py((box[1] + box[3]) / 2):.1f}" r="0.8" '
                       'fill="#2060c0"/>')
@@ -78,7 +82,7 @@ def main():
         shapes.append(f'<text x="{px(right) + 2:.1f}" y="{py(top) - 2:.1f}" font-size="10" {FONT} '
                       f'fill="#801000">{name[6:]}</text>')
     shapes.append(f'<text x="8" y="{height - 8}" font-size="14" {FONT}>{args.level}: {len(clusters)} spare clusters '
-                  f'(red, {args.reach:.0f} um reach), {len(registers)} registers (blue)</text>')
+                  f'(red, {args.reach:.0f} um reach), {len(registers)} registers (blue), rows kept free of registers (green)</text>')
 
     Path(args.out).write_text(f'<svg xmlns="http://www.w3.org/2000/svg" width="{args.width}" height="{height}">\n'
                               + "\n".join(shapes) + "\n</svg>\n")

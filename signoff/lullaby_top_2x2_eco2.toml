@@ -34,4 +34,4 @@ max = 0
 # nets that gain or lose a pin and the tie nets of the spares it took
 [[goal]]
 figure = "nets_rerouted"
-max = 16
+max = 24

@@ -193,8 +193,55 @@ proc driver_point {net} {
     }
     eco_error "[$net getName] has no driver"
 }
+# A net already at the fanout limit gives its signal through the buffers behind it, from the one nearest the
+# sink among those whose net has room. Antenna diodes count for no fanout.
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+            incr count
+        }
+    }
+    return $count
+}
+proc free_copy {net sink} {
+    set limit $::env(ECO2_MAX_FANOUT)
+    set count [load_count $net]
+    if {$count < $limit} {
+        return $net
+    }
+    set best ""
+    set nets [list $net]
+    while {[llength $nets]} {
+        set from [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$from getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set copy [[$inst findITerm X] getNet]
+            if {[load_count $copy] >= $limit} {
+                lappend nets $copy
+                continue
+            }
+            set distance [distance [centre $inst] [centre $sink]]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $copy $inst]
+            }
+        }
+    }
+    if {$best eq ""} {
+        eco_error "[$net getName] drives $count pins and no buffer behind it has room"
+    }
+    lassign $best distance copy inst
+    puts "ECO2: [$net getName] drives $count pins, so [$sink getName] takes [$copy getName] behind [$inst getName]"
+    return $copy
+}
+
 proc repeat {net sink} {
     global span used repeats micron
+    set net [free_copy $net $sink]
     set current [driver_point $net]
     set first 1
     set hops {}

@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
     }
     if {$nearest > $worst} {
         set worst $nearest
-        set worst_name [$inst getName]
+        set worst_name [format "%s (%.1f, %.1f)" [$inst getName] $x $y]
     }
     if {$nearest > $::env(SPARE_REACH)} {
         incr beyond

@@ -1,9 +1,10 @@
-# Spare clusters, placed and fixed before global placement
-# Trial placements of the design show where its register groups lie. scripts/spare_sites.py then picks the
-# fewest cluster sites that bring every register within SPARE_PLAN_REACH of a cluster centre, away from the
-# macros and their halos, the ADC keep-out, the PEs' channels and margins and placement blockages.
-# The plan reach stays under the 200 um rule, because registers move a little once the clusters stand.
-# The flow's own global placement then starts from the last trial.
+# Spare clusters on a staggered grid, placed and fixed before global placement
+# The sites follow from the floorplan alone: scripts/spare_sites.py lays a grid of pitch SPARE_GRID_PITCH over
+# the area where a cluster may stand (rows outside the macro halos, the ADC keep-out, the PEs' channels and
+# margins and hard blockages), so that every point of it lies within SPARE_REACH of a cluster centre. The
+# parts of the rows outside that area that lie beyond SPARE_REGISTER_REACH of every centre get soft
+# placement blockages: global placement keeps every cell out of them, while repair buffers may still go
+# there, so no register can land beyond reach whatever timing asks of the placement.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set micron [[$block getTech] getDbUnitsPerMicron]
@@ -20,41 +21,6 @@ proc spare_box {inst} {
     list [spare_um [$box xMin]] [spare_um [$box yMin]] [spare_um [$box xMax]] [spare_um [$box yMax]]
 }
 
-# Register groups from a trial placement
-# The trial takes the flow's own placement options, after the same buffer removal, so that the registers
-# land about where the flow's placement will put them.
-proc spare_trial_registers {} {
-    set block [ord::get_db_block]
-    set options [list -density [place_density_with_lb_addon] -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
-        -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -force_center_initial_place \
-        -min_phi_coef $::env(MIN_PLACE_STEP_COEF) -max_phi_coef $::env(MAX_PLACE_STEP_COEF)]
-    if {$::env(GPL_ROUTABILITY_DRIVEN)} {
-        lappend options -routability_driven
-    }
-    if {$::env(GPL_TIMING_DRIVEN)} {
-        lappend options -timing_driven
-    }
-    global_placement {*}$options
-    set registers {}
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isSequential] && ![$master isBlock] && [$inst findITerm SCE] ne "NULL"} {
-            lassign [spare_box $inst] x0 y0 x1 y1
-            lappend registers [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
-        }
-    }
-    return $registers
-}
-
-# The flow's own buffer removal and port buffers come first, so that the trials place the netlist that the
-# flow's placement will place. The flow then leaves the ports as they are.
-if {$::env(GPL_TIMING_DRIVEN)} {
-    remove_buffers
-}
-if {![env_var_exists_and_non_empty FOOTPRINT] && !$::env(DONT_BUFFER_PORTS)} {
-    buffer_ports {*}[env_var_or_empty BUFFER_PORTS_ARGS]
-    set ::env(DONT_BUFFER_PORTS) 1
-}
 # Forbidden regions
 # Macros with the floorplan's halo (SPARE_HALO), the ADC keep-out, the gaps of up to SPARE_CHANNEL_MAX
 # between a PE and its neighbour or the die edge, fixed cells and hard placement blockages.
@@ -100,10 +66,13 @@ foreach pe $pes {
         lappend forbidden [list $x1 $y0 $east $y1]
     }
 }
+set blocked {}
 foreach blockage [$block getBlockages] {
     if {![$blockage isSoft]} {
         set box [$blockage getBBox]
-        lappend forbidden [list [spare_um [$box xMin]] [spare_um [$box yMin]] [spare_um [$box xMax]] [spare_um [$box yMax]]]
+        set region [list [spare_um [$box xMin]] [spare_um [$box yMin]] [spare_um [$box xMax]] [spare_um [$box yMax]]]
+        lappend forbidden $region
+        lappend blocked $region
     }
 }
 # With SPARE_ADC_COLUMN = 1 the whole height of the strip beside the ADC column is kept free too, so that
@@ -133,12 +102,12 @@ foreach row [$block getRows] {
 }
 
 # The cluster, row by row from the bottom
-# Each row holds cells of about the same width, 24 um, so the cluster is a compact block of three rows.
+# Each row holds cells of about the same width, 25 um, so the cluster is a compact block of three rows.
 set cluster_rows {
-    {flop_0 sg13g2_sdfrbp_1 tielo sg13g2_tielo nand2_0 sg13g2_nand2_1 nand2_1 sg13g2_nand2_1}
-    {flop_1 sg13g2_sdfrbp_1 tiehi sg13g2_tiehi nor2_0 sg13g2_nor2_1 nor2_1 sg13g2_nor2_1}
-    {inv_0 sg13g2_inv_2 inv_1 sg13g2_inv_2 mux2 sg13g2_mux2_1 a21oi sg13g2_a21oi_1 o21ai sg13g2_o21ai_1
-     buf sg13g2_buf_4 delay sg13g2_dlygate4sd3_1}
+    {flop_0 sg13g2_sdfrbp_1 tielo_0 sg13g2_tielo nand2_0 sg13g2_nand2_1 nand2_1 sg13g2_nand2_1}
+    {flop_1 sg13g2_sdfrbp_1 tiehi_0 sg13g2_tiehi nor2_0 sg13g2_nor2_1 nor2_1 sg13g2_nor2_1}
+    {tielo_1 sg13g2_tielo inv_0 sg13g2_inv_2 inv_1 sg13g2_inv_2 mux2 sg13g2_mux2_1 a21oi sg13g2_a21oi_1
+     o21ai sg13g2_o21ai_1 buf sg13g2_buf_4 delay sg13g2_dlygate4sd3_1 tiehi_1 sg13g2_tiehi}
 }
 set cluster_width 0
 foreach cells $cluster_rows {
@@ -179,108 +148,97 @@ set reset_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $roots] 0]
 set reset_net [$block findNet $reset_name]
 puts "Spares: flops on clock [$clock_net getName], reset $reset_name, scan enable [$enable_net getName]"
 
-# Inputs on the ties: NAND2, O21AI, the MUX2's select and the buffer high, the rest low
-set tie_high {nand2_0 {A B} nand2_1 {A B} o21ai {A1 A2 B1} mux2 {S} buf {A}}
-set tie_low {flop_0 {D} flop_1 {D} nor2_0 {A B} nor2_1 {A B} inv_0 {A} inv_1 {A} a21oi {A1 A2 B1} mux2 {A0 A1} \
-    delay {A}}
+# Inputs on the ties: NAND2, O21AI, the MUX2's select and the buffer high, the rest low. The 14 low and 9 high
+# inputs are shared by two cells each, so that no tie drives more than the kit's fanout limit of 8.
+set ties {
+    tielo_0 L_LO low_0 {flop_0 {D} flop_1 {D} nor2_0 {A B} nor2_1 {A B} inv_0 {A}}
+    tielo_1 L_LO low_1 {inv_1 {A} a21oi {A1 A2 B1} mux2 {A0 A1} delay {A}}
+    tiehi_0 L_HI high_0 {nand2_0 {A B} nand2_1 {A B} buf {A}}
+    tiehi_1 L_HI high_1 {o21ai {A1 A2 B1} mux2 {S}}
+}
 
-# Rounds of trial placement and planning
-# The first round covers every register. Each later round places the design again around the clusters
-# and adds clusters for the registers that then lie beyond SPARE_KEPT_REACH of every centre.
+# Plan: sites on the grid and the boxes kept free of registers
 set first_row [[lindex [$block getRows] 0] getBBox]
 set row_height [spare_um [expr {[$first_row yMax] - [$first_row yMin]}]]
+set plan [open [file join $spare_work plan.json] w]
+puts $plan "{\"reach\": $::env(SPARE_REACH), \"grid_pitch\": $::env(SPARE_GRID_PITCH), \"grid_reach\": $::env(SPARE_GRID_REACH),"
+puts $plan " \"register_reach\": $::env(SPARE_REGISTER_REACH), \"step\": 4.8, \"sample_step\": 9.6, \"exclusion_column\": 9.6,"
+puts $plan " \"cluster_width\": $cluster_width, \"cluster_rows\": [llength $cluster_rows], \"row_height\": $row_height,"
+puts $plan " \"rows\": \[[join $rows {, }]\],"
+puts $plan " \"blocked\": \[[join [lmap region $blocked {format {[%s]} [join $region {, }]}] {, }]\],"
+puts $plan " \"forbidden\": \[[join [lmap region $forbidden {format {[%s]} [join $region {, }]}] {, }]\]}"
+close $plan
+exec python3 [file join $spare_scripts spare_sites.py] [file join $spare_work plan.json] \
+    --out [file join $spare_work sites.txt] --excluded [file join $spare_work excluded.txt] >@ stdout
+
 set count 0
-set centres {}
-set cluster_boxes {}
-for {set round 1} {$round <= $::env(SPARE_ROUNDS)} {incr round} {
-    set registers [spare_trial_registers]
-    set plan [open [file join $spare_work plan_$round.json] w]
-    puts $plan "{\"reach\": $::env(SPARE_PLAN_REACH), \"kept_reach\": $::env(SPARE_KEPT_REACH), \"step\": 4.8,"
-    puts $plan " \"cluster_width\": $cluster_width, \"cluster_rows\": [llength $cluster_rows],"
-    puts $plan " \"existing\": \[[join $centres {, }]\],"
-    puts $plan " \"registers\": \[[join [lmap point $registers {format {[%.3f, %.3f]} {*}$point}] {, }]\],"
-    puts $plan " \"rows\": \[[join $rows {, }]\],"
-    puts $plan " \"forbidden\": \[[join [lmap region [concat $forbidden $cluster_boxes] {format {[%s]} [join $region {, }]}] {, }]\]}"
-    close $plan
-    exec python3 [file join $spare_scripts spare_sites.py] [file join $spare_work plan_$round.json] \
-        --out [file join $spare_work sites_$round.txt] >@ stdout
-        set sites [open [file join $spare_work sites_$round.txt]]
-        set added 0
-        while {[gets $sites line] >= 0} {
-        lassign $line left bottom reached
-        set prefix [format spare_%02d $count]
-        set cells {}
-        set row_index 0
-        foreach row_cells $cluster_rows {
-            set y [expr {round(($bottom + $row_index * $row_height) * $micron)}]
-            set x [expr {round($left * $micron)}]
-            set orient R0
-            foreach row [$block getRows] {
-                set box [$row getBBox]
-                if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] > $x} {
-                    set orient [$row getOrient]
-                }
-            }
-            foreach {name master_name} $row_cells {
-                set inst [odb::dbInst_create $block [$db findMaster $master_name] ${prefix}_$name]
-                $inst setOrient $orient
-                $inst setLocation $x $y
-                $inst setPlacementStatus LOCKED
-                dict set cells $name $inst
-                set x [expr {$x + [[$inst getMaster] getWidth]}]
-            }
-            incr row_index
-        }
-
-        set low [odb::dbNet_create $block ${prefix}_low]
-        set high [odb::dbNet_create $block ${prefix}_high]
-        [[dict get $cells tielo] findITerm L_LO] connect $low
-        [[dict get $cells tiehi] findITerm L_HI] connect $high
-        foreach {name pins} $tie_low {
-            foreach pin $pins {
-                [[dict get $cells $name] findITerm $pin] connect $low
+set sites [open [file join $spare_work sites.txt]]
+while {[gets $sites line] >= 0} {
+    lassign $line left bottom kind
+    set prefix [format spare_%02d $count]
+    set cells {}
+    set row_index 0
+    foreach row_cells $cluster_rows {
+        set y [expr {round(($bottom + $row_index * $row_height) * $micron)}]
+        set x [expr {round($left * $micron)}]
+        set orient R0
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] > $x} {
+                set orient [$row getOrient]
             }
         }
-        foreach {name pins} $tie_high {
-            foreach pin $pins {
-                [[dict get $cells $name] findITerm $pin] connect $high
-            }
+        foreach {name master_name} $row_cells {
+            set inst [odb::dbInst_create $block [$db findMaster $master_name] ${prefix}_$name]
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            $inst setPlacementStatus LOCKED
+            dict set cells $name $inst
+            set x [expr {$x + [[$inst getMaster] getWidth]}]
         }
-        foreach name {flop_0 flop_1} {
-            set flop [dict get $cells $name]
-            [$flop findITerm CLK] connect $clock_net
-            [$flop findITerm RESET_B] connect $reset_net
-            [$flop findITerm SCE] connect $enable_net
-        }
-
-        # Held from repair and buffering. The flops stay free until the stitch has chained them (post_place.tcl).
-        dict for {name inst} $cells {
-            if {![string match flop_* $name]} {
-                $inst setDoNotTouch true
-            }
-        }
-        $low setDoNotTouch true
-        $high setDoNotTouch true
-        puts [format "Spares: %s at (%.2f, %.2f) um, %d registers within reach" $prefix $left $bottom $reached]
-        lappend centres [format {[%.3f, %.3f]} [expr {$left + $cluster_width / 2.0}] \
-            [expr {$bottom + [llength $cluster_rows] * $row_height / 2.0}]]
-        lappend cluster_boxes [list $left $bottom [expr {$left + $cluster_width}] \
-            [expr {$bottom + [llength $cluster_rows] * $row_height}]]
-        incr count
-        incr added
-        }
-        close $sites
-    puts "Spares: round $round added $added clusters"
-    if {$added == 0} {
-        break
+        incr row_index
     }
-}
 
-# The flow's own global placement starts from the last trial, so that the registers stay where the
-# clusters were planned for them.
-if {$added} {
-    spare_trial_registers
+    set tie_nets {}
+    foreach {tie output net_name loads} $ties {
+        set net [odb::dbNet_create $block ${prefix}_$net_name]
+        [[dict get $cells $tie] findITerm $output] connect $net
+        foreach {name pins} $loads {
+            foreach pin $pins {
+                [[dict get $cells $name] findITerm $pin] connect $net
+            }
+        }
+        lappend tie_nets $net
+    }
+    foreach name {flop_0 flop_1} {
+        set flop [dict get $cells $name]
+        [$flop findITerm CLK] connect $clock_net
+        [$flop findITerm RESET_B] connect $reset_net
+        [$flop findITerm SCE] connect $enable_net
+    }
+
+    # Held from repair and buffering. The flops stay free until the stitch has chained them (post_place.tcl).
+    dict for {name inst} $cells {
+        if {![string match flop_* $name]} {
+            $inst setDoNotTouch true
+        }
+    }
+    foreach net $tie_nets {
+        $net setDoNotTouch true
+    }
+    puts [format "Spares: %s at (%.2f, %.2f) um (%s)" $prefix $left $bottom $kind]
+    incr count
 }
-set ::env(GLOBAL_PLACEMENT_ARGS) -skip_initial_place
+close $sites
+
+# Soft blockages where registers would lie beyond reach
+set excluded [open [file join $spare_work excluded.txt]]
+set boxes 0
+while {[gets $excluded line] >= 0} {
+    create_blockage -region $line -soft
+    incr boxes
+}
+close $excluded
 global_connect
-puts "Spares: $count clusters of [expr {[llength [lindex $cluster_rows 0]] / 2 + [llength [lindex $cluster_rows 1]] / 2 + [llength [lindex $cluster_rows 2]] / 2}] cells"
+set cell_count [expr {[tcl::mathop::+ {*}[lmap cells $cluster_rows {llength $cells}]] / 2}]
+puts "Spares: $count clusters of $cell_count cells, $boxes soft blockages keep registers within reach"

@@ -12,7 +12,11 @@ proc add_diode {net x y name} {
     set diode [odb::dbInst_create $block $::diode_master $name]
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
+    # The reset tree's nets are dont_touch, and a diode changes nothing that they carry
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch false
     [$diode findITerm A] connect $net
+    $net setDoNotTouch $held
 }
 
 set at_pe_inputs 0

@@ -1,4 +1,6 @@
-# After the first global placement: the scan stitch and the flow's checks, then the spare clusters' reach
+# After the first global placement: the core reset tree, the scan stitch and the flow's checks, then the
+# spare clusters' reach
+source [file join [file dirname [info script]] reset_tree.tcl]
 source [file join [file dirname [info script]] .. common post_global_place.tcl]
 source [file join [file dirname [info script]] .. common spare_reach.tcl]
 

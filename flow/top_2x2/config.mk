@@ -66,21 +66,34 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/pre_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_place.tcl
 
 # Spare clusters
-# Placed by flow/common/spares.tcl before global placement so that every register lies within SPARE_REACH
-# (Manhattan) of a cluster centre. They are planned at SPARE_PLAN_REACH from trial placements, in up to
-# SPARE_ROUNDS rounds, and kept out of the macro halos, the ADC keep-out and the gaps of up to
-# SPARE_CHANNEL_MAX beside the PEs. Wirelength-driven placement keeps the registers where the trials put
-# them, and the top's paths have slack to spare; timing-driven trials moved registers by up to 250 um
-# from one round to the next.
+# Placed and fixed by flow/common/spares.tcl before global placement, on a staggered grid found from the
+# floorplan alone: rows of sites SPARE_GRID_PITCH apart, every other row shifted by half a pitch and the rows
+# spread over the height of the area where a cluster may stand, so that every point of that area lies within
+# SPARE_GRID_REACH of a grid point and within SPARE_REACH (Manhattan) of a cluster once the sites are snapped
+# to legal places. Clusters stay out of the macro halos, the ADC keep-out and the gaps of up to
+# SPARE_CHANNEL_MAX beside the PEs. Where cells may stand beyond SPARE_REGISTER_REACH of every centre, soft
+# placement blockages keep registers out. doc/floorplan.rst derives the pitch.
 export SPARE_REACH = 200
-export SPARE_PLAN_REACH = 150
-export SPARE_KEPT_REACH = 170
-export SPARE_ROUNDS = 4
-export GPL_TIMING_DRIVEN = 0
+export SPARE_GRID_PITCH = 280
+export SPARE_GRID_REACH = 190
+export SPARE_REGISTER_REACH = 180
 export SPARE_HALO = $(MACRO_PLACE_HALO)
 export SPARE_ADC_KEEPOUT = 40
 export SPARE_CHANNEL_MAX = 70
 export SPARE_ADC_COLUMN = 1
+
+# Timing-driven global placement, since the clusters no longer depend on where the registers land
+export GPL_TIMING_DRIVEN = 1
+
+# Core reset tree
+# flow/top/reset_tree.tcl places the core reset synchronizer where its farthest load is nearest and builds
+# its distribution after global placement: groups of at most RESET_TREE_FANOUT pins, leaves of
+# RESET_TREE_LEAF_CELL and every level above of RESET_TREE_TRUNK_CELL. Each PE's rst_n pin has a leaf of its
+# own, since its antenna diode joins the net before routing.
+export RESET_TREE_FANOUT = 8
+export RESET_TREE_LEAF_CELL = sg13g2_buf_8
+export RESET_TREE_TRUNK_CELL = sg13g2_buf_16
+
 export FLOW_UNTIMED_PORTS = adc_vin* axi_aclk
 export SCAN_CHAIN_TAILS = u_pe0/scan_in[0] u_pe0/scan_in[1] u_pe0/scan_in[2] u_pe0/scan_in[3]
 export SCAN_NOT_LAST = *.stage_first*
@@ -90,6 +103,9 @@ export SCAN_NOT_FIRST = u_axi_slave.* u_capture.* u_clock_gen.* u_bridge.core_* 
 export SCAN_EAST_TO_WEST = 0
 
 # Repair
+# As in lullaby_top: setup repair works on every path under SETUP_SLACK_MARGIN in the flow's own timer, so
+# that the staging logic's pointer compare does not stay the top's worst path at sizes chosen for area.
+export SETUP_SLACK_MARGIN = 0.6
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
 
@@ -128,3 +144,6 @@ export ECO_SLEW_MARGIN = 10
 # A net that reaches a spare farther than this from its driver (um) is carried by spare buffers, each hop
 # about this long and never over twice it, which keeps the slew of a BUF_4 hop under the kit's limit at the slow corner
 export ECO2_REPEAT_SPAN = 500
+# The kit's fanout limit. A tapped net that already drives this many pins gives its signal through a buffer
+# that it drives.
+export ECO2_MAX_FANOUT = 8

@@ -166,8 +166,9 @@ foreach inst [$block getInsts] {
 # the ADC's east side is the die edge, so no lane is left beside it. Cells are kept out by hard placement
 # blockages, signal wires by obstructions on every signal layer, except where the ADC's own digital pins
 # are reached: Metal3 across the west arm over the span of those pins, since Metal3 runs west to east and
-# ends at the ADC, and Metal2 in a 2 um band against the ADC's west side, where each pin is entered. Neither
-# opening leads anywhere but to the ADC, so no other net gains by entering it. The power grid's TopMetal2
+# ends at the ADC, and Metal2 in a 2 um slot against the ADC's west side over each pin, where the pin is
+# entered. One Metal2 band over the whole span let the router run a turn link in on Metal3, along the band
+# and out again on Metal3, so the band is open only over the pins themselves. The power grid's TopMetal2
 # stripes at the ADC's own supply bars cross the west arm onto them (pdn.tcl).
 set ring [list \
     [list $keepout_left $keepout_bottom $adc_left $keepout_top] \
@@ -180,6 +181,7 @@ foreach box $ring {
 set pin_low 1e9
 set pin_high -1e9
 set pin_layers {}
+set pin_slots {}
 foreach iterm [$adc getITerms] {
     if {[$iterm getSigType] ni {SIGNAL CLOCK}} {
         continue
@@ -188,6 +190,7 @@ foreach iterm [$adc getITerms] {
     if {[um [$box xMin]] <= $adc_left + 2.0} {
         set pin_low [expr {min($pin_low, [um [$box yMin]] - 1.0)}]
         set pin_high [expr {max($pin_high, [um [$box yMax]] + 1.0)}]
+        lappend pin_slots [list [expr {[um [$box yMin]] - 1.0}] [expr {[um [$box yMax]] + 1.0}]]
         set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
         if {[$layer getName] ni $pin_layers} {
             lappend pin_layers [$layer getName]
@@ -197,9 +200,7 @@ foreach iterm [$adc getITerms] {
 if {$pin_layers ne {Metal2}} {
     utl::error FLW 977 "Expected the ADC's west pins on Metal2 alone, found: $pin_layers."
 }
-set openings [dict create \
-    Metal3 [list $keepout_left $pin_low $adc_left $pin_high] \
-    Metal2 [list [expr {$adc_left - 2.0}] $pin_low $adc_left $pin_high]]
+set openings [dict create Metal3 [list $keepout_left $pin_low $adc_left $pin_high]]
 
 set top_signal_layer [[$tech findLayer TopMetal1] getRoutingLevel]
 foreach layer [$tech getLayers] {
@@ -208,7 +209,19 @@ foreach layer [$tech getLayers] {
     }
     set name [$layer getName]
     set pieces [lrange $ring 1 2]
-    if {[dict exists $openings $name]} {
+    if {$name eq "Metal2"} {
+        # The west arm but the slots over the pins
+        lappend pieces [list $keepout_left $keepout_bottom [expr {$adc_left - 2.0}] $keepout_top]
+        set y $keepout_bottom
+        foreach slot [lsort -real -index 0 $pin_slots] {
+            lassign $slot slot_low slot_high
+            if {$slot_low > $y} {
+                lappend pieces [list [expr {$adc_left - 2.0}] $y $adc_left $slot_low]
+            }
+            set y [expr {max($y, $slot_high)}]
+        }
+        lappend pieces [list [expr {$adc_left - 2.0}] $y $adc_left $keepout_top]
+    } elseif {[dict exists $openings $name]} {
         lassign [dict get $openings $name] x1 y1 x2 y2
         lappend pieces [list $keepout_left $keepout_bottom $adc_left $y1]
         lappend pieces [list $keepout_left $y2 $adc_left $keepout_top]
@@ -225,6 +238,16 @@ foreach layer [$tech getLayers] {
             [expr {round($x2 * $micron)}] [expr {round($y2 * $micron)}]
     }
 }
+# Guard beside the Metal3 opening
+# A via between Metal3 and the layers on either side reaches 0.57 um east of its centre on Metal3, so a
+# Metal2 or Metal4 wire on the track next to the arm put a foreign Metal3 patch 0.25 um into the opening.
+# Both layers keep a 1 um band west of the arm free over the opening's span.
+foreach name {Metal2 Metal4} {
+    odb::dbObstruction_create $block [$tech findLayer $name] \
+        [expr {round(($keepout_left - 1.0) * $micron)}] [expr {round($pin_low * $micron)}] \
+        [expr {round($keepout_left * $micron)}] [expr {round($pin_high * $micron)}]
+}
+
 puts [format "ADC keep-out ring: x %.2f to %.2f, y %.2f to %.2f; pins reached from y %.2f to %.2f" \
     $keepout_left $die_right $keepout_bottom $keepout_top $pin_low $pin_high]
 
