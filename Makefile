@@ -4,10 +4,22 @@ include tools/tools.mk
 
 .PHONY: test unit model-test fp-test pe-smoke pe-test-mode pe-gating top-smoke adc-check adc-gds
 .PHONY: gating-faults gating-probe
-.PHONY: bench bench-pe bench-top mutants ci-flow
+.PHONY: bench bench-pe bench-top mutants ci-flow test-base test-1k
 
-# CI suite, the README's test command
-test: unit bench bench-eco2 bench-random gating-faults gating-equiv ci-flow
+# CI suite, the README's test command. The base's checks and the long-line derivative's run side by side,
+# the derivative's at four threads.
+test:
+	$(MAKE) --no-print-directory test-base & base=$$!; \
+	$(MAKE) --no-print-directory test-1k THREADS=4; long_lines=$$?; \
+	wait $$base && exit $$long_lines
+
+test-base: unit bench bench-eco2 bench-random gating-faults gating-equiv ci-flow
+
+# The derivative's design and bench at both levels, its PE through global placement with the equivalence
+# check and early sign-off, and its top placed with its early sign-off and floorplan check. Mutants and
+# coverage of the derivative run in make signoff alone.
+test-1k: bench-1k-ci pe_1k-ci
+	$(MAKE) --no-print-directory top_1k-ci-flow
 
 # Unit tests
 unit: model-test fp-test pe-smoke pe-test-mode pe-gating top-smoke adc-check
@@ -516,3 +528,105 @@ bench-1k-pe: tb-1k
 bench-1k-ci: tb-1k
 	$(SIGNOFF) run signoff/lullaby_top_1k.toml --only design,bench -j $(THREADS) --out build/signoff/bench_lullaby_top_1k
 	$(SIGNOFF) run signoff/lullaby_pe_1k.toml --only design,bench -j $(THREADS) --out build/signoff/bench_lullaby_pe_1k
+
+# ---- Release 1.5: project checks of the long-line top (lullaby_top_1k) ----
+# The base top's checks on the derivative's own netlists, layouts and sign-off run, through the scripts'
+# module and level names: the four-state reset check of both derivative netlists, the scan flush of both
+# levels and the flat top, the clock report and flat timing across both levels, the analog supplies of the
+# GDS, the cell count, the clock gates and power in the three spans. Layouts are no prerequisites, as for
+# the base, so each check reads what stands. PE_1K_FLAT_VIEWS names the PE views that the top was signed
+# off with.
+VERIFY_1K := build/verify_1k
+PE_1K_DEF ?= build/pe_1k/lullaby_pe_1k.def
+TOP_1K_DEF ?= build/top_1k/lullaby_top_1k.def
+PE_1K_FLAT_VIEWS ?= $(PE_1K_VIEWS)
+PE_1K_SIGNOFF_OUT ?= build/signoff/lullaby_pe_1k
+LONG_LINE_NAMES := --top-module lullaby_top_1k --pe-module lullaby_pe_1k \
+	$(foreach sram,RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist,--model $(SRAM_DIR)/verilog/$(sram).v)
+
+.PHONY: reset-check-1k scan-flush-1k clock-report-1k flat-inputs-1k flat-timing-1k supply-check-1k
+.PHONY: verify-flat-1k cell-count-1k clock-gates-report-1k power-windows-1k power-tables-1k checks-1k
+
+# The top netlist simulated must be the one that the layout was laid out from
+reset-check-1k: $(lullaby_pe_1k_NETLIST) $(lullaby_top_1k_NETLIST)
+	$(PYTHON) scripts/reset_xcheck.py --simulate "$(SIMULATE)" --work $(VERIFY_1K)/reset --levels pe,top \
+	--sources netlist $(LONG_LINE_NAMES) --pe-netlist $(lullaby_pe_1k_NETLIST) \
+	--top-netlist $(lullaby_top_1k_NETLIST) --laid-out $(lullaby_top_1k_RESULTS)/1_2_yosys.v
+
+$(VERIFY_1K)/scan/lullaby_pe_1k.v: $(lullaby_pe_1k_RESULTS)/$(SCAN_STAGE).odb tests/scan/write_netlist.tcl
+	@mkdir -p $(dir $@)
+	ODB_FILE=$< NETLIST_FILE=$(CURDIR)/$@ $(LAYPNR) -exit tests/scan/write_netlist.tcl > $@.log 2>&1
+$(VERIFY_1K)/scan/lullaby_top_1k.v: $(lullaby_top_1k_RESULTS)/$(SCAN_STAGE).odb tests/scan/write_netlist.tcl
+	@mkdir -p $(dir $@)
+	ODB_FILE=$< NETLIST_FILE=$(CURDIR)/$@ $(LAYPNR) -exit tests/scan/write_netlist.tcl > $@.log 2>&1
+
+scan-flush-1k: $(VERIFY_1K)/scan/lullaby_pe_1k.v $(VERIFY_1K)/scan/lullaby_top_1k.v
+	$(PYTHON) scripts/scan_flush.py --simulate "$(SIMULATE)" --work $(VERIFY_1K)/scan --levels pe,top,flat \
+	$(LONG_LINE_NAMES) --pe $(VERIFY_1K)/scan/lullaby_pe_1k.v --top $(VERIFY_1K)/scan/lullaby_top_1k.v
+
+# Clock figures and flat timing of both levels, each level's netlist and parasitics taken from its own
+# sign-off run where that run read the very DEF
+FLAT_LEVELS_1K = $(PYTHON) scripts/clock_report.py --timer "$(LAYPNR) -exit" --jobs $(FLAT_THREADS) \
+	--pe-level lullaby_pe_1k --top-level lullaby_top_1k --pe-def $(PE_1K_DEF) --top-def $(TOP_1K_DEF) \
+	--pe-views $(PE_1K_FLAT_VIEWS) --signoff lullaby_pe_1k=$(PE_1K_SIGNOFF_OUT) \
+	--signoff lullaby_top_1k=$(TOP_1K_SIGNOFF_OUT) --work $(VERIFY_1K)/levels
+
+clock-report-1k:
+	$(FLAT_LEVELS_1K)
+
+flat-inputs-1k:
+	$(FLAT_LEVELS_1K) --inputs-only --corners slow typ fast
+
+flat-timing-1k: flat-inputs-1k
+	$(PYTHON) scripts/flat_timing.py --timer "$(FLAT_TIMER)" --jobs $(FLAT_THREADS) --corners slow typ fast \
+	--script flow/top_1k/flat_timing.tcl --levels $(VERIFY_1K)/levels --work $(VERIFY_1K)/flat
+
+supply-check-1k:
+	$(KLAYOUT_PYTHON) scripts/check_supplies.py --gds build/top_1k/lullaby_top_1k.gds --top lullaby_top_1k \
+	--threads $(SUPPLY_THREADS)
+
+verify-flat-1k: flat-timing-1k clock-report-1k supply-check-1k
+
+cell-count-1k:
+	$(PYTHON) scripts/count_cells.py --pe $(PE_1K_DEF) --top $(TOP_1K_DEF) --pe-label lullaby_pe_1k \
+	--top-label lullaby_top_1k --netlist $(lullaby_top_1k_NETLIST)
+
+clock-gates-report-1k:
+	@mkdir -p build/reports
+	rm -f build/reports/clock_gates_1k.rst
+	$(PYTHON) scripts/clock_gates_report.py --lef $(KIT_DIR)/lef/sg13g2_stdcell.lef --limit $(CLOCK_GATES_LIMIT) \
+	lullaby_pe_1k=$(PE_1K_DEF) lullaby_top_1k=$(TOP_1K_DEF) > build/reports/clock_gates_1k.rst.part
+	mv build/reports/clock_gates_1k.rst.part build/reports/clock_gates_1k.rst
+
+# Power of both derivative levels in the steady-state window and the idle span, beside the whole run of their
+# own sign-off runs. The top counts each PE with the PE's figure of the same span.
+power-windows-1k:
+	for variant in $(POWER_VARIANTS); do \
+	$(SIGNOFF) run signoff/lullaby_pe_1k_$$variant.toml --only power,placement,goals -j 4 \
+	--out build/signoff/lullaby_pe_1k_$$variant || exit 1; \
+	$(SIGNOFF) run signoff/lullaby_top_1k_$$variant.toml --only power,placement,bench,goals -j 4 \
+	-D pe_views=$(PE_1K_FLAT_VIEWS) -D pe_gds=$(PE_1K_GDS) --out build/signoff/lullaby_top_1k_$$variant || exit 1; \
+	done
+
+power-tables-1k:
+	@mkdir -p $(POWER_TABLES)
+	for span in "" $(addprefix _,$(POWER_VARIANTS)); do \
+	$(PYTHON) scripts/power_groups.py --title "lullaby_pe_1k$$span " \
+	build/signoff/lullaby_pe_1k$$span/power/instances.tsv build/signoff/lullaby_pe_1k$$span/layout/final.v \
+	> $(POWER_TABLES)/lullaby_pe_1k$$span.rst || exit 1; \
+	$(PYTHON) scripts/power_groups.py --title "lullaby_top_1k$$span " \
+	--block lullaby_pe_1k=build/signoff/lullaby_pe_1k$$span/power/instances.tsv \
+	build/signoff/lullaby_top_1k$$span/power/instances.tsv build/signoff/lullaby_top_1k$$span/layout/final.v \
+	> $(POWER_TABLES)/lullaby_top_1k$$span.rst || exit 1; done
+
+checks-1k: reset-check-1k scan-flush-1k verify-flat-1k cell-count-1k clock-gates-report-1k power-windows-1k \
+	power-tables-1k
+
+# CI: the top placed on the PE's early views, with sign-off's early run and the floorplan check. As at
+# lullaby_top, the equivalence tool cannot read the PE and the ADC from the RTL, so the top has no equivalence
+# run here. The early views stand in the folder of the routed PE's views, so the top takes them as they are
+# (-o) and never starts the PE's routing.
+.PHONY: top_1k-ci-flow
+top_1k-ci-flow:
+	$(MAKE) --no-print-directory pe_1k-views-early
+	$(MAKE) --no-print-directory top_1k-early top_1k-check -o $(PE1K_VIEWS_DIR)/lullaby_pe_1k.lef

@@ -28,9 +28,15 @@ CORNERS = {
 }
 PE_SRAMS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"]
 TOP_SRAMS = ["RM_IHPSG13_2P_512x32_c2_bm_bist"]
+# The SRAMs of each level that --pe-level and --top-level can name
+LEVEL_SRAMS = {
+    "lullaby_pe": PE_SRAMS,
+    "lullaby_top": TOP_SRAMS,
+    "lullaby_pe_1k": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_1024x32_c2_bm_bist"],
+    "lullaby_top_1k": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_2P_1024x32_c2_bm_bist"],
+}
 ADC = ROOT / "views/adc_4ch12"
 PE_INSTANCES = ["u_pe0", "u_pe1", "u_pe2", "u_pe3"]
-LEVELS = ["lullaby_pe", "lullaby_top"]
 
 # The requirements' PE utilization, cells, taps and macros over the core. The outline is derived to come
 # within half a point under it.
@@ -46,27 +52,27 @@ def kit():
             Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref/sg13g2_sram")
 
 
-def liberty(corner, srams, adc=False, pe_views=None):
+def liberty(corner, srams, adc=False, pe_views=None, pe_level="lullaby_pe"):
     platform, sram_dir = kit()
     names = CORNERS[corner]
     files = [platform / f"lib/sg13g2_stdcell_{names['cells']}.lib"]
-    files += [sram_dir / f"lib/{sram}_{names['sram']}.lib" for sram in srams]
+    files += [sram_dir / f"lib/{sram}_{names['sram']}.lib" for sram in dict.fromkeys(srams)]
     if adc:
         files.append(ADC / f"adc_4ch12_{names['adc']}.lib")
     if pe_views:
-        files.append(Path(pe_views).resolve() / f"lullaby_pe_{corner}.lib")
+        files.append(Path(pe_views).resolve() / f"{pe_level}_{corner}.lib")
     return files
 
 
-def level_files(level, corner, pe_views):
+def level_files(level, corner, pe_views, pe_level="lullaby_pe"):
     platform, sram_dir = kit()
     lefs = [platform / "lef/sg13g2_tech.lef", platform / "lef/sg13g2_stdcell.lef"]
-    if level == "lullaby_pe":
-        lefs += [sram_dir / f"lef/{sram}.lef" for sram in PE_SRAMS]
-        return lefs, liberty(corner, PE_SRAMS)
-    lefs += [sram_dir / f"lef/{sram}.lef" for sram in TOP_SRAMS]
-    lefs += [ADC / "adc_4ch12.lef", Path(pe_views).resolve() / "lullaby_pe.lef"]
-    return lefs, liberty(corner, TOP_SRAMS, adc=True, pe_views=pe_views)
+    srams = LEVEL_SRAMS[level]
+    lefs += [sram_dir / f"lef/{sram}.lef" for sram in srams]
+    if level == pe_level:
+        return lefs, liberty(corner, srams)
+    lefs += [ADC / "adc_4ch12.lef", Path(pe_views).resolve() / f"{pe_level}.lef"]
+    return lefs, liberty(corner, srams, adc=True, pe_views=pe_views, pe_level=pe_level)
 
 
 def signoff_inputs(base, layout, corners):
@@ -102,8 +108,8 @@ def prepare(args):
     corners = args.corners
     sessions = []
     inputs = {}
-    for level in LEVELS:
-        layout = Path(args.pe_def if level == "lullaby_pe" else args.top_def).resolve()
+    for level in (args.pe_level, args.top_level):
+        layout = Path(args.pe_def if level == args.pe_level else args.top_def).resolve()
         if not layout.exists():
             sys.exit(f"clock_report: no layout {layout}")
         folder = Path(args.work).resolve() / level
@@ -118,12 +124,13 @@ def prepare(args):
             for path in [netlist, *spefs.values()]:
                 path.unlink(missing_ok=True)
             parasitics = None
-        inputs[level] = {"layout": str(layout), "netlist": str(netlist),
+        inputs[level] = {"role": "pe" if level == args.pe_level else "top",
+                         "layout": str(layout), "netlist": str(netlist),
                          "spef": {corner: str(path) for corner, path in spefs.items()}, "parasitics": parasitics}
 
         for mode in args.modes:
             for corner in corners:
-                lefs, libraries = level_files(level, corner, args.pe_views)
+                lefs, libraries = level_files(level, corner, args.pe_views, args.pe_level)
                 platform, _ = kit()
                 first = mode == args.modes[0]
                 sessions.append({
@@ -213,6 +220,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--inputs-only", action="store_true",
                         help="only make the netlists and parasitics for the flat run, and judge nothing")
+    parser.add_argument("--pe-level", default="lullaby_pe", choices=[name for name in LEVEL_SRAMS if "_pe" in name])
+    parser.add_argument("--top-level", default="lullaby_top", choices=[name for name in LEVEL_SRAMS if "_top" in name])
     args = parser.parse_args()
     args.signoff = dict(entry.split("=", 1) for entry in args.signoff)
 
@@ -294,8 +303,8 @@ def main():
     print(f"{'mode':6} {'corner':6} {columns} {'spread':>7}")
     for mode in args.modes:
         for corner in args.corners:
-            top = measured.get(("lullaby_top", mode, corner, "clk"))
-            pe = measured.get(("lullaby_pe", mode, corner, "clk"))
+            top = measured.get((args.top_level, mode, corner, "clk"))
+            pe = measured.get((args.pe_level, mode, corner, "clk"))
             if not top or not top["registers"] or not pe:
                 continue
             estimate = flat_estimate(top, pe["registers"])
@@ -307,10 +316,10 @@ def main():
 
     # Utilization of the PE, from the first session that measured it
     print()
-    pe_session = next((session for session in sessions if session["level"] == "lullaby_pe"
+    pe_session = next((session for session in sessions if session["level"] == args.pe_level
                        and (session["folder"] / "utilization.txt").exists()), None)
     if pe_session is None:
-        failures.append("lullaby_pe: utilization was not measured")
+        failures.append(f"{args.pe_level}: utilization was not measured")
     else:
         utilization = read_utilization(pe_session["folder"] / "utilization.txt")
         results["utilization"] = utilization
@@ -318,9 +327,9 @@ def main():
               f"macros ({utilization['cells']} cells, {utilization['taps']} taps, {utilization['macros']} macros) "
               f"over a core of {utilization['core_um2']:.0f} um2, against {PE_UTILIZATION_PCT:.0f}%")
         if utilization["pct"] > PE_UTILIZATION_PCT:
-            failures.append(f"lullaby_pe: utilization {utilization['pct']:.2f}% is over {PE_UTILIZATION_PCT:.0f}%")
+            failures.append(f"{args.pe_level}: utilization {utilization['pct']:.2f}% is over {PE_UTILIZATION_PCT:.0f}%")
         elif utilization["pct"] < PE_UTILIZATION_FLOOR_PCT:
-            failures.append(f"lullaby_pe: utilization {utilization['pct']:.2f}% is under "
+            failures.append(f"{args.pe_level}: utilization {utilization['pct']:.2f}% is under "
                             f"{PE_UTILIZATION_FLOOR_PCT:.1f}%, so the outline is larger than the design needs")
         else:
             passed += 1

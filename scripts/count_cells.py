@@ -135,6 +135,8 @@ def main():
     parser.add_argument("--beside", action="append", default=[], metavar="LEVEL=DEF",
                         help="routed DEF of another top-level layout of lullaby_top, counted beside it")
     parser.add_argument("--netlist", help="synthesized netlist of the top, which every top layout is held to")
+    parser.add_argument("--pe-label", default="lullaby_pe", help="level of the --pe layout")
+    parser.add_argument("--top-label", default="lullaby_top", help="level of the --top layout")
     args = parser.parse_args()
     beside = [tuple(entry.split("=", 1)) for entry in args.beside]
     if any(len(entry) != 2 for entry in beside):
@@ -142,11 +144,11 @@ def main():
 
     pe = count(args.pe, ("RM_IHPSG13_",))
     top = count(args.top, TOP_MACROS)
-    tops = [("lullaby_top", top)] + [(label, count(path, TOP_MACROS)) for label, path in beside]
+    tops = [(args.top_label, top)] + [(label, count(path, TOP_MACROS)) for label, path in beside]
     width = max(12, *(len(label) for label, _ in tops))
     total = args.pe_copies * pe["cell"] + top["cell"]
     print(f"{'level':{width}} {'cells':>7} {'spares':>6} {'macros':>6} {'fill':>7} {'taps':>5}")
-    for name, kinds in [("lullaby_pe", pe)] + tops:
+    for name, kinds in [(args.pe_label, pe)] + tops:
         print(f"{name:{width}} {kinds['cell']:7d} {kinds['spare']:6d} {kinds['macro']:6d} {kinds['fill']:7d} "
               f"{kinds['tap']:5d}")
     print(f"design as placed: {args.pe_copies} x {pe['cell']} + {top['cell']} = {total} cells")
@@ -157,7 +159,7 @@ def main():
         if kinds["spare"]:
             print(f"{label}: {kinds['cell']} cells with spares, {kinds['cell'] - kinds['spare']} without")
     if args.netlist:
-        return 1 if compare_tops([("lullaby_top", args.top)] + beside, args.netlist) else 0
+        return 1 if compare_tops([(args.top_label, args.top)] + beside, args.netlist) else 0
     return 0
 
 

@@ -16,36 +16,45 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-from clock_report import CORNERS, PE_INSTANCES, PE_SRAMS, TOP_SRAMS, liberty
+from clock_report import CORNERS, LEVEL_SRAMS, PE_INSTANCES, liberty
 
 ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "flow/common/flat_timing.tcl"
 
 
+def level_of(inputs, role):
+    """Name and entry of the PE or the top among the levels that clock_report.py left"""
+    for name, entry in inputs.items():
+        if entry.get("role", "pe" if name == "lullaby_pe" else "top") == role:
+            return name, entry
+    raise KeyError(f"no {role} level in the inputs")
+
+
 def session_variables(args, inputs, mode, corner, folder):
-    pe = inputs["lullaby_pe"]
-    top = inputs["lullaby_top"]
+    pe_level, pe = level_of(inputs, "pe")
+    top_level, top = level_of(inputs, "top")
     return {
         "FLAT_OUT": folder,
         "FLAT_CORNER": corner,
-        "FLAT_LIBERTY": " ".join(map(str, liberty(corner, PE_SRAMS + TOP_SRAMS, adc=True))),
+        "FLAT_LIBERTY": " ".join(map(str, liberty(corner, LEVEL_SRAMS[pe_level] + LEVEL_SRAMS[top_level], adc=True))),
+        "FLAT_TOP_MODULE": top_level,
         "FLAT_PE_NETLIST": pe["netlist"],
         "FLAT_TOP_NETLIST": top["netlist"],
         "FLAT_PE_SPEF": pe["spef"][corner],
         "FLAT_TOP_SPEF": top["spef"][corner],
         "FLAT_PE_INSTANCES": " ".join(PE_INSTANCES),
-        "FLAT_SDC": args.sdc.get(mode, ROOT / f"constraints/lullaby_top.{mode}.sdc"),
+        "FLAT_SDC": args.sdc.get(mode, ROOT / f"constraints/{top_level}.{mode}.sdc"),
         "FLAT_PATHS": args.paths,
     }
 
 
-def run(timer, folder, variables):
+def run(timer, folder, variables, script=SCRIPT):
     folder.mkdir(parents=True, exist_ok=True)
     for stale in folder.iterdir():
         stale.unlink()
     environment = dict(os.environ, **{key: str(value) for key, value in variables.items()})
     with open(folder / "run.log", "w") as log:
-        return subprocess.run(shlex.split(timer) + [str(SCRIPT)], cwd=folder, env=environment,
+        return subprocess.run(shlex.split(timer) + [str(script)], cwd=folder, env=environment,
                               stdout=log, stderr=subprocess.STDOUT).returncode
 
 
@@ -132,8 +141,10 @@ def main():
     parser.add_argument("--paths", type=int, default=10, help="worst paths kept for each path group")
     parser.add_argument("--show", type=int, default=8, help="worst paths printed for each mode and corner")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--script", default=str(SCRIPT), help="timing session script, which links FLAT_TOP_MODULE")
     args = parser.parse_args()
     args.sdc = {mode: Path(file).resolve() for mode, file in (entry.split("=", 1) for entry in args.sdc)}
+    args.script = Path(args.script).resolve()
 
     inputs_file = Path(args.levels) / "inputs.json"
     if not inputs_file.exists():
@@ -151,7 +162,8 @@ def main():
         sessions = []
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         statuses = list(pool.map(
-            lambda session: run(args.timer, session[2], session_variables(args, inputs, *session)), sessions))
+            lambda session: run(args.timer, session[2], session_variables(args, inputs, *session), args.script),
+            sessions))
 
     for level, entry in inputs.items():
         print(f"{level}: {entry['netlist']}, parasitics {entry['parasitics']}")

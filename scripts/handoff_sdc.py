@@ -28,15 +28,18 @@ MODES = ["func", "shift"]
 # Module of each level. lullaby_top_2x2 lays out lullaby_top's netlist in another outline, and each _eco2
 # level is one of the two outlines after the metal-only ECO 2.
 MODULES = {"lullaby_pe": "lullaby_pe", "lullaby_top": "lullaby_top", "lullaby_top_2x2": "lullaby_top",
-           "lullaby_top_eco2": "lullaby_top", "lullaby_top_2x2_eco2": "lullaby_top"}
+           "lullaby_top_eco2": "lullaby_top", "lullaby_top_2x2_eco2": "lullaby_top",
+           "lullaby_pe_1k": "lullaby_pe_1k"}
 SRAMS = {
     "lullaby_pe": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"],
+    "lullaby_pe_1k": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_1024x32_c2_bm_bist"],
     "lullaby_top": ["RM_IHPSG13_2P_512x32_c2_bm_bist"],
 }
 LAYOUTS = {"lullaby_pe": "build/pe/lullaby_pe.def", "lullaby_top": "build/top/lullaby_top.def",
            "lullaby_top_2x2": "build/top_2x2/lullaby_top_2x2.def",
            "lullaby_top_eco2": "build/eco2/lullaby_top/lullaby_top.def",
-           "lullaby_top_2x2_eco2": "build/eco2/lullaby_top_2x2/lullaby_top_2x2.def"}
+           "lullaby_top_2x2_eco2": "build/eco2/lullaby_top_2x2/lullaby_top_2x2.def",
+           "lullaby_pe_1k": "build/pe_1k/lullaby_pe_1k.def"}
 
 # Lines of the project's constraints that use sign-off's procedures
 HELPER = re.compile(r"^\s*source\s+\S*/signoff/sdc\.tcl\s*$")

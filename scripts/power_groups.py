@@ -50,7 +50,7 @@ def cell_class(cell):
         return "memories"
     if cell.startswith("adc_"):
         return "ADC"
-    if cell == "lullaby_pe":
+    if cell in ("lullaby_pe", "lullaby_pe_1k"):
         return "PE instances"
     return "logic"
 

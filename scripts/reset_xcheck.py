@@ -4,6 +4,7 @@
 import argparse
 import hashlib
 import json
+import re
 import shlex
 import subprocess
 import sys
@@ -33,16 +34,29 @@ def design_files(top):
 def sources(level, kind, args):
     """File list entries for one level, RTL or netlist, with the models that it needs."""
     if kind == "rtl":
-        files = ["-f tests/reset/rtl_models.f"]
+        files = ["-f tests/reset/rtl_models.f"] + args.model
         if level == "top":
             files += ADC_MODEL
-        files += design_files(f"lullaby_{level}")
+        files += design_files(args.top_module if level == "top" else args.pe_module)
         return [args.replace.get(name, name) for name in files]
-    files = ["-f tests/reset/gate_models.f"]
+    files = ["-f tests/reset/gate_models.f"] + args.model
     if level == "top":
         files += ADC_MODEL + [args.top_netlist]
     files.append(args.pe_netlist)
     return files
+
+
+def bench(path, args, work):
+    """The level's bench, as a copy with the level's module names where they are not lullaby_top and lullaby_pe"""
+    names = {"lullaby_top": args.top_module, "lullaby_pe": args.pe_module}
+    if all(old == new for old, new in names.items()):
+        return path
+    text = (ROOT / path).read_text()
+    for old, new in names.items():
+        text = re.sub(r"\b%s\b" % old, new, text)
+    copy = work / Path(path).name
+    copy.write_text(text)
+    return str(copy)
 
 
 def read_trace(path):
@@ -148,6 +162,10 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--laid-out", action="append", default=[], metavar="NETLIST",
                         help="a layout's own copy of the top netlist, which must equal --top-netlist")
+    parser.add_argument("--model", action="append", default=[], metavar="FILE",
+                        help="a model beyond those of tests/reset, such as another SRAM's")
+    parser.add_argument("--top-module", default="lullaby_top", help="module of the top netlist and its design")
+    parser.add_argument("--pe-module", default="lullaby_pe", help="module of the PE netlist and its design")
     args = parser.parse_args()
     args.replace = dict(entry.split("=", 1) for entry in args.replace)
 
@@ -166,7 +184,7 @@ def main():
             work.mkdir(parents=True, exist_ok=True)
             file_list = work / "files.f"
             file_list.write_text("// Written by scripts/reset_xcheck.py\n"
-                                 + "\n".join(files + [setup["bench"]]) + "\n")
+                                 + "\n".join(files + [bench(setup["bench"], args, work)]) + "\n")
 
             for reset in setup["resets"]:
                 run = f"{level} {kind} {reset}"

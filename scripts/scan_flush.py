@@ -2,6 +2,7 @@
 """Scan shift simulation through every chain of the PE, the top and the flat top."""
 
 import argparse
+import os
 import re
 import shlex
 import subprocess
@@ -476,13 +477,30 @@ LEVELS = {
 }
 
 
-def level_sources(level, args):
+def module_names(args):
+    return {"lullaby_top": args.top_module, "lullaby_pe": args.pe_module}
+
+
+def renamed(path, args, work):
+    """A bench or stub written for lullaby_top and lullaby_pe, as a copy with the level's module names"""
+    names = module_names(args)
+    if all(old == new for old, new in names.items()):
+        return Path(path)
+    text = Path(path).read_text()
+    for old, new in names.items():
+        text = re.sub(r"\b%s\b" % old, new, text)
+    copy = work / Path(path).name
+    copy.write_text(text)
+    return copy
+
+
+def level_sources(level, args, work):
     """Netlists to trace, and the extra models that only the simulation needs."""
     adc = [ROOT / "views/adc_4ch12/adc_4ch12_stim.sv", ROOT / "views/adc_4ch12/adc_4ch12.sv"]
     if level == "pe":
         return [args.pe], []
     if level == "top":
-        return [args.top], adc + [ROOT / "tests/scan/pe_scan_stub.sv"]
+        return [args.top], adc + [renamed(ROOT / "tests/scan/pe_scan_stub.sv", args, work)]
     return [args.top, args.pe], adc
 
 
@@ -490,7 +508,8 @@ def run_level(level, args, report):
     setup = LEVELS[level]
     work = Path(args.work).resolve() / level
     work.mkdir(parents=True, exist_ok=True)
-    netlists, models = level_sources(level, args)
+    netlists, models = level_sources(level, args, work)
+    top_module = module_names(args)[setup["top"]]
 
     # Chains from the netlist
     try:
@@ -498,11 +517,11 @@ def run_level(level, args, report):
     except (OSError, NetlistError) as error:
         report.fail(level, "-", "netlist", str(error))
         return
-    if setup["top"] not in modules:
-        report.fail(level, "-", "netlist", f"no module {setup['top']} in {', '.join(map(str, netlists))}")
+    if top_module not in modules:
+        report.fail(level, "-", "netlist", f"no module {top_module} in {', '.join(map(str, netlists))}")
         return
-    tracer = Tracer(modules, pass_through=["lullaby_pe"] if level == "top" else [])
-    chains = [tracer.chain(setup["top"], index) for index in range(CHAINS)]
+    tracer = Tracer(modules, pass_through=[args.pe_module] if level == "top" else [])
+    chains = [tracer.chain(top_module, index) for index in range(CHAINS)]
     for chain in chains:
         report.check(level, chain.index, "trace", chain.error, f"{chain.flops} flops"
                      + (", inverted" if chain.parity else ""))
@@ -527,7 +546,9 @@ def run_level(level, args, report):
     with open(file_list, "w") as handle:
         handle.write("// Written by scripts/scan_flush.py\n")
         handle.write(f"-f {ROOT / 'tests/reset/gate_models.f'}\n")
-        for path in list(models) + list(netlists) + [ROOT / setup["bench"]]:
+        for model in args.model:
+            handle.write(f"{Path(os.path.expandvars(model)).resolve()}\n")
+        for path in list(models) + list(netlists) + [renamed(ROOT / setup["bench"], args, work)]:
             handle.write(f"{Path(path).resolve()}\n")
     command = shlex.split(args.simulate) + ["--netlist", "--seed", str(args.seed), str(file_list),
                                             setup["bench_top"], f"+pattern={pattern_file}",
@@ -576,6 +597,10 @@ def main():
     parser.add_argument("--work", default="build/verify/scan")
     parser.add_argument("--simulate", default=str(ROOT / "tools/simulate.sh"))
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--model", action="append", default=[], metavar="FILE",
+                        help="a model beyond those of tests/reset/gate_models.f, such as another SRAM's")
+    parser.add_argument("--top-module", default="lullaby_top", help="module of the top netlist")
+    parser.add_argument("--pe-module", default="lullaby_pe", help="module of the PE netlist")
     args = parser.parse_args()
 
     report = Report()
