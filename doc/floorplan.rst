@@ -904,10 +904,11 @@ Spare clusters
 
 From release 1.4 both outlines carry spare clusters, so that a late change of
 the top's logic can be made in the metal and via masks alone
-(:doc:`integration`, Metal-only ECOs). A cluster is 15 kit cells in three rows
-about 24 um wide. Each cell is named ``spare_NN_`` and its kind, where NN is
-the cluster's number, and the two tie cells drive the cluster's own tie nets
-``spare_NN_low`` and ``spare_NN_high``.
+(:doc:`integration`, Metal-only ECOs). A cluster is 17 kit cells in three rows
+about 25 um wide. Each cell is named ``spare_NN_`` and its kind, where NN is
+the cluster's number, and the four tie cells drive the cluster's own tie nets
+``spare_NN_low_0``, ``spare_NN_low_1``, ``spare_NN_high_0`` and
+``spare_NN_high_1``.
 
 .. list-table:: A spare cluster
    :header-rows: 1
@@ -942,9 +943,14 @@ the cluster's number, and the two tie cells drive the cluster's own tie nets
    * - ``delay``
      - ``sg13g2_dlygate4sd3_1``
      - Input low
-   * - ``tielo``, ``tiehi``
-     - ``sg13g2_tielo``, ``sg13g2_tiehi``
-     - Drive ``spare_NN_low`` and ``spare_NN_high``
+   * - ``tielo_0``, ``tielo_1``
+     - ``sg13g2_tielo``
+     - Drive ``spare_NN_low_0`` (both flops, both NOR2, ``inv_0``) and
+       ``spare_NN_low_1`` (``inv_1``, A21OI, the MUX2's data, the delay cell)
+   * - ``tiehi_0``, ``tiehi_1``
+     - ``sg13g2_tiehi``
+     - Drive ``spare_NN_high_0`` (both NAND2, the buffer) and
+       ``spare_NN_high_1`` (O21AI, the MUX2's select)
 
 The outputs of the logic spares are left open. The two flops are registers
 of the base layout like any other. Their clock pins join the ungated ``clk``
@@ -957,9 +963,9 @@ spare cell is LOCKED in place, so repair, the tree builder and the filler
 never use or move them. The flops are ``dont_touch`` as well, except while the
 tree is built.
 
-The TIELO of a cluster drives 14 pins and the TIEHI 9, more than the kit's
-fanout limit of 8. Sign-off's electrical check passed at both base levels
-(run spares-2).
+A cluster has 14 inputs tied low and 9 tied high. One tie cell of each kind
+would drive 14 and 9 pins, over the kit's fanout limit of 8, so each kind
+comes twice: the TIELO cells drive 7 pins each, the TIEHI cells 5 and 4.
 
 Reach and placement
 ~~~~~~~~~~~~~~~~~~~
@@ -968,22 +974,48 @@ Every register of the top must lie within 200 um (Manhattan) of a cluster
 centre, the middle of the box around the cluster's cells. A register here is
 any cell with a scan enable, so the clock gates count as well.
 
-The clusters are placed before the flow's global placement
+The clusters are placed and fixed before the flow's global placement
 (``flow/common/spares.tcl``), because afterwards there is no room for them
-without moving cells. A trial global placement with the flow's own options
-shows where the register groups lie, and ``scripts/spare_sites.py`` then
-picks, by a greedy cover, the fewest cluster sites that bring every register
-within 150 um of a centre (``SPARE_PLAN_REACH``). We plan under the 200 um
-rule because the registers move a little once the clusters stand. Each later
-round places the design again around the clusters and adds clusters for the
-registers that now lie beyond 170 um of every centre (``SPARE_KEPT_REACH``),
-for at most four rounds (``SPARE_ROUNDS``). The flow's global placement then
-starts from the last trial, and ``flow/common/spare_reach.tcl`` stops the flow
-if any register lies beyond 200 um after it.
+without moving cells. Their sites follow from the floorplan alone, so they do
+not depend on where the registers land, and both tops are placed
+timing-driven. ``scripts/spare_sites.py`` lays a staggered grid over the area
+where a cluster may stand (the union of every legal cluster box, outside the
+regions listed below): rows of sites ``SPARE_GRID_PITCH`` (P) apart, every
+other row shifted by P / 2, and the rows spread evenly over the height of that
+area. Each grid point goes to the legal site nearest the middle of its share
+of the area, a site that the others already cover is dropped, and a site is
+added where a point still lies beyond 195 um, halfway between the grid's own
+reach and the rule. ``flow/common/spare_reach.tcl`` stops the flow if any
+register lies beyond 200 um after global placement.
 
-Both tops are placed for wirelength alone (``GPL_TIMING_DRIVEN`` = 0). With
-timing-driven trials the registers moved by up to 250 um from one round to the
-next, and no plan converged.
+The pitch follows from the rule. Along a row of sites P apart, a point midway
+lies P / 2 from the nearer site. Between two rows V apart, shifted by P / 2,
+the farthest point lies P / 4 + V / 2 from the nearest of four sites, and at
+the area's top and bottom edges the outer rows must stand within r - P / 2 of
+the edge, where r is the grid's reach (``SPARE_GRID_REACH``). We take r =
+190 um, which leaves 10 um of the 200 um rule for the snap to legal sites and
+for legalization. With P = 280 um the outer rows stand 50 um in and the rows
+at most 240 um apart. At ``lullaby_top`` the area is 556 um high (from the PE
+row's halo to the core's north edge), so three rows (556 - 100) / 2 = 228 um
+apart cover it; at the compact outline the strip's area is 503 um high and the
+rows are 201 um apart. Three rows fit the base strip up to a pitch of 292 um
+(6r - 2P >= 556). Pitches of 260 and 290 um gave 43 and 41 clusters there,
+and 300 and 320 um, which take four rows, 49 and 51, against 40 at 280 um.
+
+Registers must also stay within reach where cells may stand outside the grid's
+area: in the PE channels, the margins beside the PEs, the gap between the
+staging SRAMs and, at the compact outline, the band beside the ADC column. At
+``lullaby_top`` the east margin beside PE 3's link pins lies over 560 um from
+any place where a cluster may stand. Every row of those areas that lies beyond
+180 um of every cluster centre (``SPARE_REGISTER_REACH``) gets a soft
+placement blockage, one row and one column of 9.6 um wider on every side.
+Global placement keeps every cell out of a soft blockage, while legalization
+and repair may still put buffers there, so the links and the wires past the
+ADC column keep their repeaters and no register can land beyond reach. At
+``lullaby_top`` the blockages cover the west and east margins and the three
+PE channels from the core's bottom up to between 1,100 and 1,210 um, and the
+gap between the staging SRAMs. At the compact outline they also cover the
+gaps above and below the ADC column east of about 1,650 to 1,750 um.
 
 No cluster may overlap these regions:
 
@@ -1002,84 +1034,79 @@ No cluster may overlap these regions:
   the column carry the wires past it (Compact outline, Strip and channels).
 
 ``scripts/check_floorplan.py`` holds both placed tops to the same rule: every
-cluster whole, with its 15 cells fixed, none in a forbidden region, and every
-register within 200 um of a centre. ``make floorplan-check-faults`` seeds four
-spare faults into a copy of each outline's placed DEF and sees each fail: a
-cluster moved into a PE channel, a cluster removed (which leaves a register
-406 um from a centre at ``lullaby_top`` and 458 um at the compact outline), a
-cell missing, and a cluster in the ADC keep-out (at the compact outline, in
-the band beside the column).
+cluster whole, with its 17 cells fixed, none in a forbidden region, every
+point of the area where a cluster may stand within 200 um of a centre (sampled
+every 9.6 um along each row), every register within 200 um of a centre, and
+every row outside that area that lies beyond 200 um of every centre under a
+placement blockage. ``make floorplan-check-faults`` seeds six spare faults
+into a copy of each outline's placed DEF and sees each fail: a cluster moved
+into a PE channel, the cluster in the middle of the grid removed, a register
+moved into the rows beyond reach (the east margin beside PE 3's link pins at
+``lullaby_top``, the band under the ADC column at the compact outline), the
+soft blockages removed, a cell missing, and a cluster in the ADC keep-out (at
+the compact outline, in the band beside the column).
 
 Count
 ~~~~~
 
-The number of clusters follows from the rule and from where the registers
-lie. Planned at 150 um, a cluster covers at most 300 um of a line of
-registers. A cluster in the middle of a band h um high covers the band's
-whole height over only 300 - h um of its length, so a band higher than about
-200 um takes fewer clusters in two rows, each row covering half of it.
+The number of clusters follows from the grid and the floorplan, not from
+where the registers lie. At ``lullaby_top`` the three rows run the length of
+the strip, 3,910 um, so each holds about 3910 / 280 = 14 sites, less those
+under the staging SRAMs and the ADC, whose share of the area falls to a
+neighbour. The grid gave 36 sites, and four more were added at the corners
+that the staging SRAMs and the ADC's keep-out leave: 40 clusters, 680 cells.
+At the compact outline the strip west of the ADC column is about 1,600 um
+long, so its three rows take about 6 sites each: 17 from the grid and 2 added,
+19 clusters, 323 cells.
 
-At ``lullaby_top`` the registers lie in one band above the PE row, 3,930 um
-long. Over most of its length they sit in a line along the top of the PE row,
-where one row of clusters, one every 300 um, covers them: 3930 / 300 = 13.
-The dense groups at both ends fill the band's height. The AXI slave,
-registers, clock generator and feeders at the west end (about 620 registers
-over 1,000 um, 290 um high) need 2 x 1000 / (300 - 145) = 13 clusters, and the
-ADC capture logic at the east end (about 530 registers over 500 um, 220 um
-high) needs 2 x 500 / (300 - 110) = 5, where the single row counted 3 and 2.
-The groups that rise up to 330 um above the line, under and beside staging
-SRAM 0 and near x = 2,700 um, take about four more. That makes
-13 + 10 + 3 + 4 = 30, the count that the cover found.
-
-At the compact outline the registers lie in the strip west of the ADC column,
-about 1,630 um long. About 1,020 of them fill a band 250 um high under the
-staging SRAMs, which takes 2 x 1630 / (300 - 125) = 19 clusters. About 190 lie
-in the 41.5 um gap above the SRAMs, one row of 1180 / 300 = 4, and about 190
-fill the strip's height at its west end, beside staging SRAM 1, which takes
-two more. That makes 25, again the count that the cover found.
-
-The plan expected spares to be 2 to 5% of the top's cells. ``lullaby_top``
-comes out at 5.1%, because its registers are spread along a band as long as
-the die.
+Covering the whole area rather than the registers alone costs clusters where
+the registers are sparse, such as under the staging SRAMs and along the PE
+row's top at ``lullaby_top``, and saves them where the strip is short, as at
+the compact outline (25 clusters in release 1.4). The share of spares among
+the top's cells is given with the results below, without a target.
 
 Results
 ~~~~~~~
 
-.. list-table:: Spare clusters of the base layouts (run spares-2)
+.. list-table:: Spare clusters of the base layouts (run rf13-1)
    :header-rows: 1
 
    * - Figure
      - ``lullaby_top``
      - ``lullaby_top_2x2``
-   * - Clusters (cells)
-     - 30 (450)
-     - 25 (375)
+   * - Clusters on the grid, added, in all (cells)
+     - 36, 4, 40 (680)
+     - 17, 2, 19 (323)
    * - Top cells with spares, without
-     - 8,741, 8,291
-     - 8,306, 7,931
+     - 8,828, 8,148
+     - 8,302, 7,979
    * - Spares among the top's cells
-     - 5.1%
-     - 4.5%
+     - 7.7%
+     - 3.9%
+   * - Farthest point of the grid's area from a cluster centre
+     - 194.6 um
+     - 193.3 um
+   * - Soft blockages beyond 180 um
+     - 16 (264,082 um2)
+     - 19 (283,262 um2)
    * - Farthest register from a cluster centre, after global placement
-     - 173.2 um (``u_convert.sensor_line``)
-     - 164.4 um
+     - 185.7 um (``u_regs.waiting_stage``)
+     - 187.9 um (``u_regs.line_groups[3]``)
    * - Farthest register, routed
-     - 171.2 um
-     - 168.5 um
+     - 186.3 um
+     - 186.8 um
    * - Top flops on chains 0 to 3, spare flops included
-     - 382, 383, 383, 383 (1,531)
-     - 380, 380, 380, 381 (1,521)
-   * - Setup at slow, hold at fast (sign-off)
-     - +0.490 ns, +0.068 ns
-     - +0.663 ns, +0.078 ns
+     - 387, 388, 388, 388 (1,551)
+     - 377, 377, 377, 378 (1,509)
 
-The flow's own final report puts setup at ``lullaby_top`` at +0.70 ns. Release
-1.3's layouts gave +0.93 and +1.09 ns at sign-off (run v1.3-1). The tops are
-now placed wirelength-driven, which costs that margin but keeps the registers
-where the cluster plan expects them.
+Release 1.4 placed both tops for wirelength alone, because its planner picked
+the sites from trial placements that moved with timing, and setup fell from
++0.93 and +1.09 ns (release 1.3) to +0.49 and +0.66 ns. Placed timing-driven
+on the grid, with the core reset's tree and the repair margin of run rf13-1,
+the tops give +1.42 and +1.08 ns at sign-off.
 
-The pictures show every cluster with its 200 um reach and every register of
-the final layout (``make spare-pictures``).
+The pictures show every cluster with its 200 um reach, every register of the
+final layout and the rows kept free of registers (``make spare-pictures``).
 
 .. image:: images/lullaby_top_spares.png
    :width: 600
@@ -1088,6 +1115,431 @@ the final layout (``make spare-pictures``).
 .. image:: images/lullaby_top_2x2_spares.png
    :width: 300
    :alt: Spare clusters of lullaby_top_2x2
+
+Long-line derivative
+--------------------
+
+Release 1.5 lays out the design a second time for line sensors of up to
+1,024 pixels. Its PE, ``lullaby_pe_1k``, has the base PE's logic with
+1024-word data SRAMs, and its flow ``flow/pe_1k`` is a copy of ``flow/pe``
+with its own outline and SRAM clock leads. The base PE's scripts and
+constraints are not touched, so ``lullaby_pe`` still builds as release 1.4
+did.
+
+PE outline
+~~~~~~~~~~
+
+We size the PE as the base PE was sized (:doc:`pe_budgets`, Outline): cells
+and macros at 56% of the core. Synthesis gives the derivative 14,657 cells
+against the base's 14,660, so we take the cell area of the routed base PE as
+it stands (run pe-11) and add the new macros.
+
+.. list-table:: Area held by the PE
+   :header-rows: 1
+
+   * - Part
+     - um2
+   * - ``u_prog``, RM_IHPSG13_1P_512x64_c2_bm_bist, 784.48 x 191.34 um
+     - 150,102
+   * - ``u_dmem0`` and ``u_dmem1``, RM_IHPSG13_1P_1024x32_c2_bm_bist,
+       416.64 x 336.46 um each
+     - 280,365
+   * - Cells of the routed base PE
+     - 307,646
+   * - Total
+     - 738,114
+
+At 56% that asks for a core of at least 1,318,060 um2, and with the base's
+margins (4.8 um on the west and east sides and 3.78 um on the north and south
+sides, 9.6 um across and 7.56 um up) for a PE of at least 1.338 mm2.
+
+The width comes from the top. Its row of four PEs, three channels and the
+base's west and east margins is 4W + 211.68 um wide, and that must be 2.2 times
+the PE's height plus a north strip of 580.6 um, as in the base. Solving
+4W + 211.68 = 2.2 (1.338e6 / W + 580.6) gives W = 1001.3 um. We take
+1001.28 um (2,086 sites of 0.48 um), so the core is 991.68 um wide and needs
+1,318,060 / 991.68 = 1329.1 um of height, or 351.6 rows of 3.78 um. With 351
+rows the base's cells would fill 56.10%, so the core has 352 rows
+(1330.56 um) and they fill 55.94%. The die is then 1001.28 x 1338.12 um
+(1,339,833 um2), under the locked ceiling of 1,380,000 um2. Both sides are
+whole track pitches (0.48 um across, 0.42 um up), so the PE's pins land on the
+top's tracks in any of the orientations that the base allows. The top derives
+its own strip and ratio from this width.
+
+The routed PE holds 306,060 um2 of cells and fills 55.82% of the core, and it
+is 17,526 cells as placed, against the planned 17,500 (run pe_1k-1).
+
+Macros, pins and grid
+~~~~~~~~~~~~~~~~~~~~~
+
+``flow/pe_1k/macros.tcl`` places the SRAMs as the base's script does, from
+their LEF sizes and the core box: the program SRAM in R0 against the core's
+north-west corner, on a whole row, and the data SRAMs side by side from the
+south-west corner, mirrored so that their pins face north, ``u_dmem0`` to the
+west with two keep-outs between them. The script stops if a data SRAM would
+run past the core or if the band between the strips, less both pin-side
+keep-outs, falls under 400 um. The flow's checks stop it on any overlap or a
+macro outside the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower left (um)
+   * - ``u_dmem0.u_macro``
+     - MX (pins north)
+     - (5.22, 3.78)
+   * - ``u_dmem1.u_macro``
+     - MX (pins north)
+     - (442.02, 3.78)
+   * - ``u_prog.u_macro``
+     - R0 (pins south)
+     - (5.22, 1141.56)
+
+The band between the strips is 761.3 um high, against 776 um in the base. East
+of the data SRAMs 138 um of rows remain, and the gap beside the program SRAM
+is 197 um wide for the 84 north pins, which take 121 um.
+
+The pins are placed by the base's script, on the base's sides and layers: the
+links and scan chains on Metal3 on the west and east edges, at one height on
+both sides and within the band, and the clock, reset, test, ``cfg_`` and
+``sts_`` pins on Metal4 in the gap beside the program SRAM. The port budgets
+of :doc:`pe_budgets` hold unchanged. Every port is still registered on both
+sides of a channel of at most 30 um, and the clock, uncertainty, drivers and
+loads are the base's, so the derivative's constraints
+(``constraints/lullaby_pe_1k.func.sdc`` and ``.shift.sdc``) are the base's
+with only their title changed.
+
+The power grid is the base's. The Metal5 straps over the SRAMs keep their
+38 um pitch, so the taller data SRAMs simply get more of them.
+
+SRAM clock leads
+~~~~~~~~~~~~~~~~
+
+A data SRAM read must reach its read register within the period less the
+uncertainty, plus the time by which the SRAM's clock runs ahead of that
+register (the lead). At the slow corner, with the 5% late derate on the
+macro, that is t_acc x 1.05 + t_setup <= 8.5 - 0.25 + lead - slack. The
+access time comes from the macro's own Liberty
+(RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib, ``A_CLK`` to
+``A_DOUT``, rising):
+
+.. list-table:: Access time at slow (ns)
+   :header-rows: 1
+
+   * - Clock slew (ns)
+     - 5.1 fF
+     - 10 fF
+     - 64 fF
+   * - 0.107
+     - 7.306
+     - 7.320
+     - 7.428
+   * - 0.192
+     - 7.323
+     - 7.338
+     - 7.445
+   * - 0.595
+     - 7.429
+     - 7.444
+     - 7.551
+
+The read register is a scan flop (``sg13g2_sdfrbpq_1``) with about 0.33 ns of
+setup at slow. It sits at the macro's pins, so the load is a few fF, and the
+clock pin's slew comes out between 0.05 and 0.16 ns, which puts t_acc at about
+7.31 to 7.33 ns. For +0.4 ns of slack that needs a lead of
+7.33 x 1.05 + 0.33 + 0.4 - 8.25 = 0.18 ns. At the table's worst point it needs
+7.551 x 1.05 + 0.33 + 0.4 - 8.25 = 0.41 ns. We take 0.41 ns as the need, so
+that no slew or load in the table can take the slack under 0.4 ns.
+
+The clock branches below the tap are derated too, 5% late on the way to the
+SRAM and 5% early on the way to the registers. With a tap about 0.2 ns ahead of
+the SRAM and 0.7 ns ahead of the registers, that costs about 0.05 ns of the
+lead, so we aim at 0.55 ns (``SRAM_CLOCK_DATA_LEAD``) and stop the flow under
+0.41 ns (``SRAM_CLOCK_DATA_NEED``).
+
+The lead is paid for on the macro's input side, where the address, write
+data, byte mask and enables must meet the macro's setup that much earlier.
+The same Liberty's setup times are negative for ``A_ADDR``, ``A_DIN`` and
+``A_BM`` (at most -0.07 ns), and reach 0.65 ns for ``A_REN`` and 0.97 ns for
+``A_MEN`` and ``A_WEN``, the last only at the slowest input slews of the
+table. The address is the
+pointer plus the offset, formed in I from registers, so after paying 0.5 ns of
+lead the write side still has 2.96 ns at slow (run pe_1k-1). The lead also
+helps hold into the SRAM, and at the fast corner the macro reads in about
+2.7 ns, so the read registers' hold has over 2 ns in hand. The program SRAM
+reads in 6.4 to 6.7 ns and keeps the base's lead of 0.25 ns.
+
+The SRAM clock pins are taken off ``clk`` before the tree is built
+(``flow/pe_1k/pre_cts.tcl``). Afterwards ``flow/pe_1k/post_cts.tcl`` hangs each
+SRAM back on a net of the ungated tree through a buffer of its own, placed
+beside the tap's driver. Only nets between the clock port and the clock gates
+are candidates, because an SRAM must see every edge. For each SRAM it takes
+the five taps whose arrival promises a lead nearest the aim, tries each with
+an ``sg13g2_buf_4``, ``_8`` and ``_16``, and measures the lead to the
+earliest read register and the slew at the clock pin after every trial. The
+buffer's size sets the delay and slew of the long wire to the SRAM, so it is
+the sized delay of the plan. The trial that gives at least the need with a
+slew of at most 0.18 ns at slow, and a lead nearest the aim, is kept. The
+data SRAMs end up on nets of the tree's third level (``clknet_3_0__f_clk``
+and ``clknet_3_1__f_clk``), each through an ``sg13g2_buf_16``, while their
+read registers sit four cells further down, behind a leaf buffer, their own
+clock gate and two buffers (``u_dmem0``'s worst read path at sign-off shows
+the two branches).
+
+After the constraints are read again and timing is repaired,
+``flow/pe_1k/sram_leads.tcl`` measures every lead once more and stops the
+flow with FLW-0972 if a data SRAM's lead to its earliest read register is
+under the need. ``make pe_1k-lead-fault`` runs the tree stage again in a flow
+variant of its own with the need set to 0.60 ns, and passes only if the flow
+stops. It did, on leads of 0.546 and 0.548 ns.
+
+``make pe_1k-leads`` reports the leads and the worst SRAM paths after the tree
+(placement estimates) and on the final layout (extracted wires). Leads are
+taken midway between early and late arrival, to the earliest read register:
+
+.. list-table:: SRAM clock leads (ns), run pe_1k-1
+   :header-rows: 1
+
+   * - Stage and corner
+     - ``u_dmem0``
+     - ``u_dmem1``
+     - ``u_prog``
+   * - After the tree, slow
+     - 0.461
+     - 0.502
+     - 0.226
+   * - Final layout, slow
+     - 0.501
+     - 0.513
+     - 0.225
+   * - Final layout, fast
+     - 0.198
+     - 0.203
+     - 0.099
+
+Running the PE's flow
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's PE has the base PE's targets with the prefix ``pe_1k-``
+(``pe_1k-synth`` to ``pe_1k-gds``, ``pe_1k-early``, ``pe_1k-check``,
+``pe_1k-eqcheck`` and ``pe_1k-ci``), its build in ``build/pe_1k``, and these
+of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it makes
+   * - ``pe_1k-layout``
+     - The ECO on the routed PE, and the hand-off DEF, GDS and netlists in
+       ``build/pe_1k``
+   * - ``pe_1k-views``
+     - Abstract and timing views of the routed PE in ``build/pe_1k/views``
+   * - ``pe_1k-views-early``
+     - The same views from the tree stage on placement estimates, so that
+       the top can be placed before the PE is routed
+   * - ``pe_1k-leads``
+     - SRAM clock leads and the worst SRAM paths, after the tree and on the
+       final layout
+   * - ``pe_1k-lead-fault``
+     - The lead check seen to stop on a need that no tap can meet
+   * - ``pe_1k-check-final``
+     - The floorplan check on the hand-off DEF
+   * - ``pe_1k-signoff``
+     - The layout, its views and the floorplan check, then sign-off into
+       ``build/signoff/lullaby_pe_1k``
+   * - ``pe_1k-views-signoff``
+     - Views from sign-off's parasitics in ``build/pe_1k/views_signoff``
+   * - ``pe_1k-picture``
+     - ``doc/images/lullaby_pe_1k.png``
+
+.. image:: images/lullaby_pe_1k.png
+   :width: 300
+   :alt: Layout of lullaby_pe_1k
+
+Top outline
+~~~~~~~~~~~
+
+``lullaby_top_1k`` is ``lullaby_top``'s floorplan around the wider PE, with
+``flow/top_1k`` a copy of ``flow/top`` where a script names the PE or the
+staging SRAMs, and ``flow/top``'s own scripts where it does not. The row sets
+the width, as in the base: a west margin of 60 um, four PEs of 1001.28 um in
+R0, three channels of 29.76 um and an east margin of at least 40 um for the
+result path. That is 4,154.40 um to the east edge of ``u_pe3``. The height
+follows from the 2.2:1 ratio, and we round the core to whole rows.
+
+.. list-table:: Outline of lullaby_top_1k (um)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 4221.14 x 1918.70 (8,099,101 um2, 2.2000:1)
+   * - Core
+     - (10.08, 11.34) to (4210.56, 1908.90), 502 rows
+   * - PE row
+     - y 11.34 to 1349.46 (354 rows), east margin 66.74
+   * - North strip
+     - y 1349.46 to 1908.90, 559.44 high (148 rows, as in the base)
+
+The die lies under the locked ceiling of 8.4 mm2 and within the locked ratio
+of 2.19 to 2.21. A wider PE would cost 4 um of width and 1.8 um of height for
+each um, so the ceiling leaves the PE about 19 um of width to grow.
+
+Strip
+~~~~~
+
+The strip is as high as the base's, since the row and the ratio set it, and
+the question is whether it holds the taller ``u_stage1``
+(RM_IHPSG13_2P_1024x32_c2_bm_bist, 685.49 x 385.37 um).
+``flow/top_1k/macros.tcl`` places both staging SRAMs against the core's north
+edge east of the 240 um AXI band, ``u_stage1`` to the west over ``u_pe0``, and
+stops if the band below either of them is under 150 um. Below ``u_stage1``
+it is 173.88 um (163.88 um outside the halo), against 336.42 um below the
+staging SRAMs of the base.
+
+That band carries the broadcast star from the west end to the taps of all four
+PEs, their status back, the read data of ``u_stage1`` into its 32 read
+registers and the Y feeder, and the register band at the SRAM's pins. A cut
+across the band at x = 600 um in the global route (``scripts/cut_wires.py``)
+counts 237 nets: 46 on Metal1 inside the register band, 119 on Metal3 and 133
+on Metal5. The band holds 414 tracks of 0.42 um on each of Metal3 and Metal5,
+of which the router may use 65% and 85% (``flow/top_1k/pre_grt.tcl``), 621 in
+all, so the busiest cut uses 40% of them. Cuts at x = 400 and 800 um count 197
+and 211 nets. Global routing ends with no overflow, and its tightest gcells,
+at 82% of what detailed routing can fill, lie above ``u_pe1`` beside the reset
+synchronizer, not under ``u_stage1``. The strip needs no more height and the
+PE no other width.
+
+The ADC and its keep-out take the strip's north-east corner as in the base:
+the macro from (3850.56, 1625.40) to (4210.56, 1905.40), the keep-out from
+x = 3810.56 um and y = 1585.40 um, which leaves 235.94 um between the
+keep-out and ``u_pe3`` for the capture logic and the result path. ``u_stage0``
+stands from x = 945.12 um, 20 um east of ``u_stage1``. ``AVDD`` and ``AVSS``
+come down on TopMetal2 from the north edge at x = 3962.56 and 4098.56 um, and
+the pin sides, layers and grid are the base's (``flow/top_1k/pins.tcl`` and
+``pdn.tcl``). The TopMetal1 pitch divides the PE pitch of 1031.04 um by 12,
+85.92 um, the nearest divisor to the base's 80 um whose pitch lies on the
+manufacturing grid. Seven TopMetal2 stripes from y = 1581.34 um up end at the
+keep-out or cross it over the ADC, so sign-off feeds them from the west edge
+alone (``signoff/lullaby_top_1k_supplies.toml``).
+
+Staging SRAM clocks
+~~~~~~~~~~~~~~~~~~~
+
+A staging SRAM read must reach its read register (``stage0_word`` or
+``stage1_word``, scan flops at the macro's pins) within the period less the
+uncertainty plus the lead, the time by which the SRAM's clock runs ahead of
+that register. At the slow corner, with the 5% late derate,
+t_acc x 1.05 + t_setup <= 8.5 - 0.25 + lead - slack. Each macro's access time
+is the worst point of its own slow Liberty view, and the setup is what the
+timer gives the read registers:
+
+.. list-table:: Lead of each staging SRAM (ns, slow corner)
+   :header-rows: 1
+
+   * - Item
+     - ``u_stage1`` (2P 1024x32)
+     - ``u_stage0`` (2P 512x32)
+   * - Access, Liberty (``B_CLK`` to ``B_DOUT``)
+     - 7.298 to 7.714
+     - 6.446 to 6.864
+   * - Worst access with the derate
+     - 8.100
+     - 7.207
+   * - Read register setup
+     - 0.32
+     - 0.35
+   * - Read slack with no lead
+     - -0.17
+     - +0.69
+   * - Lead needed for +0.4 ns
+     - 0.57
+     - none
+   * - Planned lead (``SRAM_CLOCK_LEADS``)
+     - 0.75
+     - 0.30
+
+We plan 0.75 ns at ``u_stage1``, which leaves room for the 5% derates on the
+two clock branches below the tap and for routing, and costs nothing that
+binds. The macro's inputs pay for it: their setup reaches 0.97 ns for
+``B_MEN`` and ``A_WEN`` at the table's slowest slews and is negative for the
+address, data and mask, and every input comes straight from a register of the
+staging logic, so after the lead the inputs keep more than 2.5 ns of slack at
+slow.
+At the fast corner the macro reads in 2.72 to 2.84 ns, far beyond the read
+registers' hold. ``u_stage0`` needs no lead, and gets 0.3 ns so that its read
+is not the next path after ``u_stage1``'s.
+
+The clock pins are taken off ``clk`` while the tree is built, as in the base
+(``flow/top/pre_cts.tcl``). ``flow/top_1k/post_cts.tcl`` then gives each SRAM
+a clock net of its own, driven by one cell in the row below its pins from a
+trunk net of the ungated tree, a net that drives tree buffers only, so that no
+register's leaf gains a load. Each cell of ``SRAM_CLOCK_TAP_CELLS`` (buffers
+of 2, 4 and 8, delay cells of 1, 2 and 3 stages) is tried on the trunk net
+whose arrival plus the cell's delay comes nearest the aim, and the pair whose
+pin arrival lands nearest it, counting 50 ps as much as 100 um of wire to the
+tap, is kept. The cell is ``dont_touch``.
+
+After the repair that follows the tree, ``flow/top_1k/lead_check.tcl``
+measures each lead again and works out the need from the macro's Liberty, the
+read registers' setup and the uncertainty that the timer reports, for 0.4 ns
+of read slack (``SRAM_CLOCK_SLACK``). It stops the flow with FLW-0992 when a
+lead is short of its need, or when the macro's own inputs keep less than that
+slack. ``make top_1k-lead-fault`` runs the tree stage again in a flow variant
+of its own with ``u_stage1`` planned at 0.30 ns, and passes only if the flow
+stops. It did:
+
+.. code-block:: text
+
+   SRAM lead u_staging.u_stage1.u_macro (RM_IHPSG13_2P_1024x32_c2_bm_bist): t_access 7.714, setup 0.315,
+   need 0.565 ns, planned 0.30, built 0.308 ns; read slack +0.340, input slack +2.495 ns
+   SRAM lead check: u_staging.u_stage1.u_macro leads its read registers by 0.308 ns, short of the 0.565 ns
+   that its read needs
+   [ERROR FLW-0992] 1 SRAM clock lead checks failed.
+
+The leads as built and the worst SRAM paths are in run top_1k-1.
+
+Reset, spares and scan
+~~~~~~~~~~~~~~~~~~~~~~
+
+The core reset is distributed as at ``lullaby_top``
+(``flow/top/reset_tree.tcl``): the synchronizer stands where its farthest load
+is nearest, at (2031, 1516) um, and 171 buffers in four levels
+(``sg13g2_buf_8`` leaves, ``sg13g2_buf_16`` above, at most 8 pins a net)
+reach its 1,154 loads, the 86 spare flops among them. Each PE's ``rst_n`` pin
+has a leaf of its own, because the antenna diode that
+``flow/top_1k/antennas.tcl`` puts beside each PE input joins that held net
+after the tree is built. The release of the core reset reaches the PE pins
+with more than 4 ns to spare.
+
+The spare clusters follow ``lullaby_top``'s staggered grid
+(``flow/common/spares.tcl``, with its pitch and reaches). Placement is
+timing-driven. The four chains run from ``scan_in`` through 369 of the top's
+flops each, stitched from east to west, into ``u_pe0``'s scan inputs.
+
+Running the top's flow
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's top has the base top's targets with the prefix ``top_1k-``
+(``top_1k-synth`` to ``top_1k-gds``, ``top_1k-early``, ``top_1k-check``,
+``top_1k-layout``, ``top_1k-clock-reports``, ``top_1k-check-routed``,
+``top_1k-signoff`` and ``top_1k-views-signoff``), its build in
+``build/top_1k`` and its sign-off in ``build/signoff/lullaby_top_1k``.
+``top_1k-pictures`` draws ``doc/images/lullaby_top_1k.png`` and the spare
+picture, and ``top_1k-lead-fault`` is the seeded lead check above. ``PE_1K_VIEWS`` and ``PE_1K_GDS`` name the PE's views and GDS, which
+default to ``build/pe_1k``. ``make checks-1k`` runs the project's checks of
+both derivative levels: the reset check, the scan flush, flat timing, the
+clock report, the supply trace, the cell count, the clock gates report and
+power in the three spans. ``make top_1k-ci-flow`` is the top's part of CI: the
+PE's early views, then the top placed on them with sign-off's early run and
+the floorplan check.
+
+.. image:: images/lullaby_top_1k.png
+   :width: 600
+   :alt: Layout of lullaby_top_1k
 
 Running the flow
 ----------------

@@ -748,3 +748,39 @@ record describes.
      - 2026-12-23
      - 2d5c344+
      - :doc:`mutant-start-1`
+   * - rf13-1
+     - lullaby_top, lullaby_top_2x2, lullaby_top_eco2, lullaby_top_2x2_eco2
+     - both bases placed timing-driven on a staggered spare grid with the core reset as a buffer tree, SIGNOFF PASS at both bases; ECO 2 made again, ECO levels not signed off in whole runs
+     - +1.417 (top), +1.078 (2x2), sign-off
+     - 0
+     - +0.074 (top), +0.063 (2x2)
+     - 0
+     - 0
+     - 
+     - 2026-12-23
+     - 155e875+
+     - :doc:`rf13-1`
+   * - pe_1k-1
+     - lullaby_pe_1k
+     - the long-line PE laid out in 1001.28 x 1338.12 um with planned data SRAM clock leads; the first sign-off failed on a bench compiled before its cases were generated again, the second gave SIGNOFF PASS
+     - +0.726, sign-off
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 
+     - 2026-12-23
+     - f605b2a+
+     - :doc:`pe_1k-1`
+   * - top_1k-1
+     - lullaby_top_1k
+     - the long-line top in 4221.14 x 1918.70 um with u_stage1's planned clock lead, every project check at the top; sign-off failed only levels (the PE's run then failed) and record
+     - +0.784, sign-off; +0.680, flat
+     - 0
+     - +0.091; +0.079, flat
+     - 0
+     - 0
+     - 
+     - 2026-12-23
+     - ebd106d+
+     - :doc:`top_1k-1`
