@@ -75,8 +75,10 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_place.tcl
 # placement blockages keep registers out. doc/floorplan.rst derives the pitch.
 export SPARE_REACH = 200
 export SPARE_GRID_PITCH = 280
-export SPARE_GRID_REACH = 190
-export SPARE_REGISTER_REACH = 180
+# A cluster's placed centre can lie some 20 um from its site, and at 190 and 180 um a register was placed
+# 203 um from one (the compact outline on the PE's release views), so both reaches leave 30 um here.
+export SPARE_GRID_REACH = 170
+export SPARE_REGISTER_REACH = 170
 export SPARE_HALO = $(MACRO_PLACE_HALO)
 export SPARE_ADC_KEEPOUT = 40
 export SPARE_CHANNEL_MAX = 70
