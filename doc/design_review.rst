@@ -412,7 +412,7 @@ record it.
        about 4,217 x 1,917 um (8.08 mm2). The locked ceilings are 1.38 mm2
        and 8.4 mm2.
      - The floorplan check's utilization at ``lullaby_pe_1k`` and sign-off's
-       die goals at both derivative levels, to be recorded in runs pe_1k-1
+       die goals at both derivative levels, in runs pe_1k-1
        and top_1k-1.
    * - LL-2
      - The plan said that a line is stored only if staging SRAM 0 has room
@@ -430,7 +430,7 @@ record it.
        L = 1024 left by ``res_ready`` held low and then released, with later
        pixels stored and aligned with their calibration words and the dropped
        ones counted, and the sustained workload over six lines of 1,024
-       pixels with no overrun. To be recorded in run top_1k-1.
+       pixels with no overrun. In run top_1k-1.
    * - LL-3
      - The read budget took 0.1 ns of register setup and the one-port access
        time for ``u_stage1``. The read registers are scan flops with about
@@ -447,7 +447,7 @@ record it.
        the workload, and is taken only with a run that shows the need.
      - The worst SRAM read and write paths of both derivative levels after
        the tree and at sign-off, and the flow's lead check seen to stop once,
-       to be recorded in runs pe_1k-1 and top_1k-1.
+       in runs pe_1k-1 and top_1k-1.
    * - LL-4
      - A cluster has 23 tied inputs (14 low, 9 high), so one TIELO and one
        TIEHI of 8 pins each cannot hold the kit's fanout limit.
@@ -455,7 +455,7 @@ record it.
      - Two TIELO and two TIEHI per cluster, 17 cells. The cluster table, the
        floorplan check's count, the cell counts and ECO 2's tie nets follow.
      - The floorplan check's count of tie cells and of the pins on each at
-       every top, to be recorded in runs rf13-1 and top_1k-1. Sign-off's
+       every top, in runs rf13-1 and top_1k-1. Sign-off's
        electrical check passed with 14 pins on a tie cell in release 1.4, so
        it does not cover this case.
    * - LL-5
@@ -470,7 +470,7 @@ record it.
        out of the excluded areas that lie beyond reach by the floorplan, and
        the floorplan check holds both.
      - The floorplan check on every placed top, with a seeded register in
-       such an area seen to fail, to be recorded in runs rf13-1 and top_1k-1.
+       such an area seen to fail, in runs rf13-1 and top_1k-1.
    * - RF-13
      - Both base tops of release 1.4 were placed for wirelength alone, because
        the spare planner did not converge with timing-driven trials. Setup at
@@ -481,14 +481,14 @@ record it.
        staggered grid over the area where a cluster may stand, found by
        query from the floorplan, so that their sites do not depend on where
        the registers land (LL-5).
-     - To be recorded in run rf13-1, which compares setup with releases 1.3
+     - In run rf13-1, which compares setup with releases 1.3
        and 1.4 and names the worst paths.
    * - RF-14
      - Each spare tie cell drives 9 to 14 pins, against the kit's fanout
        limit of 8.
      - low
      - Two TIELO and two TIEHI per cluster (LL-4).
-     - As LL-4, to be recorded in runs rf13-1 and top_1k-1.
+     - As LL-4, in runs rf13-1 and top_1k-1.
    * - RF-15
      - The README's opening table of targets gave release 1.2's figures (run
        v1.2-4), while the released tops were release 1.4's (``lullaby_top``
@@ -515,5 +515,5 @@ record it.
        synthesized netlist as it is, so that it is not the worst path of any
        top. ``u_stage1`` of the derivative gets its planned lead (LL-3), and
        ``u_stage0`` gets one where it binds.
-     - The worst paths of every top, to be recorded in runs rf13-1 and
+     - The worst paths of every top, in runs rf13-1 and
        top_1k-1.
