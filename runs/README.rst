@@ -774,10 +774,10 @@ record describes.
      - :doc:`pe_1k-1`
    * - top_1k-1
      - lullaby_top_1k
-     - the long-line top in 4221.14 x 1918.70 um with u_stage1's planned clock lead, every project check at the top; sign-off failed only levels (the PE's run then failed) and record
-     - +0.784, sign-off; +0.680, flat
+     - the long-line top in 4221.14 x 1918.70 um with u_stage1's planned clock lead, every project check at the top; the first sign-off failed only levels (the PE's run then failed) and record, the second, after the PE passed, gave SIGNOFF PASS
+     - +0.758, sign-off; +0.680, flat (first layout)
      - 0
-     - +0.091; +0.079, flat
+     - +0.090; +0.079, flat (first layout)
      - 0
      - 0
      - 
