@@ -2,7 +2,8 @@
 
 include tools/tools.mk
 
-.PHONY: test unit model-test fp-test pe-smoke pe-test-mode pe-gating top-smoke adc-check adc-gds
+.PHONY: test unit model-test fp-test pe-smoke pe-test-mode pe-gating top-smoke top-protocol top-protocol-1k
+.PHONY: adc-check adc-gds
 .PHONY: gating-faults gating-probe
 .PHONY: bench bench-pe bench-top mutants ci-flow test-base test-1k
 
@@ -18,11 +19,11 @@ test-base: unit bench bench-eco2 bench-random gating-faults gating-equiv ci-flow
 # The derivative's design and bench at both levels, its PE through global placement with the equivalence
 # check and early sign-off, and its top placed with its early sign-off and floorplan check. Mutants and
 # coverage of the derivative run in make signoff alone.
-test-1k: bench-1k-ci pe_1k-ci
+test-1k: top-protocol-1k bench-1k-ci pe_1k-ci
 	$(MAKE) --no-print-directory top_1k-ci-flow
 
 # Unit tests
-unit: model-test fp-test pe-smoke pe-test-mode pe-gating top-smoke adc-check
+unit: model-test fp-test pe-smoke pe-test-mode pe-gating top-smoke top-protocol adc-check
 
 model-test:
 	$(PYTHON) tests/model/run.py
@@ -61,6 +62,16 @@ floorplan-check-faults: $(FLOORPLAN_FAULTS_DEF) $(FLOORPLAN_FAULTS_TOP_DEF)
 
 top-smoke:
 	$(MAKE) --no-print-directory sim SIM_FILES=tests/top_smoke/top_smoke.f SIM_TOP=top_smoke_tb
+
+# Restart, AXI reset and core reset at the top's ports, all three unless PROTOCOL_TEST names one
+PROTOCOL_TEST ?=
+PROTOCOL_TOP = top_protocol_tb$(if $(PROTOCOL_TEST), +test=$(PROTOCOL_TEST))
+
+top-protocol:
+	$(MAKE) --no-print-directory sim SIM_FILES=tests/top_protocol/top_protocol.f SIM_TOP="$(PROTOCOL_TOP)"
+
+top-protocol-1k:
+	$(MAKE) --no-print-directory sim SIM_FILES=tests/top_protocol/top_protocol_1k.f SIM_TOP="$(PROTOCOL_TOP)"
 
 # ADC views
 adc-gds: build/adc/adc_4ch12.gds

@@ -36,13 +36,19 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Resets
-# Both resets are asserted asynchronously and only reach the reset synchronizers, which release them on
-# their own clock. Their wires are bounded to one core period and have no hold check.
+# Both resets are asserted asynchronously at the reset synchronizers, which release them on their own
+# clock. Those wires are bounded to one core period and have no hold check. The AXI slave also reads
+# axi_aresetn, and the bridge's AXI half reads rst_n, at the first edge that samples them low, one edge
+# ahead of their synchronizers. Those paths keep their setup and hold checks against the input delays,
+# which count from the mean arrival of clk like the other core inputs, so every register that reads a
+# pin sees one level at each edge.
 set reset_ports [get_ports {rst_n axi_aresetn}]
-set_input_delay -clock clk -max 3.4 $reset_ports
-set_input_delay -clock clk -min 0.0 $reset_ports
-set_max_delay -ignore_clock_latency $core_period -from $reset_ports
-set_false_path -hold -from $reset_ports
+set reset_stages [get_cells u_clock_gen.u_reset_*]
+set core_outside [at_mean_arrival clk]
+set_input_delay {*}$core_outside -max 3.4 $reset_ports
+set_input_delay {*}$core_outside -min 0.0 $reset_ports
+set_max_delay -ignore_clock_latency $core_period -from $reset_ports -to $reset_stages
+set_false_path -hold -from $reset_ports -to $reset_stages
 
 # AXI4-Lite slave, counted from the mean arrival of axi_clk at our registers
 set axi_inputs [get_ports s_axi_* -filter "direction == input"]
@@ -62,7 +68,6 @@ set_output_delay -clock axi_aclk -max 8.5 -add_delay $axi_outputs
 set_output_delay -clock axi_aclk -min 0.0 -add_delay $axi_outputs
 
 # Result stream
-set core_outside [at_mean_arrival clk]
 set_input_delay {*}$core_outside -max 3.4 [get_ports res_ready]
 set_input_delay {*}$core_outside -min 0.0 [get_ports res_ready]
 set_output_delay {*}$core_outside -max 3.4 [get_ports {res_data* res_valid}]

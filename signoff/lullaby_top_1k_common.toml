@@ -57,6 +57,17 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "Every access is a whole 32-bit word, so the byte offset bits 1:0 of an AXI address are never decoded."
 
+# The slave's take and response registers and the bridge's copy of rst_n read the pins at the first edge
+# that samples them low, on paths that the SDC times as synchronous inputs. Each take decision is one
+# register, so a pin driven without regard to clk can move a decision by one edge but never splits it
+# between two registers.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_aresetn"]
+to = ["u_axi_slave.*", "u_bridge.core_pin_was_low*"]
+modes = ["func"]
+reason = "Reset pins read one edge ahead of their synchronizers, so that no response or handshake falls on an edge at which the domain behind it is in reset."
+
 # Each reset pin is sampled by its own two-stage synchronizer, whose stages the two pins clear only
 # while both are low. Shift mode only shifts the chains and is not searched for crossings, and both pins
 # are held high there.
@@ -65,3 +76,13 @@ scheme = "reset"
 from = ["rst_n", "axi_aresetn"]
 modes = ["func"]
 reason = "Board resets, asserted and released at any time and synchronized in clock_gen."
+
+# The project's protocol bench: a line cut short and restarted, short AXI resets with a response waiting,
+# and requests offered around a core reset. It catches mutants of that logic, which the main bench never
+# reaches.
+[[extra_bench]]
+top = "top_protocol_tb"
+files = ["tests/top_protocol/top_protocol_tb.sv"]
+defines = ["TOP_MODULE=lullaby_top_1k", "LINE_WORDS=1024"]
+plusargs = ["+test=restart", "+test=axi_reset", "+test=core_reset"]
+timescale = "1ns/1ps"

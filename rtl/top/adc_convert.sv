@@ -3,6 +3,8 @@
 // STREAM_EN, which only raises sensor_line, a group of the line, or nothing
 // while streaming is off. The decision travels two sample periods with the
 // group, which then leaves here as four pixels, one every four core cycles.
+// The first pixel of each line is marked, so that the writer can complete a
+// line that a STREAM_EN restart cut short.
 module adc_convert #(
   parameter int LINE_WORDS = 512,
   localparam int AddressBits = $clog2(LINE_WORDS),
@@ -20,6 +22,7 @@ module adc_convert #(
   output logic        sensor_line,
   output logic        stream_active,
   output logic        pixel_valid,
+  output logic        pixel_first,
   output logic [31:0] pixel_data
 );
 
@@ -29,9 +32,12 @@ module adc_convert #(
   logic [GroupBits-1:0] group_last;
   logic        line_end;
   logic        store_next;
+  logic        first_next;
   logic        line_next;
   logic        store_sampled;
   logic        store_captured;
+  logic        first_sampled;
+  logic        first_captured;
   logic        serial_start;
   logic        serial_busy;
   logic [3:0]  serial_step;
@@ -58,6 +64,8 @@ module adc_convert #(
       line_next = line_end;
     end
   end
+
+  assign first_next = store_next & (group_count == '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -96,12 +104,18 @@ module adc_convert #(
     if (!rst_n) begin
       store_sampled <= 1'b0;
       store_captured <= 1'b0;
+      first_sampled <= 1'b0;
+      first_captured <= 1'b0;
     end else if (stream_clear) begin
       store_sampled <= 1'b0;
       store_captured <= 1'b0;
+      first_sampled <= 1'b0;
+      first_captured <= 1'b0;
     end else if (decide) begin
       store_sampled <= store_next;
       store_captured <= store_sampled;
+      first_sampled <= first_next;
+      first_captured <= first_sampled;
     end
   end
 
@@ -151,10 +165,12 @@ module adc_convert #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pixel_valid <= 1'b0;
+      pixel_first <= 1'b0;
       pixel_exponent <= 8'd0;
       pixel_fraction <= 11'd0;
     end else begin
       pixel_valid <= convert;
+      pixel_first <= serial_start & first_captured;
       if (convert)
         {pixel_exponent, pixel_fraction} <= code_to_float(code);
     end

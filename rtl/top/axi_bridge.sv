@@ -5,10 +5,17 @@
 // taken once and every response seen once. Each half is cleared while the
 // other domain is in reset, and the AXI side is told the core is ready only
 // when both are out of reset and nothing is left in flight.
+//
+// The core reset reaches the AXI half through the core's synchronizer and two
+// registers, one or two axi_clk edges after the core is already in reset. The
+// AXI half therefore also reads the rst_n pin at the current and the last
+// axi_clk edge, which holds the slave off until the registered flag has taken
+// over, so that no handshake falls on an edge with the core in reset.
 module axi_bridge (
   input  logic        scan_en,
   input  logic        axi_clk,
   input  logic        rst_axi_n,
+  input  logic        core_reset_pin_n,
   input  logic        issue,
   input  logic        issue_write,
   input  logic [17:0] issue_addr,
@@ -42,6 +49,7 @@ module axi_bridge (
   logic        core_reset_first;
   logic        core_reset_second;
   logic        core_idle_seen;
+  logic        core_pin_was_low;
 
   logic        core_reset_held;
   logic        axi_reset_first;
@@ -98,8 +106,17 @@ module axi_bridge (
     end
   end
 
+  // Core reset pin at the last edge
+  always_ff @(posedge axi_clk or negedge rst_axi_n) begin
+    if (!rst_axi_n)
+      core_pin_was_low <= 1'b0;
+    else
+      core_pin_was_low <= ~core_reset_pin_n;
+  end
+
   assign core_in_reset = core_reset_second;
-  assign bridge_ready = core_idle_seen & ~pending & ~core_reset_first & ~core_reset_second;
+  assign bridge_ready = core_idle_seen & ~pending & ~core_reset_first & ~core_reset_second
+                      & core_reset_pin_n & ~core_pin_was_low;
 
   // Core half: reset flags
   // A core reset can be a single clk cycle, which axi_clk could miss, so the

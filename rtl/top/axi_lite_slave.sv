@@ -6,6 +6,7 @@
 module axi_lite_slave (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        axi_reset_pin_n,
 
   input  logic [17:0] s_axi_awaddr,
   input  logic        s_axi_awvalid,
@@ -37,94 +38,87 @@ module axi_lite_slave (
   input  logic [31:0] response_data
 );
 
-  localparam logic [2:0] StateIdle = 3'd0;
-  localparam logic [2:0] StateTakeWrite = 3'd1;
-  localparam logic [2:0] StateTakeRead = 3'd2;
-  localparam logic [2:0] StateWait = 3'd3;
-  localparam logic [2:0] StateRespond = 3'd4;
-
   localparam logic [1:0] RespSlverr = 2'b10;
 
-  logic [2:0] state;
-  logic       record_write;
-  logic       can_accept;
-  logic       response_taken;
+  logic take_write;
+  logic take_read;
+  logic waiting;
+  logic responding;
+  logic idle;
+  logic record_write;
+  logic can_accept;
+  logic response_taken;
 
+  // Take states
+  // Each take state is one register that also drives the ready outputs of
+  // its channels, so that the decision to take a request, which reads the
+  // rst_n pin through bridge_ready, is sampled by one register alone.
+  assign idle = ~take_write & ~take_read & ~waiting & ~responding;
   assign can_accept = bridge_ready & ~core_in_reset;
   assign response_taken = record_write ? s_axi_bready : s_axi_rready;
 
+  assign s_axi_awready = take_write;
+  assign s_axi_wready = take_write;
+  assign s_axi_arready = take_read;
+
   // Handshake on the AW, W and AR channels happens in the take states, where
   // the ready registers are high and the valids are still held.
-  assign issue = (state == StateTakeWrite) | (state == StateTakeRead);
-  assign issue_write = (state == StateTakeWrite);
-  assign issue_addr = (state == StateTakeWrite) ? s_axi_awaddr : s_axi_araddr;
+  assign issue = take_write | take_read;
+  assign issue_write = take_write;
+  assign issue_addr = take_write ? s_axi_awaddr : s_axi_araddr;
   assign issue_wdata = s_axi_wdata;
   assign issue_strb_full = (s_axi_wstrb == 4'hf);
 
+  // The AXI reset pin is also read here, so that a waiting response is
+  // withdrawn at the first edge that samples it low. The synchronized reset
+  // arrives one edge later, when a host that left reset after one period
+  // could already take the response as the answer to its next request.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= StateIdle;
+      take_write <= 1'b0;
+      take_read <= 1'b0;
+      waiting <= 1'b0;
+      responding <= 1'b0;
       record_write <= 1'b0;
-      s_axi_awready <= 1'b0;
-      s_axi_wready <= 1'b0;
-      s_axi_arready <= 1'b0;
       s_axi_bvalid <= 1'b0;
       s_axi_bresp <= 2'b00;
       s_axi_rvalid <= 1'b0;
       s_axi_rresp <= 2'b00;
       s_axi_rdata <= 32'd0;
+    end else if (!axi_reset_pin_n) begin
+      take_write <= 1'b0;
+      take_read <= 1'b0;
+      waiting <= 1'b0;
+      responding <= 1'b0;
+      s_axi_bvalid <= 1'b0;
+      s_axi_rvalid <= 1'b0;
     end else begin
-      case (state)
-        StateIdle: begin
-          if (can_accept && s_axi_awvalid && s_axi_wvalid) begin
-            s_axi_awready <= 1'b1;
-            s_axi_wready <= 1'b1;
-            state <= StateTakeWrite;
-          end else if (can_accept && s_axi_arvalid) begin
-            s_axi_arready <= 1'b1;
-            state <= StateTakeRead;
-          end
-        end
+      take_write <= idle & can_accept & s_axi_awvalid & s_axi_wvalid;
+      take_read <= idle & can_accept & ~(s_axi_awvalid & s_axi_wvalid) & s_axi_arvalid;
 
-        StateTakeWrite: begin
-          s_axi_awready <= 1'b0;
-          s_axi_wready <= 1'b0;
-          record_write <= 1'b1;
-          state <= StateWait;
-        end
+      if (take_write || take_read) begin
+        record_write <= take_write;
+        waiting <= 1'b1;
+      end
 
-        StateTakeRead: begin
-          s_axi_arready <= 1'b0;
-          record_write <= 1'b0;
-          state <= StateWait;
+      if (waiting && (response_valid || core_in_reset)) begin
+        if (record_write) begin
+          s_axi_bvalid <= 1'b1;
+          s_axi_bresp <= response_valid ? response_code : RespSlverr;
+        end else begin
+          s_axi_rvalid <= 1'b1;
+          s_axi_rresp <= response_valid ? response_code : RespSlverr;
+          s_axi_rdata <= response_valid ? response_data : 32'd0;
         end
+        waiting <= 1'b0;
+        responding <= 1'b1;
+      end
 
-        StateWait: begin
-          if (response_valid || core_in_reset) begin
-            if (record_write) begin
-              s_axi_bvalid <= 1'b1;
-              s_axi_bresp <= response_valid ? response_code : RespSlverr;
-            end else begin
-              s_axi_rvalid <= 1'b1;
-              s_axi_rresp <= response_valid ? response_code : RespSlverr;
-              s_axi_rdata <= response_valid ? response_data : 32'd0;
-            end
-            state <= StateRespond;
-          end
-        end
-
-        StateRespond: begin
-          if (response_taken) begin
-            s_axi_bvalid <= 1'b0;
-            s_axi_rvalid <= 1'b0;
-            state <= StateIdle;
-          end
-        end
-
-        default: begin
-          state <= StateIdle;
-        end
-      endcase
+      if (responding && response_taken) begin
+        s_axi_bvalid <= 1'b0;
+        s_axi_rvalid <= 1'b0;
+        responding <= 1'b0;
+      end
     end
   end
 

@@ -111,6 +111,7 @@
   logic [47:0] group_data;
   logic        stream_active;
   logic        pixel_valid;
+  logic        pixel_first;
   logic [31:0] pixel_data;
   logic        stage_request_valid;
   logic        stage_request_write;
@@ -154,6 +155,7 @@
   axi_lite_slave u_axi_slave (
     .clk             (axi_clk),
     .rst_n           (rst_axi_n),
+    .axi_reset_pin_n (axi_aresetn),
     .s_axi_awaddr    (s_axi_awaddr),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),
@@ -187,6 +189,7 @@
     .scan_en           (scan_en),
     .axi_clk           (axi_clk),
     .rst_axi_n         (rst_axi_n),
+    .core_reset_pin_n  (rst_n),
     .issue             (issue),
     .issue_write       (issue_write),
     .issue_addr        (issue_addr),
@@ -311,6 +314,7 @@
     .sensor_line   (sensor_line),
     .stream_active (stream_active),
     .pixel_valid   (pixel_valid),
+    .pixel_first   (pixel_first),
     .pixel_data    (pixel_data)
   );
 
@@ -324,6 +328,7 @@
     .line_length    (line_length),
     .stream_active  (stream_active),
     .pixel_valid    (pixel_valid),
+    .pixel_first    (pixel_first),
     .pixel_data     (pixel_data),
     .host_valid     (stage_request_valid),
     .host_write     (stage_request_write),

@@ -8,6 +8,12 @@
 // sent all stored words and all owed zeros. The feeders send pixel p on X and
 // calibration word p mod L from staging 1 on Y in the same cycle, when both
 // links have a credit.
+//
+// A line cut short by a STREAM_EN restart is completed with zeros. When the
+// first pixel of a line arrives while the writer's line position is not 0, the
+// zeros that the cut line still needs are owed at the current write pointer
+// and sent there, ahead of the new line. A second cut while those zeros are
+// still owed drops pixels as an overrun does.
 (
   input  logic        clk,
   input  logic        rst_n,
@@ -16,6 +22,7 @@
   input  logic [AddressBits:0] line_length,
   input  logic        stream_active,
   input  logic        pixel_valid,
+  input  logic        pixel_first,
   input  logic [31:0] pixel_data,
 
   input  logic        host_valid,
@@ -49,6 +56,18 @@
   logic [31:0] zeros_next;
   logic [31:0] zeros_more;
   logic [31:0] zeros_less;
+  logic [32:0] cut_sum;
+  logic [31:0] zeros_cut;
+  logic [31:0] zeros_cut_sent;
+  logic [AddressBits:0] line_position;
+  logic [AddressBits:0] line_missing;
+  logic        line_cut;
+  logic        cut_blocked;
+  logic [AddressBits:0] completion_owed;
+  logic [9:0]  completion_ptr;
+  logic        completion_pending;
+  logic        completion_now;
+  logic        one_left;
 
   logic [3:0]  x_credits;
   logic [3:0]  y_credits;
@@ -57,6 +76,8 @@
   logic        send;
   logic        send_word;
   logic        send_zero;
+  logic        send_owed;
+  logic        send_completion;
   logic [AddressBits:0] y_index;
   logic        send_first;
   logic        zero_first;
@@ -89,34 +110,49 @@
   assign stored = write_ptr - read_ptr;
   assign empty = (write_ptr == read_ptr);
   assign full = (write_ptr[8:0] == read_ptr[8:0]) & (write_ptr[9] != read_ptr[9]);
-  assign drop = pixel_valid & ~stream_clear & (dropping | full);
-  assign store = pixel_valid & ~stream_clear & ~dropping & ~full;
+  assign line_cut = pixel_first & (line_position != '0);
+  assign line_missing = line_length - line_position;
+  assign completion_pending = (completion_owed != '0);
+  assign cut_blocked = line_cut & completion_pending;
+  assign drop = pixel_valid & ~stream_clear & (dropping | full | cut_blocked);
+  assign store = pixel_valid & ~stream_clear & ~dropping & ~full & ~cut_blocked;
 
   // Feeder decision
   // A host read of staging 1 takes the read port, so the feeders wait for it.
+  // Completion zeros go out when the read pointer reaches the point of the cut
+  assign completion_now = completion_pending & (read_ptr == completion_ptr);
   assign send = ~stream_clear
-              & (~empty | (zeros_owed != 32'd0))
+              & (~empty | (zeros_owed != 32'd0) | completion_now)
               & (x_credits != 4'd0)
               & (y_credits != 4'd0)
               & ~host_read_now;
-  assign send_word = send & ~empty;
-  assign send_zero = send & empty;
+  assign send_word = send & ~empty & ~completion_now;
+  assign send_zero = send & (empty | completion_now);
+  assign send_completion = send & completion_now;
+  assign send_owed = send & empty & ~completion_now;
 
   // Buffer state
-  // Nothing is stored while dropping, so the last word or zero owed is the
-  // one the feeder sends now.
-  assign last_sent = (empty | ((stored == 10'd1) & send_word))
-                   & ((zeros_owed == 32'd0) | ((zeros_owed == 32'd1) & send_zero));
+  // Nothing is stored while dropping, so the writer stops dropping when the
+  // feeder sends the last word or zero that is left.
+  assign one_left = ((stored == 10'd1) & (zeros_owed == 32'd0) & ~completion_pending)
+                  | (empty & (zeros_owed == 32'd1) & ~completion_pending)
+                  | (empty & (zeros_owed == 32'd0) & (completion_owed == 1));
+  assign last_sent = (empty & (zeros_owed == 32'd0) & ~completion_pending) | (send & one_left);
 
   // Both neighbours of the count are formed from the register alone, so the
-  // late feeder decision only selects between them.
+  // late feeder decision only selects between them. A pixel dropped at a cut
+  // also owes the zeros that complete the line before it.
   assign zeros_more = zeros_owed + {31'd0, zeros_owed != 32'hffff_ffff};
   assign zeros_less = zeros_owed - 32'd1;
+  assign cut_sum = 33'(zeros_owed) + 33'(line_missing);
+  assign zeros_cut_sent = cut_sum[32] ? 32'hffff_ffff : cut_sum[31:0];
+  assign zeros_cut = zeros_cut_sent + {31'd0, zeros_cut_sent != 32'hffff_ffff};
 
   always_comb begin
-    case ({drop, send_zero})
-      2'b10:   zeros_next = zeros_more;
+    case ({drop, send_owed})
+      2'b10:   zeros_next = line_cut ? zeros_cut : zeros_more;
       2'b01:   zeros_next = zeros_less;
+      2'b11:   zeros_next = line_cut ? zeros_cut_sent : zeros_owed;
       default: zeros_next = zeros_owed;
     endcase
   end
@@ -136,12 +172,18 @@
       zeros_owed <= 32'd0;
       dropping <= 1'b0;
       overrun <= 32'd0;
+      line_position <= '0;
+      completion_owed <= '0;
+      completion_ptr <= 10'd0;
     end else if (stream_clear) begin
       write_ptr <= 10'd0;
       read_ptr <= 10'd0;
       zeros_owed <= 32'd0;
       dropping <= 1'b0;
       overrun <= 32'd0;
+      line_position <= '0;
+      completion_owed <= '0;
+      completion_ptr <= 10'd0;
     end else begin
       if (store)
         write_ptr <= write_ptr + 10'd1;
@@ -154,6 +196,22 @@
         dropping <= 1'b0;
       if (drop && (overrun != 32'hffff_ffff))
         overrun <= overrun + 32'd1;
+
+      if (store || drop) begin
+        if (pixel_first)
+          line_position <= 1;
+        else if (line_position == line_length - 1'b1)
+          line_position <= '0;
+        else
+          line_position <= line_position + 1'b1;
+      end
+
+      if (store && line_cut) begin
+        completion_owed <= line_missing;
+        completion_ptr <= write_ptr;
+      end else if (send_completion) begin
+        completion_owed <= completion_owed - 1'b1;
+      end
     end
   end
 
