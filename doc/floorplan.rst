@@ -383,9 +383,12 @@ Exceptions
        their functional position
    * - ``func``
      - ``set_max_delay -ignore_clock_latency 8.5`` and ``set_false_path -hold``
-       from ``rst_n`` and ``axi_aresetn``
-     - Asynchronous board resets that reach only the reset synchronizers. The
-       wire is bounded to one core period and has no hold check.
+       from ``rst_n`` and ``axi_aresetn`` to the reset synchronizers
+     - Asynchronous board resets into the synchronizers' stages and their
+       clear. The wire is bounded to one core period and has no hold check.
+       The pins' other loads, the AXI slave's registers and the bridge's copy
+       of ``rst_n``, keep both checks, so every register that reads a pin at
+       the edge that samples it low sees the same level.
    * - ``shift``
      - ``test_mode`` = 1, ``scan_en`` = 1
      - Shift mode: every register on ``clk``, scan path selected
@@ -419,8 +422,8 @@ Port budgets
      - ``clk``, from the mean arrival
      - 3.4 ns (40%)
    * - ``rst_n``, ``axi_aresetn``
-     - ``clk``
-     - 3.4 ns, then bounded by the reset exception above
+     - ``clk``, from the mean arrival
+     - 3.4 ns, and bounded by the reset exception above at the synchronizers
    * - all ports in ``shift``
      - ``clk``
      - 16 ns (40% of 40 ns)

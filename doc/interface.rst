@@ -58,7 +58,9 @@ Top ports
      - out
      - 1
      - ``clk``
-     - Result word valid. Low while the core is in reset.
+     - Result word valid. ``res_valid`` and ``res_data`` hold until the
+       word is taken. Only ``START`` and the core reset drop a word, and
+       ``res_valid`` is low while the core is in reset.
    * - ``res_ready``
      - in
      - 1
@@ -250,6 +252,7 @@ request every two cycles.
      - ``PE_CTRL``
      - W
      - Bit 0 start, bit 1 halt. Sent only by the top's ``CMD`` register.
+       With both bits set, the PE is cleared as by a start and left stopped.
    * - 0x800
      - ``PE_STATUS``
      - R
@@ -291,9 +294,9 @@ clears its feeders, the result FIFO and the Y sink in the same cycle, so that
 no old word or credit survives a start anywhere on the chain. A start while
 running restarts the PE in the same way.
 
-Halt stops issue at once: no instruction issues after the cycle in which the
-PE takes it, and the instructions already past issue finish. Running falls
-when the last of them has left W.
+Halt stops issue. With ``cfg_valid`` in cycle n, the instruction in I in
+cycle n + 1 still issues, and none issues from n + 2 on. The instructions
+already past issue finish, and running falls when the last of them has left W.
 
 PE program
 ----------
@@ -384,7 +387,8 @@ are sequencer forms and do no computing, popping or pushing.
      - The same for data SRAM 1.
    * - 17, 16
      - ``d0_inc``, ``d1_inc``
-     - Step the pointer after this access.
+     - Step the pointer after this instruction issues, with or without an
+       access.
    * - 15:10
      - ``d0_off``
      - Address offset for data SRAM 0.
@@ -397,10 +401,10 @@ are sequencer forms and do no computing, popping or pushing.
 
 The data SRAM address is the pointer plus the offset, modulo 512 (1024 in the
 long-line derivative), taken in I.
-A pointer steps by one after its instruction issues, and goes back to 0 when it
-reaches ``PE_WRAP``. A result that is pushed or written to a SRAM is the one that
-the instruction's own adder or multiplier computed, whether or not it is also
-written to a register. With ``add_en`` or ``mul_en`` at 0 that unit's result is
+A pointer steps by one and goes back to 0 when it reaches ``PE_WRAP``. A
+result that is pushed or written to a SRAM is the one that the instruction's
+own adder or multiplier computed, whether or not it is also written to a
+register. With ``add_en`` or ``mul_en`` at 0 that unit's result is
 undefined and must not be used.
 
 .. list-table:: Operand source codes
@@ -483,8 +487,8 @@ Top registers
 -------------
 
 The AXI address is a byte address of 18 bits. Every access is a whole 32-bit
-word: a write with ``WSTRB`` other than 0xF is answered with SLVERR and does
-nothing.
+word: a write with ``WSTRB`` other than 0xF is answered with SLVERR at every
+address, mapped or not, and does nothing.
 
 .. list-table:: Address map
    :header-rows: 1
@@ -520,7 +524,7 @@ derivative moves staging SRAM 1 to a window of its own size, and its
      - 0
      - Bit 0 ``STREAM_EN`` lets the writer store samples; bit 1 ``ADC_EN``
        drives the ADC's enable pin at the timing given under ADC enable
-       below.
+       below. Other bits read 0 and are ignored when written.
    * - 0x04
      - ``CMD``
      - W
@@ -532,18 +536,23 @@ derivative moves staging SRAM 1 to a window of its own size, and its
      - RW
      - 512
      - Pixels per line L, a multiple of 4 from 4 to 512 (bits 9:0; bits 1:0
-       are read as 0).
+       are read as 0). Other bits read 0 and are ignored when written.
    * - 0x0C
      - ``STATUS``
      - R
      - 0
-     - Bits 3:0 running of PE 0 to 3; bit 4 the writer is storing; bits 11:8
-       words in the result FIFO.
+     - Bits 3:0 running of PE 0 to 3; bit 4 the writer is storing (1 while
+       ``STREAM_EN`` is set, from the sample edge that raises ``sensor_line``
+       on, and the writer is not dropping pixels); bits 11:8 words in the
+       result FIFO.
    * - 0x10
      - ``OVERRUN``
      - R
      - 0
      - Samples not stored since the last start, saturating at 2^32 - 1.
+
+A write to ``STATUS``, ``OVERRUN`` or the reserved offsets 0x14 to 0x1C is
+answered OKAY and does nothing. The reserved offsets read 0.
 
 A write to ``CMD`` in cycle n of ``clk`` is in the broadcast register in cycle
 n+1, in the register at each PE's tap in n+2 and in each PE's ``cfg_``
@@ -569,6 +578,11 @@ at both.
    * - ``LINE_LEN`` (0x08)
      - 4 to 512 in steps of 4, bits 9:0, reset 512
      - 4 to 1024 in steps of 4, bits 10:0, reset 1024
+   * - ``STATUS`` (0x0C) bit 5
+     - ``RES_HELD`` at ``lullaby_top_eco2`` and ``lullaby_top_2x2_eco2``
+       (:doc:`integration`, ECO 2), 0 at ``lullaby_top`` and
+       ``lullaby_top_2x2``
+     - 0
    * - Staging SRAM 1 at the AXI port
      - 512 words at byte addresses 0x00800 to 0x00FFF, word ``addr[10:2]``
      - 1024 words at byte addresses 0x01000 to 0x01FFF, word ``addr[11:2]``
@@ -755,15 +769,27 @@ After ``START``, or when ``STREAM_EN`` is set from 0, the first sample edge
 only raises ``sensor_line`` and stores nothing, and the next one is group 0.
 A new ``LINE_LEN`` takes effect at the next ``START``.
 
+The line timer decides each sample edge in the cycle before its
+``sensor_sync`` cycle, with ``CTRL`` as it holds it then. A ``CTRL`` write in
+cycle n therefore acts from the sample edge whose ``sensor_sync`` cycle is
+n + 2 or later, for a rise and a fall alike. After a ``CMD`` write with
+``START`` in cycle n, the first sample edge whose ``sensor_sync`` cycle is
+n + 4 or later only raises ``sensor_line``. A group sampled at an edge
+decided with ``STREAM_EN`` set goes on to the writer, even when ``STREAM_EN``
+is cleared before the group reaches it.
+
 The writer stores pixels in order in staging SRAM 0, a 512-word circular
 buffer. When a pixel finds the buffer full, it is not stored. It then counts
 in ``OVERRUN``, and the X feeder sends +0.0 in its place, so that every later
 pixel keeps its index. Once a pixel has been dropped, every later pixel is
 dropped as well until the feeder has sent all stored words and all the zeros
-owed. ``START`` clears the buffer, the zeros owed and ``OVERRUN``.
+owed. ``START`` clears the buffer, the zeros owed, the writer's count of the
+line's pixels and ``OVERRUN``.
 
 The X feeder sends the pixels to PE 0's X link in order, and the Y feeder
 sends calibration word p mod L from staging SRAM 1 with pixel p on the Y link.
+The feeders send a pixel and its calibration word in one cycle, when both
+links have a credit, so PE 0's program pops Y with every X.
 A host write to staging 1 that meets a feeder read of the same word in one
 cycle is held for one cycle, so the feeder reads the old word.
 
@@ -772,8 +798,26 @@ it holds for lines longer than the buffer. In the long-line derivative
 staging SRAM 0 keeps its 512 words while L goes up to 1024, so the buffer
 holds a backlog of at most half such a line. A word's place in the buffer is
 not its pixel index. Every pixel p, stored or replaced by +0.0, still meets
-calibration word p mod L, and ``OVERRUN`` counts one for each of the zeros.
-:doc:`spec` (Overrun) works one case through at L = 1024.
+calibration word p mod L. :doc:`spec` (Overrun) works one case through at
+L = 1024.
+
+When ``STREAM_EN`` is cleared in the middle of a line and set again without
+``START``, the line timer starts a new line as above, and the writer completes
+the line that was cut short. It knows of the cut because the first pixel of
+the new line reaches it while its count of the line's pixels is not 0. Ahead
+of that pixel the X feeder sends +0.0 in place of each pixel that the cut line
+did not get, each with its calibration word on Y, as for a dropped pixel.
+These zeros are not counted in ``OVERRUN`` and do not clear ``STATUS`` bit 4.
+Every pixel therefore still meets its own calibration word, and the data SRAM
+pointers of every PE stay in step with the lines. For example, with L = 16 and
+the line cut after pixels 0 to 7 were sampled, the PEs receive pixels 0 to 7,
+then eight words of +0.0 with calibration words 8 to 15, and then pixel 0 of
+the new line with word 0.
+
+If a second line is cut short before the zeros that complete the first have
+all been sent, the pixels from the new line's first on are dropped and counted
+in ``OVERRUN``, as at an overrun, until the feeder has sent every stored word
+and every zero owed.
 
 Result stream
 -------------
@@ -781,13 +825,18 @@ Result stream
 PE 3's X words pass through an eight-entry FIFO to ``res_data``. A word is
 taken in a cycle with ``res_valid`` and ``res_ready`` both high, and one
 credit goes back to PE 3 for each word taken. PE 3's Y words are taken and
-dropped at once. ``START`` empties the FIFO, so a word that the receiver has not
-taken by then is lost.
+dropped at once.
+
+Results trail the samples by the instructions in flight in the four PEs. When
+the stream stops, the results of its last pixels stay in the chain until
+later pixels arrive. ``START`` discards them and empties the FIFO, so a word
+that the receiver has not taken by then is lost.
 
 AXI4-Lite port
 --------------
 
-The slave takes one request at a time. A write is taken when both ``AWVALID``
+The slave takes one request at a time, and the next only after the host has
+taken the response to the last. A write is taken when both ``AWVALID``
 and ``WVALID`` are high, and a read when ``ARVALID`` is high. If a read and a
 write are both ready in one cycle, the write goes first. Responses are OKAY,
 SLVERR (a partial write, or a request caught by a core reset) or DECERR (no
@@ -803,13 +852,18 @@ the clock generator cleared asynchronously.
 
 A core reset alone clears the PEs, the stream path, the ADC capture, the
 result path, the top registers and the core half of the bridge, and sets
-``res_valid`` low. PE and staging SRAM contents are kept. The AXI slave keeps
+``res_valid`` low. PE and staging SRAM contents are kept. ``sensor_sync`` and
+``sensor_line`` stay low while the core is in reset, and ``sensor_sync``
+returns in its phase, since ``adc_clk`` runs on. The AXI slave keeps
 running. A request that the core reset catches is answered with SLVERR
-(read data 0). No new request is taken until both domains are out of reset and
-the bridge is idle.
+(read data 0). A write answered SLVERR because the core reset caught it may or
+may not have taken effect. A request offered while the core is in reset waits
+and is taken once both domains are out of reset and the bridge is idle (Reset
+pulse width below).
 
 An AXI reset alone clears the AXI slave and both halves of the bridge. A
-request caught by it gets no response. Processing goes on.
+request caught by it gets no response, and a write so caught may or may not
+have taken effect in the core. Processing goes on.
 
 Neither reset alone stops or changes ``axi_clk``, ``axi_aclk`` or ``adc_clk``.
 
@@ -838,35 +892,46 @@ spans two core cycles, and the first of them starts at its rising edge.
 
 With these widths a request whose valid rises no earlier than the pin is taken
 after the reset and answered as after a long one, so the host may raise
-``AWVALID``, ``WVALID`` or ``ARVALID`` together with the pin. A request already
-offered while the pin is low can still be caught by the reset.
+``AWVALID``, ``WVALID`` or ``ARVALID`` together with the pin.
+
+The slave decides to take a request at one ``axi_aclk`` edge, and the AW and
+W or AR handshake completes at the next one, because its ready outputs are
+registered. Take the first ``clk`` edge that samples ``rst_n`` low as edge 0,
+and the first that samples it high again as edge r. The core synchronizer's
+output falls at edge 1 and rises at edge r + 1, so the core domain is held in
+reset at edges 2 to r + 1. The slave decides nothing at an ``axi_aclk`` edge
+that samples ``rst_n`` low, nor afterwards until the bridge has seen the core
+domain leave reset and is idle again. No handshake therefore falls on an edge
+at which the core domain is in reset. Only a request whose handshake is at
+edge 1 or earlier can still be caught by the core reset.
 
 The width of ``rst_n`` follows from the time the core reset takes to reach
-the AXI side. Take the first edge that samples ``rst_n`` low as edge 0. The
-core synchronizer drives the core domain into reset at edge 1, and the
-bridge raises its core-in-reset flag with it. The AXI side registers the flag
-at the next ``axi_clk`` edge, edge 2 or 3, and takes no request after that
-edge. A request offered as ``rst_n`` rises is seen at the first ``axi_clk``
-edge after the rise at the earliest. Three samples put the rise after edge 2,
-so that edge is at least edge 4 when edge 2 is an ``axi_clk`` edge. When it is
-not, the rise falls in the second core cycle of an ``axi_aclk`` period, the
-master's first chance to drive is edge 3, and the request is seen at edge 5.
-In both cases the flag is there first.
+the AXI side. The bridge raises its core-in-reset flag at edge 1, and the AXI
+side registers it at the next ``axi_clk`` edge, edge 2 or 3. A request offered
+as ``rst_n`` rises is seen at the first ``axi_clk`` edge after the rise at the
+earliest. Three samples put the rise after edge 2, so that edge is at least
+edge 4 when edge 2 is an ``axi_clk`` edge. When it is not, the rise falls in
+the second core cycle of an ``axi_aclk`` period, the master's first chance to
+drive is edge 3, and the request is seen at edge 5. In both cases the flag is
+there first.
 
 ``axi_aresetn`` needs a whole ``axi_aclk`` period so that an ``axi_clk`` edge
-sees it at all. Once seen, the AXI slave and the bridge are held in reset from
-the next ``axi_clk`` edge, and a request offered as the pin rises waits until
-they are ready again.
+sees it at all. At the first ``axi_clk`` edge that samples it low, the AXI
+slave drops ``BVALID`` and ``RVALID`` and takes no request. The slave and the
+bridge are then held in reset from the next ``axi_clk`` edge, and a request
+offered as the pin rises waits until they are ready again. A response that
+was waiting when the reset came is therefore never seen by a host that has
+left reset, at any width in the table.
 
 Below these widths the outcome depends on the phase of ``axi_aclk``:
 
 * A pulse of ``rst_n`` that no edge samples does nothing.
-* A pulse of ``rst_n`` sampled by one edge, or by two edges when it rises in
-  the first core cycle of an ``axi_aclk`` period, resets the core domain as
-  usual. The AXI slave can then take the first request offered as the pin
-  rises before the flag arrives. The request is carried out once the core is
-  out of reset and is still answered SLVERR (read data 0), so a write answered
-  this way has taken effect.
+* A one-cycle pulse of ``rst_n`` that only the core edge between two
+  ``axi_clk`` edges samples resets the core domain as usual, but the AXI slave
+  does not see it. The slave can then take the first request offered as the
+  pin rises before the flag arrives. The request is carried out once the core
+  is out of reset and is still answered SLVERR (read data 0), so a write
+  answered this way has taken effect.
 * A one-cycle pulse of ``axi_aresetn`` that rises in the second core cycle of
   an ``axi_aclk`` period lies between two ``axi_clk`` edges and is not seen. A
   request in flight is then still answered. In the first core cycle it is seen

@@ -96,6 +96,14 @@ through two registers each. The AXI slave takes no transfer while either
 domain is in reset and until the bridge is idle again. The clocks never stop,
 shorten or speed up for a reset of one domain.
 
+Those two registers arrive an edge or two after the domain behind them is
+already in reset, so the AXI side also reads both pins directly. The slave
+drops ``BVALID`` and ``RVALID`` at the first ``axi_clk`` edge that samples
+``axi_aresetn`` low, and it decides to take no request at an edge that samples
+``rst_n`` low or at the edge after one that did, until the flag has arrived.
+Each decision to take a request is one register, and these paths are timed
+like any synchronous input (:doc:`interface`, Reset pulse width).
+
 Modes
 -----
 
@@ -186,6 +194,12 @@ reach PE 0 ahead of them and take the index of a dropped one. With the
 sustained workload, which spends four instructions on every pixel, the
 backlog never shrinks, and every later pixel is dropped until the next
 ``START``, as at L = 512.
+
+A line that is cut short, because ``STREAM_EN`` is cleared in its middle and
+set again, is completed in the same way. Ahead of the next line's first pixel
+the feeder sends a zero for each pixel that the cut line did not get, without
+counting it in ``OVERRUN``, so that the data SRAM pointers of every PE stay in
+step with the lines (:doc:`interface`, Stream path).
 
 PE
 --
