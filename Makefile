@@ -63,7 +63,7 @@ floorplan-check-faults: $(FLOORPLAN_FAULTS_DEF) $(FLOORPLAN_FAULTS_TOP_DEF)
 top-smoke:
 	$(MAKE) --no-print-directory sim SIM_FILES=tests/top_smoke/top_smoke.f SIM_TOP=top_smoke_tb
 
-# Restart, AXI reset and core reset at the top's ports, all three unless PROTOCOL_TEST names one
+# Stream restarts, AXI reset and core reset at the top's ports, every test unless PROTOCOL_TEST names one
 PROTOCOL_TEST ?=
 PROTOCOL_TOP = top_protocol_tb$(if $(PROTOCOL_TEST), +test=$(PROTOCOL_TEST))
 

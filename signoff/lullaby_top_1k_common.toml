@@ -77,12 +77,12 @@ from = ["rst_n", "axi_aresetn"]
 modes = ["func"]
 reason = "Board resets, asserted and released at any time and synchronized in clock_gen."
 
-# The project's protocol bench: a line cut short and restarted, short AXI resets with a response waiting,
-# and requests offered around a core reset. It catches mutants of that logic, which the main bench never
-# reaches.
+# The project's protocol bench: lines cut short and restarted, also while pixels are dropped, short AXI
+# resets with a response waiting, and requests offered around a core reset. It catches mutants of that
+# logic, which the main bench never reaches.
 [[extra_bench]]
 top = "top_protocol_tb"
 files = ["tests/top_protocol/top_protocol_tb.sv"]
 defines = ["TOP_MODULE=lullaby_top_1k", "LINE_WORDS=1024"]
-plusargs = ["+test=restart", "+test=axi_reset", "+test=core_reset"]
+plusargs = ["+test=restart", "+test=restart_overrun", "+test=restart_twice", "+test=axi_reset", "+test=core_reset"]
 timescale = "1ns/1ps"

@@ -1,4 +1,4 @@
-// Top-level protocol bench: a line restarted by STREAM_EN, short AXI resets and requests around a core reset
+// Top-level protocol bench: lines restarted by STREAM_EN, short AXI resets and requests around a core reset
 `timescale 1ns / 1ps
 
 `ifndef TOP_MODULE
@@ -30,6 +30,11 @@ module top_protocol_tb;
   localparam int LinesAfterCut = 4;
   localparam int CalibrationStep = 8192;
   localparam int LineCodes = 4000 / LineLength;
+  localparam int SamplePeriod = 16;
+  localparam int CutPixels = 8;
+  localparam int CutLatest = 13;
+  localparam int BufferWords = 512;
+  localparam int HeldLines = 10;
 
   localparam int OldWord = 40;
   localparam int NewWord = 41;
@@ -173,7 +178,14 @@ module top_protocol_tb;
   endtask
 
   // Host transfers
-  task automatic axi_write(input logic [17:0] address, input logic [31:0] data, output logic [1:0] resp);
+  // A write offered at once starts 1 ns after the coming clk edge, whichever
+  // phase of axi_aclk that is. The edges of its handshake and response are
+  // kept for the cut timing.
+  int write_taken_edge;
+  int write_answered_edge;
+
+  task automatic axi_write(input logic [17:0] address, input logic [31:0] data, output logic [1:0] resp,
+                           input bit at_once = 1'b0);
     int index;
     int waited;
     bit address_done;
@@ -181,7 +193,8 @@ module top_protocol_tb;
     waited = 0;
     address_done = 1'b0;
     data_done = 1'b0;
-    axi_sample_point(index);
+    if (!at_once)
+      axi_sample_point(index);
     after_edge();
     awaddr = address;
     awvalid = 1'b1;
@@ -202,12 +215,14 @@ module top_protocol_tb;
       if (++waited > AxiLimit)
         $fatal(1, "%s: write of %h not taken", test_name, address);
     end
+    write_taken_edge = index;
     bready = 1'b1;
     do begin
       axi_sample_point(index);
       if (++waited > AxiLimit)
         $fatal(1, "%s: write of %h not answered", test_name, address);
     end while (!bvalid);
+    write_answered_edge = index;
     resp = bresp;
     after_edge();
     bready = 1'b0;
@@ -334,6 +349,7 @@ module top_protocol_tb;
   int taken_group = -1;
   int next_line = -1;
   int next_group = -1;
+  int sample_edge = -1;
   bit levels_due = 1'b0;
 
   function automatic int pixel_code(input int line, input int pixel);
@@ -360,6 +376,7 @@ module top_protocol_tb;
         next_line = -1;
         next_group = -1;
       end
+      sample_edge = int'($realtime / Period);
       levels_due = 1'b1;
     end else if (levels_due) begin
       level_line = next_line;
@@ -379,6 +396,162 @@ module top_protocol_tb;
       results.push_back(res_data);
   end
 
+  // Stream set-up for the restart tests
+  task automatic stream_setup();
+    power_up();
+    write_ok(AddrLineLen, 32'(LineLength));
+    for (int i = 0; i < 2 * LineLength; i++)
+      write_ok(stage1(i), to_float(CalibrationStep * i));
+    load_instruction(AddrBroadcast, 0, loop_forever(3));
+    for (int i = 1; i <= 3; i++)
+      load_instruction(AddrBroadcast, i, stream_step(1'b0));
+    for (int i = 1; i <= 3; i++)
+      load_instruction(AddrPe0, i, stream_step(1'b1));
+  endtask
+
+  task automatic stream_start(input logic ready);
+    res_ready = ready;
+    results.delete();
+    collecting = 1'b1;
+    write_ok(AddrCtrl, 32'h2);
+    write_ok(AddrCmd, 32'h1);
+    write_ok(AddrCtrl, 32'h3);
+  endtask
+
+  // The next sample edge that takes the given group, as the sensor model counts it
+  task automatic wait_group(input int group, output int line, output int edge_index);
+    int start;
+    start = sample_edge;
+    wait (sample_edge != start && taken_group == group);
+    line = taken_line;
+    edge_index = sample_edge;
+  endtask
+
+  // Cut after group 1 of the next line and restart three sample periods
+  // later. The group 1 sample edge E follows group 0 by SamplePeriod, and the
+  // CTRL write is offered 1 ns after edge E - 2. It can act no earlier than
+  // its handshake and no later than the cycle before its response, and a
+  // write in cycle n acts from the edge whose sensor_sync cycle is n + 2.
+  // A handshake from edge E - 1 on and a response by edge E + CutLatest
+  // therefore put it between the decisions of groups 1 and 2, so the cut
+  // line gets exactly CutPixels pixels. OVERRUN is read between the writes.
+  task automatic cut_and_restart(output int line, output logic [31:0] overrun_between);
+    int line_start;
+    int sampled_at;
+    logic [1:0] resp;
+    wait_group(0, line, line_start);
+    sampled_at = line_start + SamplePeriod;
+    repeat (SamplePeriod - 2) @(posedge clk);
+    axi_write(AddrCtrl, 32'h2, resp, 1'b1);
+    if (resp !== RespOkay)
+      note_error($sformatf("CTRL write answered %0d", resp));
+    if (write_taken_edge < sampled_at - 1 || write_answered_edge > sampled_at + CutLatest)
+      note_error($sformatf("STREAM_EN write taken at edge %0d and answered at %0d, group 1 sampled at %0d",
+                           write_taken_edge, write_answered_edge, sampled_at));
+    if (sample_edge != sampled_at || taken_line != line || taken_group != 1)
+      note_error($sformatf("sample edge %0d took line %0d group %0d, expected edge %0d line %0d group 1",
+                           sample_edge, taken_line, taken_group, sampled_at, line));
+    axi_read(AddrOverrun, overrun_between, resp);
+    while (edge_now() < sampled_at + 3 * SamplePeriod)
+      @(posedge clk);
+    write_ok(AddrCtrl, 32'h3);
+  endtask
+
+  // Stream check
+  // Result k must carry calibration index k mod L, and result line j holds
+  // sensor line first + j, where first is the line of result 0. In a cut line
+  // the pixels from CutPixels on must be completion zeros. Any other code 0
+  // is a dropped pixel, and the dropped pixels must form one run that ends
+  // before the last whole line, so storing has resumed by then.
+  int stream_lines;
+  int stream_dropped;
+  int stream_stored;
+  int stream_completions;
+  int stream_first_drop;
+  int stream_last_drop;
+  int stream_wrong;
+
+  task automatic check_stream(input int cut_lines[$], output int cut_rows[$]);
+    int first_id;
+    bit resumed;
+    stream_lines = results.size() / LineLength;
+    stream_dropped = 0;
+    stream_stored = 0;
+    stream_completions = 0;
+    stream_first_drop = -1;
+    stream_last_drop = -1;
+    stream_wrong = 0;
+    resumed = 1'b0;
+    cut_rows.delete();
+
+    first_id = -1;
+    if (results.size() > 0 && from_float(results[0]) > 0) begin
+      int code;
+      code = from_float(results[0]) % CalibrationStep;
+      if ((code - 1) % LineLength == 0)
+        first_id = (code - 1) / LineLength;
+    end
+    if (first_id < 0) begin
+      note_error("first result is not pixel 0 of a line");
+      stream_wrong++;
+      return;
+    end
+    foreach (cut_lines[i])
+      cut_rows.push_back((cut_lines[i] - first_id + LineCodes) % LineCodes);
+
+    for (int k = 0; k < stream_lines * LineLength; k++) begin
+      int j;
+      int p;
+      int value;
+      int index;
+      int code;
+      bit completion;
+      bit good;
+      j = k / LineLength;
+      p = k % LineLength;
+      value = from_float(results[k]);
+      index = value / CalibrationStep;
+      code = value % CalibrationStep;
+      completion = 1'b0;
+      foreach (cut_rows[i])
+        if (cut_rows[i] == j && p >= CutPixels)
+          completion = 1'b1;
+      good = 1'b1;
+      if (value < 0 || index != p) begin
+        good = 1'b0;
+      end else if (completion) begin
+        good = code == 0;
+        stream_completions++;
+      end else if (code == 0) begin
+        good = !resumed;
+        if (stream_first_drop < 0)
+          stream_first_drop = k;
+        stream_last_drop = k;
+        stream_dropped++;
+      end else begin
+        good = code == pixel_code(first_id + j, p);
+        if (stream_first_drop >= 0)
+          resumed = 1'b1;
+        stream_stored++;
+      end
+      if (!good) begin
+        stream_wrong++;
+        note_error($sformatf("result %0d (line %0d pixel %0d%s): %h, calibration index %0d, code %0d, sensor code %0d",
+                             k, j, p, completion ? ", completion" : "", results[k], (value < 0) ? -1 : index,
+                             (value < 0) ? -1 : code, pixel_code(first_id + j, p)));
+      end
+    end
+    if (stream_last_drop >= (stream_lines - 1) * LineLength)
+      note_error($sformatf("pixels still dropped in the last whole line (result %0d of %0d)", stream_last_drop,
+                           stream_lines * LineLength));
+  endtask
+
+  // Run on until the chain has drained and a few lines more have come out
+  task automatic collect_for(input int cycles);
+    repeat (cycles) @(posedge clk);
+    collecting = 1'b0;
+  endtask
+
   // Restart: STREAM_EN cleared after groups 0 and 1 of a line and set again
   // three sample periods later. Staging 1 word p holds 8192 p and PE 0 adds it
   // to pixel p, so every result carries the calibration index that its pixel
@@ -397,23 +570,8 @@ module top_protocol_tb;
     logic [31:0] overrun;
     logic [1:0]  resp;
 
-    power_up();
-    write_ok(AddrLineLen, 32'(LineLength));
-    for (int i = 0; i < 2 * LineLength; i++)
-      write_ok(stage1(i), to_float(CalibrationStep * i));
-    load_instruction(AddrBroadcast, 0, loop_forever(3));
-    for (int i = 1; i <= 3; i++)
-      load_instruction(AddrBroadcast, i, stream_step(1'b0));
-    for (int i = 1; i <= 3; i++)
-      load_instruction(AddrPe0, i, stream_step(1'b1));
-
-    // Stream from a START
-    res_ready = 1'b1;
-    results.delete();
-    collecting = 1'b1;
-    write_ok(AddrCtrl, 32'h2);
-    write_ok(AddrCmd, 32'h1);
-    write_ok(AddrCtrl, 32'h3);
+    stream_setup();
+    stream_start(1'b1);
 
     // Line of the first result
     waited = 0;
@@ -515,6 +673,119 @@ module top_protocol_tb;
       note_error($sformatf("OVERRUN %0d (response %0d), expected 0", overrun, resp));
     $display("restart: %0d results, %0d wrong; cut line %0d stored and %0d zeros; OVERRUN %0d",
              results.size(), wrong, stored, zeros, overrun);
+  endtask
+
+  // Restart in an overrun: results held off until the buffer is full and
+  // OVERRUN has risen, then a line cut and restarted while the writer drops.
+  // Its pixels and those of the next lines are dropped, and the zeros that
+  // complete it join the zeros owed, uncounted.
+  task automatic test_restart_overrun();
+    int waited;
+    int cut_line;
+    int cut_lines[$];
+    int cut_rows[$];
+    logic [31:0] overrun;
+    logic [31:0] overrun_between;
+    logic [1:0]  resp;
+
+    stream_setup();
+    stream_start(1'b0);
+
+    // Hold off until pixels are dropped
+    waited = 0;
+    do begin
+      repeat (64) @(posedge clk);
+      axi_read(AddrOverrun, overrun, resp);
+      waited++;
+    end while (overrun == 32'd0 && waited < 100);
+    if (overrun == 32'd0)
+      note_error("OVERRUN still 0 with the results held off");
+
+    // Cut a line that starts after the first drop
+    cut_and_restart(cut_line, overrun_between);
+    cut_lines.push_back(cut_line);
+    repeat (2 * Groups * SamplePeriod) @(posedge clk);
+    after_edge();
+    res_ready = 1'b1;
+    collect_for(2400);
+
+    check_stream(cut_lines, cut_rows);
+    axi_read(AddrOverrun, overrun, resp);
+    if (stream_wrong == 0) begin
+      if (stream_completions != LineLength - CutPixels)
+        note_error($sformatf("%0d completion zeros checked, expected %0d", stream_completions,
+                             LineLength - CutPixels));
+      if (stream_first_drop < BufferWords)
+        note_error($sformatf("first pixel dropped after %0d stored, with %0d words of buffer", stream_first_drop,
+                             BufferWords));
+      if (stream_first_drop < 0 || stream_first_drop >= cut_rows[0] * LineLength ||
+          stream_last_drop < (cut_rows[0] + 1) * LineLength)
+        note_error($sformatf("cut line %0d is not inside the dropped run (results %0d to %0d)", cut_rows[0],
+                             stream_first_drop, stream_last_drop));
+    end
+    if (resp !== RespOkay || overrun !== 32'(stream_dropped))
+      note_error($sformatf("OVERRUN %0d (response %0d), expected %0d dropped pixels", overrun, resp,
+                           stream_dropped));
+    $display("restart_overrun: %0d results, %0d wrong; %0d stored, %0d dropped (results %0d to %0d), %0d completion zeros at line %0d; OVERRUN %0d",
+             results.size(), stream_wrong, stream_stored, stream_dropped, stream_first_drop, stream_last_drop,
+             stream_completions, cut_rows.size() > 0 ? cut_rows[0] : -1, overrun);
+  endtask
+
+  // Two cuts: results held off so that the zeros completing the first cut
+  // line are still owed when the next line is cut as well. The line after the
+  // second cut is dropped from its first pixel on until the backlog, both
+  // completions included, has been sent.
+  task automatic test_restart_twice();
+    int first_cut;
+    int second_cut;
+    int cut_lines[$];
+    int cut_rows[$];
+    logic [31:0] overrun;
+    logic [31:0] overrun_first;
+    logic [31:0] overrun_second;
+    logic [31:0] overrun_held;
+    logic [1:0]  resp;
+
+    stream_setup();
+    stream_start(1'b0);
+
+    // Backlog in staging 0, well short of the buffer
+    repeat (HeldLines * Groups * SamplePeriod) @(posedge clk);
+
+    cut_and_restart(first_cut, overrun_first);
+    cut_and_restart(second_cut, overrun_second);
+    cut_lines.push_back(first_cut);
+    cut_lines.push_back(second_cut);
+    repeat (2 * Groups * SamplePeriod) @(posedge clk);
+    axi_read(AddrOverrun, overrun_held, resp);
+    after_edge();
+    res_ready = 1'b1;
+    collect_for(1600);
+
+    check_stream(cut_lines, cut_rows);
+    axi_read(AddrOverrun, overrun, resp);
+    if (overrun_first !== 32'd0 || overrun_second !== 32'd0)
+      note_error($sformatf("OVERRUN %0d during the first cut and %0d during the second, expected 0", overrun_first,
+                           overrun_second));
+    if (overrun_held === 32'd0)
+      note_error("OVERRUN 0 two lines after the second cut, with its completion still owed");
+    if (stream_wrong == 0) begin
+      if (cut_rows[1] != cut_rows[0] + 1)
+        note_error($sformatf("cut lines %0d and %0d do not follow each other", cut_rows[0], cut_rows[1]));
+      if (stream_completions != 2 * (LineLength - CutPixels))
+        note_error($sformatf("%0d completion zeros checked, expected %0d", stream_completions,
+                             2 * (LineLength - CutPixels)));
+      if (stream_first_drop != (cut_rows[1] + 1) * LineLength)
+        note_error($sformatf("first dropped pixel is result %0d, expected pixel 0 of line %0d (result %0d)",
+                             stream_first_drop, cut_rows[1] + 1, (cut_rows[1] + 1) * LineLength));
+    end
+    if (resp !== RespOkay || overrun !== 32'(stream_dropped))
+      note_error($sformatf("OVERRUN %0d (response %0d), expected %0d dropped pixels", overrun, resp,
+                           stream_dropped));
+    $display("restart_twice: %0d results, %0d wrong; cuts at lines %0d and %0d; %0d stored, %0d dropped (results %0d to %0d), %0d completion zeros; OVERRUN %0d, %0d before the release",
+             results.size(), stream_wrong, cut_rows.size() > 0 ? cut_rows[0] : -1,
+             cut_rows.size() > 1 ? cut_rows[1] : -1, stream_stored, stream_dropped, stream_first_drop,
+             stream_last_drop, stream_completions, overrun, overrun_held);
   endtask
 
   // AXI reset: a read or write is taken and its response held with the ready
@@ -867,6 +1138,10 @@ module top_protocol_tb;
     errors = 0;
     if (name == "restart")
       test_restart();
+    else if (name == "restart_overrun")
+      test_restart_overrun();
+    else if (name == "restart_twice")
+      test_restart_twice();
     else if (name == "axi_reset")
       test_axi_reset();
     else
@@ -886,9 +1161,12 @@ module top_protocol_tb;
       selected = "all";
     if (selected == "all") begin
       run_test("restart");
+      run_test("restart_overrun");
+      run_test("restart_twice");
       run_test("axi_reset");
       run_test("core_reset");
-    end else if (selected == "restart" || selected == "axi_reset" || selected == "core_reset") begin
+    end else if (selected == "restart" || selected == "restart_overrun" || selected == "restart_twice" ||
+                 selected == "axi_reset" || selected == "core_reset") begin
       run_test(selected);
     end else begin
       $fatal(1, "unknown test %s", selected);
