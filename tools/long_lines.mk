@@ -152,8 +152,9 @@ pe_1k-views-signoff: $(PE1K_SIGNOFF_VIEWS)/lullaby_pe_1k.lef
 pe_1k-check-final: build/pe_1k/lullaby_pe_1k.def
 	$(PYTHON) scripts/check_floorplan.py --level lullaby_pe_1k --def $< --config $(lullaby_pe_1k_CONFIG) --placed
 
-# The whole PE from its sources: layout, ECO, views, the project's own check and the sign-off run
-pe_1k-signoff: pe_1k-layout pe_1k-views pe_1k-check-final $(lullaby_pe_1k_NETLIST)
+# The whole PE from its sources: the patched bench, layout, ECO, views, the project's own check and the
+# sign-off run
+pe_1k-signoff: tb-1k pe_1k-layout pe_1k-views pe_1k-check-final $(lullaby_pe_1k_NETLIST)
 	$(SIGNOFF) run signoff/lullaby_pe_1k.toml -j $(lullaby_pe_1k_THREADS) --out $(PE1K_SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # ---- Long-line top (lullaby_top_1k) ----
@@ -297,6 +298,6 @@ top_1k-clock-reports: $(TOP_1K_BUILD)/reports/clock_cts.txt $(TOP_1K_BUILD)/repo
 top_1k-check-routed: $(TOP_1K_BUILD)/reports/floorplan_routed.txt
 top_1k-pictures: doc/images/lullaby_top_1k.png doc/images/lullaby_top_1k_spares.png
 top_1k-views-signoff: $(TOP_1K_SIGNOFF_VIEWS)/lullaby_top_1k.lef
-top_1k-signoff: top_1k-layout top_1k-clock-reports top_1k-check-routed $(lullaby_top_1k_NETLIST)
+top_1k-signoff: tb-1k top_1k-layout top_1k-clock-reports top_1k-check-routed $(lullaby_top_1k_NETLIST)
 	$(SIGNOFF) run signoff/lullaby_top_1k.toml -j 4 -D pe_views=$(PE_1K_VIEWS) -D pe_gds=$(PE_1K_GDS) \
 	--out $(TOP_1K_SIGNOFF_OUT) $(SIGNOFF_ARGS)
