@@ -372,8 +372,13 @@ Both are asynchronous, and both must be asserted at power-up. What each reset
 does alone, and the minimum width of each, are given in :doc:`interface`,
 Resets. The constraints bound the wire from each reset pin to its
 synchronizer to one core period and give it no hold check (:doc:`floorplan`,
-Exceptions), so the chip can assert and release them at any time, provided
-each pulse meets its minimum width.
+Exceptions). The AXI slave and the bridge also read the pins at the edge that
+samples them low, on paths timed against input delays of 3.4 ns from the mean
+arrival of ``clk``. A chip that drives the pins within those delays gets the
+edges given in :doc:`interface`, Reset pulse width. One that asserts and
+releases them at any time still gets a clean reset when each pulse is one
+cycle longer than its minimum, but the edge at which the slave drops a
+waiting response or stops taking requests can then move by one.
 
 Clock skew
 ~~~~~~~~~~
