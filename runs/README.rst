@@ -784,3 +784,15 @@ record describes.
      - 2026-12-23
      - ebd106d+
      - :doc:`top_1k-1`
+   * - top-rtl-1
+     - lullaby_pe, lullaby_pe_1k, lullaby_top, lullaby_top_2x2, lullaby_top_eco2, lullaby_top_2x2_eco2, lullaby_top_1k
+     - three faults of the top's RTL mended with the protocol bench; every top laid out again and ECO 2 made again, all seven levels SIGNOFF PASS in a fresh build folder, with every project check of each top
+     - +1.067 (top), +0.994 (2x2), +0.547 (1k), sign-off; flat +1.007, +0.994, +0.640
+     - 0
+     - +0.081 (top), +0.086 (2x2), +0.089 (1k); flat +0.081, +0.036 (2x2 ECO), +0.082
+     - 0
+     - 0
+     - 
+     - 2026-12-24
+     - ec64a35
+     - :doc:`top-rtl-1`
