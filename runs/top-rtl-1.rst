@@ -205,6 +205,24 @@ by its scripted stage (34 and 20 nets planned), the ECO levels passed their
 ``[frozen]`` tables, and the mask-layer comparison found only Metal2 to Metal5
 and their vias changed at both, with its two seeded cases as expected.
 
+CI
+--
+
+The first CI run on 6eb4b6a failed at the gating proof against release 1.1,
+which passes only when exactly the listed registers of the top differ:
+
+.. code-block:: text
+
+   differs  u_staging.line_position                      only in the candidate  (UNEXPECTED)
+   differs  u_axi_slave.state                            only in the reference  (UNEXPECTED)
+   lullaby_top: FAIL, the registers that differ are not the expected list
+
+The mends change 41 registers, outputs and SRAM enable pins of the slave, the
+bridge and the stream path on purpose. They are now listed, each with that
+reason, and the list reader takes ``output`` and ``pin`` entries. The proof
+then passed with 50 points different, and every other register of the top and
+the whole PE still proved equal to release 1.1 with the gates read as enables.
+
 Not checked
 -----------
 

@@ -521,7 +521,9 @@ def read_expected(path):
     for number, line in enumerate(Path(path).read_text().splitlines(), start=1):
         if not line.strip() or line.startswith("#"):
             continue
-        fields = line.split(None, 1)
+        fields = line.split(None, 2 if line.split(None, 1)[0] in ("output", "pin") else 1)
+        if fields[0] in ("output", "pin"):
+            fields = [f"{fields[0]} {fields[1]}"] + fields[2:]
         if len(fields) < 2:
             raise ProofError(f"{path}:{number}: a register needs its reason")
         expected[fields[0]] = fields[1].strip()
