@@ -222,6 +222,8 @@ bridge and the stream path on purpose. They are now listed, each with that
 reason, and the list reader takes ``output`` and ``pin`` entries. The proof
 then passed with 50 points different, and every other register of the top and
 the whole PE still proved equal to release 1.1 with the gates read as enables.
+CI then passed on 9ea90d3, from a fresh clone with an empty HOME and no lock
+beside it, in 533 s.
 
 Not checked
 -----------
