@@ -4,7 +4,7 @@ include tools/tools.mk
 
 .PHONY: test unit model-test fp-test pe-smoke pe-test-mode pe-gating top-smoke top-protocol top-protocol-1k
 .PHONY: adc-check adc-gds
-.PHONY: gating-faults gating-probe
+.PHONY: gating-faults gating-probe views-faults
 .PHONY: bench bench-pe bench-top mutants ci-flow test-base test-1k
 
 # CI suite, the README's test command. The base's checks and the long-line derivative's run side by side,
@@ -23,7 +23,7 @@ test-1k: top-protocol-1k bench-1k-ci pe_1k-ci
 	$(MAKE) --no-print-directory top_1k-ci-flow
 
 # Unit tests
-unit: model-test fp-test pe-smoke pe-test-mode pe-gating top-smoke top-protocol adc-check
+unit: model-test fp-test pe-smoke pe-test-mode pe-gating top-smoke top-protocol adc-check views-faults
 
 model-test:
 	$(PYTHON) tests/model/run.py
@@ -40,6 +40,11 @@ pe-test-mode:
 
 pe-gating:
 	$(MAKE) --no-print-directory sim SIM_FILES=tests/pe/gating.f SIM_TOP=pe_gating_tb
+
+# Seeded cases of the views script's rules: the hold cut that the reset exceptions give, exceptions that no
+# rule holds, and merges of a hold session that changed more than its ports' hold arcs
+views-faults:
+	$(PYTHON) scripts/signoff_views_faults.py
 
 # Seeded faults that each gating assertion must catch, and the review's cases counted in the locked bench
 gating-faults:

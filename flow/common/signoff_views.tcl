@@ -11,6 +11,32 @@ foreach library $::env(VIEW_LIBERTY) {
 }
 read_db $::env(VIEW_ODB)
 read_sdc $::env(VIEW_SDC)
+
+# The hold session: the checks into the given cells that the given ports reach are cut, so that the view's
+# hold arcs at those ports leave out what the constraints except for hold
+proc view_cut_checks {ports cells} {
+    set wanted [dict create]
+    foreach cell $cells {
+        dict set wanted [get_full_name $cell] $cell
+    }
+    set cut 0
+    foreach pin [get_fanout -from $ports -endpoints_only] {
+        set name [get_full_name $pin]
+        set slash [string last / $name]
+        set instance [string range $name 0 [expr {$slash - 1}]]
+        if {[dict exists $wanted $instance]} {
+            set_disable_timing -to [string range $name [expr {$slash + 1}] end] [dict get $wanted $instance]
+            puts "hold session: checks into $name cut"
+            incr cut
+        }
+    }
+    if {$cut == 0} {
+        error "hold session: the ports reach no check of the cells"
+    }
+}
+if {$::env(VIEW_CUT) ne ""} {
+    source $::env(VIEW_CUT)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Parasitics
