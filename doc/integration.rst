@@ -380,6 +380,14 @@ releases them at any time still gets a clean reset when each pulse is one
 cycle longer than its minimum, but the edge at which the slave drops a
 waiting response or stops taking requests can then move by one.
 
+In the Liberty views, the setup arcs of both reset pins count the clocked
+recovery and setup checks at their synchronizers, since an arc counted from
+``clk`` cannot hold a bound that ignores clock latency, and those of the
+registers that read the pins. Their hold arcs count only the slave's and the
+bridge's registers, as the constraints do: the view writer leaves out every
+exception that names cells, so the hold arcs of these two pins come from a
+second session that cuts the synchronizers' checks from them (run views-2).
+
 Clock skew
 ~~~~~~~~~~
 
@@ -979,7 +987,10 @@ tolerance of about 4 to 7 ps, but for the AXI and ``axi_aclk`` arcs, which
 they give up to 27 ps pessimistic, because the view writer times the AXI
 registers as ``clk`` through the clock gate (runs views-1 and v1.1-1), and
 for ``scan_en``'s hold, up to 14.6 ps pessimistic at the ``adc_clk`` capture
-registers behind the test clock mux (runs v1.2-1 and v1.2-4). A
+registers behind the test clock mux (runs v1.2-1 and v1.2-4), and for the
+setup and hold arcs of ``rst_n`` and ``axi_aresetn``, up to 15.3 ps
+pessimistic at the slave's and the bridge's ``axi_clk`` registers (run
+views-2). A
 Liberty view also lumps each input's wire into one pin capacitance. With a
 ``sg13g2_buf_4`` on ``scan_en`` that moves its arcs by up to 11 ps. Release
 1.0's views came from the router's extraction, with a fifth of the wire
