@@ -796,3 +796,15 @@ record describes.
      - 2026-12-24
      - ec64a35
      - :doc:`top-rtl-1`
+   * - views-2
+     - lullaby_pe, lullaby_top, lullaby_top_2x2, lullaby_top_eco2, lullaby_top_2x2_eco2
+     - the reset pins' hold arcs from a second view session per corner; make signoff from a clean checkout, SIGNOFF PASS at all five levels with every project check, hand-off, read-back and views check
+     - +1.067 (top), +0.994 (2x2), sign-off
+     - 0
+     - +0.081 (top), +0.086 (2x2)
+     - 0
+     - 0
+     - 
+     - 2026-12-25
+     - 68ba6e3
+     - :doc:`views-2`
