@@ -34,6 +34,14 @@ proc view_cut_checks {ports cells} {
         error "hold session: the ports reach no check of the cells"
     }
 }
+# The pin of a clock mux file, which must name one
+proc view_pin {name} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+        error "clock muxes: no pin $name in the layout"
+    }
+    return $pin
+}
 if {$::env(VIEW_CUT) ne ""} {
     source $::env(VIEW_CUT)
 }
@@ -43,6 +51,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
 set_clock_latency -source 0 [all_clocks]
+# Each clock mux at the delays and output slews that sign-off's timer gives it
+source $::env(VIEW_MUXES)
 write_unannotated_loaded $out/unannotated_loaded.txt
 
 # Views
