@@ -97,7 +97,7 @@ $(1)_ECO2_VIEWS := $(ECO2_HANDOFF_WORK)/views/$(1)_eco2
 $(1)_ECO2_SUPPLY_NETLIST := $(ECO2_HANDOFF_WORK)/netlists/$(1)_eco2.pg.v
 
 $$($(1)_ECO2_VIEWS)/$(1)_eco2.lef: $$($(1)_ECO2_SIGNOFF_OUT)/report.json $$(VIEWS_SCRIPTS)
-	$$(PYTHON) scripts/signoff_views.py --timer "$$(LAYPNR) -exit" --jobs $$(VIEWS_THREADS) --level $(1)_eco2 \
+	$$(PYTHON) scripts/signoff_views.py --timer "$$(LAYPNR) -exit" --mux-timer "$$(VIEWS_TIMER)" --jobs $$(VIEWS_THREADS) --level $(1)_eco2 \
 	--odb $$($(1)_ECO2_RESULTS)/6_final.odb --sdc $$($(1)_ECO2_RESULTS)/6_final.sdc --def $$($(1)_ECO2_OUT)/$(1).def \
 	--signoff $$($(1)_ECO2_SIGNOFF_OUT) --pe-views $$(PE_VIEWS) --out $$($(1)_ECO2_VIEWS) \
 	--work $(ECO2_HANDOFF_WORK)/views_work/$(1)_eco2

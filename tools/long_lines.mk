@@ -126,7 +126,7 @@ pe_1k-views-early: $(PE1K_RESULTS)/$(PE1K_EARLY_STAGE).odb flow/common/write_vie
 PE1K_SIGNOFF_OUT ?= build/signoff/lullaby_pe_1k
 PE1K_SIGNOFF_VIEWS := build/pe_1k/views_signoff
 $(PE1K_SIGNOFF_VIEWS)/lullaby_pe_1k.lef: $(PE1K_SIGNOFF_OUT)/report.json $(VIEWS_SCRIPTS)
-	$(PYTHON) scripts/signoff_views.py --timer "$(LAYPNR) -exit" --jobs $(VIEWS_THREADS) --level lullaby_pe_1k \
+	$(PYTHON) scripts/signoff_views.py --timer "$(LAYPNR) -exit" --mux-timer "$(VIEWS_TIMER)" --jobs $(VIEWS_THREADS) --level lullaby_pe_1k \
 	--odb $(PE1K_ECO_RESULTS)/6_final.odb --sdc $(PE1K_ECO_RESULTS)/6_final.sdc --def build/pe_1k/lullaby_pe_1k.def \
 	--signoff $(PE1K_SIGNOFF_OUT) --out $(PE1K_SIGNOFF_VIEWS) --work build/views_work/lullaby_pe_1k
 
@@ -285,7 +285,7 @@ TOP_1K_SIGNOFF_OUT ?= build/signoff/lullaby_top_1k
 TOP_1K_SIGNOFF_VIEWS := $(TOP_1K_BUILD)/views_signoff
 PE_1K_SIGNOFF_VIEWS ?= build/pe_1k/views_signoff
 $(TOP_1K_SIGNOFF_VIEWS)/lullaby_top_1k.lef: $(TOP_1K_SIGNOFF_OUT)/report.json $(VIEWS_SCRIPTS)
-	$(PYTHON) scripts/signoff_views.py --timer "$(LAYPNR) -exit" --jobs $(VIEWS_THREADS) --level lullaby_top_1k \
+	$(PYTHON) scripts/signoff_views.py --timer "$(LAYPNR) -exit" --mux-timer "$(VIEWS_TIMER)" --jobs $(VIEWS_THREADS) --level lullaby_top_1k \
 	--odb $(TOP_1K_ECO_RESULTS)/6_final.odb --sdc $(TOP_1K_ECO_RESULTS)/6_final.sdc \
 	--def $(TOP_1K_BUILD)/lullaby_top_1k.def --signoff $(TOP_1K_SIGNOFF_OUT) --pe-views $(PE_1K_VIEWS) \
 	--out $(TOP_1K_SIGNOFF_VIEWS) --work build/views_work/lullaby_top_1k
