@@ -982,15 +982,17 @@ macro's size. LVS treats the ADC as a black box with pins only, and its GDS
 holds no devices.
 
 The block's Liberty views are written from sign-off's parasitics, the SPEF
-beside them. They agree with the netlist and that SPEF within each arc's
-tolerance of about 4 to 7 ps, but for the AXI and ``axi_aclk`` arcs, which
-they give up to 27 ps pessimistic, because the view writer times the AXI
-registers as ``clk`` through the clock gate (runs views-1 and v1.1-1), and
-for ``scan_en``'s hold, up to 14.6 ps pessimistic at the ``adc_clk`` capture
-registers behind the test clock mux (runs v1.2-1 and v1.2-4), and for the
-setup and hold arcs of ``rst_n`` and ``axi_aresetn``, up to 15.3 ps
-pessimistic at the slave's and the bridge's ``axi_clk`` registers (run
-views-2). A
+beside them, with the two clock muxes, ``u_clock_gen.u_axi_clk_mux`` and
+``u_clock_gen.u_adc_clk_mux``, held at the arc delays and output slews that
+sign-off's timer gives them. Without that, the view writer gave every
+register behind them a wider spread of early and late latency, up to 16 ps
+at slow. The views agree with the netlist and that SPEF within each arc's
+tolerance of about 4 to 7 ps, the reset pins and ``scan_en`` within 1.5 ps,
+but for the hold arcs of some ``s_axi_wdata`` bits at the slow corner. These
+end at ``u_bridge.pending_wdata`` behind the bridge's own clock gate, and the
+views give them up to 6.8 ps pessimistic (2.2 ps beyond the tolerance) in
+``lullaby_top`` and up to 8.5 ps (4.0 ps beyond) in the compact outline (run
+views-3). A
 Liberty view also lumps each input's wire into one pin capacitance. With a
 ``sg13g2_buf_4`` on ``scan_en`` that moves its arcs by up to 11 ps. Release
 1.0's views came from the router's extraction, with a fifth of the wire

@@ -808,3 +808,15 @@ record describes.
      - 2026-12-25
      - 68ba6e3
      - :doc:`views-2`
+   * - views-3
+     - lullaby_top, lullaby_top_2x2, lullaby_top_eco2, lullaby_top_2x2_eco2 (PE views unchanged)
+     - the clock muxes held at sign-off's delays and slews in the view sessions, the nine reset and scan_en rows taken out; make signoff from a clean checkout, SIGNOFF PASS at all five levels with every project check, hand-off, read-back and views check
+     - +1.067 (top), +0.994 (2x2), sign-off
+     - 0
+     - +0.081 (top), +0.086 (2x2)
+     - 0
+     - 0
+     - 
+     - 2026-12-25
+     - 0c49107
+     - :doc:`views-3`
