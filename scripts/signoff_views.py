@@ -18,10 +18,8 @@ ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "flow/common/signoff_views.tcl"
 MUX_SCRIPT = ROOT / "flow/common/clock_mux_timing.tcl"
 
-# Library cells of a mux function. The view writer times the arc of a clock mux apart from both timers: its
-# early delay shorter and its late delay longer by up to 16 ps at slow, which widened the spread of early and
-# late latency at every register behind the mux (run views-3). The view sessions hold each clock mux at the
-# delays and output slews that sign-off's timer gives it on the level's netlist and sign-off parasitics.
+# Library cells of a mux function. The view sessions hold each clock mux at the delays and output slews that
+# sign-off's timer gives it; flow/common/clock_mux_timing.tcl says why.
 CLOCK_MUX_CELLS = "sg13g2_mux*"
 
 
